@@ -1,0 +1,428 @@
+.. ---------------------------------------------------------------------------
+.. specification.rst  sarmiento-dpc design specification
+.. ---------------------------------------------------------------------------
+
+==============================
+sarmiento-dpc specification
+==============================
+
+1. Design
+=========
+
+sarmiento-dpc is the flat-field correction and pixel repair engine of a 16-module dual-energy
+line-scan X-ray detector. It is one flat hard macro on IHP SG13G2 with one clock (``clk``, 120 MHz,
+8.333 ns) and seven RM_IHPSG13_1P_512x64_c2_bm_bist SRAMs. Raw samples enter from the front-end
+interface on the west edge at one sample per cycle. Each sample is corrected for offset and gain,
+the coefficients are updated on dark and open-belt lines, defective pixels are detected, and the
+one-pixel gap at every module seam and every flagged pixel is filled from the lines before and after.
+Corrected lines leave toward the chip's link serializer on the east edge through an output FIFO.
+
+Ports, stream formats, registers and configuration packets are specified in the interface
+specification (sarmiento-dpc interface specification). This document gives the algorithms, the
+pipeline, the memories, the clocks and the floorplan.
+
+The names in the next table are used by the sign-off limits and are kept exactly.
+
+========================================  ==============================================
+Item                                      Name
+========================================  ==============================================
+Top module and sign-off configuration     sarmiento_dpc
+Clock                                     clk, 8.333 ns in mode func, 40 ns in mode shift
+Modes                                     func, shift
+Input stream (west)                       s_axis_*
+Output stream (east)                      m_axis_*
+Reset, test and scan (south)              rst_n, test_mode, scan_en, scan_in, scan_out
+========================================  ==============================================
+
+2. Line format
+==============
+
+A line is 2,048 samples on consecutive cycles in energy-major order. Sample index
+s = 1024 e + 64 m + p for energy e (0, 1), module m (0 to 15) and pixel p (0 to 63). A module row
+is the 64 samples of one module and one energy. Line types are dark (0), open-belt (1) and object (2).
+Lines start at least 2,112 cycles apart.
+
+The output line has 2,078 samples, two energy rows of 1,039 positions. In a row, position q holds
+pixel p = q mod 65 of module m = q div 65 when q mod 65 is below 64, and the seam gap after module m
+when q mod 65 is 64 (m = 0 to 14). Output index o = 1039 e + q. Every line type is corrected,
+repaired and output.
+
+3. Arithmetic
+=============
+
+3.1 Notation
+------------
+
+All values are integers. ``>>`` is an arithmetic shift (floor division by a power of two).
+The rounding shift is
+
+    rnd(x, k) = x                         for k = 0
+    rnd(x, k) = (x + 2^(k-1)) >> k        for k > 0
+
+which rounds half up for either sign. clamp(x, lo, hi) limits x to [lo, hi].
+
+3.2 Coefficient word
+--------------------
+
+Each sample index s owns one 64-bit coefficient word. The fields are listed in the next table.
+
+=========  ======  ===========================  ==================================
+Bits       Field   Format                       Value after the initialization sweep
+=========  ======  ===========================  ==================================
+[15:0]     gain    unsigned Q2.14               0x4000 (1.0)
+[35:16]    offset  unsigned Q16.4               0
+[47:36]    mean    signed 12-bit, sample units  0
+[62:48]    msq     unsigned 15-bit, units of    0
+                   128 sample units squared
+[63]       flag    1 = defective column         0
+=========  ======  ===========================  ==================================
+
+3.3 Correction
+--------------
+
+For raw sample x (16 bits) with offset f and gain g:
+
+    d = max(16 x - f, 0)                  (20 bits unsigned, Q16.4)
+    y = min(rnd(d g, 18), 65535)          (d g is 36 bits, Q18.18)
+
+For example x = 10,000, f = 100.5 (1,608) and g = 2.0 (32,768) give y = 19,799.
+
+3.4 Offset update (dark lines)
+------------------------------
+
+When CONTROL.offset_update is set, a dark line replaces the offset of every sample by
+
+    f' = clamp(f + rnd(16 x - f, k_o), 0, 2^20 - 1)
+
+where k_o is SHIFTS.offset. The other fields are written back unchanged.
+
+3.5 Gain update (open-belt lines)
+---------------------------------
+
+When CONTROL.gain_update is set, an open-belt line replaces the gain by
+
+    g' = clamp(g + rnd(g (t - y), 15 + k_g), 0, 65535)
+
+where t is the TARGET register (32,768 after reset), y the corrected sample of this line and k_g is
+SHIFTS.gain. The product is formed from |t - y| (16 bits) and g (16 bits) with the sign applied
+afterwards.
+
+3.6 Residual statistics (open-belt lines)
+-----------------------------------------
+
+When CONTROL.statistics is set, every sample of an open-belt line updates mean, msq and flag.
+The neighbours of sample s are s - 1 (when p > 0) and s + 1 (when p < 63), so a module row is never
+crossed. A neighbour counts when its flag, as read for this line, is 0. With y_l and y_r the
+corrected values of the counted neighbours:
+
+    ref = (y_l + y_r + 1) >> 1     two neighbours count
+    ref = y_l or y_r               one neighbour counts
+    (no update of mean, msq and flag, and the sample counts as skipped, when none counts)
+
+    r     = clamp(y - ref, -2048, 2047)
+    mean' = clamp(mean + rnd(r - mean, k_s), -2048, 2047)
+    sq    = min((|r| |r|) >> 7, 32767)
+    msq'  = clamp(msq + rnd(sq - msq, k_s), 0, 32767)
+
+where k_s is SHIFTS.statistics. The square is formed by the 16 x 16 sign-magnitude multiplier with
+|r| on both operands.
+
+3.7 Flag judgement
+------------------
+
+Flags are judged on open-belt lines with CONTROL.statistics set, for samples that were not skipped,
+once the settling count has reached SETTLE, and never on a line that started while a released line
+(section 5.4) was being output. The settling count is the number of open-belt lines completed without
+a framing error since reset, held at 255. Before that, flags keep their value, because the running
+statistics and the module averages start from zero after reset and would flag every pixel.
+
+Each of the 32 module rows (e, m) has a module average a(e, m), the mean msq of that module row on
+the previous open-belt line. With the FLAG_ON, FLAG_OFF, FLAG_FLOOR and MEAN_LIMIT registers:
+
+    on_level  = max((a FLAG_ON) >> 4, FLAG_FLOOR)
+    off_level = max((a FLAG_OFF) >> 4, FLAG_FLOOR >> 1)
+
+    flag' = 1   when flag = 0 and (msq' > on_level or |mean'| > MEAN_LIMIT)
+    flag' = 0   when flag = 1 and msq' < off_level and |mean'| <= (MEAN_LIMIT >> 1)
+    flag' = flag otherwise
+
+3.8 Module averages
+-------------------
+
+On every open-belt line with CONTROL.statistics set, each module row accumulates one term per sample:
+msq' when the sample was updated and flag' is 0, and the previous average a(e, m) otherwise (a skipped
+or flagged sample). After the row's last sample, a(e, m) is replaced by the sum shifted right by 6.
+Flagged pixels therefore do not pull the average. A row whose last sample is not written back
+(section 5.3) keeps its previous average. The averages are 0 after reset and are not readable.
+
+3.9 Object lines
+----------------
+
+Object lines are corrected and repaired only. No coefficient word is written back, and the update and
+statistics units hold their multiplier operands.
+
+4. Repair
+=========
+
+4.1 The window
+--------------
+
+Line N is repaired while line N+1 arrives, from lines N-1, N and N+1. For output position q of a row
+in line N, the left member L is position q - 1 and the right member R is position q + 1 of the same
+row. A member is measured when it is a pixel position inside the row (not a gap and not beyond the
+row's ends). The column of a measured member is its sample index.
+
+4.2 Which positions are repaired
+--------------------------------
+
+A gap position is always synthesized. A pixel position is repaired when the flag of its column is 1,
+and otherwise output as its corrected value. Both carry the repaired bit of the output stream
+(interface specification, section 3).
+
+4.3 Pairs and eligibility
+-------------------------
+
+Three neighbour pairs are tried, in this order:
+
+=====  =========================  ====================
+Pair   Members                    Name
+=====  =========================  ====================
+H      (N, L) and (N, R)          horizontal
+D1     (N-1, L) and (N+1, R)      first diagonal
+D2     (N-1, R) and (N+1, L)      second diagonal
+=====  =========================  ====================
+
+The vertical pair of a flagged pixel is its own flagged column, and a gap has no measured vertical
+members, so the vertical pair never qualifies and is not built. A pair is eligible when:
+
+* L and R are both measured, and the flags of both columns are 0
+* every line of its members is present (section 4.5) and holds that column
+* every line of its members has the same line type as line N
+
+Among the eligible pairs the one with the least absolute difference of its members wins, ties going to
+the earlier pair in the table. The output is (a + b + 1) >> 1 of its members a and b.
+
+4.4 Fallback
+------------
+
+When no pair is eligible, the output is the first of the following that exists:
+
+1. (N, L), when L is measured and its flag is 0
+2. (N, R), when R is measured and its flag is 0
+3. the previous output value of the same row of line N
+4. the position's own corrected value (only a pixel at q = 0 of a row reaches this)
+
+This covers flagged row ends, flagged seam-edge pixels, gaps beside flagged pixels and adjacent flagged
+pixels.
+
+4.5 Line presence and flags
+---------------------------
+
+Each line buffer role carries a present tag with the line's type. Reset, a dropped line and a
+misframed line leave the tag clear (interface specification, section 6). Line N+1 is present for the
+columns it delivered before any framing error, and absent entirely when line N was released by the
+time-out. Line N-1 is present when its tag is set. Line N is always present, because only an accepted
+line that was not misframed is output.
+
+The flag of a column comes from the coefficient word read for line N+1's sample of that column. For a
+column that line N+1 did not deliver, it is the flag stored in the coefficient word at the time of
+output. No line changes a stored flag while line N is output from stored flags: a misframed line writes
+back nothing from its error on, a line that starts during a released line's output makes no flag
+decisions, and host table accesses wait (interface specification, section 7).
+
+4.6 Release time-out
+--------------------
+
+Line N+1 counts as present for line N only if its first sample arrives no later than T cycles after line
+N's first sample, where T = max(TIMEOUT, 2112). Otherwise line N is released at T and output with line
+N+1 absent, so the last line before the belt stops still leaves. A released line leaves within T + 48
+cycles of its arrival.
+
+5. Pipeline
+===========
+
+5.1 Depth and latency
+---------------------
+
+Line N's sample s can be repaired only after line N+1's sample s + 1 has been corrected. The output row
+is 30 samples longer than the input row and leaves at one sample per cycle, so the last sample of a line
+leaves 31 + d cycles after one line period, where d is the depth from the input port to the output
+handshake. The latency limit of one line period plus 48 cycles therefore gives d of at most 17 cycles.
+The stages are listed in the next table. E(s) is the edge at which sample s is captured in the input
+register.
+
+=====================================================  ===========  ===============
+Stage                                                  Edge         Unit
+=====================================================  ===========  ===============
+Read address register of bank s mod 4                  E(s) - 3     dpc_coef_store
+SRAM read edge                                         E(s) - 2     dpc_coef_store
+Read data captured at the SRAM pin                     E(s) - 1     dpc_coef_store
+Input register, coefficient word into band A           E(s)         dpc_ingress
+Offset subtract and clamp                              E(s) + 1     dpc_correct
+Multiply, first and second stage                       E(s) + 2, 3  dpc_correct
+Round and saturate (y)                                 E(s) + 4     dpc_correct
+Crossing register, band A end                          E(s) + 5     dpc_correct
+Crossing register, band B end                          E(s) + 6     dpc_repair
+Skew store write                                       E(s) + 7     dpc_repair
+=====================================================  ===========  ===============
+
+Output position o of line N is processed on the output timeline, which starts when line N+1's first
+sample arrives (or at the release time-out):
+
+=====================================================  ====================  ===========
+Stage                                                  Edge                  Unit
+=====================================================  ====================  ===========
+Window load (skew store and line buffer words)         E_N+1(0) + 9 + o      dpc_repair
+Pair differences and eligibility                       E_N+1(0) + 10 + o     dpc_repair
+Minimum select                                         E_N+1(0) + 11 + o     dpc_repair
+Average, fallback and output select                    E_N+1(0) + 12 + o     dpc_repair
+FIFO write                                             E_N+1(0) + 13 + o     dpc_egress
+Output register                                        E_N+1(0) + 14 + o     dpc_egress
+Handshake (sample leaves)                              E_N+1(0) + 15 + o     port
+=====================================================  ====================  ===========
+
+The largest departure minus arrival minus line period is therefore 15 + o - s = 45 cycles at the last
+sample of a line, inside the limit of 48.
+
+5.2 Coefficient bank schedule
+-----------------------------
+
+Sample s uses bank s mod 4 at address s div 4. Its word is read at SRAM edge E(s) - 2, three edges
+before the offset subtract (the read lead L = 3), and written back at SRAM edge E(s) + 11, ten edges
+after it (W = 10). At the write-back edge the bank is also asked for the read of sample s + 13, and
+13 mod 4 = 1, so the two accesses fall on different banks. At any edge of a line one bank is read, the
+bank one higher (mod 4) is written, and two banks are free. The free slots serve the flag fetch of
+section 4.5. The testbench asserts that no bank is asked for a read and a write on one edge.
+
+The write-back stages of band A are listed in the next table.
+
+=====================================================  ===========  ===============
+Stage                                                  Edge         Unit
+=====================================================  ===========  ===============
+Residual against neighbours, update operands           E(s) + 5     dpc_stats, dpc_update
+Multiply (gain error, residual square)                 E(s) + 6, 7  dpc_update, dpc_stats
+Mean, msq and gain results                             E(s) + 8     dpc_update, dpc_stats
+Flag judgement, word assembly                          E(s) + 9     dpc_stats
+Write request register                                 E(s) + 10    dpc_coef_store
+SRAM write edge                                        E(s) + 11    dpc_coef_store
+=====================================================  ===========  ===============
+
+5.3 Line boundaries
+-------------------
+
+Samples 0 to 3 of a line arrive without notice, so their words are read after the previous line's last
+write-back and held (parked) in band A until the line starts. The last write-back lands at E(2047) + 11
+and the next line can start at E(2047) + 65, so the parking reads fit the blanking.
+
+A framing error detected at sample j (interface specification, section 6) stops write-back at the
+write request register from E(j) + 1 on, so samples j - 9 and later are not written back. The samples
+before j - 9 were complete, with both neighbours corrected, when they were written.
+
+5.4 Line store
+--------------
+
+Three line SRAMs hold corrected lines, four samples per word (sample s in word s div 4, bits
+16 (s mod 4) + 15 to 16 (s mod 4)). Their roles rotate with every line that is accepted: one is written
+with the arriving line, one holds line N and one line N-1. Line N+1 reaches the window through a
+32-entry skew store, because it arrives faster than the window consumes it by up to 31 samples, and is
+written into its buffer once every four cycles. Lines N and N-1 are read one word every four cycles,
+ahead of the window. Reading line N+1 back from its buffer would add about 7 cycles and break the
+latency limit.
+
+5.5 Replies
+-----------
+
+A reply of n words is started only when no line sample is in the window, the FIFO or the output
+register, and either no accepted line is waiting for its output, or the waiting line's first sample
+arrived at most 2125 - n cycles before. The next output line cannot start its handshakes earlier than
+2127 cycles after the waiting line's first sample, so a reply never delays a line. At the minimum line
+period the output is idle for 34 cycles between lines, and a reply of 32 words fits.
+
+6. Memories
+===========
+
+Every SRAM input is driven straight from a flip-flop and every SRAM output is captured straight into a
+flip-flop placed at its pin, because the slow-corner clock-to-output is 6.4 ns of the 8.333 ns period.
+A_DLY is tied to 1, the BIST port is tied inactive, and A_MEN is low whenever the macro is not accessed.
+
+==============================  ==========================================  =================================
+Instances                       Content                                     Access
+==============================  ==========================================  =================================
+u_coef_bank0 to u_coef_bank3    One 64-bit word for each sample             One read and one write-back per
+                                (bank s mod 4, address s div 4)             cycle across the four banks
+u_line_buf0 to u_line_buf2      One corrected line each, four samples       Roles rotate with each line
+                                per word, 512 words
+==============================  ==========================================  =================================
+
+After reset, an initialization sweep writes the values of section 3.2 into every coefficient word, one
+bank per cycle in rotation (cycle c writes bank c mod 4 at address c div 4), in 2,048 cycles. One write
+per bank every four cycles draws less SRAM current than full load. The parked words are read when the
+sweep ends. Lines that start during the sweep and parking are dropped and counted, and host table
+accesses wait for the sweep to finish.
+
+7. Clocks, resets, gating and scan
+==================================
+
+There is one clock. The tree root is the clk pin on the south edge. Coarse clock gates (dpc_clock_gate,
+around sg13g2_slgcp_1) sit near the root, one for each unit group in the next table, and open only while
+that group has work in flight. Finer gates are inferred from register enables in synthesis, and the FIFO
+gets one gate per entry.
+
+==================  ====================================================  ===============================
+Gate                Registers and SRAM clock pins                         Open while
+==================  ====================================================  ===============================
+band A datapath     dpc_coef_store, dpc_correct, u_coef_bank0 to 3        a line, sweep, parking, fetch or
+                                                                          host access is in flight
+update and stats    dpc_update, dpc_stats                                 a dark or open-belt line is in
+                                                                          the write-back pipeline
+band B              dpc_line_store, dpc_repair, u_line_buf0 to 2          a line arrives or is output
+==================  ====================================================  ===============================
+
+At least 90% of flip-flops sit behind a gate. The ungated part is the input register, the framing and
+configuration front end, the counters and the gate enables. Each SRAM's clock pin hangs on the gated
+branch of its owner. The SRAM's input hold is about 1.05 ns on A_DIN and A_BM and 0.97 ns on A_ADDR at
+slow with realistic slews, and 0.41 ns at fast, against 0.29 to 0.39 ns of flip-flop clock-to-output at
+slow. The tree is therefore built so that the SRAM clock arrives 0.6 to 0.8 ns before the clock at the
+registers that drive and capture it, which also relieves the read-data setup. Where that offset does not
+close hold at both corners, one delay cell per SRAM input pin is allowed, in a strip about 25 um deep
+along the pin edge.
+
+rst_n is asserted asynchronously and released through a two-stage synchronizer (dpc_reset_sync). Every
+flip-flop is reset by it. The minimum reset length is two rising edges of clk with rst_n low. The first
+edge after the synchronizer releases is the first cycle of the initialization sweep. In test_mode the raw
+rst_n bypasses the synchronizer, and every clock gate is forced open by scan_en through its SCE pin.
+
+Full scan uses eight chains balanced within 10%, stitched by location, from scan_in[7:0] to
+scan_out[7:0]. Scan ports are declared in the RTL, with scan_out tied low until insertion. Shift runs at
+25 MHz. No chain ends on a synchronizer's first stage.
+
+8. Floorplan
+============
+
+The core is a rectangle 1.5 times as wide as it is tall, sized at 52% utilization including the macros.
+The seven macros take 1,050,717 um2 (784.48 x 191.34 um each). The outline is computed from the first
+synthesis and frozen at RTL freeze.
+
+The macros stand in four rows of two slots with their pin edges facing the logic bands. The west slot is
+flush with the core's west edge, and the east slot is 40 um further east, which leaves a vertical
+routing channel. The slots are used as the next table shows.
+
+=========================  ==================  ============  ============
+Row, north to south        Orientation, pins   West slot     East slot
+=========================  ==================  ============  ============
+North, at the north edge   R0, south (band A)  u_coef_bank0  u_coef_bank1
+Middle upper               MX, north (band A)  u_coef_bank2  u_coef_bank3
+Middle lower               R0, south (band B)  u_line_buf0   u_line_buf1
+South, at the south edge   MX, north (band B)  u_line_buf2   free
+=========================  ==================  ============  ============
+
+Band A holds the ingress, configuration, corrector, update and statistics logic. Band B holds the line
+store and repair logic. The east column, about 470 um wide and full height, holds the egress FIFO and
+carries the corrected stream from band A down to band B. The input pins are on the west edge within band
+A, the output pins on the east edge level with band B, and clk, rst_n, test_mode and the scan pins on
+the south edge below the free south-east slot. The channel gets a soft placement blockage and the gap
+between the back-to-back rows a hard one.
+
+Signals and the grid use Metal1 to TopMetal1, and TopMetal2 is never used. The grid has Metal1 rails,
+Metal5 horizontal stripes that also cross each SRAM's Metal4 VDD!, VDDARRAY! and VSS! pins, and TopMetal1
+vertical straps. VDD and VSS are block pins on TopMetal1.
