@@ -1,0 +1,70 @@
+.. ---------------------------------------------------------------------------
+.. design_review.rst  Review findings, fixes and covering tests
+.. ---------------------------------------------------------------------------
+
+==============================
+sarmiento-dpc design review
+==============================
+
+1. Scope
+========
+
+The plan was reviewed against the requirements by working concrete cases through it: area and pin
+counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans,
+and the design's own hazards. A second reading of the plan added the cases R11 to R15. Each row below
+gives the failing case, its severity, the fix that the specification now holds, and the testbench run
+(``+test=NAME``) or flow run that covers it.
+
+2. Findings
+===========
+
+The findings are listed in the next table.
+
+=====  ==============================================  ========  ==========================================  ===================================
+Case   Failing case                                    Severity  Fix                                         Covered by
+=====  ==============================================  ========  ==========================================  ===================================
+R1     A write-back meets a read in the same bank      high      Read lead 3, write-back 10 edges after the  Bench assertion on every SRAM
+       (W = 11 with L = 1 gives 12, a multiple of 4),            subtract, 13 mod 4 = 1, slot table in the   (no read and write on one edge), all
+       and a late last write-back meets the next                 specification (5.2); flags judged against   runs
+       line's reads                                              the previous line's module averages
+R2     Two outputs fall due in one cycle at each       high      32-entry skew store for line N+1, window    workload (throughput_pct,
+       seam, so 30 samples a line are lost, and                  on the output timeline (5.1, 5.4)           latency_beyond_line_cycles);
+       reading line N+1 back adds 7 cycles                                                                   skew store assertion in RTL
+R3     A flagged row end, seam-edge pixel, gap         high      Eligibility needs measured, unflagged       defects
+       beside a flagged pixel or two adjacent                    columns; fallback that always yields a
+       flagged pixels has no eligible pair                       value (4.4); residuals use unflagged
+                                                                 neighbours only (3.6)
+R4     The last line before the belt stops is held     high      Present tags with line type; release        release, reset_output
+       indefinitely, and the first line after reset              time-out (4.6)
+       reads an unwritten buffer
+R5     Parked words go stale and host writes are       high      Host table access only while band A is      config
+       overwritten by write-backs                                idle; a host write updates a parked word;
+                                                                 shadow registers; visibility rule
+R6     A reply can delay the next line past the        medium    Reply admission rule (5.5); replies of at   readback
+       latency limit, and a long readback overflows              most 32 words, TABLE_READ of at most 7
+       a small FIFO                                              words
+R7     A reset in mid-traffic leaves a cut output      medium    Start bit on the output; ingress waits for  reset_input, reset_output
+       line and a mid-line ingress                               an idle cycle or TLAST after reset
+R8     The initialization sweep draws 2.2 times the    medium    Sweep writes one bank per cycle in          Power script: SRAM power of the
+       SRAM current of full load                                 rotation (2,048 cycles)                     sweep window beside full load
+R9     The corrector's product does not fit a          medium    20 x 16 unsigned multiplier after the       Model self-test; workload and
+       16 x 16 multiplier (10,000, 100.5, 2.0 must               clamp                                       calibration runs; placed timing
+       give 19,799)
+R10    SRAM input hold was understated and its         medium    Planned SRAM clock offset of 0.6 to 0.8 ns  Hold and setup at every SRAM pin at
+       repair was not budgeted                                   at slow, one delay cell per pin allowed     slow and fast after the tree and
+                                                                                                             after routing
+R11    The repaired flag has no output port, and a     high      m_axis_tuser widened to four bits: start,   All runs (tuser compared bit for bit)
+       receiver that resynchronizes takes a                      repaired, reply, truncated
+       repaired sample for a line start
+R12    Output FIFO overflow is undefined, although     high      Closing beat with TLAST and truncated in    backpressure
+       the input cannot be stopped                               the reserved entry, rest of line
+                                                                 discarded, OVERFLOWS counted
+R13    A line released by the time-out, or cut short   high      Flags of columns that line N+1 did not      release, framing
+       by line N+1's framing error, has no flags                 deliver are fetched from the coefficient
+                                                                 banks on free slots (4.5)
+R14    The first open-belt lines after reset flag      high      No flag decisions until SETTLE open-belt    defects
+       healthy pixels, because the statistics start              lines have completed (3.7)
+       from zero
+R15    Diagonal pairs mix line types, so a dark line   medium    A pair is eligible only when its lines      defects
+       between object lines takes belt values                    have line N's type (4.3)
+=====  ==============================================  ========  ==========================================  ===================================
