@@ -44,8 +44,8 @@ s_axis_tuser[0] equal to bit 10 of the sample index and s_axis_tlast on the last
 2 to 6 words on consecutive cycles with s_axis_tlast on its last word, sent in line blanking.
 s_axis_tuser[0] is ignored in packets.
 
-The ingress is synchronized when the previous cycle had s_axis_tvalid low or transferred a word with
-s_axis_tlast. Only a synchronized ingress starts a line or a packet, and it loses synchronization at
+The ingress is synchronized after every edge that had s_axis_tvalid low or transferred a word with
+s_axis_tlast, including a word at which an error is found. Only a synchronized ingress starts a line or a packet, and it loses synchronization at
 reset and at every framing error (section 6). After a reset the ingress therefore discards input until
 it has seen an idle cycle or a TLAST, and never starts counting in the middle of a line.
 
@@ -101,15 +101,16 @@ Address  Name          Type  Reset    Fields
 0x08     SETTLE        RW    0x0040   [7:0] open-belt lines before flags are judged
 0x09     TIMEOUT       RW    0x0880   Release time-out in cycles (2,176); below 2,112 acts as 2,112
 0x10     STATUS        RO    -        [0] sweep busy, [1] ingress synchronized, [2] flags judged
-0x11     BAD_PACKETS   RC    0x0000   Packets dropped for CRC, length or content
-0x12     BUSY_PACKETS  RC    0x0000   Packets dropped because the previous one was pending
-0x13     DROPPED       RC    0x0000   Lines dropped during the sweep and parking
-0x14     FRAMING       RC    0x0000   Framing errors
-0x15     OVERFLOWS     RC    0x0000   Lines truncated by FIFO overflow
+0x11     BAD_PACKETS   CW    0x0000   Packets dropped for CRC, length or content
+0x12     BUSY_PACKETS  CW    0x0000   Packets dropped because the previous one was pending
+0x13     DROPPED       CW    0x0000   Lines dropped during the sweep and parking
+0x14     FRAMING       CW    0x0000   Framing errors
+0x15     OVERFLOWS     CW    0x0000   Lines truncated by FIFO overflow
 =======  ============  ====  =======  =========================================================
 
-The counters (type RC) are 16 bits, hold at 0xFFFF, and are cleared by a register write of any value to
-their address. TARGET, FLAG_ON, FLAG_OFF, FLAG_FLOOR, MEAN_LIMIT, SETTLE, SHIFTS and CONTROL are
+The counters (type CW) are 16 bits, hold at 0xFFFF, and are cleared by a register write of any value to
+their address. Reads do not clear them. STATUS[0] is set until the first edge at which a line can be
+accepted, and STATUS[2] is set while the settling count has reached SETTLE. TARGET, FLAG_ON, FLAG_OFF, FLAG_FLOOR, MEAN_LIMIT, SETTLE, SHIFTS and CONTROL are
 datapath registers. TIMEOUT takes effect for lines that start after the write. A write to a read-only
 address or to an address not in the table is acknowledged and changes nothing, and a read of such an
 address returns 0.
@@ -132,7 +133,8 @@ Opcode  Name          Words  Words after the header
 0x4     TABLE_READ    3      count n in [2:0], CRC (header [10:0] is the first s)
 ======  ============  =====  ==========================================================================
 
-Header bits not listed must be 0. TABLE_READ needs n from 1 to 7 and s + n - 1 at most 2,047.
+Header bits not listed must be 0, and so must bits [15:3] of the TABLE_READ count word. TABLE_READ needs
+n from 1 to 7 and s + n - 1 at most 2,047.
 
 The CRC is CRC-16/IBM-3740 (polynomial 0x1021, initial value 0xFFFF, no reflection, no final XOR,
 check value 0x29B1 over the ASCII bytes "123456789") over the bytes of every word before the CRC word,
@@ -158,8 +160,11 @@ TABLE_WRITE   2      header, CRC
 TABLE_READ    2+4n   header, then for each s its word bits [63:48] to [15:0], CRC
 ============  =====  ==============================================================
 
-The configuration unit handles one packet at a time. A packet whose last word arrives while the previous
-packet's access or reply is pending is dropped and counted in BUSY_PACKETS.
+The configuration unit handles one packet at a time. A packet is pending from its last word until its
+last reply beat is transferred. A packet whose last word arrives while the previous one is pending is
+dropped and counted in BUSY_PACKETS, and a bad packet is counted in BAD_PACKETS also while another is
+pending. A register read returns the value after the packet's own write, as it stands at the packet's
+last word.
 
 6. Line acceptance and framing errors
 =====================================
@@ -223,11 +228,14 @@ stand when it runs.
 8. Output FIFO and overflow
 ===========================
 
-Line samples pass through a FIFO of FIFO_DEPTH entries (64) ahead of the output register. Replies bypass
+Line samples pass through a FIFO of FIFO_DEPTH entries (64) ahead of the output register. At each edge
+the output register first hands over its beat if m_axis_tready is high, and loads the FIFO head when it
+is then empty. There is no bypass, so a sample written at one edge can leave at the second edge after. Replies bypass
 the FIFO into the output register. The input cannot be stopped, so a receiver that holds m_axis_tready
 low for long can overflow the FIFO. One entry is kept for a closing beat: a line sample that arrives
-when FIFO_DEPTH - 1 entries are held, and is not the last of its line, is written as a closing beat with
-m_axis_tlast and truncated set. The rest of that line is discarded, the event is counted in OVERFLOWS,
+when FIFO_DEPTH - 1 entries are held (counted before that edge's read), and is not the last of its line,
+is written as a closing beat with m_axis_tlast and truncated set. The closing beat carries that
+position's data, repaired bit and start bit. The rest of that line is discarded, the event is counted in OVERFLOWS,
 and output resumes with the first beat of the next line. A line's last sample arriving when
 FIFO_DEPTH - 1 entries are held is written normally.
 
@@ -235,7 +243,10 @@ FIFO_DEPTH - 1 entries are held is written normally.
 ========
 
 rst_n is asserted asynchronously and released through a two-stage synchronizer. Its minimum length is
-two rising edges of clk with rst_n low. A reset clears every register, the line buffer tags, the FIFO and
+two rising edges of clk with rst_n low. Edge R is the first rising edge at which rst_n is high. Edges R
+and R+1 are still in reset, and the ingress works from R+2, unsynchronized. The sweep writes at R+2 to
+R+2049, table accesses may run from R+2050, and lines are accepted and replies may start from R+2060. A
+line that starts from R+3 to R+2059 is dropped and counted in DROPPED. A reset clears every register, the line buffer tags, the FIFO and
 every counter, and restores every register to its reset value. No port accepts a transfer while the
 logic behind it is in reset: input is ignored and m_axis_tvalid is low. After release the initialization
 sweep writes every coefficient word (2,048 cycles) and the parked words are read, and then the first

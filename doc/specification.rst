@@ -133,7 +133,8 @@ where k_s is SHIFTS.statistics. The square is formed by the 16 x 16 sign-magnitu
 Flags are judged on open-belt lines with CONTROL.statistics set, for samples that were not skipped,
 once the settling count has reached SETTLE, and never on a line that started while a released line
 (section 5.4) was being output. The settling count is the number of open-belt lines completed without
-a framing error since reset, held at 255. Before that, flags keep their value, because the running
+a framing error since reset, held at 255, and a line is judged when the count at its first sample has
+reached that line's copy of SETTLE. Before that, flags keep their value, because the running
 statistics and the module averages start from zero after reset and would flag every pixel.
 
 Each of the 32 module rows (e, m) has a module average a(e, m), the mean msq of that module row on

@@ -1,0 +1,1054 @@
+#!/usr/bin/env python3
+# ---------------------------------------------------------------------------
+# dpc_model.py  Cycle-driven reference model of sarmiento_dpc
+# ---------------------------------------------------------------------------
+
+import argparse
+import sys
+from collections import deque
+
+# ---------------------------------------------------------------------------
+# Constants
+# ---------------------------------------------------------------------------
+
+LINE_SAMPLES   = 2048
+ROW_SAMPLES    = 1024
+ROW_POSITIONS  = 1039
+LINE_POSITIONS = 2078
+MIN_PERIOD     = 2112
+FIFO_DEPTH     = 64
+
+SYNC_EDGES     = 2       # edges R and R+1 are still inside the reset synchronizer
+SWEEP_DONE     = 2050    # first edge after the 2,048 sweep writes
+ACCEPT_DELAY   = 2060    # first edge at which a line is accepted and the output is enabled
+BAND_A_TAIL    = 12      # band A stays busy this long after a line's last sample or error
+WINDOW_TO_FIFO = 13
+WINDOW_SPAN    = WINDOW_TO_FIFO + LINE_POSITIONS - 1
+STORED_FLAGS   = 9 + LINE_POSITIONS - 1
+REPLY_LIMIT    = 2125
+WRITE_VISIBLE  = 4
+WRITEBACK_CUT  = 9
+
+DARK, OPEN, OBJECT, PACKET = 0, 1, 2, 3
+
+REG_WRITE, REG_READ, TABLE_WRITE, TABLE_READ = 0x1, 0x2, 0x3, 0x4
+PACKET_WORDS = {REG_WRITE: 3, REG_READ: 2, TABLE_WRITE: 6, TABLE_READ: 3}
+
+# ---------------------------------------------------------------------------
+# Register map
+# ---------------------------------------------------------------------------
+
+#           address  name            reset   write mask
+REGISTERS = [(0x00, "ID",           0x5D9C, 0x0000),
+             (0x01, "CONTROL",      0x0007, 0x0007),
+             (0x02, "SHIFTS",       0x0444, 0x0FFF),
+             (0x03, "TARGET",       0x8000, 0xFFFF),
+             (0x04, "FLAG_ON",      0x0080, 0x00FF),
+             (0x05, "FLAG_OFF",     0x0040, 0x00FF),
+             (0x06, "FLAG_FLOOR",   0x0040, 0x7FFF),
+             (0x07, "MEAN_LIMIT",   0x0200, 0x07FF),
+             (0x08, "SETTLE",       0x0040, 0x00FF),
+             (0x09, "TIMEOUT",      0x0880, 0xFFFF)]
+
+COUNTERS = [(0x11, "BAD_PACKETS"),
+            (0x12, "BUSY_PACKETS"),
+            (0x13, "DROPPED"),
+            (0x14, "FRAMING"),
+            (0x15, "OVERFLOWS")]
+
+STATUS_ADDRESS = 0x10
+REGISTER_ADDRESS = {name: address for address, name, _, _ in REGISTERS}
+REGISTER_ADDRESS.update({name: address for address, name in COUNTERS})
+REGISTER_ADDRESS["STATUS"] = STATUS_ADDRESS
+DATAPATH = ("CONTROL", "SHIFTS", "TARGET", "FLAG_ON", "FLAG_OFF", "FLAG_FLOOR", "MEAN_LIMIT",
+            "SETTLE", "TIMEOUT")
+
+# ---------------------------------------------------------------------------
+# Arithmetic
+# ---------------------------------------------------------------------------
+
+
+def rnd(x, k):
+    if k == 0:
+        return x
+    return (x + (1 << (k - 1))) >> k
+
+
+def clamp(x, low, high):
+    return low if x < low else high if x > high else x
+
+
+def correct(raw, offset, gain):
+    difference = max(16 * raw - offset, 0)
+    return min(rnd(difference * gain, 18), 65535)
+
+
+def offset_update(offset, raw, shift):
+    return clamp(offset + rnd(16 * raw - offset, shift), 0, (1 << 20) - 1)
+
+
+def gain_update(gain, corrected, target, shift):
+    error = target - corrected
+    product = gain * abs(error)
+    if error < 0:
+        product = -product
+    return clamp(gain + rnd(product, 15 + shift), 0, 65535)
+
+
+def residual_square(residual):
+    return min((abs(residual) * abs(residual)) >> 7, 32767)
+
+
+def mean_update(mean, residual, shift):
+    return clamp(mean + rnd(residual - mean, shift), -2048, 2047)
+
+
+def msq_update(msq, residual, shift):
+    return clamp(msq + rnd(residual_square(residual) - msq, shift), 0, 32767)
+
+
+def flag_levels(average, flag_on, flag_off, flag_floor):
+    on_level = max((average * flag_on) >> 4, flag_floor)
+    off_level = max((average * flag_off) >> 4, flag_floor >> 1)
+    return on_level, off_level
+
+
+def pack_word(gain, offset, mean, msq, flag):
+    return (flag << 63) | (msq << 48) | ((mean & 0xFFF) << 36) | (offset << 16) | gain
+
+
+def unpack_word(word):
+    mean = (word >> 36) & 0xFFF
+    if mean & 0x800:
+        mean -= 0x1000
+    return word & 0xFFFF, (word >> 16) & 0xFFFFF, mean, (word >> 48) & 0x7FFF, word >> 63
+
+
+# ---------------------------------------------------------------------------
+# CRC-16/IBM-3740
+# ---------------------------------------------------------------------------
+
+
+def crc16_bytes(data):
+    crc = 0xFFFF
+    for byte in data:
+        crc ^= byte << 8
+        for _ in range(8):
+            if crc & 0x8000:
+                crc = ((crc << 1) ^ 0x1021) & 0xFFFF
+            else:
+                crc = (crc << 1) & 0xFFFF
+    return crc
+
+
+def crc16_words(words):
+    data = []
+    for word in words:
+        data.append((word >> 8) & 0xFF)
+        data.append(word & 0xFF)
+    return crc16_bytes(data)
+
+
+def with_crc(words):
+    return list(words) + [crc16_words(words)]
+
+
+# ---------------------------------------------------------------------------
+# Output positions
+# ---------------------------------------------------------------------------
+
+
+def position_column(energy, q):
+    module, pixel = divmod(q, 65)
+    if pixel == 64:
+        return None
+    return ROW_SAMPLES * energy + 64 * module + pixel
+
+
+POSITION_COLUMN = [position_column(o // ROW_POSITIONS, o % ROW_POSITIONS)
+                   for o in range(LINE_POSITIONS)]
+
+# ---------------------------------------------------------------------------
+# Stimulus and beat words
+# ---------------------------------------------------------------------------
+
+
+def stimulus_word(rst_n=1, tready=1, tvalid=0, tlast=0, tuser=0, tdata=0, end=0):
+    return ((rst_n << 23) | (tready << 22) | (tvalid << 21) | (tlast << 20) | ((tuser & 7) << 17)
+            | (end << 16) | (tdata & 0xFFFF))
+
+
+def beat_word(tdata, start=0, repaired=0, reply=0, truncated=0, tlast=0):
+    tuser = (truncated << 3) | (reply << 2) | (repaired << 1) | start
+    return (tlast << 20) | (tuser << 16) | (tdata & 0xFFFF)
+
+
+END_OF_BEATS = 0xFFFFFF
+
+
+class Unspecified(Exception):
+    """The stimulus reaches a case whose outcome the specification leaves open."""
+
+
+# ---------------------------------------------------------------------------
+# Line record
+# ---------------------------------------------------------------------------
+
+
+class Line:
+    def __init__(self, start, kind, epoch, shadow, timeout, settle, previous):
+        self.start = start
+        self.kind = kind
+        self.epoch = epoch
+        self.shadow = shadow
+        self.timeout = timeout
+        self.settle = settle
+        self.previous = previous
+        self.raw = []
+        self.corrected = []
+        self.status = "receiving"
+        self.error = None
+        self.next = None
+        self.base = None
+        self.released = False
+        self.flags = None
+        self.truncated = False
+        self.no_flag_decisions = False
+        self.output = None
+
+    @property
+    def delivered(self):
+        return len(self.raw)
+
+    def present_as_previous(self):
+        return self.status == "complete"
+
+    def repair(self):
+        if self.output is not None:
+            return self.output
+        flags = self.flags
+        y = self.corrected
+        previous = self.previous
+        if previous is None or not previous.present_as_previous() or previous.kind != self.kind:
+            previous = None
+        following = self.next
+        if following is None or following.kind != self.kind:
+            following = None
+        reach = following.delivered if following is not None else 0
+        values = []
+        repaired = []
+        for energy in (0, 1):
+            last_value = None
+            for q in range(ROW_POSITIONS):
+                column = position_column(energy, q)
+                if column is not None and not flags[column]:
+                    value = y[column]
+                    values.append(value)
+                    repaired.append(0)
+                    last_value = value
+                    continue
+                left = position_column(energy, q - 1) if q > 0 else None
+                right = position_column(energy, q + 1) if q < ROW_POSITIONS - 1 else None
+                left_ok = left is not None and not flags[left]
+                right_ok = right is not None and not flags[right]
+                best = None
+                if left_ok and right_ok:
+                    pairs = [(y[left], y[right])]
+                    if previous is not None and following is not None:
+                        if right < reach:
+                            pairs.append((previous.corrected[left], following.corrected[right]))
+                        if left < reach:
+                            pairs.append((previous.corrected[right], following.corrected[left]))
+                    for a, b in pairs:
+                        if best is None or abs(a - b) < best[0]:
+                            best = (abs(a - b), a, b)
+                if best is not None:
+                    value = (best[1] + best[2] + 1) >> 1
+                elif left_ok:
+                    value = y[left]
+                elif right_ok:
+                    value = y[right]
+                elif last_value is not None:
+                    value = last_value
+                else:
+                    value = y[column]
+                values.append(value)
+                repaired.append(1)
+                last_value = value
+        self.output = (values, repaired)
+        return self.output
+
+
+class Pending:
+    def __init__(self, opcode, edge, words):
+        self.opcode = opcode
+        self.edge = edge
+        self.words = words
+        self.access_from = None
+        self.run_at = None
+        self.reply = None
+        self.ready = None
+        self.ready_range = None
+        self.started = None
+        self.finished = None
+
+
+# ---------------------------------------------------------------------------
+# Model
+# ---------------------------------------------------------------------------
+
+
+class Model:
+    def __init__(self, fifo_depth=FIFO_DEPTH, strict=True):
+        self.fifo_depth = fifo_depth
+        self.strict = strict
+        self.edge = 0
+        self.epoch = 0
+        self.in_reset = False
+        self.release_edge = None
+        self.reset_low = 0
+        self.reset_edges = []
+        self.issues = []
+        self.departures = []
+        self.output_lines = []
+        self.replies = []
+        self.register_reads = []
+        self.counter_events = []
+        self.table_accesses = []
+        self.good_packets = []
+        self.condition = []
+        self.release_edges = []
+        self.accepted_starts = []
+        self.ready_low_edges = set()
+        self.accepted = 0
+        self.misframed = 0
+        self._clear()
+
+    # -----------------------------------------------------------------------
+    # Reset
+    # -----------------------------------------------------------------------
+
+    def _clear(self):
+        self.registers = {name: value for _, name, value, _ in REGISTERS}
+        self.datapath = {name: self.registers[name] for name in DATAPATH}
+        self.datapath_queue = deque()
+        self.counters = {name: 0 for _, name in COUNTERS}
+        self.gain = [0x4000] * LINE_SAMPLES
+        self.offset = [0] * LINE_SAMPLES
+        self.mean = [0] * LINE_SAMPLES
+        self.msq = [0] * LINE_SAMPLES
+        self.flag = [0] * LINE_SAMPLES
+        self.average = [0] * 32
+        self.settle_count = 0
+        self.synchronized = False
+        self.ingress_state = "idle"
+        self.receiving = None
+        self.packet_words = []
+        self.last_accepted = None
+        self.waiting = None
+        self.band_a_busy_until = -1
+        self.stored_flags_until = -1
+        self.timeline = deque()
+        self.fifo = deque()
+        self.out_valid = False
+        self.out_beat = None
+        self.reply_queue = deque()
+        self.pending = None
+
+    def _reset(self, edge):
+        if self.pending is not None:
+            self._issue(edge, "reset while a packet's access or reply is pending")
+        for reply in self.replies:
+            if reply.finished is not None and edge - reply.finished <= 8:
+                self._issue(edge, "reset within 8 edges of a reply's end")
+        self.epoch += 1
+        self.in_reset = True
+        self.reset_low = 0
+        self.reset_edges.append(edge)
+        if self.receiving is not None:
+            self._finish_corrected(self.receiving)
+            self.receiving.status = "cut"
+        self._clear()
+
+    def _issue(self, edge, text):
+        self.issues.append((edge, text))
+        if self.strict:
+            raise Unspecified("edge %d: %s" % (edge, text))
+
+    # -----------------------------------------------------------------------
+    # One edge
+    # -----------------------------------------------------------------------
+
+    def step(self, word):
+        edge = self.edge
+        self.edge += 1
+        if (word >> 16) & 1:
+            raise ValueError("the end marker is not applied")
+        rst_n = (word >> 23) & 1
+        tready = (word >> 22) & 1
+        if not rst_n:
+            if not self.in_reset:
+                self._reset(edge)
+            self.reset_low += 1
+            self.condition.append((False, None))
+            return
+        if self.release_edge is None or self.in_reset:
+            if not self.in_reset:
+                raise Unspecified("the stimulus must begin with a reset")
+            if self.reset_low < 2:
+                self._issue(edge, "reset shorter than two edges")
+            self.in_reset = False
+            self.release_edge = edge
+            self.release_edges.append(edge)
+        if edge < self.release_edge + SYNC_EDGES:
+            self.condition.append((False, None))
+            return
+        if not tready:
+            self.ready_low_edges.add(edge)
+        self._egress(edge, tready)
+        self._ingress(edge, (word >> 21) & 1, (word >> 20) & 1, (word >> 17) & 7, word & 0xFFFF)
+        self._timeline(edge)
+        self._table_access(edge)
+
+    def run(self, words):
+        for word in words:
+            self.step(word)
+        return self
+
+    # -----------------------------------------------------------------------
+    # Ingress
+    # -----------------------------------------------------------------------
+
+    def _ingress(self, edge, tvalid, tlast, tuser, tdata):
+        if self.ingress_state == "line":
+            self._line_sample(edge, tvalid, tlast, tuser, tdata)
+            return
+        if self.ingress_state == "packet":
+            self._packet_word(edge, tvalid, tlast, tuser, tdata)
+            return
+        if not tvalid:
+            self.synchronized = True
+            return
+        if not self.synchronized:
+            self.synchronized = bool(tlast)
+            return
+        kind = tuser >> 1
+        if kind == PACKET:
+            self.packet_words = []
+            self.ingress_state = "packet"
+            self._packet_word(edge, tvalid, tlast, tuser, tdata)
+            return
+        if edge < self.release_edge + ACCEPT_DELAY:
+            self._count("DROPPED", edge)
+            self.synchronized = bool(tlast)
+            return
+        if self.last_accepted is not None and edge - self.last_accepted.start < MIN_PERIOD:
+            self._count("FRAMING", edge)
+            self.synchronized = bool(tlast)
+            return
+        self._accept(edge, kind)
+        self._line_sample(edge, tvalid, tlast, tuser, tdata)
+
+    def _accept(self, edge, kind):
+        while self.datapath_queue and self.datapath_queue[0][0] <= edge:
+            _, name, value = self.datapath_queue.popleft()
+            self.datapath[name] = value
+        shadow = dict(self.datapath)
+        timeout = max(shadow["TIMEOUT"], MIN_PERIOD)
+        line = Line(edge, kind, self.epoch, shadow, timeout, self.settle_count, self.last_accepted)
+        previous = self.last_accepted
+        if previous is not None and previous.released:
+            limit = previous.base + STORED_FLAGS
+            if abs(edge - limit) <= 16:
+                self._issue(edge, "line starts near the end of a released line's output")
+            line.no_flag_decisions = edge <= limit
+        if self.waiting is not None:
+            self._start_output(self.waiting, edge, line)
+        self.waiting = line
+        self.last_accepted = line
+        self.receiving = line
+        self.ingress_state = "line"
+        self.accepted += 1
+        self.accepted_starts.append((edge, kind))
+
+    def _line_sample(self, edge, tvalid, tlast, tuser, tdata):
+        line = self.receiving
+        index = line.delivered
+        if not tvalid:
+            self._misframe(edge, line, index)
+            self.synchronized = True
+            return
+        broken = ((tuser & 1) != ((index >> 10) & 1) or (tuser >> 1) != line.kind
+                  or (tlast and index != LINE_SAMPLES - 1) or (index == LINE_SAMPLES - 1 and not tlast))
+        if broken:
+            self._misframe(edge, line, index)
+            self.synchronized = bool(tlast)
+            return
+        line.raw.append(tdata)
+        if index == LINE_SAMPLES - 1:
+            self._complete(edge, line)
+            self.synchronized = True
+
+    def _packet_word(self, edge, tvalid, tlast, tuser, tdata):
+        if not tvalid:
+            self._count("BAD_PACKETS", edge)
+            self.ingress_state = "idle"
+            self.synchronized = True
+            return
+        if tuser >> 1 != PACKET:
+            self._count("BAD_PACKETS", edge)
+            self.ingress_state = "idle"
+            self.synchronized = bool(tlast)
+            return
+        self.packet_words.append(tdata)
+        if len(self.packet_words) > 6:
+            self._count("BAD_PACKETS", edge)
+            self.ingress_state = "idle"
+            self.synchronized = bool(tlast)
+            return
+        if tlast:
+            self.ingress_state = "idle"
+            self.synchronized = True
+            self._packet(edge, self.packet_words)
+
+    # -----------------------------------------------------------------------
+    # Line end, write-back and statistics
+    # -----------------------------------------------------------------------
+
+    def _finish_corrected(self, line):
+        gain = self.gain
+        offset = self.offset
+        line.corrected = [correct(raw, offset[s], gain[s]) for s, raw in enumerate(line.raw)]
+
+    def _complete(self, edge, line):
+        self._finish_corrected(line)
+        line.status = "complete"
+        self._write_back(line, LINE_SAMPLES)
+        if line.kind == OPEN:
+            self.settle_count = min(self.settle_count + 1, 255)
+            self.counter_events.append(("STATUS", edge))
+        self.band_a_busy_until = edge + BAND_A_TAIL
+        self.receiving = None
+        self.ingress_state = "idle"
+
+    def _misframe(self, edge, line, index):
+        self._count("FRAMING", edge)
+        self._finish_corrected(line)
+        line.status = "misframed"
+        line.error = index
+        self.misframed += 1
+        self._write_back(line, max(0, index - WRITEBACK_CUT))
+        self.band_a_busy_until = edge + BAND_A_TAIL
+        self.receiving = None
+        self.ingress_state = "idle"
+        if self.waiting is line:
+            self.waiting = None
+        before = line.previous
+        if before is not None and before.next is line:
+            self.stored_flags_until = max(self.stored_flags_until, before.base + STORED_FLAGS)
+
+    def _write_back(self, line, cut):
+        shadow = line.shadow
+        control = shadow["CONTROL"]
+        shifts = shadow["SHIFTS"]
+        y = line.corrected
+        if line.kind == DARK and control & 1:
+            shift = shifts & 15
+            offset = self.offset
+            for s in range(cut):
+                offset[s] = offset_update(offset[s], line.raw[s], shift)
+        if line.kind != OPEN:
+            return
+        if control & 4:
+            judge = line.settle >= shadow["SETTLE"] and not line.no_flag_decisions
+            self._statistics(line, cut, judge)
+        if control & 2:
+            shift = (shifts >> 4) & 15
+            target = shadow["TARGET"]
+            gain = self.gain
+            for s in range(cut):
+                gain[s] = gain_update(gain[s], y[s], target, shift)
+
+    def _statistics(self, line, cut, judge):
+        shadow = line.shadow
+        shift = (shadow["SHIFTS"] >> 8) & 15
+        flag_on = shadow["FLAG_ON"]
+        flag_off = shadow["FLAG_OFF"]
+        flag_floor = shadow["FLAG_FLOOR"]
+        mean_limit = shadow["MEAN_LIMIT"]
+        y = line.corrected
+        flags_read = list(self.flag)
+        mean = self.mean
+        msq = self.msq
+        flag = self.flag
+        for row in range(32):
+            average = self.average[row]
+            on_level, off_level = flag_levels(average, flag_on, flag_off, flag_floor)
+            total = 0
+            for pixel in range(64):
+                s = 64 * row + pixel
+                if s >= cut:
+                    break
+                left = pixel > 0 and not flags_read[s - 1]
+                right = pixel < 63 and not flags_read[s + 1]
+                if left and right:
+                    reference = (y[s - 1] + y[s + 1] + 1) >> 1
+                elif left:
+                    reference = y[s - 1]
+                elif right:
+                    reference = y[s + 1]
+                else:
+                    total += average
+                    continue
+                residual = clamp(y[s] - reference, -2048, 2047)
+                new_mean = mean_update(mean[s], residual, shift)
+                new_msq = msq_update(msq[s], residual, shift)
+                new_flag = flags_read[s]
+                if judge:
+                    if not new_flag and (new_msq > on_level or abs(new_mean) > mean_limit):
+                        new_flag = 1
+                    elif new_flag and new_msq < off_level and abs(new_mean) <= (mean_limit >> 1):
+                        new_flag = 0
+                mean[s] = new_mean
+                msq[s] = new_msq
+                flag[s] = new_flag
+                total += average if new_flag else new_msq
+            if 64 * row + 63 < cut:
+                self.average[row] = total >> 6
+
+    # -----------------------------------------------------------------------
+    # Output timeline
+    # -----------------------------------------------------------------------
+
+    def _start_output(self, line, edge, following):
+        line.base = edge
+        line.next = following
+        line.released = following is None
+        line.flags = list(self.flag)
+        self.timeline.append(line)
+        if line.released:
+            self.stored_flags_until = max(self.stored_flags_until, edge + STORED_FLAGS)
+
+    def _timeline(self, edge):
+        line = self.waiting
+        if line is not None and line.status == "complete" and edge == line.start + line.timeout:
+            self._start_output(line, edge, None)
+            self.waiting = None
+
+    # -----------------------------------------------------------------------
+    # Egress
+    # -----------------------------------------------------------------------
+
+    def _egress(self, edge, tready):
+        fifo = self.fifo
+        held = len(fifo)
+        line_in_register = self.out_valid and self.out_beat[0] == "line"
+        if self.out_valid and tready:
+            self._depart(edge, self.out_beat)
+            self.out_valid = False
+        # A line counts as in the window from the start of its output timeline, so a reply cannot
+        # start in the nine edges before the line's first window load.
+        head = self.timeline[0] if self.timeline else None
+        in_window = head is not None and head.base <= edge <= head.base + WINDOW_SPAN
+        enabled = edge >= self.release_edge + ACCEPT_DELAY
+        clear = enabled and not in_window and held == 0 and not line_in_register
+        waiting_start = self.waiting.start if self.waiting is not None else None
+        self.condition.append((clear, waiting_start))
+        if not self.out_valid:
+            pending = self.pending
+            if self.reply_queue:
+                self._load_reply(edge)
+            elif held > 0:
+                self.out_beat = fifo.popleft()
+                self.out_valid = True
+            elif (pending is not None and pending.reply is not None and pending.started is None
+                  and edge >= pending.ready and clear
+                  and (waiting_start is None
+                       or edge - waiting_start <= REPLY_LIMIT - len(pending.reply))):
+                pending.started = edge
+                self.reply_queue.extend(pending.reply)
+                self._load_reply(edge)
+        if self.reply_queue or (self.out_valid and self.out_beat[0] == "reply"):
+            if held > 0:
+                self._issue(edge, "reply holds the output register while line samples wait")
+        if head is not None and head.base + WINDOW_TO_FIFO <= edge <= head.base + WINDOW_SPAN:
+            position = edge - head.base - WINDOW_TO_FIFO
+            if not head.truncated:
+                if held >= self.fifo_depth:
+                    self._issue(edge, "line sample arrives at a full FIFO")
+                # The occupancy before this edge's pop decides the closing beat.
+                closing = held >= self.fifo_depth - 1 and position != LINE_POSITIONS - 1
+                fifo.append(("line", head, position, closing))
+                if closing:
+                    head.truncated = True
+                    self._count("OVERFLOWS", edge)
+            if position == LINE_POSITIONS - 1:
+                self.timeline.popleft()
+
+    def _load_reply(self, edge):
+        pending = self.pending
+        index = len(pending.reply) - len(self.reply_queue)
+        word = self.reply_queue.popleft()
+        self.out_beat = ("reply", pending, index, word)
+        self.out_valid = True
+
+    def _depart(self, edge, beat):
+        self.departures.append((edge, beat))
+        if beat[0] == "line":
+            _, line, position, _ = beat
+            if position == 0:
+                self.output_lines.append(line)
+        else:
+            _, pending, index, _ = beat
+            if index == len(pending.reply) - 1:
+                pending.finished = edge
+                self.pending = None
+
+    # -----------------------------------------------------------------------
+    # Configuration packets
+    # -----------------------------------------------------------------------
+
+    def _count(self, name, edge):
+        self.counters[name] = min(self.counters[name] + 1, 0xFFFF)
+        self.counter_events.append((name, edge))
+
+    def _packet_valid(self, words):
+        header = words[0]
+        opcode = header >> 12
+        if opcode not in PACKET_WORDS or len(words) != PACKET_WORDS[opcode]:
+            return False
+        if crc16_words(words[:-1]) != words[-1]:
+            return False
+        if opcode in (REG_WRITE, REG_READ):
+            return (header >> 8) & 0xF == 0
+        if (header >> 11) & 1:
+            return False
+        if opcode == TABLE_READ:
+            count = words[1]
+            first = header & 0x7FF
+            return count >> 3 == 0 and 1 <= count <= 7 and first + count - 1 <= LINE_SAMPLES - 1
+        return True
+
+    def _packet(self, edge, words):
+        if not self._packet_valid(words):
+            self._count("BAD_PACKETS", edge)
+            return
+        self.good_packets.append(edge)
+        if self.pending is not None:
+            self._count("BUSY_PACKETS", edge)
+            return
+        opcode = words[0] >> 12
+        pending = Pending(opcode, edge, list(words))
+        self.replies.append(pending)
+        if opcode in (REG_WRITE, REG_READ):
+            address = words[0] & 0xFF
+            if opcode == REG_WRITE:
+                self._register_write(edge, address, words[1])
+            value = self._register_read(edge, address)
+            pending.reply = with_crc([words[0], value])
+            pending.ready = edge + 4
+            pending.ready_range = (edge + 1, edge + 16)
+        else:
+            pending.access_from = max(edge + 1, self.release_edge + SWEEP_DONE)
+        self.pending = pending
+
+    def _register_write(self, edge, address, value):
+        for reg_address, name, _, mask in REGISTERS:
+            if reg_address == address:
+                if mask:
+                    self.registers[name] = value & mask
+                    if name in DATAPATH:
+                        self.datapath_queue.append((edge + WRITE_VISIBLE, name, value & mask))
+                return
+        for reg_address, name in COUNTERS:
+            if reg_address == address:
+                self.counters[name] = 0
+                self.counter_events.append((name, edge))
+
+    def _register_read(self, edge, address):
+        self.register_reads.append((edge, address))
+        for reg_address, name, _, _ in REGISTERS:
+            if reg_address == address:
+                return self.registers[name]
+        for reg_address, name in COUNTERS:
+            if reg_address == address:
+                return self.counters[name]
+        if address == STATUS_ADDRESS:
+            busy = edge < self.release_edge + ACCEPT_DELAY
+            judged = self.settle_count >= self.registers["SETTLE"]
+            return int(busy) | (int(self.synchronized) << 1) | (int(judged) << 2)
+        return 0
+
+    def _table_access(self, edge):
+        pending = self.pending
+        if pending is None or pending.access_from is None or pending.run_at is not None:
+            return
+        if edge < pending.access_from or self.receiving is not None:
+            return
+        if edge <= self.band_a_busy_until or edge <= self.stored_flags_until:
+            return
+        pending.run_at = edge
+        header = pending.words[0]
+        first = header & 0x7FF
+        if pending.opcode == TABLE_WRITE:
+            word = 0
+            for part in pending.words[1:5]:
+                word = (word << 16) | part
+            gain, offset, mean, msq, flag = unpack_word(word)
+            self.gain[first] = gain
+            self.offset[first] = offset
+            self.mean[first] = mean
+            self.msq[first] = msq
+            self.flag[first] = flag
+            pending.reply = with_crc([header])
+            pending.ready = edge + 2
+            self.table_accesses.append((pending.access_from, edge, True))
+        else:
+            count = pending.words[1]
+            reply = [header]
+            for s in range(first, first + count):
+                word = pack_word(self.gain[s], self.offset[s], self.mean[s], self.msq[s], self.flag[s])
+                reply += [(word >> 48) & 0xFFFF, (word >> 32) & 0xFFFF, (word >> 16) & 0xFFFF,
+                          word & 0xFFFF]
+            pending.reply = with_crc(reply)
+            pending.ready = edge + 2 + count
+            self.table_accesses.append((pending.access_from, edge, False))
+        pending.ready_range = (edge + 1, edge + 24)
+
+    # -----------------------------------------------------------------------
+    # Results
+    # -----------------------------------------------------------------------
+
+    def finish(self):
+        if self.receiving is not None or self.waiting is not None or self.timeline:
+            raise Unspecified("the run ends with a line still in flight")
+        if self.fifo or self.out_valid or self.pending is not None:
+            raise Unspecified("the run ends with output or a reply still pending")
+        self._check_register_reads()
+        self._check_table_accesses()
+        self._check_replies()
+        line_beats = []
+        reply_beats = []
+        latency = None
+        for edge, beat in self.departures:
+            if beat[0] == "reply":
+                _, pending, index, word = beat
+                last = index == len(pending.reply) - 1
+                reply_beats.append(beat_word(word, start=int(index == 0), reply=1, tlast=int(last)))
+                continue
+            _, line, position, closing = beat
+            values, repaired = line.repair()
+            last = position == LINE_POSITIONS - 1
+            line_beats.append(beat_word(values[position], start=int(position == 0),
+                                        repaired=repaired[position], truncated=int(closing),
+                                        tlast=int(last or closing)))
+            column = POSITION_COLUMN[position]
+            if column is not None:
+                beyond = edge - (line.start + column) - (line.base - line.start)
+                latency = beyond if latency is None else max(latency, beyond)
+        self.line_beats = line_beats
+        self.reply_beats = reply_beats
+        self.latency = latency
+        return self
+
+    # -----------------------------------------------------------------------
+    # Cases whose outcome depends on latencies the specification leaves open
+    # -----------------------------------------------------------------------
+
+    def _check_register_reads(self):
+        watched = {address: name for address, name in COUNTERS}
+        watched[STATUS_ADDRESS] = "STATUS"
+        for edge, address in self.register_reads:
+            name = watched.get(address)
+            if name is None:
+                continue
+            for event, event_edge in self.counter_events:
+                if event == name and abs(event_edge - edge) <= 8 and event_edge != edge:
+                    self._issue(edge, "read of %s within 8 edges of a change" % name)
+            if name == "STATUS":
+                for release in self.release_edges:
+                    if abs(edge - (release + ACCEPT_DELAY)) <= 8:
+                        self._issue(edge, "STATUS read near the end of the sweep")
+
+    def _check_table_accesses(self):
+        for ready, edge, is_write in self.table_accesses:
+            for line_start, kind in self.accepted_starts:
+                near = edge - 2 <= line_start <= edge + 24 or ready - 2 <= line_start <= ready + 24
+                if near and (is_write or kind != OBJECT):
+                    self._issue(edge, "table access within 24 edges of a line start")
+            for line in self.output_lines:
+                if is_write and line.released and line.base - 24 <= edge <= line.base:
+                    self._issue(edge, "table write just before a line's release")
+
+    def _reply_start(self, ready, words, limit):
+        for edge in range(ready, limit):
+            clear, waiting_start = self.condition[edge]
+            if clear and (waiting_start is None or edge - waiting_start <= REPLY_LIMIT - words):
+                return edge
+        return None
+
+    def _check_replies(self):
+        for pending in self.replies:
+            if pending.started is None:
+                continue
+            words = len(pending.reply)
+            low, high = pending.ready_range
+            limit = len(self.condition)
+            first = self._reply_start(low, words, limit)
+            last = self._reply_start(high, words, limit)
+            if first is None or last is None:
+                self._issue(pending.edge, "reply start cannot be bounded")
+                continue
+            moves = False
+            for edge in range(first, min(last + 3, limit)):
+                clear, waiting_start = self.condition[edge]
+                if not (clear and (waiting_start is None
+                                   or edge - waiting_start <= REPLY_LIMIT - words)):
+                    moves = True
+                    break
+            if moves:
+                for edge in range(first, last + words + 8):
+                    if edge in self.ready_low_edges:
+                        self._issue(pending.edge, "reply of uncertain start may meet a stall")
+                        break
+            end_low = first + words - 16
+            end_high = pending.finished + (last - pending.started) + 8
+            for packet_edge in self.good_packets:
+                if packet_edge != pending.edge and end_low <= packet_edge <= end_high:
+                    self._issue(packet_edge, "packet arrives near the end of the previous reply")
+            for reset in self.reset_edges:
+                if pending.edge < reset <= end_high:
+                    self._issue(reset, "reset near the end of a reply")
+
+    def meta_entries(self, phases=None):
+        entries = []
+        for line in self.output_lines:
+            phase = 0
+            if phases is not None:
+                for number, (low, high) in enumerate(phases, start=1):
+                    if low <= line.start < high:
+                        phase = number
+            period = line.base - line.start
+            entries.append((phase << 56) | (period << 32) | line.start)
+        return entries
+
+    def summary(self):
+        return {
+            "edges": self.edge,
+            "lines": len(self.output_lines),
+            "line_beats": len(self.line_beats),
+            "reply_beats": len(self.reply_beats),
+            "replies": sum(1 for p in self.replies if p.finished is not None),
+            "accepted": self.accepted,
+            "misframed": self.misframed,
+            "released": sum(1 for line in self.output_lines if line.released),
+            "truncated": sum(1 for line in self.output_lines if line.truncated),
+            "resets": len(self.reset_edges),
+            "latency": self.latency,
+            "counters": dict(self.counters),
+        }
+
+    def table_word(self, s):
+        return pack_word(self.gain[s], self.offset[s], self.mean[s], self.msq[s], self.flag[s])
+
+
+# ---------------------------------------------------------------------------
+# Stimulus files
+# ---------------------------------------------------------------------------
+
+
+def read_hex_file(path):
+    words = []
+    with open(path) as handle:
+        for text in handle:
+            text = text.split("//", 1)[0].strip()
+            if text:
+                words.append(int(text, 16))
+    return words
+
+
+def run_stimulus(words, strict=True):
+    if not words or not (words[-1] >> 16) & 1:
+        raise ValueError("stimulus has no end marker")
+    return Model(strict=strict).run(words[:-1]).finish()
+
+
+# ---------------------------------------------------------------------------
+# Self-test
+# ---------------------------------------------------------------------------
+
+
+def self_test():
+    checks = [
+        ("CRC-16/IBM-3740 check value", hex(crc16_bytes(b"123456789")), hex(0x29B1)),
+        ("corrector 10,000 / 100.5 / 2.0", correct(10000, 1608, 32768), 19799),
+        ("corrector >>18 half rounds up", correct(1, 0, 8192), 1),
+        ("corrector >>18 below half", correct(1, 0, 8191), 0),
+        ("corrector saturates", correct(65535, 0, 65535), 65535),
+        ("corrector clamps negative", correct(5, 100, 32768), 0),
+        ("offset k_o half rounds up", offset_update(14, 1, 2), 15),
+        ("offset k_o negative half", offset_update(18, 1, 2), 18),
+        ("offset k_o = 0 takes 16 x", offset_update(1608, 400, 0), 6400),
+        ("gain 15+k_g half rounds up", gain_update(16384, 32767, 32768, 0), 16385),
+        ("gain 15+k_g negative half", gain_update(16384, 32769, 32768, 0), 16384),
+        ("gain saturates high", gain_update(65535, 0, 65535, 0), 65535),
+        ("gain clamps at zero", gain_update(100, 65535, 0, 0), 0),
+        ("gain k_g = 1 half rounds up", gain_update(32768, 32767, 32768, 1), 32769),
+        ("mean k_s half rounds up", mean_update(0, 3, 1), 2),
+        ("mean k_s negative half", mean_update(0, -3, 1), -1),
+        ("msq k_s half rounds up", msq_update(0, 16, 1), 1),
+        ("msq of a saturated square", msq_update(0, -2048, 0), 32767),
+        ("flag levels", flag_levels(375, 0x80, 0x40, 0x40), (3000, 1500)),
+        ("word packing", unpack_word(pack_word(0x4000, 1608, -5, 300, 1)), (0x4000, 1608, -5, 300, 1)),
+    ]
+    checks += cycle_checks()
+    failed = 0
+    for name, got, expected in checks:
+        status = "ok  " if got == expected else "FAIL"
+        if got != expected:
+            failed += 1
+        print("%s %-34s %s (expected %s)" % (status, name, got, expected))
+    print("self-test %s: %d of %d" % ("passed" if not failed else "FAILED", len(checks) - failed,
+                                      len(checks)))
+    return 1 if failed else 0
+
+
+def cycle_checks():
+    words = [stimulus_word(rst_n=0)] * 2 + [stimulus_word()] * 2100
+    request = with_crc([(REG_READ << 12) | REGISTER_ADDRESS["ID"]])
+    for index, part in enumerate(request):
+        words.append(stimulus_word(tvalid=1, tlast=int(index == len(request) - 1), tuser=6,
+                                   tdata=part))
+    words += [stimulus_word()] * 40
+    for s in range(LINE_SAMPLES):
+        words.append(stimulus_word(tvalid=1, tlast=int(s == LINE_SAMPLES - 1),
+                                   tuser=(DARK << 1) | (s >> 10), tdata=100))
+    words += [stimulus_word()] * 4400
+    model = Model().run(words).finish()
+    reply = [beat_word(0x2000, start=1, reply=1), beat_word(0x5D9C, reply=1),
+             beat_word(crc16_words([0x2000, 0x5D9C]), reply=1, tlast=1)]
+    values = sorted(set(beat & 0xFFFF for beat in model.line_beats))
+    repaired = sum((beat >> 17) & 1 for beat in model.line_beats)
+    return [("REG_READ ID reply after the sweep", [hex(beat) for beat in model.reply_beats],
+             [hex(beat) for beat in reply]),
+            ("flat dark line released alone", (len(model.line_beats), values, repaired),
+             (LINE_POSITIONS, [100], 30))]
+
+
+def main():
+    parser = argparse.ArgumentParser(description="sarmiento_dpc reference model")
+    parser.add_argument("--self-test", action="store_true", help="run the known-answer checks")
+    parser.add_argument("stimulus", nargs="?", help="a RUN.stim file to run")
+    arguments = parser.parse_args()
+    if arguments.self_test:
+        return self_test()
+    if arguments.stimulus is None:
+        parser.error("give --self-test or a stimulus file")
+    model = run_stimulus(read_hex_file(arguments.stimulus))
+    for key, value in model.summary().items():
+        print("%-12s %s" % (key, value))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
