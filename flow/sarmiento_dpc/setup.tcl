@@ -1,0 +1,81 @@
+# ---------------------------------------------------------------------------
+# setup.tcl  sarmiento_dpc flow settings by stage
+# ---------------------------------------------------------------------------
+
+set design          sarmiento_dpc
+set threads         8
+set sdc_func        constraints/sarmiento_dpc_func.sdc
+set sdc_shift       constraints/sarmiento_dpc_shift.sdc
+
+# ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+
+set abc_period_ps   8333
+set abc_driver      sg13g2_buf_4
+set abc_load_ff     6.0
+set gate_cell       sg13g2_slgcp_1
+set gate_min_flops  8
+set flop_cell       sg13g2_dfrbpq_1
+set scan_flop_cell  sg13g2_sdfrbpq_1
+set scan_enable     scan_en
+set scan_stitched   0
+
+# dfflibmap and ABC get one flop and no latch, gate or delay cell. The ICG comes from clockgate.
+set synth_dont_use {
+    sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_1 sg13g2_dfrbp_2 sg13g2_dfrbpq_2
+    sg13g2_sdfbbp_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
+}
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+
+set utilization     0.52
+set aspect          1.5
+set die_margin_x    10.08
+set die_margin_y    11.34
+set site            CoreSite
+set row_height      3.78
+set site_width      0.48
+set slot_channel    40.0
+set row_gap         9.00
+set macro_halo      5.0
+set pin_layer_h     Metal3
+set pin_layer_v     Metal2
+
+# Cells of band B and of the east column; everything else sits in band A
+set band_b_units    {u_line_store u_repair}
+set east_units      {u_egress}
+
+# ---------------------------------------------------------------------------
+# Power grid
+# ---------------------------------------------------------------------------
+
+# VDD and VSS straps alternate 50 um apart, so every 100 um of the block has one of each. The
+# chip's TopMetal2 runs horizontally and crosses all of them wherever its straps are placed.
+set rail_width      0.44
+set strap_layer     TopMetal1
+set strap_width     6.0
+set strap_pitch     100.0
+set strap_offset    20.0
+set stripe_width    2.0
+set stripe_pitch    18.9
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+
+set place_density   0.60
+set gate_row        1
+set dont_use        {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_slgcp_1}
+set signal_layers   Metal2-Metal5
+
+# ---------------------------------------------------------------------------
+# Reports
+# ---------------------------------------------------------------------------
+
+set multiplier_cells {*multiplier*}
+set fifo_cells      {u_egress.*}
+set crossing_from   {u_correct.*}
+set crossing_to     {u_repair.*}
