@@ -23,7 +23,7 @@
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "bench": {
     "top": "tb_sarmiento_dpc",
-    "files": ["tb/tb_sram_port_check.sv", "tb/tb_sarmiento_dpc.sv"],
+    "files": ["tb/tb_sarmiento_dpc.sv"],
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 2,

@@ -16,7 +16,7 @@ ROW_SAMPLES    = 1024
 ROW_POSITIONS  = 1039
 LINE_POSITIONS = 2078
 MIN_PERIOD     = 2112
-FIFO_DEPTH     = 64
+FIFO_DEPTH     = 96
 
 SYNC_EDGES     = 2       # edges R and R+1 are still inside the reset synchronizer
 SWEEP_DONE     = 2050    # first edge after the 2,048 sweep writes

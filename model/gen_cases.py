@@ -493,7 +493,8 @@ def run_backpressure():
         kind = dpc.OBJECT if index % 2 else dpc.OPEN
         raw = detector.object_line(noise, index) if kind == dpc.OBJECT else detector.open_line(noise)
         stim.line(kind, raw, at=line_start)
-    departure = [starts[index + 1] + 15 for index in range(len(starts) - 1)]
+    # a line leaves when the next one arrives, or at the time-out of 2112
+    departure = [min(starts[index + 1], starts[index] + 2112) + 15 for index in range(len(starts) - 1)]
 
     # short stalls that the FIFO absorbs, and one of 40 cycles
     stall = Random(17)
@@ -505,8 +506,10 @@ def run_backpressure():
             edge += length + stall.integer(150, 400)
     stim.hold_ready_low(departure[3] + 600, departure[3] + 639)
 
-    # the serializer holds tready low for the last 70 samples of one line
+    # the serializer holds tready low for the last 70 samples of one line, which the FIFO absorbs,
+    # and for the last 120 of a later one, which overflows it
     stim.hold_ready_low(departure[5] + dpc.LINE_POSITIONS - 70, departure[5] + dpc.LINE_POSITIONS + 10)
+    stim.hold_ready_low(departure[6] + dpc.LINE_POSITIONS - 120, departure[6] + dpc.LINE_POSITIONS + 10)
     stim.idle(4400)
     stim.packet(register_read("OVERFLOWS"))
     stim.idle(200)

@@ -41,13 +41,25 @@ module dpc_line_store (
     // Word packing
     // -----------------------------------------------------------------------
 
-    reg  [47:0] packed_lanes;
+    // One register per lane: the mutant flow's netlist of an indexed part-select write is
+    // simulated wrongly by Verilator 5.046.
+    reg  [15:0] lane0;
+    reg  [15:0] lane1;
+    reg  [15:0] lane2;
+    wire [47:0] packed_lanes    = {lane2, lane1, lane0};
 
     always @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
-            packed_lanes <= 48'd0;
-        end else if (store_write_valid & (store_write_index[1:0] != 2'd3)) begin
-            packed_lanes[16 * store_write_index[1:0] +: 16] <= store_write_data;
+            lane0 <= 16'd0;
+            lane1 <= 16'd0;
+            lane2 <= 16'd0;
+        end else if (store_write_valid) begin
+            case (store_write_index[1:0])
+                2'd0:    lane0 <= store_write_data;
+                2'd1:    lane1 <= store_write_data;
+                2'd2:    lane2 <= store_write_data;
+                default: ;
+            endcase
         end
     end
 

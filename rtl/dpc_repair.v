@@ -183,7 +183,12 @@ module dpc_repair (
                 tag_present[rotated_buffer] <= 1'b0;
             end else if (cross_last) begin
                 tag_present[store_write_buffer]           <= 1'b1;
-                tag_type[2 * store_write_buffer +: 2]     <= cross_type;
+                case (store_write_buffer)
+                    2'd0:    tag_type[1:0] <= cross_type;
+                    2'd1:    tag_type[3:2] <= cross_type;
+                    2'd2:    tag_type[5:4] <= cross_type;
+                    default: ;
+                endcase
             end
         end
     end

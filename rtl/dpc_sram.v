@@ -53,6 +53,13 @@ module dpc_sram (
         end
     end
 
+    // no read and write on one edge
+    always @(posedge clk) begin
+        if (reset_n) begin
+            assert (!(read && write));
+        end
+    end
+
     // -----------------------------------------------------------------------
     // Read data register at the macro pins
     // -----------------------------------------------------------------------

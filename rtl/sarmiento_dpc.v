@@ -3,7 +3,7 @@
 // ---------------------------------------------------------------------------
 
 module sarmiento_dpc #(
-    parameter FIFO_DEPTH = 64
+    parameter FIFO_DEPTH = 96
 ) (
     input  wire        clk,
     input  wire        rst_n,

@@ -25,3 +25,12 @@ sdc  = ["constraints/sarmiento_dpc_func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/sarmiento_dpc_shift.sdc"]
+
+# ---------------------------------------------------------------------------
+# Faults special to this design
+# ---------------------------------------------------------------------------
+
+# The bank assertion of dpc_sram must stop the bench when a read meets a write-back.
+[[fault]]
+patch = "tests/faults/sram_read_write.patch"
+fails = "bench"

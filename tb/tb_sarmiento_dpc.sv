@@ -67,13 +67,6 @@ module tb_sarmiento_dpc;
     .m_axis_tready (m_axis_tready)
   );
 
-  bind RM_IHPSG13_1P_512x64_c2_bm_bist tb_sram_port_check u_port_check (
-    .clock         (A_CLK),
-    .memory_enable (A_MEN),
-    .write_enable  (A_WEN),
-    .read_enable   (A_REN)
-  );
-
   // ---------------------------------------------------------------------------
   // Case files
   // ---------------------------------------------------------------------------
