@@ -189,7 +189,9 @@ Type different from the line's first        that sample
 A misframed line is counted once in FRAMING. It is not output, and its line buffer tag stays clear, so it
 is absent as line N-1 later. Samples j - 9 and later are not written back (specification, section 5.3),
 and its module averages from the module row holding sample j - 9 on are not updated. As line N+1 of the
-previous line's window it is present for columns below j. The ingress loses synchronization at j, and a
+previous line's window it is present for columns below j. A line misframed at its first sample still
+takes a line buffer, counts as the previous accepted line for the 2,112-cycle rule, and is line N+1
+with no columns delivered. The ingress loses synchronization at j, and a
 line that follows a bubble without the blanking therefore starts too early and is ignored.
 
 7. Order of requests
@@ -201,7 +203,7 @@ Requests that can meet on one address or resource have the outcomes given in the
 Requests                                      Outcome
 ============================================  ===========================================================
 Host table access and a line's write-backs    The access runs only when no line is in band A (from its
-                                              first sample to 12 cycles after its last), so it is
+                                              first sample to 17 cycles after its last), so it is
                                               ordered after the last write-back of the previous line
                                               and before the next line's first read
 Host table write and a parked word            The write also updates a parked word at the same address,
@@ -237,7 +239,8 @@ when FIFO_DEPTH - 1 entries are held (counted before that edge's read), and is n
 is written as a closing beat with m_axis_tlast and truncated set. The closing beat carries that
 position's data, repaired bit and start bit. The rest of that line is discarded, the event is counted in OVERFLOWS,
 and output resumes with the first beat of the next line. A line's last sample arriving when
-FIFO_DEPTH - 1 entries are held is written normally.
+FIFO_DEPTH - 1 entries are held is written normally. A line whose first sample arrives when FIFO_DEPTH
+entries are held is discarded whole and counted once in OVERFLOWS.
 
 9. Reset
 ========

@@ -92,9 +92,10 @@ For example x = 10,000, f = 100.5 (1,608) and g = 2.0 (32,768) give y = 19,799.
 
 When CONTROL.offset_update is set, a dark line replaces the offset of every sample by
 
-    f' = clamp(f + rnd(16 x - f, k_o), 0, 2^20 - 1)
+    f' = f + rnd(16 x - f, k_o)
 
-where k_o is SHIFTS.offset. The other fields are written back unchanged.
+where k_o is SHIFTS.offset. The result lies between f and 16 x, so it needs no clamp. The other
+fields are written back unchanged.
 
 3.5 Gain update (open-belt lines)
 ---------------------------------
@@ -120,12 +121,13 @@ corrected values of the counted neighbours:
     (no update of mean, msq and flag, and the sample counts as skipped, when none counts)
 
     r     = clamp(y - ref, -2048, 2047)
-    mean' = clamp(mean + rnd(r - mean, k_s), -2048, 2047)
+    mean' = mean + rnd(r - mean, k_s)
     sq    = min((|r| |r|) >> 7, 32767)
-    msq'  = clamp(msq + rnd(sq - msq, k_s), 0, 32767)
+    msq'  = msq + rnd(sq - msq, k_s)
 
-where k_s is SHIFTS.statistics. The square is formed by the 16 x 16 sign-magnitude multiplier with
-|r| on both operands.
+where k_s is SHIFTS.statistics. The new mean and msq lie between their old values and r and sq, so
+they stay in range without a clamp. The square is formed from |r| (at most 2,048) on both operands of a
+12 x 12 multiplier.
 
 3.7 Flag judgement
 ------------------
