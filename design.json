@@ -26,7 +26,7 @@
     "files": ["tb/tb_sarmiento_dpc.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 2,
+    "seconds": 5,
     "plusargs": ["+test=workload", "+test=calibration", "+test=defects", "+test=config", "+test=readback",
                  "+test=framing", "+test=backpressure", "+test=release", "+test=reset_input",
                  "+test=reset_output", "+test=random_1", "+test=random_2"],

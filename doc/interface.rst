@@ -110,7 +110,8 @@ Address  Name          Type  Reset    Fields
 
 The counters (type CW) are 16 bits, hold at 0xFFFF, and are cleared by a register write of any value to
 their address. Reads do not clear them. STATUS[0] is set until the first edge at which a line can be
-accepted, and STATUS[2] is set while the settling count has reached SETTLE. TARGET, FLAG_ON, FLAG_OFF, FLAG_FLOOR, MEAN_LIMIT, SETTLE, SHIFTS and CONTROL are
+accepted, and STATUS[2] is set while the settling count has reached SETTLE as copied at the latest line
+start. TARGET, FLAG_ON, FLAG_OFF, FLAG_FLOOR, MEAN_LIMIT, SETTLE, SHIFTS and CONTROL are
 datapath registers. TIMEOUT takes effect for lines that start after the write. A write to a read-only
 address or to an address not in the table is acknowledged and changes nothing, and a read of such an
 address returns 0.
@@ -161,7 +162,8 @@ TABLE_READ    2+4n   header, then for each s its word bits [63:48] to [15:0], CR
 ============  =====  ==============================================================
 
 The configuration unit handles one packet at a time. A packet is pending from its last word until its
-last reply beat is transferred. A packet whose last word arrives while the previous one is pending is
+last reply beat is transferred on the output stream, so a stalled reply also holds off the next packet.
+A packet whose last word arrives before the edge that transfers the previous one's last reply beat is
 dropped and counted in BUSY_PACKETS, and a bad packet is counted in BAD_PACKETS also while another is
 pending. A register read returns the value after the packet's own write, as it stands at the packet's
 last word.
@@ -230,7 +232,7 @@ stand when it runs.
 8. Output FIFO and overflow
 ===========================
 
-Line samples pass through a FIFO of FIFO_DEPTH entries (64) ahead of the output register. At each edge
+Line samples pass through a FIFO of FIFO_DEPTH entries (96) ahead of the output register. At each edge
 the output register first hands over its beat if m_axis_tready is high, and loads the FIFO head when it
 is then empty. There is no bypass, so a sample written at one edge can leave at the second edge after. Replies bypass
 the FIFO into the output register. The input cannot be stopped, so a receiver that holds m_axis_tready

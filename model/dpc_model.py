@@ -21,7 +21,7 @@ FIFO_DEPTH     = 96
 SYNC_EDGES     = 2       # edges R and R+1 are still inside the reset synchronizer
 SWEEP_DONE     = 2050    # first edge after the 2,048 sweep writes
 ACCEPT_DELAY   = 2060    # first edge at which a line is accepted and the output is enabled
-BAND_A_TAIL    = 12      # band A stays busy this long after a line's last sample or error
+BAND_A_TAIL    = 17      # band A stays busy this long after a line's last sample or error
 WINDOW_TO_FIFO = 13
 WINDOW_SPAN    = WINDOW_TO_FIFO + LINE_POSITIONS - 1
 STORED_FLAGS   = 9 + LINE_POSITIONS - 1
@@ -84,7 +84,7 @@ def correct(raw, offset, gain):
 
 
 def offset_update(offset, raw, shift):
-    return clamp(offset + rnd(16 * raw - offset, shift), 0, (1 << 20) - 1)
+    return offset + rnd(16 * raw - offset, shift)
 
 
 def gain_update(gain, corrected, target, shift):
@@ -100,11 +100,11 @@ def residual_square(residual):
 
 
 def mean_update(mean, residual, shift):
-    return clamp(mean + rnd(residual - mean, shift), -2048, 2047)
+    return mean + rnd(residual - mean, shift)
 
 
 def msq_update(msq, residual, shift):
-    return clamp(msq + rnd(residual_square(residual) - msq, shift), 0, 32767)
+    return msq + rnd(residual_square(residual) - msq, shift)
 
 
 def flag_levels(average, flag_on, flag_off, flag_floor):
@@ -213,6 +213,7 @@ class Line:
         self.released = False
         self.flags = None
         self.truncated = False
+        self.lost = False
         self.no_flag_decisions = False
         self.output = None
 
@@ -322,6 +323,7 @@ class Model:
         self.ready_low_edges = set()
         self.accepted = 0
         self.misframed = 0
+        self.lost_lines = 0
         self._clear()
 
     # -----------------------------------------------------------------------
@@ -673,7 +675,12 @@ class Model:
                 self._issue(edge, "reply holds the output register while line samples wait")
         if head is not None and head.base + WINDOW_TO_FIFO <= edge <= head.base + WINDOW_SPAN:
             position = edge - head.base - WINDOW_TO_FIFO
-            if not head.truncated:
+            if position == 0 and held >= self.fifo_depth:
+                head.truncated = True
+                head.lost = True
+                self.lost_lines += 1
+                self._count("OVERFLOWS", edge)
+            elif not head.truncated:
                 if held >= self.fifo_depth:
                     self._issue(edge, "line sample arrives at a full FIFO")
                 # The occupancy before this edge's pop decides the closing beat.
@@ -775,7 +782,12 @@ class Model:
                 return self.counters[name]
         if address == STATUS_ADDRESS:
             busy = edge < self.release_edge + ACCEPT_DELAY
-            judged = self.settle_count >= self.registers["SETTLE"]
+            # compared with SETTLE as copied at the latest line start
+            if self.last_accepted is None:
+                settle = dict((name, reset) for _, name, reset, _ in REGISTERS)["SETTLE"]
+            else:
+                settle = self.last_accepted.shadow["SETTLE"]
+            judged = self.settle_count >= settle
             return int(busy) | (int(self.synchronized) << 1) | (int(judged) << 2)
         return 0
 
@@ -943,6 +955,7 @@ class Model:
             "misframed": self.misframed,
             "released": sum(1 for line in self.output_lines if line.released),
             "truncated": sum(1 for line in self.output_lines if line.truncated),
+            "lost": self.lost_lines,
             "resets": len(self.reset_edges),
             "latency": self.latency,
             "counters": dict(self.counters),

@@ -31,6 +31,7 @@ module dpc_config (
     output reg         reply_last,
     output reg  [5:0]  reply_length,
     input  wire        reply_ready,
+    input  wire        reply_done,
 
     output reg  [2:0]  shadow_control,
     output reg  [3:0]  shadow_shift_offset,
@@ -513,13 +514,13 @@ module dpc_config (
         end
     end
 
-    // one packet at a time, from its check to its reply's last word
+    // one packet at a time, from its check until its reply's last beat is transferred
     always @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
             pending <= 1'b0;
         end else if (packet_accept) begin
             pending <= 1'b1;
-        end else if (reply_taken & reply_last) begin
+        end else if (reply_done) begin
             pending <= 1'b0;
         end
     end

@@ -32,7 +32,8 @@ module dpc_egress #(
     output reg         m_axis_tvalid,
     input  wire        m_axis_tready,
 
-    output reg         event_overflow
+    output reg         event_overflow,
+    output reg         reply_done
 );
 
     localparam [6:0]  DEPTH         = FIFO_DEPTH[6:0];
@@ -183,6 +184,15 @@ module dpc_egress #(
                 m_axis_tuser <= {head_close, 1'b0, head_repaired, (beat_count == 12'd0)};
                 m_axis_tlast <= head_last;
             end
+        end
+    end
+
+    // last reply beat handed over
+    always @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            reply_done <= 1'b0;
+        end else begin
+            reply_done <= m_axis_tvalid & m_axis_tready & m_axis_tuser[2] & m_axis_tlast;
         end
     end
 

@@ -53,6 +53,7 @@ module sarmiento_dpc #(
     wire        event_framing;
     wire        event_dropped;
     wire        event_overflow;
+    wire        reply_done;
 
     // configuration
     wire [2:0]  shadow_control;
@@ -234,6 +235,7 @@ module sarmiento_dpc #(
         .reply_last          (reply_last),
         .reply_length        (reply_length),
         .reply_ready         (reply_ready),
+        .reply_done          (reply_done),
         .shadow_control      (shadow_control),
         .shadow_shift_offset (shadow_shift_offset),
         .shadow_shift_gain   (shadow_shift_gain),
@@ -462,7 +464,8 @@ module sarmiento_dpc #(
         .m_axis_tlast     (m_axis_tlast),
         .m_axis_tvalid    (m_axis_tvalid),
         .m_axis_tready    (m_axis_tready),
-        .event_overflow   (event_overflow)
+        .event_overflow   (event_overflow),
+        .reply_done       (reply_done)
     );
 
     // -----------------------------------------------------------------------
