@@ -11,13 +11,16 @@ OUT          := build/$(BLOCK)
 RTL          ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 OUTLINE      ?= $(BLOCK_DIR)/outline.tcl
 SDC          := constraints/$(BLOCK)_func.sdc constraints/$(BLOCK)_shift.sdc
+CONFIG       := signoff/$(BLOCK).toml
 
 export FLOW_BLOCK := $(BLOCK_DIR)
 export FLOW_OUT   := $(OUT)
 
 YOSYS        := yosys
 OPENROAD     := openroad -no_init -exit
+PYTHON       := $(PYTHON_EXE)
 TIMED        = /usr/bin/time -f "$(1) %e s" -a -o $(OUT)/stage_times.txt
+SETTINGS     := flow/kit.tcl $(BLOCK_DIR)/setup.tcl
 
 # A stage reruns only when the content of its inputs changes. Each stage depends on a hash file,
 # which is rewritten only when the hash of its inputs differs from the stored one.
@@ -27,15 +30,21 @@ define hash
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
-.PHONY: all synth outline floorplan place report check-modes check-floorplan ci-place ci clean-flow FORCE
+# One OpenROAD stage: name, script. The log keeps the run; its tail is shown on failure.
+define openroad_stage
+	$(call TIMED,$(1)) $(OPENROAD) $(2) > $(OUT)/$(1).log 2>&1 || { tail -30 $(OUT)/$(1).log; exit 1; }
+endef
 
-all: place
+.PHONY: all synth outline floorplan place scan cts grt route eco final gds views report clock-reports \
+        check-modes check-floorplan early picture ci-place ci signoff clean-flow FORCE
+
+all: gds
 
 # ---------------------------------------------------------------------------
 # Synthesis
 # ---------------------------------------------------------------------------
 
-SYNTH_INPUTS := $(RTL) flow/synth.tcl flow/abc.script flow/scan_map.v flow/kit.tcl $(BLOCK_DIR)/setup.tcl
+SYNTH_INPUTS := $(RTL) flow/synth.tcl flow/abc.script flow/scan_map.v $(SETTINGS)
 
 $(OUT)/synth.hash: FORCE
 	$(call hash,$@,$(SYNTH_INPUTS))
@@ -53,37 +62,138 @@ outline: $(OUT)/synth.v
 # Floorplan
 # ---------------------------------------------------------------------------
 
-FLOORPLAN_INPUTS := $(OUT)/synth.v $(OUTLINE) flow/floorplan.tcl flow/kit.tcl $(BLOCK_DIR)/setup.tcl \
-                    $(BLOCK_DIR)/floorplan.tcl $(SDC)
+FLOORPLAN_INPUTS := $(OUT)/synth.v $(OUTLINE) flow/floorplan.tcl $(SETTINGS) $(BLOCK_DIR)/floorplan.tcl $(SDC)
 
 $(OUT)/floorplan.hash: $(OUT)/synth.v FORCE
 	$(call hash,$@,$(FLOORPLAN_INPUTS))
 
 $(OUT)/floorplan.odb: $(OUT)/floorplan.hash
-	FLOW_NETLIST=$(OUT)/synth.v FLOW_OUTLINE=$(OUTLINE) $(call TIMED,floorplan) \
-	    $(OPENROAD) flow/floorplan.tcl > $(OUT)/floorplan.log 2>&1 || { tail -20 $(OUT)/floorplan.log; exit 1; }
+	FLOW_NETLIST=$(OUT)/synth.v FLOW_OUTLINE=$(OUTLINE) $(call openroad_stage,floorplan,flow/floorplan.tcl)
 
 floorplan: $(OUT)/floorplan.odb
 
 # ---------------------------------------------------------------------------
-# Placement
+# Global placement
 # ---------------------------------------------------------------------------
 
-PLACE_INPUTS := $(OUT)/floorplan.odb flow/place.tcl flow/kit.tcl $(BLOCK_DIR)/setup.tcl $(BLOCK_DIR)/clock.tcl $(SDC)
+PLACE_INPUTS := $(OUT)/floorplan.odb flow/place.tcl $(SETTINGS) $(BLOCK_DIR)/clock.tcl $(SDC)
 
 $(OUT)/place.hash: $(OUT)/floorplan.odb FORCE
 	$(call hash,$@,$(PLACE_INPUTS))
 
-$(OUT)/placed.odb: $(OUT)/place.hash
-	$(call TIMED,place) $(OPENROAD) flow/place.tcl > $(OUT)/place.log 2>&1 || { tail -20 $(OUT)/place.log; exit 1; }
+$(OUT)/global.odb: $(OUT)/place.hash
+	$(call openroad_stage,place,flow/place.tcl)
+
+place: $(OUT)/global.odb
+
+# ---------------------------------------------------------------------------
+# Scan chains, repair and legal placement
+# ---------------------------------------------------------------------------
+
+SCAN_INPUTS := $(OUT)/global.odb flow/scan.tcl $(SETTINGS) $(SDC)
+
+$(OUT)/scan.hash: $(OUT)/global.odb FORCE
+	$(call hash,$@,$(SCAN_INPUTS))
+
+$(OUT)/placed.odb: $(OUT)/scan.hash
+	$(call openroad_stage,scan,flow/scan.tcl)
+
+scan: $(OUT)/placed.odb
 
 $(OUT)/place_timing.rpt: $(OUT)/placed.odb flow/report.tcl
 	FLOW_DB=$(OUT)/placed.odb FLOW_REPORT=$@ $(OPENROAD) flow/report.tcl > $(OUT)/report.log 2>&1 \
 	    || { tail -20 $(OUT)/report.log; exit 1; }
 	@grep -E "^(worst slack|tns)" $@
 
-place: $(OUT)/placed.odb
 report: $(OUT)/place_timing.rpt
+
+# ---------------------------------------------------------------------------
+# Clock tree and timing repair
+# ---------------------------------------------------------------------------
+
+CTS_INPUTS := $(OUT)/placed.odb flow/cts.tcl flow/clock_tools.tcl $(SETTINGS) $(SDC)
+
+$(OUT)/cts.hash: $(OUT)/placed.odb FORCE
+	$(call hash,$@,$(CTS_INPUTS))
+
+$(OUT)/cts.odb: $(OUT)/cts.hash
+	$(call openroad_stage,cts,flow/cts.tcl)
+
+cts: $(OUT)/cts.odb
+
+# Clock arrival, SRAM clock offset and slack of a stage, one corner a session
+CLOCK_REPORT = FLOW_DB=$(1) FLOW_PARASITICS=$(2) FLOW_CORNER=$(3) FLOW_REPORT=$(4) \
+	$(OPENROAD) flow/clock_report.tcl > $(4:.rpt=.log) 2>&1 || { tail -20 $(4:.rpt=.log); exit 1; }
+
+$(OUT)/cts_clock_%.rpt: $(OUT)/cts.odb flow/clock_report.tcl flow/clock_tools.tcl
+	$(call CLOCK_REPORT,$<,placement,$*,$@)
+
+# ---------------------------------------------------------------------------
+# Global route, detailed route and ECO
+# ---------------------------------------------------------------------------
+
+GRT_INPUTS := $(OUT)/cts.odb flow/grt.tcl $(SETTINGS) $(SDC)
+
+$(OUT)/grt.hash: $(OUT)/cts.odb FORCE
+	$(call hash,$@,$(GRT_INPUTS))
+
+$(OUT)/grt.odb: $(OUT)/grt.hash
+	$(call openroad_stage,grt,flow/grt.tcl)
+
+grt: $(OUT)/grt.odb
+
+ROUTE_INPUTS := $(OUT)/grt.odb flow/route.tcl $(SETTINGS)
+
+$(OUT)/route.hash: $(OUT)/grt.odb FORCE
+	$(call hash,$@,$(ROUTE_INPUTS))
+
+$(OUT)/routed.odb: $(OUT)/route.hash
+	$(call openroad_stage,route,flow/route.tcl)
+
+route: $(OUT)/routed.odb
+
+ECO_INPUTS := $(OUT)/routed.odb $(BLOCK_DIR)/eco.tcl $(SETTINGS) $(SDC)
+
+$(OUT)/eco.hash: $(OUT)/routed.odb FORCE
+	$(call hash,$@,$(ECO_INPUTS))
+
+$(OUT)/eco.odb: $(OUT)/eco.hash
+	$(call openroad_stage,eco,$(BLOCK_DIR)/eco.tcl)
+
+eco: $(OUT)/eco.odb
+
+# ---------------------------------------------------------------------------
+# Final database, views and GDS
+# ---------------------------------------------------------------------------
+
+$(OUT)/fill.json: flow/fill_rules.py
+	$(PYTHON) flow/fill_rules.py $(FLOW_HOME)/platforms/ihp-sg13g2/fill.json $@
+
+FINAL_INPUTS := $(OUT)/eco.odb $(OUT)/fill.json flow/final.tcl $(SETTINGS) $(SDC)
+
+$(OUT)/final.hash: $(OUT)/eco.odb FORCE
+	$(call hash,$@,$(FINAL_INPUTS))
+
+$(OUT)/final.odb: $(OUT)/final.hash
+	$(call openroad_stage,final,flow/final.tcl)
+
+final: $(OUT)/final.odb
+
+$(OUT)/final.gds: $(OUT)/final.odb flow/stream.py
+	$(call TIMED,gds) $(PYTHON) flow/stream.py $(BLOCK) $(OUT)/final.def $@ > $(OUT)/gds.log 2>&1 \
+	    || { tail -20 $(OUT)/gds.log; exit 1; }
+	@tail -1 $(OUT)/gds.log
+
+gds: $(OUT)/final.gds
+
+$(OUT)/final_clock_%.rpt: $(OUT)/final.odb flow/clock_report.tcl flow/clock_tools.tcl
+	$(call CLOCK_REPORT,$<,$(OUT)/final.spef,$*,$@)
+
+clock-reports: $(OUT)/cts_clock_slow.rpt $(OUT)/cts_clock_fast.rpt $(OUT)/final_clock_slow.rpt $(OUT)/final_clock_fast.rpt
+
+# Placed and routed pictures for the README
+picture: $(OUT)/placed.odb $(OUT)/final.gds scripts/layout_picture.py
+	$(PYTHON) scripts/layout_picture.py > $(OUT)/picture.log 2>&1 || { tail -20 $(OUT)/picture.log; exit 1; }
 
 # ---------------------------------------------------------------------------
 # Checks on the placed database
@@ -102,13 +212,25 @@ check-floorplan: $(OUT)/floorplan.odb $(OUT)/placed.odb
 	    || { tail -30 $(OUT)/check_floorplan.log; exit 1; }
 	@grep "^check_floorplan" $(OUT)/check_floorplan.log
 
-ci-place: check-modes check-floorplan report
+early: $(OUT)/placed.odb
+	signoff run $(CONFIG) --early $(OUT)/placed.odb
+
+ci-place: check-modes check-floorplan report early
 
 # ---------------------------------------------------------------------------
-# Continuous integration
+# Continuous integration and sign-off
 # ---------------------------------------------------------------------------
 
-ci: ci-place
+ci: model-check mutants ci-place
+
+-include mk/bench.mk
+-include mk/checks.mk
+
+# From a clean build folder to GDS, then the sign-off command and the project's own checks
+signoff:
+	rm -rf $(OUT)
+	$(MAKE) gds clock-reports picture
+	status=0; signoff run $(CONFIG) || status=$$?; $(MAKE) own-checks || status=1; exit $$status
 
 clean-flow:
 	rm -rf $(OUT)

@@ -54,12 +54,10 @@ set_output_delay {*}$outside -min 0.0 $stream_out
 set_input_delay  {*}$outside -max 4.2 [get_ports m_axis_tready]
 set_input_delay  {*}$outside -min 0.0 [get_ports m_axis_tready]
 
-# Scan pins, south edge. They are static in functional use and get the stream budgets,
-# so that the chain ends stay timed once the chains are stitched.
-set_input_delay  {*}$outside -max 3.3 [get_ports {scan_in[*]}]
-set_input_delay  {*}$outside -min 0.0 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 4.2 [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
+# Scan pins, south edge. They carry no data in functional use and have no port budget in this
+# mode, so the chain ends are only bounded to one period.
+set_max_delay $period -from [get_ports {scan_in[*]}]
+set_max_delay $period -to [get_ports {scan_out[*]}]
 
 # Reset, south edge. rst_n is asynchronous to clk. It asserts at once and its release is
 # resampled by the two-stage synchronizer, so its paths are bounded to one period and carry

@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# place.tcl  Global placement, electrical repair, detailed placement
+# place.tcl  Port buffers, tie cells and global placement
 # ---------------------------------------------------------------------------
 
 source $::env(FLOW_BLOCK)/setup.tcl
@@ -27,21 +27,10 @@ foreach {cell port} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {
 }
 buffer_ports -inputs -outputs
 global_placement -timing_driven -density $place_density
-estimate_parasitics -placement
-
-# ---------------------------------------------------------------------------
-# Electrical repair and legal placement
-# ---------------------------------------------------------------------------
-
-repair_design
-detailed_placement
-check_placement -verbose
-estimate_parasitics -placement
 
 # ---------------------------------------------------------------------------
 # Database
 # ---------------------------------------------------------------------------
 
-# Buffers added by repair have no supply connection until the global rules are applied again
 global_connect
-write_db $::env(FLOW_OUT)/placed.odb
+write_db $::env(FLOW_OUT)/global.odb

@@ -280,31 +280,65 @@ for {set i 0} {$i < $scan_chains} {incr i} {
 }
 verdict scan_ports [expr {$ports == $scan_chains}] "$ports of $scan_chains scan_in and scan_out pairs"
 
-# Chains are judged once the flow stitches them; until then every SCD reads its own Q
+# Chains are traced from scan_in through buffers and lockup latches to scan_out
 if {$scan_stitched} {
     set lengths {}
+    set unlocked 0
+    set bad_ends {}
+    set open_ends {}
     for {set i 0} {$i < $scan_chains} {incr i} {
-        set net [[$block findBTerm "scan_in\[$i\]"] getNet]
+        set net [[$block findBTerm "$scan_in_port\[$i\]"] getNet]
         set length 0
         set seen {}
+        set last_flop ""
+        set last_clock ""
+        set latched 0
+        set end ""
         while {1} {
+            # The successor is the one SCD or lockup D pin behind this net and its buffers
             set next ""
-            foreach iterm [$net getITerms] {
-                if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SCD"} { set next [$iterm getInst] }
-                if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "A" && [string match "sg13g2_buf_*" [[[$iterm getInst] getMaster] getName]]} {
-                    set next [$iterm getInst]
+            set nets [list $net]
+            for {set depth 0} {$depth < 6 && $next eq "" && [llength $nets]} {incr depth} {
+                set further {}
+                foreach n $nets {
+                    foreach bterm [$n getBTerms] { if {[$bterm getName] eq "$scan_out_port\[$i\]"} { set end $bterm } }
+                    foreach iterm [$n getITerms] {
+                        if {[$iterm isOutputSignal]} continue
+                        set pin [[$iterm getMTerm] getName]
+                        set master [[[$iterm getInst] getMaster] getName]
+                        if {$pin eq "SCD" || ($pin eq "D" && $master eq $lockup_cell)} { set next [$iterm getInst] }
+                        if {$pin eq "A" && [string match "sg13g2_buf_*" $master]} { lappend further [[[$iterm getInst] findITerm X] getNet] }
+                    }
                 }
+                set nets $further
             }
             if {$next eq "" || [$next getName] in $seen} break
             lappend seen [$next getName]
-            if {[string match "sg13g2_sdf*" [[$next getMaster] getName]]} { incr length; set net [[$next findITerm Q] getNet] } else { set net [[$next findITerm X] getNet] }
+            set master [[$next getMaster] getName]
+            if {$master eq $scan_flop_cell} {
+                set clock [[$next findITerm CLK] getNet]
+                if {$last_clock ne "" && $clock ne $last_clock && !$latched} { incr unlocked }
+                set last_clock $clock
+                set last_flop [$next getName]
+                set latched 0
+                incr length
+            } else {
+                set latched 1
+            }
+            set end ""
+            set net [[$next findITerm Q] getNet]
         }
+        if {$end eq ""} { lappend open_ends $i }
+        if {[string match "[lindex $sync_stages 0]\$*" $last_flop]} { lappend bad_ends $i }
         lappend lengths $length
     }
     set longest [tcl::mathfunc::max {*}$lengths]
     set shortest [tcl::mathfunc::min {*}$lengths]
     verdict scan_chains [expr {$shortest > 0 && ($longest - $shortest) <= $chain_balance * $longest && [tcl::mathop::+ {*}$lengths] == $flops}] \
         "lengths $lengths of $flops flops"
+    verdict scan_ends [expr {![llength $open_ends] && ![llength $bad_ends]}] \
+        "chains not reaching their scan_out: [llength $open_ends] [lrange $open_ends 0 7], ending on [lindex $sync_stages 0]: [llength $bad_ends]"
+    verdict scan_lockups [expr {$unlocked == 0}] "$unlocked clock changes along the chains without a lockup latch"
 } else {
     verdict scan_chains [expr {$self == $flops}] "not stitched in this flow yet: $self of $flops SCD pins read their own Q"
 }

@@ -81,36 +81,35 @@ sources.VDD = [
     ["TopMetal1", 680.08, 850.00], ["TopMetal1", 680.08, 1050.00], ["TopMetal1", 680.08, 1250.00], ["TopMetal1", 680.08, 1450.00],
     ["TopMetal1", 780.08, 50.00], ["TopMetal1", 780.08, 250.00], ["TopMetal1", 780.08, 450.00], ["TopMetal1", 780.08, 650.00],
     ["TopMetal1", 780.08, 850.00], ["TopMetal1", 780.08, 1050.00], ["TopMetal1", 780.08, 1250.00], ["TopMetal1", 780.08, 1450.00],
-    ["TopMetal1", 813.14, 50.00], ["TopMetal1", 813.14, 250.00], ["TopMetal1", 813.14, 450.00], ["TopMetal1", 813.14, 650.00],
-    ["TopMetal1", 813.14, 850.00], ["TopMetal1", 813.14, 1050.00], ["TopMetal1", 813.14, 1250.00], ["TopMetal1", 813.14, 1450.00],
-    ["TopMetal1", 880.08, 50.00], ["TopMetal1", 880.08, 250.00], ["TopMetal1", 880.08, 450.00], ["TopMetal1", 880.08, 650.00],
-    ["TopMetal1", 880.08, 850.00], ["TopMetal1", 880.08, 1050.00], ["TopMetal1", 880.08, 1250.00], ["TopMetal1", 880.08, 1450.00],
-    ["TopMetal1", 980.08, 50.00], ["TopMetal1", 980.08, 250.00], ["TopMetal1", 980.08, 450.00], ["TopMetal1", 980.08, 650.00],
-    ["TopMetal1", 980.08, 850.00], ["TopMetal1", 980.08, 1050.00], ["TopMetal1", 980.08, 1250.00], ["TopMetal1", 980.08, 1450.00],
-    ["TopMetal1", 1080.08, 50.00], ["TopMetal1", 1080.08, 250.00], ["TopMetal1", 1080.08, 450.00], ["TopMetal1", 1080.08, 650.00],
-    ["TopMetal1", 1080.08, 850.00], ["TopMetal1", 1080.08, 1050.00], ["TopMetal1", 1080.08, 1250.00], ["TopMetal1", 1080.08, 1450.00],
-    ["TopMetal1", 1180.08, 50.00], ["TopMetal1", 1180.08, 250.00], ["TopMetal1", 1180.08, 450.00], ["TopMetal1", 1180.08, 650.00],
-    ["TopMetal1", 1180.08, 850.00], ["TopMetal1", 1180.08, 1050.00], ["TopMetal1", 1180.08, 1250.00], ["TopMetal1", 1180.08, 1450.00],
-    ["TopMetal1", 1280.08, 50.00], ["TopMetal1", 1280.08, 250.00], ["TopMetal1", 1280.08, 450.00], ["TopMetal1", 1280.08, 650.00],
-    ["TopMetal1", 1280.08, 850.00], ["TopMetal1", 1280.08, 1050.00], ["TopMetal1", 1280.08, 1250.00], ["TopMetal1", 1280.08, 1450.00],
-    ["TopMetal1", 1380.08, 50.00], ["TopMetal1", 1380.08, 250.00], ["TopMetal1", 1380.08, 450.00], ["TopMetal1", 1380.08, 650.00],
-    ["TopMetal1", 1380.08, 850.00], ["TopMetal1", 1380.08, 1050.00], ["TopMetal1", 1380.08, 1250.00], ["TopMetal1", 1380.08, 1450.00],
-    ["TopMetal1", 1480.08, 50.00], ["TopMetal1", 1480.08, 250.00], ["TopMetal1", 1480.08, 450.00], ["TopMetal1", 1480.08, 650.00],
-    ["TopMetal1", 1480.08, 850.00], ["TopMetal1", 1480.08, 1050.00], ["TopMetal1", 1480.08, 1250.00], ["TopMetal1", 1480.08, 1450.00],
-    ["TopMetal1", 1580.08, 50.00], ["TopMetal1", 1580.08, 250.00], ["TopMetal1", 1580.08, 450.00], ["TopMetal1", 1580.08, 650.00],
-    ["TopMetal1", 1580.08, 850.00], ["TopMetal1", 1580.08, 1050.00], ["TopMetal1", 1580.08, 1250.00], ["TopMetal1", 1580.08, 1450.00],
-    ["TopMetal1", 1680.08, 50.00], ["TopMetal1", 1680.08, 250.00], ["TopMetal1", 1680.08, 450.00], ["TopMetal1", 1680.08, 650.00],
-    ["TopMetal1", 1680.08, 850.00], ["TopMetal1", 1680.08, 1050.00], ["TopMetal1", 1680.08, 1250.00], ["TopMetal1", 1680.08, 1450.00],
-    ["TopMetal1", 1780.08, 50.00], ["TopMetal1", 1780.08, 250.00], ["TopMetal1", 1780.08, 450.00], ["TopMetal1", 1780.08, 650.00],
-    ["TopMetal1", 1780.08, 850.00], ["TopMetal1", 1780.08, 1050.00], ["TopMetal1", 1780.08, 1250.00], ["TopMetal1", 1780.08, 1450.00],
-    ["TopMetal1", 1880.08, 50.00], ["TopMetal1", 1880.08, 250.00], ["TopMetal1", 1880.08, 450.00], ["TopMetal1", 1880.08, 650.00],
-    ["TopMetal1", 1880.08, 850.00], ["TopMetal1", 1880.08, 1050.00], ["TopMetal1", 1880.08, 1250.00], ["TopMetal1", 1880.08, 1450.00],
-    ["TopMetal1", 1980.08, 50.00], ["TopMetal1", 1980.08, 250.00], ["TopMetal1", 1980.08, 450.00], ["TopMetal1", 1980.08, 650.00],
-    ["TopMetal1", 1980.08, 850.00], ["TopMetal1", 1980.08, 1050.00], ["TopMetal1", 1980.08, 1250.00], ["TopMetal1", 1980.08, 1450.00],
-    ["TopMetal1", 2080.08, 50.00], ["TopMetal1", 2080.08, 250.00], ["TopMetal1", 2080.08, 450.00], ["TopMetal1", 2080.08, 650.00],
-    ["TopMetal1", 2080.08, 850.00], ["TopMetal1", 2080.08, 1050.00], ["TopMetal1", 2080.08, 1250.00], ["TopMetal1", 2080.08, 1450.00],
-    ["TopMetal1", 2180.08, 50.00], ["TopMetal1", 2180.08, 250.00], ["TopMetal1", 2180.08, 450.00], ["TopMetal1", 2180.08, 650.00],
-    ["TopMetal1", 2180.08, 850.00], ["TopMetal1", 2180.08, 1050.00], ["TopMetal1", 2180.08, 1250.00], ["TopMetal1", 2180.08, 1450.00],
+    ["TopMetal1", 813.14, 1450.00], ["TopMetal1", 813.14, 450.00], ["TopMetal1", 813.14, 650.00], ["TopMetal1", 880.08, 50.00],
+    ["TopMetal1", 880.08, 250.00], ["TopMetal1", 880.08, 450.00], ["TopMetal1", 880.08, 650.00], ["TopMetal1", 880.08, 850.00],
+    ["TopMetal1", 880.08, 1050.00], ["TopMetal1", 880.08, 1250.00], ["TopMetal1", 880.08, 1450.00], ["TopMetal1", 980.08, 50.00],
+    ["TopMetal1", 980.08, 250.00], ["TopMetal1", 980.08, 450.00], ["TopMetal1", 980.08, 650.00], ["TopMetal1", 980.08, 850.00],
+    ["TopMetal1", 980.08, 1050.00], ["TopMetal1", 980.08, 1250.00], ["TopMetal1", 980.08, 1450.00], ["TopMetal1", 1080.08, 50.00],
+    ["TopMetal1", 1080.08, 250.00], ["TopMetal1", 1080.08, 450.00], ["TopMetal1", 1080.08, 650.00], ["TopMetal1", 1080.08, 850.00],
+    ["TopMetal1", 1080.08, 1050.00], ["TopMetal1", 1080.08, 1250.00], ["TopMetal1", 1080.08, 1450.00], ["TopMetal1", 1180.08, 50.00],
+    ["TopMetal1", 1180.08, 250.00], ["TopMetal1", 1180.08, 450.00], ["TopMetal1", 1180.08, 650.00], ["TopMetal1", 1180.08, 850.00],
+    ["TopMetal1", 1180.08, 1050.00], ["TopMetal1", 1180.08, 1250.00], ["TopMetal1", 1180.08, 1450.00], ["TopMetal1", 1280.08, 50.00],
+    ["TopMetal1", 1280.08, 250.00], ["TopMetal1", 1280.08, 450.00], ["TopMetal1", 1280.08, 650.00], ["TopMetal1", 1280.08, 850.00],
+    ["TopMetal1", 1280.08, 1050.00], ["TopMetal1", 1280.08, 1250.00], ["TopMetal1", 1280.08, 1450.00], ["TopMetal1", 1380.08, 50.00],
+    ["TopMetal1", 1380.08, 250.00], ["TopMetal1", 1380.08, 450.00], ["TopMetal1", 1380.08, 650.00], ["TopMetal1", 1380.08, 850.00],
+    ["TopMetal1", 1380.08, 1050.00], ["TopMetal1", 1380.08, 1250.00], ["TopMetal1", 1380.08, 1450.00], ["TopMetal1", 1480.08, 50.00],
+    ["TopMetal1", 1480.08, 250.00], ["TopMetal1", 1480.08, 450.00], ["TopMetal1", 1480.08, 650.00], ["TopMetal1", 1480.08, 850.00],
+    ["TopMetal1", 1480.08, 1050.00], ["TopMetal1", 1480.08, 1250.00], ["TopMetal1", 1480.08, 1450.00], ["TopMetal1", 1580.08, 50.00],
+    ["TopMetal1", 1580.08, 250.00], ["TopMetal1", 1580.08, 450.00], ["TopMetal1", 1580.08, 650.00], ["TopMetal1", 1580.08, 850.00],
+    ["TopMetal1", 1580.08, 1050.00], ["TopMetal1", 1580.08, 1250.00], ["TopMetal1", 1580.08, 1450.00], ["TopMetal1", 1680.08, 50.00],
+    ["TopMetal1", 1680.08, 250.00], ["TopMetal1", 1680.08, 450.00], ["TopMetal1", 1680.08, 650.00], ["TopMetal1", 1680.08, 850.00],
+    ["TopMetal1", 1680.08, 1050.00], ["TopMetal1", 1680.08, 1250.00], ["TopMetal1", 1680.08, 1450.00], ["TopMetal1", 1780.08, 50.00],
+    ["TopMetal1", 1780.08, 250.00], ["TopMetal1", 1780.08, 450.00], ["TopMetal1", 1780.08, 650.00], ["TopMetal1", 1780.08, 850.00],
+    ["TopMetal1", 1780.08, 1050.00], ["TopMetal1", 1780.08, 1250.00], ["TopMetal1", 1780.08, 1450.00], ["TopMetal1", 1880.08, 50.00],
+    ["TopMetal1", 1880.08, 250.00], ["TopMetal1", 1880.08, 450.00], ["TopMetal1", 1880.08, 650.00], ["TopMetal1", 1880.08, 850.00],
+    ["TopMetal1", 1880.08, 1050.00], ["TopMetal1", 1880.08, 1250.00], ["TopMetal1", 1880.08, 1450.00], ["TopMetal1", 1980.08, 50.00],
+    ["TopMetal1", 1980.08, 250.00], ["TopMetal1", 1980.08, 450.00], ["TopMetal1", 1980.08, 650.00], ["TopMetal1", 1980.08, 850.00],
+    ["TopMetal1", 1980.08, 1050.00], ["TopMetal1", 1980.08, 1250.00], ["TopMetal1", 1980.08, 1450.00], ["TopMetal1", 2080.08, 50.00],
+    ["TopMetal1", 2080.08, 250.00], ["TopMetal1", 2080.08, 450.00], ["TopMetal1", 2080.08, 650.00], ["TopMetal1", 2080.08, 850.00],
+    ["TopMetal1", 2080.08, 1050.00], ["TopMetal1", 2080.08, 1250.00], ["TopMetal1", 2080.08, 1450.00], ["TopMetal1", 2180.08, 50.00],
+    ["TopMetal1", 2180.08, 250.00], ["TopMetal1", 2180.08, 450.00], ["TopMetal1", 2180.08, 650.00], ["TopMetal1", 2180.08, 850.00],
+    ["TopMetal1", 2180.08, 1050.00], ["TopMetal1", 2180.08, 1250.00], ["TopMetal1", 2180.08, 1450.00],
 ]
 sources.VSS = [
     ["TopMetal1", 30.08, 150.00], ["TopMetal1", 30.08, 350.00], ["TopMetal1", 30.08, 550.00], ["TopMetal1", 30.08, 750.00],

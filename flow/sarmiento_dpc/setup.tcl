@@ -19,7 +19,6 @@ set gate_min_flops  8
 set flop_cell       sg13g2_dfrbpq_1
 set scan_flop_cell  sg13g2_sdfrbpq_1
 set scan_enable     scan_en
-set scan_stitched   0
 
 # dfflibmap and ABC get one flop and no latch, gate or delay cell. The ICG comes from clockgate.
 set synth_dont_use {
@@ -70,6 +69,62 @@ set place_density   0.60
 set gate_row        1
 set dont_use        {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_slgcp_1}
 set signal_layers   Metal2-Metal5
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+
+# Chains follow a Hilbert curve over the die. Flops of one clock net stay together and are split
+# only where the curve leaves them for more than scan_split_um, and a lockup latch sits wherever
+# the clock net changes along a chain.
+set scan_chains     8
+set scan_in_port    scan_in
+set scan_out_port   scan_out
+set scan_stitched   1
+set scan_split_um   300.0
+set scan_buffer     sg13g2_buf_1
+set lockup_cell     sg13g2_dllrq_1
+set tie_high_cell   sg13g2_tiehi
+
+# The synchronizer's first stage heads chain 0 and feeds only the second stage, in shift too
+set sync_stages     {u_reset_sync.first_stage u_reset_sync.second_stage}
+
+# ---------------------------------------------------------------------------
+# Clock tree and timing repair
+# ---------------------------------------------------------------------------
+
+# Liberty allows a fanout of 8 on every pin, clock nets included
+set max_fanout           8
+set cts_buffers          {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set cts_root_buffer      sg13g2_buf_16
+set cts_cluster_size     $max_fanout
+set cts_cluster_diameter 60
+set cts_buffer_distance  100
+set cts_split_buffer     sg13g2_buf_8
+
+# SRAM clocks run ahead of their pin registers, so that the SRAM input hold is met at slow
+set sram_clock_buffer    sg13g2_buf_4
+set sram_clock_offset_ns 0.70
+set sram_buffer_ns       0.12
+
+set setup_margin         0.05
+set hold_margin          0.05
+
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+
+# Metal2 and Metal3 carry most of the cells' pin access, so global route leaves them more room
+set route_adjustments {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
+set route_iterations  64
+set antenna_cell      sg13g2_antennanp
+set antenna_margin    10
+set fill_cells        {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# The ECO's repair round is off. On the routed database its detailed_route stopped on the
+# router's own off-grid jogs (DRT-1010), then on pin access (DRT-1231), with 330,000 markers,
+# so the routed database goes on to fill unchanged.
+set eco_repair        0
 
 # ---------------------------------------------------------------------------
 # Reports
