@@ -186,6 +186,15 @@ $(OUT)/final.gds: $(OUT)/final.odb flow/stream.py
 
 gds: $(OUT)/final.gds
 
+# Hand-off views: LEF, Liberty at slow and fast, netlist, SPEF, SDC and GDS
+$(OUT)/views/sarmiento_dpc_%.lib: $(OUT)/final.odb flow/views.tcl
+	FLOW_CORNER=$* $(call openroad_stage,views_$*,flow/views.tcl)
+
+views: $(OUT)/views/sarmiento_dpc_slow.lib $(OUT)/views/sarmiento_dpc_fast.lib $(OUT)/final.gds
+	cp $(OUT)/final.v $(OUT)/final.gds $(OUT)/views/
+	cp $(SDC) $(OUT)/views/
+	ls $(OUT)/views
+
 $(OUT)/final_clock_%.rpt: $(OUT)/final.odb flow/clock_report.tcl flow/clock_tools.tcl
 	$(call CLOCK_REPORT,$<,$(OUT)/final.spef,$*,$@)
 

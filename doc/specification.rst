@@ -429,3 +429,22 @@ between the back-to-back rows a hard one.
 Signals and the grid use Metal1 to TopMetal1, and TopMetal2 is never used. The grid has Metal1 rails,
 Metal5 horizontal stripes that also cross each SRAM's Metal4 VDD!, VDDARRAY! and VSS! pins, and TopMetal1
 vertical straps. VDD and VSS are block pins on TopMetal1.
+
+9. RTL freeze
+=============
+
+The RTL is frozen at commit 3c17330 with FIFO_DEPTH 96, and the outline and pin edges are fixed from
+then on. The frozen outline, computed at 52% utilization and an aspect of 1.5 from that synthesis
+(617,475 um2 of standard cells and 1,050,717 um2 of macros), is given in the next table.
+
+======================  ====================  ==========
+Item                    Width x height (um)   Area (mm2)
+======================  ====================  ==========
+Die                     2214.24 x 1485.54     3.289
+Core                    2194.08 x 1462.86     3.210
+======================  ====================  ==========
+
+The core's lower left corner is at (10.08, 11.34) um in the die. The pin edges are those of section 8:
+s_axis_* on the west edge within band A, m_axis_* on the east edge level with band B, and clk, rst_n,
+test_mode, scan_en, scan_in and scan_out on the south edge. A later RTL change needs a reason from a
+report, a review or a failing test.

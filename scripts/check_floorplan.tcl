@@ -239,7 +239,7 @@ verdict supply_connection [expr {![llength $floating]}] "[llength $floating] sup
 
 set scan_enable_net [[$block findBTerm $scan_enable] getNet]
 proc driver_net_of {net} {
-    # Follows buffers from a net back to the net of the port that drives it
+    # Follows buffers and delay cells from a net back to the net of the port or gate that drives it
     while {1} {
         set bterm [lindex [$net getBTerms] 0]
         if {$bterm ne ""} { return $net }
@@ -247,7 +247,7 @@ proc driver_net_of {net} {
         foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
         if {$driver eq ""} { return $net }
         set inst [$driver getInst]
-        if {![string match "sg13g2_buf_*" [[$inst getMaster] getName]]} { return $net }
+        if {![string match "sg13g2_buf_*" [[$inst getMaster] getName]] && ![string match "sg13g2_dlygate*" [[$inst getMaster] getName]]} { return $net }
         set net [[$inst findITerm A] getNet]
     }
 }
@@ -307,7 +307,10 @@ if {$scan_stitched} {
                         set pin [[$iterm getMTerm] getName]
                         set master [[[$iterm getInst] getMaster] getName]
                         if {$pin eq "SCD" || ($pin eq "D" && $master eq $lockup_cell)} { set next [$iterm getInst] }
-                        if {$pin eq "A" && [string match "sg13g2_buf_*" $master]} { lappend further [[[$iterm getInst] findITerm X] getNet] }
+                        # hold delay cells on the chain after the tree count as buffers
+                        if {$pin eq "A" && ([string match "sg13g2_buf_*" $master] || [string match "sg13g2_dlygate*" $master])} {
+                            lappend further [[[$iterm getInst] findITerm X] getNet]
+                        }
                     }
                 }
                 set nets $further
@@ -315,8 +318,10 @@ if {$scan_stitched} {
             if {$next eq "" || [$next getName] in $seen} break
             lappend seen [$next getName]
             set master [[$next getMaster] getName]
-            if {$master eq $scan_flop_cell} {
-                set clock [[$next findITerm CLK] getNet]
+            # resized scan flops count too
+            if {[string match "[string range $scan_flop_cell 0 end-1]*" $master]} {
+                # the branch, not the leaf net, since the tree splits every branch into leaves
+                set clock [driver_net_of [[$next findITerm CLK] getNet]]
                 if {$last_clock ne "" && $clock ne $last_clock && !$latched} { incr unlocked }
                 set last_clock $clock
                 set last_flop [$next getName]
