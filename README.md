@@ -16,7 +16,39 @@ notes in doc/integration.rst.
 
 ## Status
 
-STATUS_TABLE
+The block is **not signed off**. The latest whole run of `signoff` (r02: RTL of commit 3c17330, flow of
+commit 73b774c) ended SIGNOFF FAIL, with 26 checks passed and antenna, slack, clocks and electrical open.
+Every miss stands in signoff/pending with its figure. The RTL is frozen (specification, section 9). The
+figures come from the runs named in the table below, which runs/index.rst and the run records explain.
+
+| Target | Specification | Measured | Source | State |
+|---|---|---|---|---|
+| Setup at slow, 5% OCV, 250 ps uncertainty | slack at least 0 at 8.333 ns | -0.204 ns on 3 endpoints | r02 sign-off | open |
+| Hold at slow and fast | slack at least 0 | -0.178 ns slow, -0.317 ns fast | r02 sign-off | open |
+| Placed setup at slow, trial netlist | WNS at least -0.42 ns | +0.466 ns | CI placement, commit 38fb644 | met |
+| Line period of the full-load phase | at most 2,112 cycles | 2,112 | bench, workload run | met |
+| Throughput | at least 100% | 100% | bench, workload run | met |
+| Latency beyond one line period | at most 48 cycles | 45 | bench, all stall-free runs | met |
+| Scan | 8 chains within 10% | 865 to 866 flops (0.1%) | own scan shift check, r02 layout | met |
+| Static IR drop | at most 3% per rail | 0.71% (8.5 mV) | r02 sign-off | met |
+| Idle power | at most 15% of full load | 14.0% | own power check, clean build of 38fb644 | met |
+| Partial-load power | at most 65% of full load | 70.3% | own power check, clean build of 38fb644 | open |
+| Flops behind clock gates | at least 90% | 98.8% | own gating check | met |
+| Utilization at the start | 52% | 52.0% | floorplan check | met |
+| Outline aspect | 1.5:1 | 1.4999 | floorplan check | met |
+| Layers | Metal1 to TopMetal1 | nothing on TopMetal2 | r02 sign-off and own GDS check | met |
+| DRC and LVS | clean | 0 markers, LVS passes | r02 sign-off | met |
+| Antenna | no violation | 9 nets, worst ratio 257.7 | r02 sign-off | open |
+| Clock-pin slew and port skew | 150 ps at typical, 0.5 ns | 465 ps, 0.519 ns | r02 sign-off | open |
+| Slew and capacitance | Liberty limits | 3 slew and 17 capacitance pins | r02 sign-off | open |
+| SRAM clock offset | 0.6 to 0.8 ns early at slow | 0.64 to 0.91 ns | own clock check | open |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | CI | met |
+| Coverage | 90% of lines and branches | 100% and 99.8% | CI | met |
+| Size (estimate) | about 31,000 cells | 21,071 logic cells at FIFO_DEPTH 96 | synthesis | noted |
+
+The size was set by FIFO_DEPTH, whose largest accepted value (96) comes nearest the planned count;
+nothing was added to reach it. The power ratios rest on standard-cell power from a zero-delay simulation
+of the workload on the routed netlist; totals that include the SRAM models are estimates.
 
 ## Layout of the repository
 
