@@ -11,7 +11,8 @@ sarmiento-dpc design review
 
 The plan was reviewed against the requirements by working concrete cases through it: area and pin
 counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans,
-and the design's own hazards. A second reading of the plan added the cases R11 to R15. Each row below
+and the design's own hazards. A second reading of the plan added the cases R11 to R15, and scratch
+cases run against the RTL added R16 and R17. Each row below
 gives the failing case, its severity, the fix that the specification now holds, and the testbench run
 (``+test=NAME``) or flow run that covers it.
 
@@ -67,4 +68,10 @@ R14    The first open-belt lines after reset flag      high      No flag decisio
        from zero
 R15    Diagonal pairs mix line types, so a dark line   medium    A pair is eligible only when its lines      defects
        between object lines takes belt values                    have line N's type (4.3)
+R16    A packet was accepted while the previous        medium    The pending flag is cleared by the          config
+       reply's last beat was still held by the                   egress's handshake of the last reply beat
+       receiver, against the interface specification
+R17    STATUS[2] compared the settling count with      low       The specification now names the copy of     config
+       the SETTLE copy of the latest line, while the             the latest line, as built
+       specification named the register
 =====  ==============================================  ========  ==========================================  ===================================

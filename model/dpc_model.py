@@ -927,6 +927,11 @@ class Model:
             end_high = pending.finished + (last - pending.started) + 8
             for packet_edge in self.good_packets:
                 if packet_edge != pending.edge and end_low <= packet_edge <= end_high:
+                    # certainly still pending when too few edges with tready high have passed since the
+                    # earliest start for all the reply's beats to have left
+                    ready_edges = sum(1 for edge in range(first, packet_edge + 1) if edge not in self.ready_low_edges)
+                    if ready_edges + 1 < words:
+                        continue
                     self._issue(packet_edge, "packet arrives near the end of the previous reply")
             for reset in self.reset_edges:
                 if pending.edge < reset <= end_high:

@@ -487,6 +487,14 @@ def run_config():
     stim.idle(100)
     stim.packet(register_read("STATUS"))
     stim.idle(200)
+
+    # a reply held by the receiver keeps its packet pending, so the next packet is dropped as busy
+    edge = stim.packet(register_read("ID"), at=stim.now + 100)
+    stim.hold_ready_low(edge + 1, edge + 200)
+    stim.packet(register_read("TARGET"), at=edge + 100)
+    stim.idle(300)
+    stim.packet(register_read("BUSY_PACKETS"))
+    stim.idle(200)
     return stim, None, False
 
 
