@@ -83,3 +83,30 @@ lock,design,bench,mutants,coverage`, the flow through global placement with its 
 `signoff run --early` on the placed database and the floorplan check. `make signoff` rebuilds the
 block from a clean checkout to GDS, runs the whole sign-off command and the project's own checks, and
 takes about an hour. `make bench` runs the twelve testbench runs alone.
+
+## Known weaknesses
+
+These were found by the runs, the checks or by reading, and are not closed.
+
+- A pixel next to a strong defect (a dead pixel) is flagged at the first judged line, because its
+  statistics were gathered against the defect before the defect was flagged. It clears by hysteresis
+  only after several open-belt lines. The settling count also counts open-belt lines with statistics off.
+- The r02 databases are not one clean `make` build: ECO, final and GDS were rerun by hand. A clean build
+  of the same flow (commit 38fb644) followed and the project's own checks ran on it, but the sign-off
+  command has not been run on that build.
+- The ECO stage's repair round is off, because incremental detailed routing fails on the routed database
+  (DRT-1010, then DRT-1231). The stricter antenna deck of the kit notes has not been run.
+- Two global placements of one netlist and floorplan gave different scan chain orders at 8 threads, so
+  placement does not repeat exactly.
+- The clock tree of r02 has 4.95 ns of insertion delay at slow, with SRAM taps 270 to 900 um from the
+  SRAMs; most of the hold, skew and clock-slew misses and the partial-load power come from it.
+- The power figures come from a zero-delay simulation, so glitch power is left out. The SRAM figures rest
+  on the Liberty's state-dependent tables and are estimates.
+- Cases whose outcome depends on latencies that the specification leaves to the implementation (counter
+  reads within a few cycles of an event, the exact start of a reply) are kept out of the case files by
+  guards in the model, so those latencies are not tested.
+- The configuration unit holds a whole TABLE_READ reply (448 flops), about a seventh of the standard-cell
+  area. The three coarse gates are held open during reset so that gated registers take their reset in a
+  simulation that starts with the reset asserted.
+- In mode shift the stream ports have no budget in the limits, so the shift SDC bounds them with
+  set_max_delay of one period. In mode func the scan ports are bounded the same way.
