@@ -171,7 +171,7 @@ $(OUT)/fill.json: flow/fill_rules.py
 
 FINAL_INPUTS := $(OUT)/eco.odb $(OUT)/fill.json flow/final.tcl $(SETTINGS) $(SDC)
 
-$(OUT)/final.hash: $(OUT)/eco.odb FORCE
+$(OUT)/final.hash: $(OUT)/eco.odb $(OUT)/fill.json FORCE
 	$(call hash,$@,$(FINAL_INPUTS))
 
 $(OUT)/final.odb: $(OUT)/final.hash
