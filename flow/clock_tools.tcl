@@ -101,7 +101,7 @@ proc split_clock_fanout {limit buffer} {
                 incr y $iy
             }
             set name "[$net getName]_split_$group_index"
-            set inst [odb::dbInst_create $block $master $name]
+            set inst [odb::dbInst_create $block $master "[$net getName]_split_buffer_$group_index"]
             $inst setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
             $inst setPlacementStatus PLACED
             set branch [odb::dbNet_create $block $name]
@@ -118,4 +118,116 @@ proc split_clock_fanout {limit buffer} {
         puts "split_clock_fanout: [$net getName], [llength $loads] loads in $groups groups"
     }
     return $split
+}
+
+# A clock gate whose output net has more than a few loads, or a long wire, gets a buffer beside
+# it that takes over the net. The gate's own drive gave clock-pin slews of over 450 ps at typical.
+proc buffer_gate_outputs {gate_cell buffer max_loads max_length_um} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $buffer]
+    set max_length [ord::microns_to_dbu $max_length_um]
+    set buffered 0
+    foreach gate [$block getInsts] {
+        if {[[$gate getMaster] getName] ne $gate_cell} continue
+        set output [$gate findITerm GCLK]
+        set net [$output getNet]
+        if {$net eq "NULL"} continue
+        set loads [fanout_loads $net]
+        if {![llength $loads]} continue
+        lassign [iterm_center $output] gate_x gate_y
+        set length 0
+        foreach load $loads {
+            lassign [iterm_center $load] x y
+            set length [expr {max($length, abs($x - $gate_x) + abs($y - $gate_y))}]
+        }
+        if {[llength $loads] <= $max_loads && $length <= $max_length} continue
+        if {[llength $loads] == 1 && [is_buffer [[lindex $loads 0] getInst]] && $length <= $max_length} continue
+
+        set name "[$gate getName]_clock_buffer"
+        set inst [odb::dbInst_create $block $master $name]
+        $inst setLocation $gate_x $gate_y
+        $inst setPlacementStatus PLACED
+        set input [odb::dbNet_create $block "[$gate getName]_gclk"]
+        $input setSigType CLOCK
+        $output disconnect
+        $output connect $input
+        [$inst findITerm A] connect $input
+        [$inst findITerm X] connect $net
+        incr buffered
+    }
+    return $buffered
+}
+
+# Flops clocked from a net, through buffers and clock gates
+proc branch_registers {net} {
+    set found {}
+    foreach iterm [fanout_loads $net] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {$master eq $::scan_flop_cell} {
+            lappend found $inst
+        } elseif {[is_buffer $inst]} {
+            lappend found {*}[branch_registers [[$inst findITerm X] getNet]]
+        } elseif {$master eq $::gate_cell} {
+            lappend found {*}[branch_registers [[$inst findITerm GCLK] getNet]]
+        }
+    }
+    return $found
+}
+
+# Sinks far from their clock driver get a buffer beside them, one for each group of nearby
+# sinks. The tree builder hung flops up to 600 um from a tree node, whose slew then broke the
+# clock-pin limit.
+proc buffer_far_clock_loads {far_um group_um buffer} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $buffer]
+    set far [ord::microns_to_dbu $far_um]
+    set near [ord::microns_to_dbu $group_um]
+    set added 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver ""
+        foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
+        if {$driver eq ""} continue
+        lassign [iterm_center $driver] driver_x driver_y
+        set distant {}
+        foreach load [fanout_loads $net] {
+            if {[is_buffer [$load getInst]]} continue
+            lassign [iterm_center $load] x y
+            if {abs($x - $driver_x) + abs($y - $driver_y) > $far} { lappend distant [list $x $y $load] }
+        }
+        set group_index 0
+        while {[llength $distant]} {
+            lassign [lindex $distant 0] seed_x seed_y
+            set group {}
+            set rest {}
+            foreach entry $distant {
+                lassign $entry x y
+                if {abs($x - $seed_x) + abs($y - $seed_y) <= $near} { lappend group $entry } else { lappend rest $entry }
+            }
+            set distant $rest
+            set x 0
+            set y 0
+            foreach entry $group {
+                incr x [lindex $entry 0]
+                incr y [lindex $entry 1]
+            }
+            set name "[$net getName]_far_$group_index"
+            set inst [odb::dbInst_create $block $master "[$net getName]_far_buffer_$group_index"]
+            $inst setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+            $inst setPlacementStatus PLACED
+            set branch [odb::dbNet_create $block $name]
+            $branch setSigType CLOCK
+            foreach entry $group {
+                set load [lindex $entry 2]
+                $load disconnect
+                $load connect $branch
+            }
+            [$inst findITerm A] connect $net
+            [$inst findITerm X] connect $branch
+            incr group_index
+            incr added
+        }
+    }
+    return $added
 }

@@ -38,10 +38,50 @@ foreach inst [$block getInsts] {
 # Clock tree
 # ---------------------------------------------------------------------------
 
-clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
+# The coarse gates take the clock straight from a root buffer beside the clk pin, and
+# everything else on clk moves to a free branch. Left to the builder, the gates became leaves
+# of a tree over the whole die, 2 ns deep, and every branch was padded to match.
+set coarse_gates [lmap inst [$block getInsts] {
+    expr {[[$inst getMaster] getName] eq $gate_cell && [string match "*.*" [$inst getName]] ? $inst : [continue]}
+}]
+set root_net [$block findNet clk]
+set root [[[lindex [[$block findBTerm clk] getBPins] 0] getBBox] xCenter]
+proc root_buffer {name master x y input} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_buffer]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$inst findITerm A] connect $input
+    [$inst findITerm X] connect $net
+    return $net
+}
+set gate_y [[[lindex $coarse_gates 0] getBBox] yMax]
+set coarse_net [root_buffer clock_coarse $cts_root_buffer $root [expr {$gate_y + 4000}] $root_net]
+set free_net   [root_buffer clock_free $cts_root_buffer $root [expr {$gate_y + 8000}] $root_net]
+foreach iterm [fanout_loads $root_net] {
+    set inst [$iterm getInst]
+    if {[$inst getName] in {clock_coarse_buffer clock_free_buffer}} continue
+    $iterm disconnect
+    if {[lsearch -exact $coarse_gates $inst] >= 0} { $iterm connect $coarse_net } else { $iterm connect $free_net }
+}
+
+# Every gate's output net and the free branch get a tree
+set tree_nets [list [$free_net getName]]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $gate_cell} continue
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net ne "NULL" && [llength [fanout_loads $net]]} { lappend tree_nets [$net getName] }
+}
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -clk_nets $tree_nets \
     -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
     -sink_clustering_max_diameter $cts_cluster_diameter \
     -distance_between_buffers $cts_buffer_distance -repair_clock_nets -dont_use_dummy_load
+
+# Gate outputs and far sinks get buffers, for the clock-pin slew
+puts "cts: [buffer_gate_outputs $gate_cell $gate_buffer $gate_max_loads $gate_max_wire_um] gate outputs buffered"
+puts "cts: [buffer_far_clock_loads $far_load_um $far_group_um $far_load_buffer] buffers for far clock loads"
 
 # The builder can leave a tree root above the fanout limit
 split_clock_fanout $max_fanout $cts_split_buffer
@@ -50,6 +90,46 @@ detailed_placement
 set ::clock_tree_built 1
 read_constraints $sdc_func
 unset_case_analysis [get_ports {test_mode scan_en}]
+estimate_parasitics -placement
+
+# ---------------------------------------------------------------------------
+# Free branch delay
+# ---------------------------------------------------------------------------
+
+# The free branch has no coarse gate stage, so its registers can lead the gated ones. Buffers at
+# its root bring its mean arrival up to theirs, which keeps the port registers within their
+# skew limit.
+proc mean_arrival {registers} {
+    set sum 0.0
+    foreach register $registers { set sum [expr {$sum + [clock_arrival_ns [$register getName]/CLK]}] }
+    return [expr {$sum / [llength $registers]}]
+}
+set free_registers [branch_registers $free_net]
+set gated_registers {}
+foreach gate $coarse_gates { lappend gated_registers {*}[branch_registers [[$gate findITerm GCLK] getNet]] }
+set target [mean_arrival $gated_registers]
+set pad_master [$db findMaster $free_pad_buffer]
+set free_buffer [$block findInst clock_free_buffer]
+for {set stage 0} {$stage < $free_pad_limit} {incr stage} {
+    set free_mean [mean_arrival $free_registers]
+    puts [format "cts: free branch %d stages, %d registers at %.3f ns, gated %d at %.3f ns" $stage \
+        [llength $free_registers] $free_mean [llength $gated_registers] $target]
+    if {$free_mean >= $target - $free_pad_slack_ns} break
+    set input [$free_buffer findITerm A]
+    set net [$input getNet]
+    set pad [odb::dbInst_create $block $pad_master "clock_free_pad_buffer_$stage"]
+    lassign [$free_buffer getLocation] x y
+    $pad setLocation [expr {$x + 4000 * ($stage + 1)}] $y
+    $pad setPlacementStatus PLACED
+    set pad_net [odb::dbNet_create $block "clock_free_pad_$stage"]
+    $pad_net setSigType CLOCK
+    $input disconnect
+    [$pad findITerm A] connect $net
+    [$pad findITerm X] connect $pad_net
+    $input connect $pad_net
+    estimate_parasitics -placement
+}
+detailed_placement
 estimate_parasitics -placement
 
 # ---------------------------------------------------------------------------
@@ -77,6 +157,12 @@ foreach {name gate} $sram_branch {
         set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / 1000.0}]
         lappend candidates [list [clock_arrival_ns [[$driver getInst] getName]/[[$driver getMTerm] getName]] $distance $driver]
     }
+    set latest [expr {$mean - $sram_clock_offset_ns - $sram_buffer_ns + 0.1}]
+    set near [lmap candidate $candidates {
+        lassign $candidate arrival distance
+        expr {$distance <= $sram_tap_um && $arrival <= $latest ? $candidate : [continue]}
+    }]
+    if {[llength $near]} { set candidates $near }
 
     set buffer [odb::dbInst_create $block [$db findMaster $sram_clock_buffer] "${name}_clock_buffer"]
     $buffer setLocation $pin_x [expr {$pin_y < [[$inst getBBox] yMin] + 1000 ? $pin_y - 8000 : $pin_y + 4000}]
@@ -117,6 +203,7 @@ global_connect
 read_constraints $sdc_func
 unset_case_analysis [get_ports {test_mode scan_en}]
 estimate_parasitics -placement
+repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 detailed_placement

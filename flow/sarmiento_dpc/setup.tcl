@@ -96,19 +96,45 @@ set sync_stages     {u_reset_sync.first_stage u_reset_sync.second_stage}
 # Liberty allows a fanout of 8 on every pin, clock nets included
 set max_fanout           8
 set cts_buffers          {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
-set cts_root_buffer      sg13g2_buf_16
+set cts_root_buffer      sg13g2_buf_8
 set cts_cluster_size     $max_fanout
 set cts_cluster_diameter 60
 set cts_buffer_distance  100
 set cts_split_buffer     sg13g2_buf_8
 
+# A gate output with more loads or a longer wire than these gets a buffer
+set gate_buffer          sg13g2_buf_8
+set gate_max_loads       2
+set gate_max_wire_um     40
+
+# Sinks further than far_load_um from their driver get a buffer for each group far_group_um wide
+set far_load_buffer      sg13g2_buf_4
+set far_load_um          120
+set far_group_um         40
+
+# At most free_pad_limit buffers at the free branch root, until its mean arrival is within
+# free_pad_slack_ns of the gated registers' mean
+set free_pad_buffer      sg13g2_buf_4
+set free_pad_limit       16
+set free_pad_slack_ns    0.10
+
 # SRAM clocks run ahead of their pin registers, so that the SRAM input hold is met at slow
 set sram_clock_buffer    sg13g2_buf_4
 set sram_clock_offset_ns 0.70
 set sram_buffer_ns       0.12
+set sram_tap_um          300
 
 set setup_margin         0.05
 set hold_margin          0.05
+
+# Global route repairs with more margin. Extraction moved the input registers' clock about
+# 0.5 ns later than the global-route estimate, and the slow corner's maximum RC costs long
+# paths about 0.3 ns against the flow's nominal RC.
+set route_setup_margin   0.15
+set route_hold_margin    0.20
+
+# Slew and capacitance are repaired 20% inside the limits, which sign-off's maximum RC ate into
+set electrical_margin    20
 
 # ---------------------------------------------------------------------------
 # Routing
@@ -118,7 +144,7 @@ set hold_margin          0.05
 set route_adjustments {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
 set route_iterations  64
 set antenna_cell      sg13g2_antennanp
-set antenna_margin    10
+set antenna_margin    30
 set fill_cells        {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # The ECO's repair round is off. On the routed database its detailed_route stopped on the
