@@ -44,8 +44,8 @@ VDD and VSS are block pins on TopMetal1 vertical straps 6 um wide, each net at a
 two nets 50 um apart. The block was signed off for drop with the chip's TopMetal2 straps taken as
 horizontal, VDD and VSS alternating every 100 um from 50 um above the die's south edge, so that each net
 is fed every 200 um on each of its straps. A chip grid with that pitch or a finer one keeps the block's
-share of the drop. The r02 run gives 8.5 mV (0.71%) on the worse rail at the full-load power of
-63.84 mW, so about 2.3% of the 3% limit is left for the chip's own grid. TopMetal2 belongs to the chip,
+share of the drop. The r03 run gives 7.3 mV (0.61%) on the worse rail at the full-load power of
+56.68 mW, so about 2.4% of the 3% limit is left for the chip's own grid. TopMetal2 belongs to the chip,
 and the block draws nothing on it.
 
 The SRAM currents at full load, from the typical Liberty's state-dependent power, are estimates. Each
@@ -56,8 +56,8 @@ The initialization sweep after reset draws 2.48 mW in all seven macros, against 
 ========
 
 Port budgets count from the mean clock arrival at the block's registers, so the chip's tree must allow
-for the block's insertion delay. The mean arrival in r02 is 4.95 ns at slow, 3.10 ns at typical and
-2.08 ns at fast. The block has one clock, clk, at 8.333 ns in mode func and 40 ns in mode shift.
+for the block's insertion delay. The mean arrival in r03 is 2.39 ns at slow, 1.48 ns at typical and
+0.97 ns at fast. The block has one clock, clk, at 8.333 ns in mode func and 40 ns in mode shift.
 
 5. Reset and the output stream
 ==============================

@@ -16,32 +16,34 @@ notes in doc/integration.rst.
 
 ## Status
 
-The block is **not signed off**. The latest whole run of `signoff` (r02: RTL of commit 3c17330, flow of
-commit 73b774c) ended SIGNOFF FAIL, with 26 checks passed and antenna, slack, clocks and electrical open.
-Every miss stands in signoff/pending with its figure. The RTL is frozen (specification, section 9). The
-figures come from the runs named in the table below, which runs/index.rst and the run records explain.
+The block is **not signed off**. The latest whole run of `signoff` (r03: RTL of commit 3c17330, flow of
+commit 41bd591) ended SIGNOFF FAIL, with 26 checks passed and setup at slow, antenna, capacitance and the
+record of figures open. Every miss stands in signoff/pending with its figure. The RTL is frozen
+(specification, section 9). The figures come from the runs named in the table below, which
+runs/index.rst and the run records explain.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Setup at slow, 5% OCV, 250 ps uncertainty | slack at least 0 at 8.333 ns | -0.204 ns on 3 endpoints | r02 sign-off | open |
-| Hold at slow and fast | slack at least 0 | -0.178 ns slow, -0.317 ns fast | r02 sign-off | open |
+| Setup at slow, 5% OCV, 250 ps uncertainty | slack at least 0 at 8.333 ns | -0.582 ns on 71 endpoints | r03 sign-off | open |
+| Hold at slow, typical and fast | slack at least 0 | +0.175, +0.110, +0.068 ns | r03 sign-off | met |
 | Placed setup at slow, trial netlist | WNS at least -0.42 ns | +0.466 ns | CI placement, commit 38fb644 | met |
 | Line period of the full-load phase | at most 2,112 cycles | 2,112 | bench, workload run | met |
 | Throughput | at least 100% | 100% | bench, workload run | met |
 | Latency beyond one line period | at most 48 cycles | 45 | bench, all stall-free runs | met |
-| Scan | 8 chains within 10% | 865 to 866 flops (0.1%) | own scan shift check, r02 layout | met |
-| Static IR drop | at most 3% per rail | 0.71% (8.5 mV) | r02 sign-off | met |
-| Idle power | at most 15% of full load | 14.0% | own power check, clean build of 38fb644 | met |
-| Partial-load power | at most 65% of full load | 70.3% | own power check, clean build of 38fb644 | open |
-| Flops behind clock gates | at least 90% | 98.8% | own gating check | met |
+| Scan | 8 chains within 10% | 865 to 866 flops (0.1%) | own scan shift check, r03 | met |
+| Static IR drop | at most 3% per rail | 0.61% (7.3 mV) | r03 sign-off | met |
+| Idle power | at most 15% of full load | 6.6% | own power check, r03 | met |
+| Partial-load power | at most 65% of full load | 66.9% | own power check, r03 | open |
+| Flops behind clock gates | at least 90% | 98.8% | own gating check, r03 | met |
+| SRAM clock offset | 0.6 to 0.8 ns early at slow | 0.606 to 0.799 ns | own clock check, r03 | met |
 | Utilization at the start | 52% | 52.0% | floorplan check | met |
 | Outline aspect | 1.5:1 | 1.4999 | floorplan check | met |
-| Layers | Metal1 to TopMetal1 | nothing on TopMetal2 | r02 sign-off and own GDS check | met |
-| DRC and LVS | clean | 0 markers, LVS passes | r02 sign-off | met |
-| Antenna | no violation | 9 nets, worst ratio 257.7 | r02 sign-off | open |
-| Clock-pin slew and port skew | 150 ps at typical, 0.5 ns | 465 ps, 0.519 ns | r02 sign-off | open |
-| Slew and capacitance | Liberty limits | 3 slew and 17 capacitance pins | r02 sign-off | open |
-| SRAM clock offset | 0.6 to 0.8 ns early at slow | 0.64 to 0.91 ns | own clock check | open |
+| Layers | Metal1 to TopMetal1 | nothing on TopMetal2 | r03 sign-off and own GDS check | met |
+| DRC and LVS | clean | 0 markers, LVS passes | r03 sign-off | met |
+| Antenna | no violation | 9 nets, worst ratio 448.3 | r03 sign-off | open |
+| Clock-pin slew and port skew | 150 ps at typical, 0.5 ns | 78 ps, 0.287 ns | r03 sign-off | met |
+| Slew and capacitance | Liberty limits | slew met, 4 capacitance pins | r03 sign-off | open |
+| Four-state reset simulation | no unknown control output | scan_out[0] unknown in the netlist run | own check, r03 | open |
 | Mutants | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | CI | met |
 | Coverage | 90% of lines and branches | 100% and 99.8% | CI | met |
 | Size (estimate) | about 31,000 cells | 21,071 logic cells at FIFO_DEPTH 96 | synthesis | noted |
@@ -91,15 +93,17 @@ These were found by the runs, the checks or by reading, and are not closed.
 - A pixel next to a strong defect (a dead pixel) is flagged at the first judged line, because its
   statistics were gathered against the defect before the defect was flagged. It clears by hysteresis
   only after several open-belt lines. The settling count also counts open-belt lines with statistics off.
-- The r02 databases are not one clean `make` build: ECO, final and GDS were rerun by hand. A clean build
-  of the same flow (commit 38fb644) followed and the project's own checks ran on it, but the sign-off
-  command has not been run on that build.
+- The r02 and r03 databases are not one clean `make` build: in r02 the ECO, final and GDS stages were
+  rerun by hand, and in r03 the tree database came from a scratch folder and 217 clock buffers were
+  renamed in the routed database. `make signoff` itself was run from a clean build folder on the flow of
+  commit c0cf6d2 (run r02b in runs/).
 - The ECO stage's repair round is off, because incremental detailed routing fails on the routed database
   (DRT-1010, then DRT-1231). The stricter antenna deck of the kit notes has not been run.
 - Two global placements of one netlist and floorplan gave different scan chain orders at 8 threads, so
   placement does not repeat exactly.
-- The clock tree of r02 has 4.95 ns of insertion delay at slow, with SRAM taps 270 to 900 um from the
-  SRAMs; most of the hold, skew and clock-slew misses and the partial-load power come from it.
+- In r03 global route overestimated the wire from the band A gate's buffer, so hold repair at 0.20 ns of
+  margin added 3,441 delay cells, some of them on the paths that now miss setup. Flop arrivals at slow
+  still span 1.68 to 3.32 ns.
 - The power figures come from a zero-delay simulation, so glitch power is left out. The SRAM figures rest
   on the Liberty's state-dependent tables and are estimates.
 - Cases whose outcome depends on latencies that the specification leaves to the implementation (counter
