@@ -10,17 +10,16 @@ coefficients (four banks) and two corrected lines plus the arriving one (three b
 
 ![Placed layout](runs/layout_placed.png)
 
-The specification is doc/specification.rst, the ports, registers and packets are in
-doc/interface.rst, the review findings and their tests in doc/design_review.rst, and the integration
-notes in doc/integration.rst.
+The sarmiento-dpc specification, the interface specification (ports, registers and packets), the
+design review with the test of each finding, and the integration notes are in doc/.
 
 ## Status
 
 The block is **not signed off**. The latest whole run of `signoff` (r03: RTL of commit 3c17330, flow of
 commit 41bd591) ended SIGNOFF FAIL, with 26 checks passed and setup at slow, antenna, capacitance and the
 record of figures open. Every miss stands in signoff/pending with its figure. The RTL is frozen
-(specification, section 9). The figures come from the runs named in the table below, which
-runs/index.rst and the run records explain.
+(specification, section 9). The figures come from the runs named in the table below, which the
+run table and run records in runs/ explain.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
