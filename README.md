@@ -102,7 +102,10 @@ These were found by the runs, the checks or by reading, and are not closed.
   placement does not repeat exactly.
 - In r03 global route overestimated the wire from the band A gate's buffer, so hold repair at 0.20 ns of
   margin added 3,441 delay cells, some of them on the paths that now miss setup. Flop arrivals at slow
-  still span 1.68 to 3.32 ns.
+  still span 1.68 to 3.32 ns. The host request from the configuration unit to the coefficient store is
+  combinational (table_active to the parked words misses by 0.48 ns at slow), and the repair unit takes
+  the ingress's in_index and in_first across the bands without a register at each end; both are RTL
+  causes for a change after freeze.
 - The power figures come from a zero-delay simulation, so glitch power is left out. The SRAM figures rest
   on the Liberty's state-dependent tables and are estimates.
 - Cases whose outcome depends on latencies that the specification leaves to the implementation (counter
