@@ -8,7 +8,7 @@ Runs
 
 Each run below has a record in this folder. Slack figures are at the slow corner (1.08 V, 125 C) with 5%
 derates and 250 ps of setup uncertainty, and hold at the worst corner. Area is the core area and the
-standard-cell area. runs/signoff.csv holds the figures that ``signoff run --record`` wrote for r02, and
+standard-cell area. runs/signoff.csv holds the figures that ``signoff run --record`` wrote for r03, and
 runs/excerpts/ the worst paths. layout_placed.png is the placed design of the clean build of commit
 38fb644, and layout_routed.png the routed design of r03, both written by scripts/layout_picture.py.
 
@@ -23,8 +23,8 @@ r02    3c17330 / 73b774c      GDS, whole           -0.204     -0.403    -0.317  
 r02b   3c17330 / c0cf6d2      GDS, make signoff    not timed  not       not timed   not read  0      3.210 / 0.799
                               (netlist refused     (netlist   timed
                               by Yosys)            refused)
-r03    3c17330 / 41bd591      GDS, whole           -0.582     not       +0.025      0         0      3.210 / 0.816
-                              sign-off run                   recorded   (shift,
+r03    3c17330 / 41bd591      GDS, whole           -0.582     -11.62    +0.025      0         0      3.210 / 0.816
+                              sign-off run                              (shift,
                                                                         fast)
 =====  =====================  ===================  =========  ========  ==========  ========  =====  ===========================
 

@@ -108,8 +108,9 @@ Open after this run
 - Antenna: a repair round with a second detailed route in the routing session.
 - Capacitance: 4 pins at slow over 300 fF.
 - The partial-load power ratio is 1.9 points over its limit.
-- runs/signoff.csv was not present in the run's checkout, so the record check failed. The committed
-  runs/signoff.csv holds r02's figures, and r03 was not recorded.
+- runs/signoff.csv was not present in the run's checkout, so the record check failed. The figures were
+  recorded afterwards by ``signoff run --only bench,size,placement,routing,power,slack,exceptions,record
+  --record`` on the same databases, which gave the same setup miss (71 endpoints, -11.62 ns in all).
 - The own check reset_xcheck fails with the same figure as on r02's database (2,056 unknown cycles on
   scan_out[0] in the netlist). final_layout failed on scan_chains, scan_ends and scan_lockups with the
   floorplan check as it stood before commit f25ea5c. The check of that commit, which follows the chains

@@ -16,8 +16,8 @@ design review with the test of each finding, and the integration notes are in do
 ## Status
 
 The block is **not signed off**. The latest whole run of `signoff` (r03: RTL of commit 3c17330, flow of
-commit 41bd591) ended SIGNOFF FAIL, with 26 checks passed and setup at slow, antenna, capacitance and the
-record of figures open. Every miss stands in signoff/pending with its figure. The RTL is frozen
+commit 41bd591) ended SIGNOFF FAIL, with 26 checks passed and setup at slow, antenna and capacitance open; its
+figures were then recorded in runs/signoff.csv. Every miss stands in signoff/pending with its figure. The RTL is frozen
 (specification, section 9). The figures come from the runs named in the table below, which the
 run table and run records in runs/ explain.
 
