@@ -55,9 +55,9 @@ set_input_delay  {*}$outside -max 4.2 [get_ports m_axis_tready]
 set_input_delay  {*}$outside -min 0.0 [get_ports m_axis_tready]
 
 # Scan pins, south edge. They carry no data in functional use and have no port budget in this
-# mode, so the chain ends are only bounded to one period.
+# mode, so the chain heads are only bounded to one period. Each scan_out pin is an AND of its
+# chain's last flop with test_mode, so it is held low here and carries no path.
 set_max_delay $period -from [get_ports {scan_in[*]}]
-set_max_delay $period -to [get_ports {scan_out[*]}]
 
 # Reset, south edge. rst_n is asynchronous to clk. It asserts at once and its release is
 # resampled by the two-stage synchronizer, so its paths are bounded to one period and carry

@@ -73,4 +73,5 @@ closing beat and count it in OVERFLOWS.
 
 Scan uses eight chains of 865 or 866 flops from scan_in[7:0] to scan_out[7:0], shifted at 25 MHz with
 test_mode and scan_en high. test_mode passes the raw rst_n to every flop, and scan_en opens every clock
-gate. In functional use both are held low.
+gate. In functional use both are held low. Each scan_out pin is its chain's last flop ANDed with
+test_mode, so it stays low while test_mode is low, as the RTL's tie-off does.

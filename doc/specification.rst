@@ -396,8 +396,9 @@ edge after the synchronizer releases is the first cycle of the initialization sw
 rst_n bypasses the synchronizer, and every clock gate is forced open by scan_en through its SCE pin.
 
 Full scan uses eight chains balanced within 10%, stitched by location, from scan_in[7:0] to
-scan_out[7:0]. Scan ports are declared in the RTL, with scan_out tied low until insertion. Shift runs at
-25 MHz. No chain ends on a synchronizer's first stage.
+scan_out[7:0]. Scan ports are declared in the RTL, with scan_out tied low until insertion. Insertion
+drives each scan_out from its chain's last flop through an AND with test_mode, so scan_out stays low in
+functional use. Shift runs at 25 MHz. No chain ends on a synchronizer's first stage.
 
 8. Floorplan
 ============

@@ -83,6 +83,7 @@ set scan_out_port   scan_out
 set scan_stitched   1
 set scan_split_um   300.0
 set scan_buffer     sg13g2_buf_1
+set scan_out_gate   sg13g2_and2_1
 set lockup_cell     sg13g2_dllrq_1
 set tie_high_cell   sg13g2_tiehi
 
