@@ -231,3 +231,60 @@ proc buffer_far_clock_loads {far_um group_um buffer} {
     }
     return $added
 }
+
+# A clock net whose loads all sit more than trunk_um from its driver gets repeaters on the
+# straight line to their centre, one for each trunk_um. Global route put the 1,000 um wire from
+# u_gate_a's buffer to its tree 0.9 ns late at slow, where extraction found 0.45 ns, and its hold
+# repair then padded paths for a skew that the layout does not have. Short segments keep the
+# estimates of placement, global route and extraction close.
+proc repeat_clock_trunks {trunk_um buffer} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $buffer]
+    set trunk [ord::microns_to_dbu $trunk_um]
+    set added 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver ""
+        foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
+        set loads [fanout_loads $net]
+        if {$driver eq "" || ![llength $loads]} continue
+        lassign [iterm_center $driver] driver_x driver_y
+        set nearest ""
+        set x 0
+        set y 0
+        foreach load $loads {
+            lassign [iterm_center $load] load_x load_y
+            set distance [expr {abs($load_x - $driver_x) + abs($load_y - $driver_y)}]
+            if {$nearest eq "" || $distance < $nearest} { set nearest $distance }
+            incr x $load_x
+            incr y $load_y
+        }
+        if {$nearest <= $trunk} continue
+        set x [expr {$x / [llength $loads]}]
+        set y [expr {$y / [llength $loads]}]
+        set length [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+        set count [expr {int(ceil(double($length) / $trunk)) - 1}]
+        if {$count < 1} continue
+        set source $net
+        for {set index 0} {$index < $count} {incr index} {
+            set fraction [expr {double($index + 1) / ($count + 1)}]
+            set inst [odb::dbInst_create $block $master "[$net getName]_trunk_buffer_$index"]
+            $inst setLocation [expr {int($driver_x + $fraction * ($x - $driver_x))}] \
+                [expr {int($driver_y + $fraction * ($y - $driver_y))}]
+            $inst setPlacementStatus PLACED
+            set output [odb::dbNet_create $block "[$net getName]_trunk_$index"]
+            $output setSigType CLOCK
+            [$inst findITerm A] connect $source
+            [$inst findITerm X] connect $output
+            set source $output
+        }
+        foreach load $loads {
+            $load disconnect
+            $load connect $source
+        }
+        puts [format "repeat_clock_trunks: %s, %.0f um to its %d loads, %d repeaters" [$net getName] \
+            [expr {$length / 1000.0}] [llength $loads] $count]
+        incr added $count
+    }
+    return $added
+}

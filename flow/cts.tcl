@@ -82,6 +82,7 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -clk_nets
 # Gate outputs and far sinks get buffers, for the clock-pin slew
 puts "cts: [buffer_gate_outputs $gate_cell $gate_buffer $gate_max_loads $gate_max_wire_um] gate outputs buffered"
 puts "cts: [buffer_far_clock_loads $far_load_um $far_group_um $far_load_buffer] buffers for far clock loads"
+puts "cts: [repeat_clock_trunks $clock_trunk_um $clock_trunk_buffer] repeaters on long clock trunks"
 
 # The builder can leave a tree root above the fanout limit
 split_clock_fanout $max_fanout $cts_split_buffer

@@ -113,6 +113,11 @@ set far_load_buffer      sg13g2_buf_4
 set far_load_um          120
 set far_group_um         40
 
+# A clock net whose loads all lie further than clock_trunk_um from its driver gets a repeater
+# for each clock_trunk_um of its length
+set clock_trunk_buffer   sg13g2_buf_8
+set clock_trunk_um       300
+
 # At most free_pad_limit buffers at the free branch root, until its mean arrival is within
 # free_pad_slack_ns of the gated registers' mean
 set free_pad_buffer      sg13g2_buf_4
