@@ -151,6 +151,7 @@ set route_adjustments {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
 set route_iterations  64
 set antenna_cell      sg13g2_antennanp
 set antenna_margin    30
+set antenna_rounds    3
 set fill_cells        {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # The ECO's repair round is off. On the routed database its detailed_route stopped on the
