@@ -20,6 +20,11 @@ proc is_buffer {inst} {
     return [string match "sg13g2_buf_*" [[$inst getMaster] getName]]
 }
 
+# A buffer or a hold delay cell, both with input A and output X
+proc is_repeater {inst} {
+    return [string match "sg13g2_buf_*" [[$inst getMaster] getName]] || [string match "sg13g2_dlygate*" [[$inst getMaster] getName]]
+}
+
 # Output pins of a gate and of every buffer below it, down to the sinks
 proc clock_drivers {driver} {
     set net [$driver getNet]
@@ -32,7 +37,8 @@ proc clock_drivers {driver} {
     return $found
 }
 
-# Flops that drive an SRAM's inputs (side inputs) or capture its outputs (side outputs), through buffers
+# Flops that drive an SRAM's inputs (side inputs) or capture its outputs (side outputs), through
+# buffers and hold delay cells
 proc sram_registers {sram {side both}} {
     set found {}
     foreach iterm [$sram getITerms] {
@@ -45,7 +51,7 @@ proc sram_registers {sram {side both}} {
                 foreach other [$net getITerms] { if {[$other isOutputSignal]} { set driver [$other getInst] } }
                 if {$driver eq ""} break
                 if {[[$driver getMaster] getName] eq $::scan_flop_cell} { lappend found $driver; break }
-                if {![is_buffer $driver]} break
+                if {![is_repeater $driver]} break
                 set net [[$driver findITerm A] getNet]
             }
         }
@@ -58,7 +64,7 @@ proc sram_registers {sram {side both}} {
                         if {[$load isOutputSignal]} continue
                         set inst [$load getInst]
                         if {[[$inst getMaster] getName] eq $::scan_flop_cell} { lappend found $inst }
-                        if {[is_buffer $inst]} { lappend next [[$inst findITerm X] getNet] }
+                        if {[is_repeater $inst]} { lappend next [[$inst findITerm X] getNet] }
                     }
                 }
                 set nets $next
