@@ -35,7 +35,7 @@ define openroad_stage
 	$(call TIMED,$(1)) $(OPENROAD) $(2) > $(OUT)/$(1).log 2>&1 || { tail -30 $(OUT)/$(1).log; exit 1; }
 endef
 
-.PHONY: all synth outline floorplan place scan cts grt route eco final gds views report clock-reports \
+.PHONY: all synth outline floorplan place scan cts port_hold grt route eco final gds views report clock-reports \
         check-modes check-floorplan early picture ci-place ci signoff clean-flow FORCE
 
 all: gds
@@ -129,12 +129,30 @@ $(OUT)/cts_clock_%.rpt: $(OUT)/cts.odb flow/clock_report.tcl flow/clock_tools.tc
 	$(call CLOCK_REPORT,$<,placement,$*,$@)
 
 # ---------------------------------------------------------------------------
+# Input-port hold at fast, one mode a session
+# ---------------------------------------------------------------------------
+
+PORT_HOLD_INPUTS := $(OUT)/cts.odb flow/port_hold.tcl $(SETTINGS) $(SDC)
+
+$(OUT)/port_hold.hash: $(OUT)/cts.odb FORCE
+	$(call hash,$@,$(PORT_HOLD_INPUTS))
+
+$(OUT)/port_hold.odb: $(OUT)/port_hold.hash
+	FLOW_SDC=constraints/$(BLOCK)_func.sdc FLOW_PORT_HOLD_IN=$(OUT)/cts.odb FLOW_PORT_HOLD_OUT=$(OUT)/port_hold_func.odb \
+	    $(call openroad_stage,port_hold_func,flow/port_hold.tcl)
+	FLOW_SDC=constraints/$(BLOCK)_shift.sdc FLOW_PORT_HOLD_IN=$(OUT)/port_hold_func.odb FLOW_PORT_HOLD_OUT=$@ \
+	    $(call openroad_stage,port_hold_shift,flow/port_hold.tcl)
+	@grep -h "^port_hold:" $(OUT)/port_hold_func.log $(OUT)/port_hold_shift.log
+
+port_hold: $(OUT)/port_hold.odb
+
+# ---------------------------------------------------------------------------
 # Global route, detailed route and ECO
 # ---------------------------------------------------------------------------
 
-GRT_INPUTS := $(OUT)/cts.odb flow/grt.tcl $(SETTINGS) $(SDC)
+GRT_INPUTS := $(OUT)/port_hold.odb flow/grt.tcl $(SETTINGS) $(SDC)
 
-$(OUT)/grt.hash: $(OUT)/cts.odb FORCE
+$(OUT)/grt.hash: $(OUT)/port_hold.odb FORCE
 	$(call hash,$@,$(GRT_INPUTS))
 
 $(OUT)/grt.odb: $(OUT)/grt.hash

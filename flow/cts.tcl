@@ -204,7 +204,7 @@ global_connect
 read_constraints $sdc_func
 unset_case_analysis [get_ports {test_mode scan_en}]
 estimate_parasitics -placement
-repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
+repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin -max_wire_length $max_wire_um
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 detailed_placement

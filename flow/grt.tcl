@@ -6,7 +6,7 @@ source $::env(FLOW_BLOCK)/setup.tcl
 source flow/kit.tcl
 
 read_kit
-read_db $::env(FLOW_OUT)/cts.odb
+read_db $::env(FLOW_OUT)/port_hold.odb
 set ::clock_tree_built 1
 read_constraints $sdc_func
 set_dont_use $dont_use
@@ -29,14 +29,14 @@ report_worst_slack -min -digits 3
 # Repair on global-route parasitics
 # ---------------------------------------------------------------------------
 
-repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
+repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin -max_wire_length $max_wire_um
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $route_hold_margin
 
 # Setup repair upsizes loads and hold repair adds delay cells behind drivers, so slew and
 # capacitance are repaired again. In r03, whose only repair ran ahead of timing repair, four
 # register outputs ended 1 to 26% over the 300 fF limit at slow in the sign-off run.
-repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
+repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin -max_wire_length $max_wire_um
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(FLOW_OUT)/grt_congestion_repair.rpt

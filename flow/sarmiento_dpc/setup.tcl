@@ -130,6 +130,16 @@ set sram_clock_offset_ns 0.70
 set sram_buffer_ns       0.12
 set sram_tap_um          300
 
+# Inputs whose hold slack at fast, one corner and mode a session, is under port_hold_margin_ns
+# get the first of port_hold_cells that meets it in place of their input buffer, and more delay
+# cells behind it up to port_hold_stages in all. The margin covers what routing and extraction
+# move: s_axis_tuser[0] had 0.12 ns of hold slack on placement parasitics in r04's tree database
+# and missed by 7 ps in sign-off. The clock is no data input.
+set port_hold_margin_ns  0.20
+set port_hold_stages     3
+set port_hold_cells      {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set port_hold_skip       {clk}
+
 set setup_margin         0.05
 set hold_margin          0.05
 
@@ -139,8 +149,12 @@ set hold_margin          0.05
 set route_setup_margin   0.15
 set route_hold_margin    0.20
 
-# Slew and capacitance are repaired 20% inside the limits, which sign-off's maximum RC ate into
+# Slew and capacitance are repaired 20% inside the limits, which sign-off's maximum RC ate into.
+# Nets longer than max_wire_um get repeaters: in r04, register outputs whose wires ran about
+# 500 um from band A to band B were extracted at up to 0.41 pF and 2.6 ns of slew at slow,
+# which the estimates of placement and global route had kept under the margins.
 set electrical_margin    20
+set max_wire_um          400
 
 # ---------------------------------------------------------------------------
 # Routing
