@@ -307,8 +307,10 @@ if {$scan_stitched} {
                         set pin [[$iterm getMTerm] getName]
                         set master [[[$iterm getInst] getMaster] getName]
                         if {$pin eq "SCD" || ($pin eq "D" && $master eq $lockup_cell)} { set next [$iterm getInst] }
-                        # hold delay cells on the chain after the tree count as buffers
-                        if {$pin eq "A" && ([string match "sg13g2_buf_*" $master] || [string match "sg13g2_dlygate*" $master])} {
+                        # hold delay cells on the chain after the tree count as buffers, and so
+                        # does the AND with test_mode in front of each scan_out pin
+                        if {$pin eq "A" && ([string match "sg13g2_buf_*" $master] || [string match "sg13g2_dlygate*" $master]
+                                || $master eq $scan_out_gate)} {
                             lappend further [[[$iterm getInst] findITerm X] getNet]
                         }
                     }
