@@ -280,7 +280,11 @@ for {set i 0} {$i < $scan_chains} {incr i} {
 }
 verdict scan_ports [expr {$ports == $scan_chains}] "$ports of $scan_chains scan_in and scan_out pairs"
 
-# Chains are traced from scan_in through buffers and lockup latches to scan_out
+# Chains are traced from scan_in through buffers and lockup latches to scan_out. Between two
+# chain stages there can be an input buffer, the input-port hold cells, repeaters of long nets and
+# hold delay cells; repeater_depth bounds the search. At 6 the r05 final database read three
+# chains as empty and two as open, while the shift simulation of its netlist flushed all eight.
+set repeater_depth 32
 if {$scan_stitched} {
     set lengths {}
     set unlocked 0
@@ -298,7 +302,7 @@ if {$scan_stitched} {
             # The successor is the one SCD or lockup D pin behind this net and its buffers
             set next ""
             set nets [list $net]
-            for {set depth 0} {$depth < 6 && $next eq "" && [llength $nets]} {incr depth} {
+            for {set depth 0} {$depth < $repeater_depth && $next eq "" && [llength $nets]} {incr depth} {
                 set further {}
                 foreach n $nets {
                     foreach bterm [$n getBTerms] { if {[$bterm getName] eq "$scan_out_port\[$i\]"} { set end $bterm } }
