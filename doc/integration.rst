@@ -44,8 +44,8 @@ VDD and VSS are block pins on TopMetal1 vertical straps 6 um wide, each net at a
 two nets 50 um apart. The block was signed off for drop with the chip's TopMetal2 straps taken as
 horizontal, VDD and VSS alternating every 100 um from 50 um above the die's south edge, so that each net
 is fed every 200 um on each of its straps. A chip grid with that pitch or a finer one keeps the block's
-share of the drop. The r03 run gives 7.3 mV (0.61%) on the worse rail at the full-load power of
-56.68 mW, so about 2.4% of the 3% limit is left for the chip's own grid. TopMetal2 belongs to the chip,
+share of the drop. The r05 run gives 10.5 mV (0.87%) on the worse rail at the full-load power of
+57.71 mW, so about 2.1% of the 3% limit is left for the chip's own grid. TopMetal2 belongs to the chip,
 and the block draws nothing on it.
 
 The SRAM currents at full load, from the typical Liberty's state-dependent power, are estimates. Each
@@ -56,8 +56,13 @@ The initialization sweep after reset draws 2.48 mW in all seven macros, against 
 ========
 
 Port budgets count from the mean clock arrival at the block's registers, so the chip's tree must allow
-for the block's insertion delay. The mean arrival in r03 is 2.39 ns at slow, 1.48 ns at typical and
-0.97 ns at fast. The block has one clock, clk, at 8.333 ns in mode func and 40 ns in mode shift.
+for the block's insertion delay. The mean arrival in r05 is 2.56 ns at slow, 1.58 ns at typical and
+1.04 ns at fast. The block has one clock, clk, at 8.333 ns in mode func and 40 ns in mode shift.
+
+The input budgets take data that changes no earlier than the block's mean clock arrival (a minimum
+input delay of 0 from it). The input stream and scan_in pins reach their first registers through delay
+cells wherever hold at fast had less than 0.20 ns of slack on placement parasitics with that budget; the
+sign-off run of r05 gives them at least +0.064 ns at fast.
 
 5. Reset and the output stream
 ==============================

@@ -8,9 +8,9 @@ Runs
 
 Each run below has a record in this folder. Slack figures are at the slow corner (1.08 V, 125 C) with 5%
 derates and 250 ps of setup uncertainty, and hold at the worst corner. Area is the core area and the
-standard-cell area. runs/signoff.csv holds the figures that ``signoff run --record`` wrote for r03, and
-runs/excerpts/ the worst paths. layout_placed.png is the placed design of the clean build of commit
-38fb644, and layout_routed.png the routed design of r03, both written by scripts/layout_picture.py.
+standard-cell area. runs/signoff.csv holds the figures that ``signoff run --record`` wrote for r05, and
+runs/excerpts/ the worst paths (scripts/worst_paths.py for r05). layout_placed.png and layout_routed.png
+are the placed and routed design of r05, both written by scripts/layout_picture.py.
 
 =====  =====================  ===================  =========  ========  ==========  ========  =====  ===========================
 Run    RTL / flow commit      Stage reached        WNS (ns)   TNS (ns)  Hold (ns)   Overflow  DRC    Area (mm2, core / cells)
@@ -26,6 +26,13 @@ r02b   3c17330 / c0cf6d2      GDS, make signoff    not timed  not       not time
 r03    3c17330 / 41bd591      GDS, whole           -0.582     -11.62    +0.025      0         0      3.210 / 0.816
                               sign-off run                              (shift,
                                                                         fast)
+r04    3c17330 / 0d06561      GDS, whole           -0.009     -0.009    -0.028      0         not    3.210 / 0.810
+                              sign-off run                              (shift,             judged
+                              (stale GDS)                               fast)               (stale
+                                                                                            GDS)
+r05    3c17330 / 30aff40      GDS, make signoff    +0.132     0         +0.064      0         0      3.210 / 0.834
+                              from a clean                              (fast)
+                              checkout
 =====  =====================  ===================  =========  ========  ==========  ========  =====  ===========================
 
 The first routing attempt of r02 is described in its record: its ECO stage failed and its first sign-off
