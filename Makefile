@@ -208,7 +208,13 @@ gds: $(OUT)/final.gds
 $(OUT)/views/sarmiento_dpc_%.lib: $(OUT)/final.odb flow/views.tcl
 	FLOW_CORNER=$* $(call openroad_stage,views_$*,flow/views.tcl)
 
-views: $(OUT)/views/sarmiento_dpc_slow.lib $(OUT)/views/sarmiento_dpc_fast.lib $(OUT)/final.gds
+# The abstract LEF gets each pin's metal, diffusion and gate area, which OpenROAD leaves out
+PLATFORM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+
+views: $(OUT)/views/sarmiento_dpc_slow.lib $(OUT)/views/sarmiento_dpc_fast.lib $(OUT)/final.gds flow/lef_antenna.py
+	$(PYTHON) flow/lef_antenna.py $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef \
+	    $(OUT)/final.def $(OUT)/views/sarmiento_dpc_abstract.lef $(OUT)/views/sarmiento_dpc.lef
+	rm $(OUT)/views/sarmiento_dpc_abstract.lef
 	cp $(OUT)/final.v $(OUT)/final.gds $(OUT)/views/
 	cp $(SDC) $(OUT)/views/
 	ls $(OUT)/views

@@ -15,7 +15,8 @@ listed in the next table.
 =================================  =============================================================
 File                               Content
 =================================  =============================================================
-sarmiento_dpc.lef                  Abstract with pins, obstructions on Metal1 to TopMetal1
+sarmiento_dpc.lef                  Abstract with pins and their antenna areas, obstructions on
+                                   Metal1 to TopMetal1
 final.gds                          Layout with the kit's metal fill, nothing on TopMetal2
 final.v                            Netlist after routing, with scan
 sarmiento_dpc_slow.lib             Timing model at slow (1.08 V, 125 C)
@@ -23,6 +24,11 @@ sarmiento_dpc_fast.lib             Timing model at fast (1.32 V, -40 C)
 sarmiento_dpc_slow.spef, _fast     Parasitics of the final layout
 sarmiento_dpc_func.sdc, _shift     The block's constraints in modes func and shift
 =================================  =============================================================
+
+OpenROAD writes the abstract without antenna values; flow/lef_antenna.py adds to each pin the metal
+area of its net inside the block on each layer, the diffusion of the drivers and diodes on it, and the
+gate area of the inputs on it, from the final DEF and the cells' LEF, so that the chip's antenna repair
+sees the gate behind each input pin.
 
 Each timing model is written in a session with one corner loaded, and with no driving cell on the
 inputs, so that the chip's own drivers are timed once. The SRAM macro has no -40 C view, and its -55 C

@@ -19,9 +19,9 @@ foreach lib [dict get $corner_libs $corner] {
 }
 read_db $::env(FLOW_OUT)/final.odb
 
-# Abstract with the slow session only
+# Abstract with the slow session only; flow/lef_antenna.py adds the pins' antenna values to it
 if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $views/sarmiento_dpc.lef
+    write_abstract_lef -bloat_occupied_layers $views/sarmiento_dpc_abstract.lef
 }
 
 set ::clock_tree_built 1

@@ -15,37 +15,52 @@ design review with the test of each finding, and the integration notes are in do
 
 ## Status
 
-The block is **not signed off**. The latest whole run of `signoff` (r03: RTL of commit 3c17330, flow of
-commit 41bd591) ended SIGNOFF FAIL, with 26 checks passed and setup at slow, antenna and capacitance open; its
-figures were then recorded in runs/signoff.csv. Every miss stands in signoff/pending with its figure. The RTL is frozen
-(specification, section 9). The figures come from the runs named in the table below, which the
-run table and run records in runs/ explain.
+The latest whole `make signoff` (r05) rebuilt the block to GDS in 65 minutes from a clean checkout of
+commit 0121b13 (RTL of commit 3c17330, flow of commit 30aff40; the checkout moved to cfadfe4, which
+changes only a check script, before the own checks) and ran the sign-off command and the project's own
+checks. Setup, hold, slew, capacitance, antenna, DRC and LVS pass in both modes at the three corners.
+The sign-off command failed only on the two pending rows that these results made stale and on the
+record of figures; both were brought up to date (runs/r05_make_signoff.rst). Of the own checks,
+power_phases failed as listed below, and final_layout failed on a search bound of its own, which
+commit 07c4502 widened; it then passed on the same database.
+
+The whole sign-off command was then run once more on the same build with the pending list and record
+of commit f32e9b5, and it ended **SIGNOFF PASS** (31 checks passed; frozen, rebuilt and levels not
+applicable). One target of the specification stays open: partial-load power is 66.8% of full load
+against 65%, measured by the project's own check, and it stands in signoff/pending. So the sign-off
+command passes while the block still misses that target. The RTL is frozen (specification, section 9).
+The figures come from the runs named in the table, which the run table and run records in runs/
+explain.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Setup at slow, 5% OCV, 250 ps uncertainty | slack at least 0 at 8.333 ns | -0.582 ns on 71 endpoints | r03 sign-off | open |
-| Hold at slow, typical and fast | slack at least 0 | +0.175, +0.110, +0.068 ns | r03 sign-off | met |
+| Setup at slow, 5% OCV, 250 ps uncertainty | slack at least 0 at 8.333 ns | +0.132 ns (typical +2.070, fast +2.733) | r05 sign-off | met |
+| Hold at slow, typical and fast | slack at least 0 | +0.074, +0.092, +0.064 ns (both modes) | r05 sign-off | met |
 | Placed setup at slow, trial netlist | WNS at least -0.42 ns | +0.466 ns | CI placement, commit 38fb644 | met |
 | Line period of the full-load phase | at most 2,112 cycles | 2,112 | bench, workload run | met |
 | Throughput | at least 100% | 100% | bench, workload run | met |
 | Latency beyond one line period | at most 48 cycles | 45 | bench, all stall-free runs | met |
-| Scan | 8 chains within 10% | 865 to 866 flops (0.1%) | own scan shift check, r03 | met |
-| Static IR drop | at most 3% per rail | 0.61% (7.3 mV) | r03 sign-off | met |
-| Idle power | at most 15% of full load | 6.6% | own power check, r03 | met |
-| Partial-load power | at most 65% of full load | 66.9% | own power check, r03 | open |
-| Flops behind clock gates | at least 90% | 98.8% | own gating check, r03 | met |
-| SRAM clock offset | 0.6 to 0.8 ns early at slow | 0.606 to 0.799 ns | own clock check, r03 | met |
+| Scan | 8 chains within 10% | 865 to 866 flops (0.1%) | own scan shift check, r05 | met |
+| Static IR drop | at most 3% per rail | 0.87% (10.5 mV) | r05 sign-off | met |
+| Idle power | at most 15% of full load | 7.2% | own power check, r05 | met |
+| Partial-load power | at most 65% of full load | 66.8% | own power check, r05 | open |
+| Flops behind clock gates | at least 90% | 98.8% | own gating check, r05 | met |
+| SRAM clock offset | 0.6 to 0.8 ns early at slow | 0.630 to 0.783 ns | own clock check, r05 | met |
 | Utilization at the start | 52% | 52.0% | floorplan check | met |
 | Outline aspect | 1.5:1 | 1.4999 | floorplan check | met |
-| Layers | Metal1 to TopMetal1 | nothing on TopMetal2 | r03 sign-off and own GDS check | met |
-| DRC and LVS | clean | 0 markers, LVS passes | r03 sign-off | met |
-| Antenna | no violation | 9 nets, worst ratio 448.3 | r03 sign-off | open |
-| Clock-pin slew and port skew | 150 ps at typical, 0.5 ns | 78 ps, 0.287 ns | r03 sign-off | met |
-| Slew and capacitance | Liberty limits | slew met, 4 capacitance pins | r03 sign-off | open |
-| Four-state reset simulation | no unknown control output | scan_out[0] unknown in the netlist run | own check, r03 | open |
+| Layers | Metal1 to TopMetal1 | nothing on TopMetal2 | r05 sign-off and own GDS check | met |
+| DRC and LVS | clean | 0 markers, LVS passes | r05 sign-off | met |
+| Antenna | no violation | none | r05 sign-off | met |
+| Clock-pin slew and port skew | 150 ps at typical, 0.5 ns | 104 ps, 0.473 ns | r05 sign-off | met |
+| Slew and capacitance | Liberty limits | met | r05 sign-off | met |
+| Four-state reset simulation | no unknown control output | none in the RTL and netlist runs | own check, r05 | met |
 | Mutants | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | CI | met |
 | Coverage | 90% of lines and branches | 100% and 99.8% | CI | met |
-| Size (estimate) | about 31,000 cells | 21,071 logic cells at FIFO_DEPTH 96 | synthesis | noted |
+| Size (estimate) | about 31,000 cells | 21,091 logic cells at FIFO_DEPTH 96, 36,486 placed | synthesis, r05 | noted |
+
+The sign-off figures in the table come from r05's build: setup, hold, IR and the rest from the
+`make signoff` run and again, unchanged, from the SIGNOFF PASS run on commit f32e9b5; the own checks
+from the `make signoff` run, with final_layout passing on the same database at commit 07c4502.
 
 The size was set by FIFO_DEPTH, whose largest accepted value (96) comes nearest the planned count;
 nothing was added to reach it. The power ratios rest on standard-cell power from a zero-delay simulation
@@ -92,20 +107,31 @@ These were found by the runs, the checks or by reading, and are not closed.
 - A pixel next to a strong defect (a dead pixel) is flagged at the first judged line, because its
   statistics were gathered against the defect before the defect was flagged. It clears by hysteresis
   only after several open-belt lines. The settling count also counts open-belt lines with statistics off.
-- The r02 and r03 databases are not one clean `make` build: in r02 the ECO, final and GDS stages were
-  rerun by hand, and in r03 the tree database came from a scratch folder and 217 clock buffers were
-  renamed in the routed database. `make signoff` itself was run from a clean build folder on the flow of
-  commit c0cf6d2 (run r02b in runs/).
-- The ECO stage's repair round is off, because incremental detailed routing fails on the routed database
-  (DRT-1010, then DRT-1231). The stricter antenna deck of the kit notes has not been run.
+- Partial-load power is 66.8% of full load against 65% (r05). Update and statistics hold their
+  operands on object lines; the rest of the block, the clock network included (71% of its full-load
+  power stays on), works on every line, so no flow setting moves the ratio by the 1.8 points; a change
+  would be one of the RTL, after freeze.
+- The r02 and r03 databases are not one clean `make` build (hand reruns, a scratch tree database,
+  renamed clock buffers), and r04's sign-off judged a GDS older than its database. r05 is a clean
+  `make signoff`.
+- The ECO stage's repair round is off, because incremental detailed routing fails on a routed database
+  read into a new session (DRT-1010, then DRT-1231); antenna repair now runs in the routing session.
+  The stricter antenna deck that the sign-off command's notes give for nets across a hardened block's
+  edge was not run here, since the block holds no hardened block; it belongs to the chip's own checks,
+  for which the block's LEF now carries each pin's antenna areas (integration notes, section 1).
 - Two global placements of one netlist and floorplan gave different scan chain orders at 8 threads, so
-  placement does not repeat exactly.
-- In r03 global route overestimated the wire from the band A gate's buffer, so hold repair at 0.20 ns of
-  margin added 3,441 delay cells, some of them on the paths that now miss setup. Flop arrivals at slow
-  still span 1.68 to 3.32 ns. The host request from the configuration unit to the coefficient store is
-  combinational (table_active to the parked words misses by 0.48 ns at slow), and the repair unit takes
-  the ingress's in_index and in_first across the bands without a register at each end; both are RTL
-  causes for a change after freeze.
+  placement does not repeat exactly, and figures of two builds of one commit differ a little.
+- Hold at fast is closed with 4,336 delay cells from global route's repair at 0.20 ns of margin and 33
+  delay cells on the inputs (27 in func, 6 for scan_in); the margins were not trimmed, so area and
+  power carry them. Port skew is 0.473 ns
+  against 0.5 ns, and flop arrivals at slow span 1.84 to 3.52 ns. The worst setup path is a clock-gating
+  check at a coarse gate beside the clock pin (+0.132 ns), whose enable crosses the core.
+- The platform's layer resistances, with which the flow estimates routed wires, are three to five times
+  the technology LEF's on Metal2 and Metal3, so global route reads long wires slow (r04 record). Clock
+  trunks are cut into 300 um segments and other nets into 400 um ones, which keeps the estimates close.
+- The host request from the configuration unit to the coefficient store is combinational, and the repair
+  unit takes the ingress's in_index and in_first across the bands without a register at each end. Both
+  met timing in r05 and are noted as places where a later RTL change would add margin.
 - The power figures come from a zero-delay simulation, so glitch power is left out. The SRAM figures rest
   on the Liberty's state-dependent tables and are estimates.
 - Cases whose outcome depends on latencies that the specification leaves to the implementation (counter
@@ -115,4 +141,5 @@ These were found by the runs, the checks or by reading, and are not closed.
   area. The three coarse gates are held open during reset so that gated registers take their reset in a
   simulation that starts with the reset asserted.
 - In mode shift the stream ports have no budget in the limits, so the shift SDC bounds them with
-  set_max_delay of one period. In mode func the scan ports are bounded the same way.
+  set_max_delay of one period. In mode func scan_in is bounded the same way, and scan_out, held low by
+  test_mode, carries no path.
