@@ -82,7 +82,7 @@ no_topmetal2 and scan_shift (eight chains of 865 and 866 flops flushed). power_p
 load 66.8% of the full-load cell power of 48.21 mW (limit 65%), idle 7.2%. final_layout failed on
 scan_chains and scan_ends: the floorplan check followed chain links through at most six repeaters, and
 this database has more between some stages (input buffer, port hold cells, long-net repeaters, hold
-cells). With the bound at 32 (commit 07c4502) it passes on the same database, 29 of 29 verdicts.
+cells). With the bound at 32 (commit 08da560) it passes on the same database, 29 of 29 verdicts.
 
 What follows
 ============

@@ -22,7 +22,7 @@ checks. Setup, hold, slew, capacitance, antenna, DRC and LVS pass in both modes 
 The sign-off command failed only on the two pending rows that these results made stale and on the
 record of figures; both were brought up to date (runs/r05_make_signoff.rst). Of the own checks,
 power_phases failed as listed below, and final_layout failed on a search bound of its own, which
-commit 07c4502 widened; it then passed on the same database.
+commit 08da560 widened; it then passed on the same database.
 
 The whole sign-off command was then run once more on the same build with the pending list and record
 of commit f32e9b5, and it ended **SIGNOFF PASS** (31 checks passed; frozen, rebuilt and levels not
@@ -60,7 +60,7 @@ explain.
 
 The sign-off figures in the table come from r05's build: setup, hold, IR and the rest from the
 `make signoff` run and again, unchanged, from the SIGNOFF PASS run on commit f32e9b5; the own checks
-from the `make signoff` run, with final_layout passing on the same database at commit 07c4502.
+from the `make signoff` run, with final_layout passing on the same database at commit 08da560.
 
 The size was set by FIFO_DEPTH, whose largest accepted value (96) comes nearest the planned count;
 nothing was added to reach it. The power ratios rest on standard-cell power from a zero-delay simulation
