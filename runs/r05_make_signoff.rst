@@ -84,9 +84,24 @@ scan_chains and scan_ends: the floorplan check followed chain links through at m
 this database has more between some stages (input buffer, port hold cells, long-net repeaters, hold
 cells). With the bound at 32 (commit 08da560) it passes on the same database, 29 of 29 verdicts.
 
+Sign-off again on the same build
+================================
+
+signoff/pending lost its setup and capacitance rows and reset_xcheck's row (commit 08da560), and
+runs/signoff.csv was renewed from this build by ``signoff run --only
+bench,size,placement,routing,power,slack,exceptions,record --record`` (commit f32e9b5). The whole
+sign-off command was then run from the project's folder on the same build with those files, and its
+last line was::
+
+    SIGNOFF PASS sarmiento_dpc: 31 passed; not applicable: frozen, rebuilt, levels
+
+Its figures equal those of the make signoff run above (setup +0.13171 ns, hold +0.063865 ns, power
+57.708 mW, 43,762 timed endpoints), and lock and record passed.
+
+``make views`` on this build wrote the LEF, Liberty at slow and fast, SPEF, netlist, SDC and GDS, with
+the antenna areas of commit 7d193f4 on all 64 signal pins of the LEF.
+
 What follows
 ============
 
-signoff/pending lost its setup and capacitance rows and runs/signoff.csv was renewed from this build
-with ``--record`` (the sign-off record of the next section). The partial-load power ratio is the one
-target that stays open; its causes are in signoff/pending.
+The partial-load power ratio is the one target that stays open; its causes are in signoff/pending.
