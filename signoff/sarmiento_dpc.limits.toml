@@ -3,8 +3,8 @@
 kind = "block"
 kit  = "ihp-sg13g2"
 
-# planned size is about 31,000 cells; the bar is twice that
-cells = 62000
+# planned size is about 21,000 cells at FIFO_DEPTH 96 (first synthesis); the bar is twice that
+cells = 42000
 
 [limits]
 ir_drop_pct = 3
@@ -65,3 +65,9 @@ min    = 100
 [[goal]]
 figure = "bench_latency_beyond_line_cycles"
 max    = 48
+
+# outline frozen at RTL freeze: die 2214.24 x 1485.54 um from 52% utilization at aspect 1.5
+[[goal]]
+figure = "die_area_um2"
+min    = 3289300
+max    = 3289400
