@@ -64,7 +64,7 @@ proc center {inst} {
 }
 
 # ---------------------------------------------------------------------------
-# Flops by clock net
+# Flops by clock branch
 # ---------------------------------------------------------------------------
 
 set die [$block getDieArea]
@@ -81,45 +81,127 @@ foreach stage $sync_stages {
     lappend sync_insts [lindex $found 0]
 }
 
-set by_clock [dict create]
-set flop_count 0
+# A flop's branch is the net on its clock pin. Its coarse branch is the output of the topmost
+# clock gate above that net, or the clock net itself for an ungated flop.
+proc coarse_branch {net} {
+    set branch $net
+    while {1} {
+        set gate ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set gate [$iterm getInst] }
+        }
+        if {$gate eq "" || [[$gate getMaster] getName] ne $::gate_cell} { return [$branch getName] }
+        set branch $net
+        set net [[$gate findITerm CLK] getNet]
+    }
+}
+
+set flops_of  [dict create]
+set leaves_of [dict create]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $scan_flop_cell || $inst in $sync_insts} continue
-    set clock [[$inst findITerm CLK] getNet]
+    set leaf [[$inst findITerm CLK] getNet]
+    if {![dict exists $flops_of [$leaf getName]]} { dict lappend leaves_of [coarse_branch $leaf] [$leaf getName] }
     lassign [center $inst] x y
-    dict lappend by_clock [$clock getName] [list [curve_position $x $y] $x $y $inst]
-    incr flop_count
+    dict lappend flops_of [$leaf getName] [list [curve_position $x $y] $x $y $inst]
+}
+set sync_coarse [coarse_branch [[[lindex $sync_insts 0] findITerm CLK] getNet]]
+
+# Flops of a branch in curve order
+set groups [dict create]
+dict for {coarse leaves} $leaves_of {
+    dict set groups $coarse [lmap leaf $leaves { list $leaf [lsort -integer -index 0 [dict get $flops_of $leaf]] }]
 }
 
-# Each clock net's flops in curve order, split where consecutive flops lie far apart
-set split_dbu [ord::microns_to_dbu $scan_split_um]
-set pieces {}
-dict for {clock flops} $by_clock {
-    set piece {}
-    set last {}
-    foreach flop [lsort -integer -index 0 $flops] {
-        lassign $flop position x y inst
-        if {[llength $last] && abs($x - [lindex $last 0]) + abs($y - [lindex $last 1]) > $split_dbu} {
-            lappend pieces $piece
-            set piece {}
+proc end_distance {flops x y} {
+    lassign [lindex $flops 0] position x0 y0
+    lassign [lindex $flops end] position x1 y1
+    return [expr {min(abs($x0 - $x) + abs($y0 - $y), abs($x1 - $x) + abs($y1 - $y))}]
+}
+
+# Index of the candidate, a list of branches, with a branch end nearest a point
+proc nearest {candidates x y} {
+    set best 0
+    set best_distance Inf
+    set index 0
+    foreach branches $candidates {
+        foreach flops $branches {
+            set distance [end_distance $flops $x $y]
+            if {$distance < $best_distance} {
+                set best $index
+                set best_distance $distance
+            }
         }
-        lappend piece $flop
-        set last [list $x $y]
+        incr index
     }
-    lappend pieces $piece
+    return $best
 }
 
-# Pieces in the curve order of their middle flop
-set ordered {}
-foreach piece $pieces {
-    lappend ordered [list [lindex $piece [expr {[llength $piece] / 2}] 0] $piece]
+# A coarse branch's branches nearest first, each entered from its end nearer the flop ahead
+proc append_group {coarse entries} {
+    while {[llength $entries]} {
+        lassign [lindex $::sequence end] x y
+        set pick [nearest [lmap entry $entries { list [lindex $entry 1] }] $x $y]
+        lassign [lindex $entries $pick] leaf flops
+        set entries [lreplace $entries $pick $pick]
+        lassign [lindex $flops 0] position x0 y0
+        lassign [lindex $flops end] position x1 y1
+        if {abs($x1 - $x) + abs($y1 - $y) < abs($x0 - $x) + abs($y0 - $y)} { set flops [lreverse $flops] }
+        foreach flop $flops {
+            lassign $flop position x y inst
+            lappend ::sequence [list $x $y $inst $leaf $coarse]
+        }
+    }
 }
-set sequence [lmap sync $sync_insts { list 0 0 0 $sync }]
-foreach entry [lsort -integer -index 0 $ordered] {
-    lappend sequence {*}[lindex $entry 1]
+
+# The synchronizer heads chain 0 with its coarse branch behind it. The other coarse branches
+# follow nearest first.
+set sequence {}
+foreach inst $sync_insts {
+    lassign [center $inst] x y
+    set leaf [[$inst findITerm CLK] getNet]
+    lappend sequence [list $x $y $inst [$leaf getName] $sync_coarse]
+}
+if {[dict exists $groups $sync_coarse]} {
+    append_group $sync_coarse [dict get $groups $sync_coarse]
+    dict unset groups $sync_coarse
+}
+while {[dict size $groups]} {
+    lassign [lindex $sequence end] x y
+    set candidates [lmap entries [dict values $groups] { lmap entry $entries { lindex $entry 1 } }]
+    set coarse [lindex [dict keys $groups] [nearest $candidates $x $y]]
+    append_group $coarse [dict get $groups $coarse]
+    dict unset groups $coarse
 }
 set total [llength $sequence]
-puts "scan: $total flops on [dict size $by_clock] clock nets in [llength $pieces] pieces"
+puts "scan: $total flops on [dict size $flops_of] clock branches under [dict size $leaves_of] coarse branches"
+
+# Chain lengths stay within a band of scan_balance of its lower end. Within that band a chain
+# ends where the branch changes, at a coarse branch change if there is one, and nearest an even
+# split, so that the cut saves a lockup latch.
+set min_length [expr {int($total / $scan_chains * (1 - $scan_balance / 2))}]
+set max_length [expr {$min_length + int($scan_balance * $min_length)}]
+set starts {0}
+for {set chain 1} {$chain < $scan_chains} {incr chain} {
+    set previous [lindex $starts end]
+    set rest [expr {$scan_chains - $chain}]
+    set from [expr {max($previous + $min_length, $total - $rest * $max_length)}]
+    set to   [expr {min($previous + $max_length, $total - $rest * $min_length)}]
+    set even [expr {$chain * $total / $scan_chains}]
+    set start [expr {min(max($even, $from), $to)}]
+    set best_rank 2
+    for {set index $from} {$index <= $to} {incr index} {
+        lassign [lrange [lindex $sequence [expr {$index - 1}]] 3 4] leaf0 coarse0
+        lassign [lrange [lindex $sequence $index] 3 4] leaf1 coarse1
+        set rank [expr {$coarse0 ne $coarse1 ? 0 : ($leaf0 ne $leaf1 ? 1 : 2)}]
+        if {$rank < $best_rank || ($rank == $best_rank && abs($index - $even) < abs($start - $even))} {
+            set start $index
+            set best_rank $rank
+        }
+    }
+    lappend starts $start
+}
+lappend starts $total
 
 # ---------------------------------------------------------------------------
 # Stitching
@@ -138,12 +220,13 @@ if {[llength $loads] == 1 && [string match sg13g2_buf_* [[[[lindex $loads 0] get
 puts "scan: scan_out gated by [$test_mode_net getName]"
 
 set lockups 0
+set coarse_lockups 0
 set lengths {}
+set chain_cells [dict create]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
-    set first [expr {$chain * $total / $scan_chains}]
-    set last  [expr {($chain + 1) * $total / $scan_chains - 1}]
-    set flops [lmap entry [lrange $sequence $first $last] { lindex $entry 3 }]
-    lappend lengths [llength $flops]
+    set first [lindex $starts $chain]
+    set last  [expr {[lindex $starts [expr {$chain + 1}]] - 1}]
+    lappend lengths [expr {$last - $first + 1}]
 
     # scan_in buffer at its pin
     set port [$block findBTerm "$scan_in_port\[$chain\]"]
@@ -152,10 +235,13 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     connect $buffer A [$port getNet]
     set source [new_net "scan_head_$chain"]
     connect $buffer X $source
+    dict lappend chain_cells $chain $buffer
 
     set previous ""
+    set previous_coarse ""
     set stage 0
-    foreach inst $flops {
+    foreach entry [lrange $sequence $first $last] {
+        lassign $entry x y inst leaf coarse
         set clock [[$inst findITerm CLK] getNet]
         if {$previous ne "" && $clock ne [[$previous findITerm CLK] getNet]} {
             # Lockup latch on the launching flop's clock, transparent while that clock is low
@@ -173,13 +259,17 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
             set source [new_net "scan_lockup_out_$lockups"]
             connect $latch Q $source
             puts $chain_file "$chain [expr {$stage - 1}] scan_lockup_$lockups $lockup_cell"
+            dict lappend chain_cells $chain $latch
             incr lockups
+            if {$coarse ne $previous_coarse} { incr coarse_lockups }
         }
         connect $inst SCD $source
         set source [[$inst findITerm Q] getNet]
         puts $chain_file "$chain $stage [$inst getName] $scan_flop_cell"
+        dict lappend chain_cells $chain $inst
         incr stage
         set previous $inst
+        set previous_coarse $coarse
     }
 
     # scan_out loses its tie cell. The chain's last flop reaches the pin through an AND with
@@ -205,13 +295,14 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     $port connect $port_net
     connect $buffer A $gated
     connect $buffer X $port_net
+    dict lappend chain_cells $chain $gate $buffer
 }
 close $chain_file
 
 set longest  [tcl::mathfunc::max {*}$lengths]
 set shortest [tcl::mathfunc::min {*}$lengths]
-puts "scan: chains of $lengths flops, $lockups lockup latches"
-if {$longest - $shortest > 0.1 * $longest} { error "scan: chains differ by more than 10%" }
+puts "scan: chains of $lengths flops, $lockups lockup latches, $coarse_lockups of them between coarse branches"
+if {$longest - $shortest > $scan_balance * $longest} { error "scan: chains differ by more than [expr {100 * $scan_balance}]%" }
 
 # ---------------------------------------------------------------------------
 # Electrical repair and legal placement
@@ -222,6 +313,22 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 check_placement -verbose
+
+# Chain wire from scan_in to scan_out through the cell centres, as a figure to compare orders by
+proc pin_center {name} {
+    set box [[lindex [[$::block findBTerm $name] getBPins] 0] getBBox]
+    return [list [$box xCenter] [$box yCenter]]
+}
+set wire 0
+dict for {chain cells} $chain_cells {
+    set points [list [pin_center "$scan_in_port\[$chain\]"] {*}[lmap inst $cells { center $inst }] \
+        [pin_center "$scan_out_port\[$chain\]"]]
+    foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+        incr wire [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+    }
+}
+puts [format "scan: %.0f um of chain wire between cell centres" [ord::dbu_to_microns $wire]]
+
 global_connect
 write_db $::env(FLOW_OUT)/placed.odb
 write_def $::env(FLOW_OUT)/placed.def

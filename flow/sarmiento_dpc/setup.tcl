@@ -74,14 +74,14 @@ set signal_layers   Metal2-Metal5
 # Scan
 # ---------------------------------------------------------------------------
 
-# Chains follow a Hilbert curve over the die. Flops of one clock net stay together and are split
-# only where the curve leaves them for more than scan_split_um, and a lockup latch sits wherever
-# the clock net changes along a chain.
+# Chains take the flops coarse clock branch by coarse branch and branch by branch, nearest first,
+# and each branch's flops along a Hilbert curve over the die. A lockup latch sits wherever the
+# clock net changes along a chain, and chains end at such a change where the balance allows.
 set scan_chains     8
+set scan_balance    0.10
 set scan_in_port    scan_in
 set scan_out_port   scan_out
 set scan_stitched   1
-set scan_split_um   300.0
 set scan_buffer     sg13g2_buf_1
 set scan_out_gate   sg13g2_and2_1
 set lockup_cell     sg13g2_dllrq_1
