@@ -128,6 +128,15 @@ the input reference (2.490 against 2.328 ns) where it arrived 0.27 ns before it 
 2.638 ns). The skew among the port registers belongs to the tree and port hold stages, which were not
 changed here.
 
+The same shift shows in the tree stage's clock report at slow on placement parasitics
+(flow/clock_report.tcl). The port registers lay -0.233 to +0.166 ns from the mean insertion delay in
+build A and lie -0.215 to +0.363 ns from it in build C, a spread of 0.578 ns against the 0.5 ns port
+skew limit. The latest are the two synchronizer stages (2.855 ns) and event_dropped (2.821 ns), each
+behind a far-load buffer of the free branch. Only 1 lockup latch hangs on clk now against 5 before, so
+the free branch kept nearly the same sinks, and its tree moved with the legalized positions of the
+cells around the new latches. Any change upstream of the tree can therefore move the port skew by a
+few tenths of a nanosecond.
+
 Detailed route, ECO, final, GDS and the sign-off command were not run on the new chain order, and the
 chain wire was judged by cell-centre distance, not by routed length. The 300 um split setting
 (scan_split_um) is gone, because a branch is never split now.
