@@ -131,11 +131,11 @@ changed here.
 The same shift shows in the tree stage's clock report at slow on placement parasitics
 (flow/clock_report.tcl). The port registers lay -0.233 to +0.166 ns from the mean insertion delay in
 build A and lie -0.215 to +0.363 ns from it in build C. That spread of 0.578 ns is not the sign-off
-measure, but sign-off's port skew limit is 0.5 ns and r05 met it with 0.473 ns. The latest are the two synchronizer stages (2.855 ns) and event_dropped (2.821 ns), each
-behind a far-load buffer of the free branch. Only 1 lockup latch hangs on clk now against 5 before, so
-the free branch kept nearly the same sinks, and its tree moved with the legalized positions of the
-cells around the new latches. Any change upstream of the tree can therefore move the port skew by a
-few tenths of a nanosecond.
+measure, but sign-off's port skew limit is 0.5 ns and r05 met it with 0.473 ns. The latest are the
+two synchronizer stages (2.855 ns) and event_dropped (2.821 ns), each behind a far-load buffer of the
+free branch. Only 1 lockup latch hangs on clk now against 5 before, so the free branch kept nearly the
+same sinks, and its tree moved with the legalized positions of the cells around the new latches.
+Any change upstream of the tree can therefore move the port skew by a few tenths of a nanosecond.
 
 Detailed route, ECO, final, GDS and the sign-off command were not run on the new chain order, and the
 chain wire was judged by cell-centre distance, not by routed length. The 300 um split setting
