@@ -204,20 +204,79 @@ $(OUT)/final.gds: $(OUT)/final.odb flow/stream.py
 
 gds: $(OUT)/final.gds
 
-# Hand-off views: LEF, Liberty at slow and fast, netlist, SPEF, SDC and GDS
-$(OUT)/views/sarmiento_dpc_%.lib: $(OUT)/final.odb flow/views.tcl
-	FLOW_CORNER=$* $(call openroad_stage,views_$*,flow/views.tcl)
+# Hand-off views (integration notes, section 1): LEF, Liberty at slow and fast in both modes, SPEF
+# at slow and fast, self-contained SDC of both modes, netlist, GDS and the SRAM currents, each from
+# the final database. Every stage is an OpenROAD session of its own and reruns when its inputs change:
+#   views_rc          the corners' parasitics as the sign-off command extracts them
+#   views_sdc_MODE    the mode's SDC with the clock arrival reference resolved, and its model variant
+#   views_MODE_CORNER the timing model of one mode and corner; func slow also writes the abstract
+#   views_sdc_check_MODE  the SDC view read in a session that has only the views and the kit
+# The project's own hand-off check (scripts/check_views.py) runs last, and its failure fails views.
+VIEWS        := $(OUT)/views
+VIEWS_WORK   := $(OUT)/views_work
+VIEW_MODES   := func shift
+VIEW_CORNERS := slow fast
+VIEW_LIBS    := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(BLOCK)_$(corner).lib $(VIEWS)/$(BLOCK)_shift_$(corner).lib)
+VIEW_POWER   := build/checks/power
+SIGNOFF_OUT  := build/signoff/$(BLOCK)
+
+# The stamps are kept, so that a second make views reruns nothing that is up to date
+.SECONDARY: $(foreach mode,$(VIEW_MODES),$(VIEWS_WORK)/sdc_$(mode).done $(VIEWS_WORK)/sdc_check_$(mode).done)
+
+$(VIEWS_WORK)/rc.done: $(OUT)/final.odb flow/views_rc.tcl $(SETTINGS)
+	@mkdir -p $(VIEWS_WORK)
+	$(call openroad_stage,views_rc,flow/views_rc.tcl)
+	@touch $@
+
+$(VIEWS_WORK)/sdc_%.done: $(VIEWS_WORK)/rc.done constraints/$(BLOCK)_%.sdc flow/views_sdc.tcl
+	FLOW_MODE=$* $(call openroad_stage,views_sdc_$*,flow/views_sdc.tcl)
+	@touch $@
+
+$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(BLOCK)_shift_$(corner).lib): $(VIEWS)/$(BLOCK)_shift_%.lib: \
+        $(VIEWS_WORK)/sdc_shift.done flow/views.tcl
+	FLOW_CORNER=$* FLOW_MODE=shift $(call openroad_stage,views_shift_$*,flow/views.tcl)
+
+$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(BLOCK)_$(corner).lib): $(VIEWS)/$(BLOCK)_%.lib: \
+        $(VIEWS_WORK)/sdc_func.done flow/views.tcl
+	FLOW_CORNER=$* FLOW_MODE=func $(call openroad_stage,views_func_$*,flow/views.tcl)
 
 # The abstract LEF gets each pin's metal, diffusion and gate area, which OpenROAD leaves out
 PLATFORM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 
-views: $(OUT)/views/sarmiento_dpc_slow.lib $(OUT)/views/sarmiento_dpc_fast.lib $(OUT)/final.gds flow/lef_antenna.py
+$(VIEWS)/$(BLOCK).lef: $(VIEWS)/$(BLOCK)_slow.lib $(OUT)/final.def flow/lef_antenna.py
 	$(PYTHON) flow/lef_antenna.py $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef \
-	    $(OUT)/final.def $(OUT)/views/sarmiento_dpc_abstract.lef $(OUT)/views/sarmiento_dpc.lef
-	rm $(OUT)/views/sarmiento_dpc_abstract.lef
-	cp $(OUT)/final.v $(OUT)/final.gds $(OUT)/views/
-	cp $(SDC) $(OUT)/views/
-	ls $(OUT)/views
+	    $(OUT)/final.def $(VIEWS_WORK)/$(BLOCK)_abstract.lef $@
+
+$(VIEWS)/final.v: $(OUT)/final.v
+	cp $< $@
+
+$(VIEWS)/final.gds: $(OUT)/final.gds
+	cp $< $@
+
+$(VIEWS_WORK)/sdc_check_%.done: $(VIEWS_WORK)/sdc_%.done $(VIEWS)/final.v flow/views_sdc_check.tcl
+	FLOW_MODE=$* $(call openroad_stage,views_sdc_check_$*,flow/views_sdc_check.tcl)
+	@grep "^views_sdc_check" $(OUT)/views_sdc_check_$*.log
+	@touch $@
+
+# SRAM currents: the sign-off IR analysis's figure and the own power check's sweep, which both need
+# their runs on this database; scripts/sram_current.py says which to run when they are missing
+$(VIEWS)/$(BLOCK)_sram_current.txt: $(OUT)/final.odb $(VIEWS_WORK)/rc.done scripts/sram_power.tcl scripts/sram_current.py \
+                                    $(wildcard $(VIEW_POWER)/saif/sweep.saif $(VIEW_POWER)/saif/full.saif $(SIGNOFF_OUT)/report.json)
+	SRAM_DB=$(OUT)/final.odb SRAM_SAIF_DIR=$(VIEW_POWER)/saif SRAM_SPEF=$(VIEWS_WORK)/$(BLOCK)_typical.spef \
+	    SRAM_OUT=$(VIEWS_WORK)/sram_power.tsv $(OPENROAD) scripts/sram_power.tcl > $(OUT)/views_sram.log 2>&1 \
+	    || { tail -20 $(OUT)/views_sram.log; exit 1; }
+	$(PYTHON) scripts/sram_current.py $(OUT)/final.odb $(SIGNOFF_OUT) $(VIEW_POWER) $(VIEWS_WORK)/sram_power.tsv $@
+
+views: $(VIEW_LIBS) $(VIEWS)/$(BLOCK).lef $(VIEWS)/final.v $(VIEWS)/final.gds $(VIEWS)/$(BLOCK)_sram_current.txt \
+       $(foreach mode,$(VIEW_MODES),$(VIEWS_WORK)/sdc_check_$(mode).done) scripts/check_views.py
+	$(PYTHON) scripts/check_views.py $(VIEWS) $(OUTLINE) $(BLOCK_DIR)/setup.tcl | tee $(OUT)/views_check.log
+	ls $(VIEWS)
+
+# Integration trial: the views read into a fresh session with a small top, each port timed through
+# the Liberty model at slow and fast in both modes, against the block's own timing
+.PHONY: views-trial
+views-trial: views scripts/views_trial.sh scripts/views_trial.tcl scripts/views_compare.py
+	scripts/views_trial.sh $(OUT)/views_trial | tee $(OUT)/views_trial.log
 
 $(OUT)/final_clock_%.rpt: $(OUT)/final.odb flow/clock_report.tcl flow/clock_tools.tcl
 	$(call CLOCK_REPORT,$<,$(OUT)/final.spef,$*,$@)

@@ -9,8 +9,9 @@ sarmiento-dpc integration notes
 1. Views
 ========
 
-``make views`` writes the hand-off views of the final database into build/sarmiento_dpc/views/. They are
-listed in the next table.
+``make views`` writes the hand-off views of the final database into build/sarmiento_dpc/views/, each by
+a script from the final database and the committed constraints, never by hand, and ends with the
+project's own hand-off check (section 9), whose failure fails it. They are listed in the next table.
 
 =================================  =============================================================
 File                               Content
@@ -19,10 +20,15 @@ sarmiento_dpc.lef                  Abstract with pins and their antenna areas, o
                                    Metal1 to TopMetal1
 final.gds                          Layout with the kit's metal fill, nothing on TopMetal2
 final.v                            Netlist after routing, with scan
-sarmiento_dpc_slow.lib             Timing model at slow (1.08 V, 125 C)
-sarmiento_dpc_fast.lib             Timing model at fast (1.32 V, -40 C)
-sarmiento_dpc_slow.spef, _fast     Parasitics of the final layout
-sarmiento_dpc_func.sdc, _shift     The block's constraints in modes func and shift
+sarmiento_dpc_slow.lib, _fast      Timing model in mode func at slow (1.08 V, 125 C, maximum RC)
+                                   and fast (1.32 V, -40 C, minimum RC)
+sarmiento_dpc_shift_slow.lib,      Timing model in mode shift at slow and fast
+sarmiento_dpc_shift_fast.lib
+sarmiento_dpc_slow.spef, _fast     Parasitics of the final layout at slow (maximum RC) and fast
+                                   (minimum RC), as sign-off times them (section 8)
+sarmiento_dpc_func.sdc, _shift     Self-contained constraints of modes func and shift (section 7)
+sarmiento_dpc_sram_current.txt     Current of each SRAM macro at full load and in the
+                                   initialization sweep (section 3), estimates
 =================================  =============================================================
 
 OpenROAD writes the abstract without antenna values; flow/lef_antenna.py adds to each pin the metal
@@ -30,9 +36,10 @@ area of its net inside the block on each layer, the diffusion of the drivers and
 gate area of the inputs on it, from the final DEF and the cells' LEF, so that the chip's antenna repair
 sees the gate behind each input pin.
 
-Each timing model is written in a session with one corner loaded, and with no driving cell on the
-inputs, so that the chip's own drivers are timed once. The SRAM macro has no -40 C view, and its -55 C
-view is used at the fast corner.
+The timing models are written by OpenROAD's write_timing_model, one corner and mode a session, and
+their input setup and hold arcs are then written again with the constraints' derates (section 8). The
+supply pins VDD and VSS are pg_pin groups with a voltage_map in the models. The SRAM macro has no
+-40 C view, and its -55 C view is used at the fast corner.
 
 2. Outline and pins
 ===================
@@ -54,16 +61,47 @@ share of the drop. The r05 run gives 10.5 mV (0.87%) on the worse rail at the fu
 57.71 mW, so about 2.1% of the 3% limit is left for the chip's own grid. TopMetal2 belongs to the chip,
 and the block draws nothing on it.
 
-The SRAM currents at full load, from the typical Liberty's state-dependent power, are estimates. Each
-coefficient bank draws 1.97 mW (1.64 mA at 1.2 V) and each line buffer 0.40 to 0.55 mW (0.33 to 0.46 mA).
-The initialization sweep after reset draws 2.48 mW in all seven macros, against 9.36 mW at full load.
+The SRAM figures are in the next table and in the view sarmiento_dpc_sram_current.txt, which
+scripts/sram_current.py writes at each ``make views`` (r05 build, typical corner, 1.2 V). All of them
+are estimates: they rest on the SRAM Liberty's state-dependent internal power (over 99% of each figure;
+leakage is 0.40 uW a macro). The Liberty names no supply for its power, so VDD and VDDARRAY are not
+told apart, and the IR analysis put each instance's whole figure on VDD and on VSS.
+
+- Full load is the figure that the sign-off command's IR analysis used: its power check (workload run,
+  full-load window 35,936 to 141,532 ns, typical corner, extracted parasitics) wrote it to
+  build/signoff/sarmiento_dpc/power/instances.tsv, and ir/VDD.tcl and ir/VSS.tcl hand the same watts to
+  the solver at 1.2 V; the script checks that the three agree and that the sign-off run is of this
+  database (report.json's sha256 of final.odb).
+- The sweep is the initialization sweep after reset, 2,048 cycles from cycle 6 of the project's own
+  power_phases workload run (scripts/power_phases.sh, its SAIF of that window), with each instance's
+  power from scripts/sram_power.tcl in the session of scripts/power_phases.tcl. The sign-off command
+  ran no IR analysis in that window. The same run's full-load window gives 9.362 mW in all, against
+  9.374 mW from sign-off's own simulation.
+
+==================================  ===================  ==========  ==========  ==========  ==========
+Instance                            Macro                Full load               Sweep
+                                                         (mW)        (mA)        (mW)        (mA)
+==================================  ===================  ==========  ==========  ==========  ==========
+u_coef_store.u_coef_bank0.u_macro   coefficient bank 0   1.968       1.640       0.620       0.516
+u_coef_store.u_coef_bank1.u_macro   coefficient bank 1   1.969       1.641       0.620       0.516
+u_coef_store.u_coef_bank2.u_macro   coefficient bank 2   1.968       1.640       0.620       0.516
+u_coef_store.u_coef_bank3.u_macro   coefficient bank 3   1.968       1.640       0.620       0.516
+u_line_store.u_line_buf0.u_macro    line buffer 0        0.402       0.335       0.001       0.001
+u_line_store.u_line_buf1.u_macro    line buffer 1        0.549       0.458       0.001       0.001
+u_line_store.u_line_buf2.u_macro    line buffer 2        0.549       0.458       0.001       0.001
+All seven                                                9.374       7.812       2.481       2.068
+==================================  ===================  ==========  ==========  ==========  ==========
+
+The sweep writes the four coefficient banks, each at about a third of its full-load power, while the
+line buffers draw only their leakage and idle internal power.
 
 4. Clock
 ========
 
 Port budgets count from the mean clock arrival at the block's registers, so the chip's tree must allow
 for the block's insertion delay. The mean arrival in r05 is 2.56 ns at slow, 1.58 ns at typical and
-1.04 ns at fast. The block has one clock, clk, at 8.333 ns in mode func and 40 ns in mode shift.
+1.04 ns at fast. The block has one clock, clk, at 8.333 ns in mode func and 40 ns in mode shift. The SDC
+views name the register that stands for that mean and its arrival at each corner (section 7).
 
 The input budgets take data that changes no earlier than the block's mean clock arrival (a minimum
 input delay of 0 from it). The input stream and scan_in pins reach their first registers through delay
@@ -86,3 +124,170 @@ Scan uses eight chains of 865 or 866 flops from scan_in[7:0] to scan_out[7:0], s
 test_mode and scan_en high. test_mode passes the raw rst_n to every flop, and scan_en opens every clock
 gate. In functional use both are held low. Each scan_out pin is its chain's last flop ANDed with
 test_mode, so it stays low while test_mode is low, as the RTL's tie-off does.
+
+7. Constraints
+==============
+
+The committed constraints (constraints/) source the sign-off installation's helper, whose
+at_mean_arrival picks on the loaded layout the register clock pin nearest the mean clock arrival at
+every corner, and count the port budgets from it. flow/views_sdc.tcl reads them on the final database
+with the slow, typical and fast corners and their sign-off parasitics, takes the pin that the helper
+picks, and writes the constraints' own text again with the helper's lines replaced by that pin and its
+arrival. Clock, uncertainty, case analysis, derates, driving cell (sg13g2_buf_4 on every input) and
+load (30 fF on every output), port delays and exceptions, with their comments, are the constraints'.
+The clock is propagated without the flow's ::clock_tree_built switch. In r05 the pin is
+u_stats.averages[378]$_DFF_PN0_/CLK in both modes, and its arrival is:
+
+=======  ===========  ==========  ===========================
+Corner   Early (ns)   Late (ns)   Registers' mean (ns)
+=======  ===========  ==========  ===========================
+slow     2.4408       2.6977      2.5640
+typical  1.5019       1.6600      1.5819
+fast     0.9806       1.0839      1.0374
+=======  ===========  ==========  ===========================
+
+The SDC works two ways:
+
+- With the block's netlist loaded (final.v, its SPEF and the kit's cells), the budgets count from that
+  pin (set_input_delay and set_output_delay -reference_pin). The timer takes the pin's late arrival for
+  every -max delay and its early one for every -min delay.
+- With the block's Liberty model, which has no registers, the budgets count from two virtual clocks,
+  clk_reference_in (launching the inputs) and clk_reference_out (capturing the outputs), whose source
+  latency is the pin's arrival at the model's corner, taken as the timer takes it with the netlist. The
+  corner is read from the loaded model's library name, so load the model of one corner a session (port
+  delays can't differ by corner); the SDC stops with an error otherwise.
+
+flow/views_sdc_check.tcl reads each SDC view in a session that has only the views and the kit (the kit's
+LEF and Liberty, final.v, the two SPEF views; nothing of the project or of /opt/signoff, read from
+within the views folder): the read prints no warning or error, and the constraints the timer then holds
+(write_sdc) equal those it holds with the committed constraints, line for line. Timed so, the views give
+the sign-off worst slacks: func setup +0.1317 ns at slow, hold +0.0741 (slow) and +0.0639 ns (fast);
+shift setup +17.644 and +18.886 ns. The one difference is func setup at fast, +2.7387 against sign-off's
++2.7333 ns: sign-off's one-corner sessions each pick their own pin (at fast one whose mid arrival is
+1.0374 ns), while the view names one pin for every corner (1.032 ns at fast), which moves the fast
+port budgets by 5 ps.
+
+8. Corners and timing models
+============================
+
+The sign-off command (``signoff help timing``; its output folder build/signoff/sarmiento_dpc/parasitics)
+extracts the final layout once with OpenRCX and the kit's IHP_rcx_patterns.rules, after setting each
+cut layer's resistance to the technology LEF's (Cont 22, Via1 to Via4 20, TopVia1 4, TopVia2 2.2 ohm;
+the database holds a tenth of that from the platform's setRC.tcl). IHP's rules are nominal only, so
+each corner is that extraction with a capacitance scale in its header: ``*C_UNIT 1.12 PF`` at
+slow (maximum RC), 0.88 at fast (minimum RC) and 1 at typical; resistance is not scaled. flow/views_rc.tcl
+does the same, and in r05 its slow and fast SPEF equal sign-off's byte for byte but for the date line.
+The views before r06 came from nominal extraction with the database's via resistances.
+
+Each timing model is written in an OpenROAD session of its own, with that corner's Liberty and SPEF
+alone: with several corners loaded, write_timing_model takes the worst arrival over them, and the fast
+view got the slow clock-to-output, which hides hold misses at the top. The model is written from the
+SDC view without any set_driving_cell: a driving cell on clk put its delay into every arc (0.33 to
+0.39 ns at slow and 0.07 to 0.10 ns at fast in r05, into a clock pin of 0.248 pF), and one on a data
+input added 0.02 to 0.12 ns (slow) to its setup and took as much from its hold, which the chip's own
+driver then counts again.
+
+write_timing_model sets the constraints' derates aside, so its setup and hold arcs are those of a
+design without on-chip variation, and the chip's derates reach only the model's delay arcs (clock to
+output), not its check arcs. flow/views.tcl therefore writes each input's setup and hold arc again
+from the block's timing with the derates: setup = period - setup uncertainty - (worst setup slack +
+arrival at the input), hold = arrival at the input - worst hold slack - hold uncertainty, for a rising
+and a falling input. The same sums without the derates must give the model's own arc within 1 ps first;
+where they don't, the model's arc is kept and listed (views_work/NAME_checks.txt). In r05 that raised
+the setup arcs by 0.14 to 0.29 ns and the hold arcs by 0.14 to 0.22 ns at slow (0.06 to 0.10 ns at
+fast); 102 arcs in func and 76 in shift were rewritten, and the arcs kept are rst_n's (a bound by
+set_max_delay -ignore_clock_latency) and, in func, scan_in[3]'s (a set_max_delay bound).
+
+The model's port arcs (ns; setup and hold the larger of rise and fall, clock to output at 30 fF, the
+lowest and highest over the group) in mode func:
+
+==============  =================  =================  =================  =================
+Ports           Setup slow         Hold slow          Setup fast         Hold fast
+==============  =================  =================  =================  =================
+s_axis_tdata    -0.694 to -0.384   0.816 to 1.130     -0.405 to -0.294   0.477 to 0.588
+s_axis_tuser    0.389 to 1.140     1.057 to 1.164     -0.023 to 0.214    0.633 to 0.684
+s_axis_tlast    0.509 to 0.638     1.068 to 1.096     0.033 to 0.078     0.623 to 0.633
+s_axis_tvalid   0.269 to 1.111     1.026 to 1.255     -0.029 to 0.200    0.607 to 0.716
+m_axis_tready   0.526 to 0.587     1.110 to 1.162     0.107 to 0.132     0.562 to 0.585
+==============  =================  =================  =================  =================
+
+Clock to output in func at 30 fF: m_axis_tdata 3.971 to 4.217 ns at slow and 1.698 to 1.791 ns at fast,
+m_axis_tuser 4.025 to 4.192 and 1.720 to 1.769, m_axis_tlast 4.33 and 1.82, m_axis_tvalid 3.76 to 3.78
+and 1.60 to 1.61. The model has one clock-to-output table, the late path's, for setup and hold alike,
+and at fast it takes the fast corner's. The shift models add scan_out (3.40 to 5.07 ns at slow, 1.35 to
+2.11 ns at fast) and the scan_in arcs of shift.
+
+Against the block's own timing at those ports in the sign-off run, the integration trial (section 10)
+gives each port's slack through the model in a top and the block's own slack with the same budgets;
+their difference is the model's error, positive where the model is optimistic (ns):
+
+=====================  ===================  ===================  ===================  ===================
+Ports, mode func       Setup slow           Hold slow            Setup fast           Hold fast
+=====================  ===================  ===================  ===================  ===================
+s_axis_tdata           -0.030 to -0.026     +0.037 to +0.040     +0.020 to +0.021     -0.020 to -0.019
+s_axis_tuser           -0.010 to -0.005     +0.014 to +0.021     +0.021 to +0.023     -0.022 to -0.021
+s_axis_tlast, tvalid   -0.005 to +0.001     +0.016 to +0.019     +0.022 to +0.024     -0.023 to -0.022
+m_axis_tready          -0.016               +0.017               +0.023               -0.022
+m_axis outputs         +0.056 to +0.058     -0.052 to -0.050     -0.014 to -0.012     +0.011 to +0.013
+=====================  ===================  ===================  ===================  ===================
+
+In mode shift: stream inputs -0.025 to +0.019 ns (setup only: they are bounded by set_max_delay),
+stream outputs +0.050 to +0.052 (slow) and -0.009 to -0.007 ns (fast), scan_in setup -0.056 to -0.028
+and hold +0.035 to +0.069 ns at slow, setup +0.019 to +0.027 and hold -0.027 to -0.018 ns at fast,
+scan_out setup +0.056 to +0.085 and hold -0.075 to -0.049 ns at slow, setup -0.021 to -0.013 and hold
++0.013 to +0.020 ns at fast.
+
+So the models are within 0.09 ns of the block's own timing at every data port but the two below.
+What is left comes mostly from the clock pin, which the top drives as a lumped 0.248 pF and the block
+as its extracted net, and at fast from the reference pin's 5 ps (section 7). As
+write_timing_model wrote them, before the derated check arcs, the inputs were 0.14 to 0.28 ns
+optimistic in setup and 0.17 to 0.23 ns in hold at slow, and 0.09 to 0.13 and 0.04 to 0.07 ns at fast.
+Allow 0.1 ns at the block's ports for the model. Two arcs are not meaningful under the SDC's bounds:
+rst_n's setup arc counts from the clock at the registers, so under set_max_delay -ignore_clock_latency
+the top is 2.24 ns (slow) and 1.00 ns (fast) optimistic in func; the block's own reset slack is
++7.94 ns at slow. scan_in[3]'s func arc is 1.11 ns (slow) and 0.33 ns (fast) optimistic against a one-period bound
+that the port has no use for in func; the other scan_in pins are within 0.05 ns. Ports that only set_max_delay bounds (scan_in in func, rst_n, the
+stream in shift) have no hold check through the model, as in the block.
+
+9. Hand-off check
+=================
+
+scripts/check_views.py runs at the end of ``make views`` and fails it when an item fails; an item that
+can't run (a missing or unreadable view, no KLayout) fails. Its items:
+
+- files: the views folder holds the twelve views of section 1 and nothing else.
+- pins: pin names, directions and bus widths agree among the LEF, the four Liberty views, the
+  netlist's top module and the GDS labels (names only in the GDS); VDD and VSS are supplies in the LEF,
+  pg_pins in the Liberty views and labels in the GDS.
+- outline: the LEF's SIZE, the GDS top cell's extent and its prBoundary equal the frozen die (the core
+  of flow/sarmiento_dpc/outline.tcl with the margins of setup.tcl): 2214.24 x 1485.54 um at 0, 0.
+- topmetal2: no shape on TopMetal2 or TopVia2 in the GDS (any purpose, whole hierarchy) or in the LEF.
+- edges: each signal pin lies on the edge the specification gives it (``s_axis_*`` west, ``m_axis_*``
+  east, clk, rst_n, test_mode and ``scan_*`` south): each of its LEF rectangles, and the GDS pin shape under its
+  label, touches that edge.
+- corners: the Liberty views are of their corners (library name, voltage, temperature), and the SPEF
+  views carry C_UNIT 1.12 (slow) and 0.88 (fast).
+- sdc: the SDC views read no other file and name no part of the sign-off installation.
+
+In r05 it passes all seven: 64 signal pins in six buses and single pins, 21 on the west edge, 23 on the
+east and 20 on the south.
+
+10. Integration trial
+=====================
+
+``make views-trial`` (scripts/views_trial.sh, after ``make views``) reads the views as the chip's owner
+would: a fresh OpenROAD session with the kit's technology and cell LEF and cell Liberty, the block's
+LEF, its Liberty model of one corner and its SDC of one mode, and a top netlist chip_top that
+scripts/views_trial.tcl writes from the LEF's pins, with the block as u_dpc and each pin wired to a top
+port of its name. It links chip_top, reads the SDC on it and times every port through the model, at
+slow and fast in both modes. Beside each case it times the block itself as sign-off does (final
+database, corner SPEF, committed constraints), and scripts/views_compare.py writes each port's two
+slacks and their difference to build/sarmiento_dpc/views_trial/compare.txt. It fails when a read warns
+or a link fails, when a port is timed on one side only, or when a slack through the model is negative.
+
+In r05 it passes: every read is clean, and the worst slacks through the model are func setup +0.861 ns
+(slow) and +2.756 ns (fast), func hold +0.848 and +0.118 ns, shift setup +20.447 and +22.502 ns and
+shift hold +0.667 and +0.222 ns, all at the ports (the block's internal paths are inside the model). The
+block's own slack at the same ports differs by the errors of section 8. check_setup at the top lists as
+unconstrained only the ports that the block's constraints bound by set_max_delay alone or hold constant
+(scan_out in func; rst_n; scan_in in func; the stream ports in shift), as in the block.
