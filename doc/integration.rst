@@ -62,7 +62,7 @@ share of the drop. The r05 run gives 10.5 mV (0.87%) on the worse rail at the fu
 and the block draws nothing on it.
 
 The SRAM figures are in the next table and in the view sarmiento_dpc_sram_current.txt, which
-scripts/sram_current.py writes at each ``make views`` (r05 build, typical corner, 1.2 V). All of them
+scripts/sram_current.py writes at each ``make views``. The figures are those of run r06 (the views of the r05 build), at the typical corner and 1.2 V. All of them
 are estimates: they rest on the SRAM Liberty's state-dependent internal power (over 99% of each figure;
 leakage is 0.40 uW a macro). The Liberty names no supply for its power, so VDD and VDDARRAY are not
 told apart, and the IR analysis put each instance's whole figure on VDD and on VSS.
@@ -135,7 +135,7 @@ with the slow, typical and fast corners and their sign-off parasitics, takes the
 picks, and writes the constraints' own text again with the helper's lines replaced by that pin and its
 arrival. Clock, uncertainty, case analysis, derates, driving cell (sg13g2_buf_4 on every input) and
 load (30 fF on every output), port delays and exceptions, with their comments, are the constraints'.
-The clock is propagated without the flow's ::clock_tree_built switch. In r05 the pin is
+The clock is propagated without the flow's ::clock_tree_built switch. In run r06 the pin is
 u_stats.averages[378]$_DFF_PN0_/CLK in both modes, and its arrival is:
 
 =======  ===========  ==========  ===========================
@@ -176,14 +176,14 @@ cut layer's resistance to the technology LEF's (Cont 22, Via1 to Via4 20, TopVia
 the database holds a tenth of that from the platform's setRC.tcl). IHP's rules are nominal only, so
 each corner is that extraction with a capacitance scale in its header: ``*C_UNIT 1.12 PF`` at
 slow (maximum RC), 0.88 at fast (minimum RC) and 1 at typical; resistance is not scaled. flow/views_rc.tcl
-does the same, and in r05 its slow and fast SPEF equal sign-off's byte for byte but for the date line.
+does the same, and in run r06 its slow and fast SPEF equal sign-off's byte for byte but for the date line.
 The views before r06 came from nominal extraction with the database's via resistances.
 
 Each timing model is written in an OpenROAD session of its own, with that corner's Liberty and SPEF
 alone: with several corners loaded, write_timing_model takes the worst arrival over them, and the fast
 view got the slow clock-to-output, which hides hold misses at the top. The model is written from the
 SDC view without any set_driving_cell: a driving cell on clk put its delay into every arc (0.33 to
-0.39 ns at slow and 0.07 to 0.10 ns at fast in r05, into a clock pin of 0.248 pF), and one on a data
+0.39 ns at slow and 0.07 to 0.10 ns at fast in run r06, into a clock pin of 0.248 pF), and one on a data
 input added 0.02 to 0.12 ns (slow) to its setup and took as much from its hold, which the chip's own
 driver then counts again.
 
@@ -193,7 +193,7 @@ output), not its check arcs. flow/views.tcl therefore writes each input's setup 
 from the block's timing with the derates: setup = period - setup uncertainty - (worst setup slack +
 arrival at the input), hold = arrival at the input - worst hold slack - hold uncertainty, for a rising
 and a falling input. The same sums without the derates must give the model's own arc within 1 ps first;
-where they don't, the model's arc is kept and listed (views_work/NAME_checks.txt). In r05 that raised
+where they don't, the model's arc is kept and listed (views_work/NAME_checks.txt). In run r06 that raised
 the setup arcs by 0.14 to 0.29 ns and the hold arcs by 0.14 to 0.22 ns at slow (0.06 to 0.10 ns at
 fast); 102 arcs in func and 76 in shift were rewritten, and the arcs kept are rst_n's (a bound by
 set_max_delay -ignore_clock_latency) and, in func, scan_in[3]'s (a set_max_delay bound).
@@ -217,7 +217,7 @@ and 1.60 to 1.61. The model has one clock-to-output table, the late path's, for 
 and at fast it takes the fast corner's. The shift models add scan_out (3.40 to 5.07 ns at slow, 1.35 to
 2.11 ns at fast) and the scan_in arcs of shift.
 
-Against the block's own timing at those ports in the sign-off run, the integration trial (section 10)
+Against the block's own timing at those ports in the sign-off run, the integration trial of run r06 (section 10)
 gives each port's slack through the model in a top and the block's own slack with the same budgets;
 their difference is the model's error, positive where the model is optimistic (ns):
 
@@ -269,7 +269,7 @@ can't run (a missing or unreadable view, no KLayout) fails. Its items:
   views carry C_UNIT 1.12 (slow) and 0.88 (fast).
 - sdc: the SDC views read no other file and name no part of the sign-off installation.
 
-In r05 it passes all seven: 64 signal pins in six buses and single pins, 21 on the west edge, 23 on the
+In run r06 it passes all seven: 64 signal pins in six buses and single pins, 21 on the west edge, 23 on the
 east and 20 on the south.
 
 10. Integration trial
@@ -285,7 +285,7 @@ database, corner SPEF, committed constraints), and scripts/views_compare.py writ
 slacks and their difference to build/sarmiento_dpc/views_trial/compare.txt. It fails when a read warns
 or a link fails, when a port is timed on one side only, or when a slack through the model is negative.
 
-In r05 it passes: every read is clean, and the worst slacks through the model are func setup +0.861 ns
+In run r06 it passes. Every read is clean, and the worst slacks through the model are func setup +0.861 ns
 (slow) and +2.756 ns (fast), func hold +0.848 and +0.118 ns, shift setup +20.447 and +22.502 ns and
 shift hold +0.667 and +0.222 ns, all at the ports (the block's internal paths are inside the model). The
 block's own slack at the same ports differs by the errors of section 8. check_setup at the top lists as
