@@ -70,8 +70,9 @@ func slow hold     +0.0741         +0.0741
 func fast setup    +2.7387         +2.7333
 func fast hold     +0.0639         +0.0639
 shift slow setup   +17.6442        +17.6442
-shift fast setup   +18.886         +18.8860
-shift hold         +0.0743, 0.0639 +0.0743, 0.0639
+shift fast setup   +18.8860        +18.8860
+shift slow hold    +0.0743         +0.0743
+shift fast hold    +0.0639         +0.0639
 =================  ==============  ==============
 
 Func setup at fast differs by 5 ps, because sign-off's one-corner session picks its own reference pin
