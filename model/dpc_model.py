@@ -19,15 +19,30 @@ MIN_PERIOD     = 2112
 FIFO_DEPTH     = 96
 
 SYNC_EDGES     = 2       # edges R and R+1 are still inside the reset synchronizer
-SWEEP_DONE     = 2050    # first edge after the 2,048 sweep writes
 ACCEPT_DELAY   = 2060    # first edge at which a line is accepted and the output is enabled
 BAND_A_TAIL    = 17      # band A stays busy this long after a line's last sample or error
 WINDOW_TO_FIFO = 13
 WINDOW_SPAN    = WINDOW_TO_FIFO + LINE_POSITIONS - 1
-STORED_FLAGS   = 9 + LINE_POSITIONS - 1
 REPLY_LIMIT    = 2125
 WRITE_VISIBLE  = 4
 WRITEBACK_CUT  = 9
+
+# Port-edge latencies of the interface specification (section 10). P is the edge of a packet's last
+# word, G the grant edge of a table entry, E(s) the edge of line sample s and B the start of a line's
+# output timeline.
+TABLE_READY      = 2059    # table accesses and replies may be granted once R + 2059 has passed
+REGISTER_SAMPLE  = 4       # a register access writes at P + 4 and reads the state after P + 4
+REGISTER_REPLY   = 6       # the first beat of a register reply is loaded at P + 6 at the earliest
+TABLE_GRANT      = 3       # the first table entry is granted at P + 3 at the earliest
+ENTRY_SPACING    = 4       # table entries are granted 4 edges apart at the least
+TABLE_REPLY      = 4       # a table reply is loaded at G + 4 of its last entry at the earliest
+LINE_EVENT_DELAY = 1       # DROPPED, FRAMING and OVERFLOWS count at the edge after the event
+PACKET_DELAY     = 2       # BAD_PACKETS and BUSY_PACKETS count two edges after the packet's end
+SETTLE_DELAY     = 10      # the settling count moves at E(2047) + 10 of an open-belt line
+WINDOW_BLOCK     = (2, WINDOW_TO_FIFO + LINE_POSITIONS - 1)    # B + 2 to B + 2090 hold replies back
+FETCH_BLOCK      = (3, 2087)                                   # B + 3 to B + 2087 hold table accesses back
+RELEASE_FLAGS    = 2       # table writes granted up to B + 2 of a released line reach its stored flags
+RELEASE_ACTIVE   = 2088    # a line starting up to B + 2088 of a released line makes no flag decisions
 
 DARK, OPEN, OBJECT, PACKET = 0, 1, 2, 3
 
@@ -286,10 +301,12 @@ class Pending:
         self.edge = edge
         self.words = words
         self.access_from = None
+        self.sample_edge = None
+        self.entries = None
         self.run_at = None
+        self.grants_end = None
         self.reply = None
         self.ready = None
-        self.ready_range = None
         self.started = None
         self.finished = None
 
@@ -313,17 +330,15 @@ class Model:
         self.departures = []
         self.output_lines = []
         self.replies = []
-        self.register_reads = []
-        self.counter_events = []
-        self.table_accesses = []
         self.good_packets = []
-        self.condition = []
+        self.waiting_history = {}
+        self.port_word = 0
         self.release_edges = []
-        self.accepted_starts = []
         self.ready_low_edges = set()
         self.accepted = 0
         self.misframed = 0
         self.lost_lines = 0
+        self.counters = {}
         self._clear()
 
     # -----------------------------------------------------------------------
@@ -334,7 +349,10 @@ class Model:
         self.registers = {name: value for _, name, value, _ in REGISTERS}
         self.datapath = {name: self.registers[name] for name in DATAPATH}
         self.datapath_queue = deque()
-        self.counters = {name: 0 for _, name in COUNTERS}
+        self.counter_log = {name: [] for _, name in COUNTERS}
+        self.counter_clear = {name: None for _, name in COUNTERS}
+        self.settle_edges = []
+        self.shadow_settle = []
         self.gain = [0x4000] * LINE_SAMPLES
         self.offset = [0] * LINE_SAMPLES
         self.mean = [0] * LINE_SAMPLES
@@ -349,7 +367,8 @@ class Model:
         self.last_accepted = None
         self.waiting = None
         self.band_a_busy_until = -1
-        self.stored_flags_until = -1
+        self.fetch_blocks = []
+        self.flag_captures = []
         self.timeline = deque()
         self.fifo = deque()
         self.out_valid = False
@@ -358,11 +377,7 @@ class Model:
         self.pending = None
 
     def _reset(self, edge):
-        if self.pending is not None:
-            self._issue(edge, "reset while a packet's access or reply is pending")
-        for reply in self.replies:
-            if reply.finished is not None and edge - reply.finished <= 8:
-                self._issue(edge, "reset within 8 edges of a reply's end")
+        self.counters = self.counter_values(edge - 1)
         self.epoch += 1
         self.in_reset = True
         self.reset_low = 0
@@ -392,7 +407,6 @@ class Model:
             if not self.in_reset:
                 self._reset(edge)
             self.reset_low += 1
-            self.condition.append((False, None))
             return
         if self.release_edge is None or self.in_reset:
             if not self.in_reset:
@@ -403,14 +417,15 @@ class Model:
             self.release_edge = edge
             self.release_edges.append(edge)
         if edge < self.release_edge + SYNC_EDGES:
-            self.condition.append((False, None))
             return
         if not tready:
             self.ready_low_edges.add(edge)
+        self.port_word = word
+        self._table_access(edge)
         self._egress(edge, tready)
         self._ingress(edge, (word >> 21) & 1, (word >> 20) & 1, (word >> 17) & 7, word & 0xFFFF)
         self._timeline(edge)
-        self._table_access(edge)
+        self._end_of_edge(edge)
 
     def run(self, words):
         for word in words:
@@ -460,10 +475,8 @@ class Model:
         line = Line(edge, kind, self.epoch, shadow, timeout, self.settle_count, self.last_accepted)
         previous = self.last_accepted
         if previous is not None and previous.released:
-            limit = previous.base + STORED_FLAGS
-            if abs(edge - limit) <= 16:
-                self._issue(edge, "line starts near the end of a released line's output")
-            line.no_flag_decisions = edge <= limit
+            line.no_flag_decisions = edge <= previous.base + RELEASE_ACTIVE
+        self.shadow_settle.append((edge + 1, shadow["SETTLE"], line))
         if self.waiting is not None:
             self._start_output(self.waiting, edge, line)
         self.waiting = line
@@ -471,7 +484,6 @@ class Model:
         self.receiving = line
         self.ingress_state = "line"
         self.accepted += 1
-        self.accepted_starts.append((edge, kind))
 
     def _line_sample(self, edge, tvalid, tlast, tuser, tdata):
         line = self.receiving
@@ -528,7 +540,7 @@ class Model:
         self._write_back(line, LINE_SAMPLES)
         if line.kind == OPEN:
             self.settle_count = min(self.settle_count + 1, 255)
-            self.counter_events.append(("STATUS", edge))
+            self.settle_edges.append(edge + SETTLE_DELAY)
         self.band_a_busy_until = edge + BAND_A_TAIL
         self.receiving = None
         self.ingress_state = "idle"
@@ -545,9 +557,11 @@ class Model:
         self.ingress_state = "idle"
         if self.waiting is line:
             self.waiting = None
+        if index == 0:
+            self.shadow_settle = [entry for entry in self.shadow_settle if entry[2] is not line]
         before = line.previous
         if before is not None and before.next is line:
-            self.stored_flags_until = max(self.stored_flags_until, before.base + STORED_FLAGS)
+            self.fetch_blocks.append((edge + FETCH_BLOCK[0], before.base + FETCH_BLOCK[1]))
 
     def _write_back(self, line, cut):
         shadow = line.shadow
@@ -629,7 +643,8 @@ class Model:
         line.flags = list(self.flag)
         self.timeline.append(line)
         if line.released:
-            self.stored_flags_until = max(self.stored_flags_until, edge + STORED_FLAGS)
+            self.flag_captures.append((edge + RELEASE_FLAGS, line))
+            self.fetch_blocks.append((edge + FETCH_BLOCK[0], edge + FETCH_BLOCK[1]))
 
     def _timeline(self, edge):
         line = self.waiting
@@ -644,18 +659,14 @@ class Model:
     def _egress(self, edge, tready):
         fifo = self.fifo
         held = len(fifo)
-        line_in_register = self.out_valid and self.out_beat[0] == "line"
+        register_held = self.out_valid
         if self.out_valid and tready:
             self._depart(edge, self.out_beat)
             self.out_valid = False
-        # A line counts as in the window from the start of its output timeline, so a reply cannot
-        # start in the nine edges before the line's first window load.
+
+        # Reply admission, from the state after the previous edge
         head = self.timeline[0] if self.timeline else None
-        in_window = head is not None and head.base <= edge <= head.base + WINDOW_SPAN
-        enabled = edge >= self.release_edge + ACCEPT_DELAY
-        clear = enabled and not in_window and held == 0 and not line_in_register
-        waiting_start = self.waiting.start if self.waiting is not None else None
-        self.condition.append((clear, waiting_start))
+        self.waiting_history[edge] = self.waiting.start if self.waiting is not None else None
         if not self.out_valid:
             pending = self.pending
             if self.reply_queue:
@@ -664,15 +675,11 @@ class Model:
                 self.out_beat = fifo.popleft()
                 self.out_valid = True
             elif (pending is not None and pending.reply is not None and pending.started is None
-                  and edge >= pending.ready and clear
-                  and (waiting_start is None
-                       or edge - waiting_start <= REPLY_LIMIT - len(pending.reply))):
+                  and edge >= pending.ready and not register_held
+                  and self._reply_clear(edge, head, len(pending.reply))):
                 pending.started = edge
                 self.reply_queue.extend(pending.reply)
                 self._load_reply(edge)
-        if self.reply_queue or (self.out_valid and self.out_beat[0] == "reply"):
-            if held > 0:
-                self._issue(edge, "reply holds the output register while line samples wait")
         if head is not None and head.base + WINDOW_TO_FIFO <= edge <= head.base + WINDOW_SPAN:
             position = edge - head.base - WINDOW_TO_FIFO
             if position == 0 and held >= self.fifo_depth:
@@ -691,6 +698,16 @@ class Model:
                     self._count("OVERFLOWS", edge)
             if position == LINE_POSITIONS - 1:
                 self.timeline.popleft()
+
+    # A reply of n words is loaded at edge X only with the output path empty after X - 1, no window
+    # or output select stage busy, and the waiting line at most 2125 - n edges old after X - 1.
+    def _reply_clear(self, edge, head, words):
+        if edge < self.release_edge + TABLE_READY + 1:
+            return False
+        if head is not None and head.base + WINDOW_BLOCK[0] <= edge <= head.base + WINDOW_BLOCK[1]:
+            return False
+        waiting_start = self.waiting_history.get(edge - 1)
+        return waiting_start is None or edge - 1 - waiting_start <= REPLY_LIMIT - words
 
     def _load_reply(self, edge):
         pending = self.pending
@@ -716,8 +733,8 @@ class Model:
     # -----------------------------------------------------------------------
 
     def _count(self, name, edge):
-        self.counters[name] = min(self.counters[name] + 1, 0xFFFF)
-        self.counter_events.append((name, edge))
+        delay = PACKET_DELAY if name in ("BAD_PACKETS", "BUSY_PACKETS") else LINE_EVENT_DELAY
+        self.counter_log[name].append(edge + delay)
 
     def _packet_valid(self, words):
         header = words[0]
@@ -751,12 +768,11 @@ class Model:
             address = words[0] & 0xFF
             if opcode == REG_WRITE:
                 self._register_write(edge, address, words[1])
-            value = self._register_read(edge, address)
-            pending.reply = with_crc([words[0], value])
-            pending.ready = edge + 4
-            pending.ready_range = (edge + 1, edge + 16)
+            pending.sample_edge = edge + REGISTER_SAMPLE
+            pending.ready = edge + REGISTER_REPLY
         else:
-            pending.access_from = max(edge + 1, self.release_edge + SWEEP_DONE)
+            pending.access_from = max(edge + TABLE_GRANT, self.release_edge + TABLE_READY + 1)
+            pending.entries = []
         self.pending = pending
 
     def _register_write(self, edge, address, value):
@@ -769,37 +785,64 @@ class Model:
                 return
         for reg_address, name in COUNTERS:
             if reg_address == address:
-                self.counters[name] = 0
-                self.counter_events.append((name, edge))
+                self.counter_clear[name] = edge + REGISTER_SAMPLE
 
-    def _register_read(self, edge, address):
-        self.register_reads.append((edge, address))
+    # The value as it stands after edge Y. An event that counts at the clearing edge still counts.
+    def counter_value(self, name, after):
+        clear = self.counter_clear[name]
+        if clear is not None and clear > after:
+            clear = None
+        count = sum(1 for counted in self.counter_log[name]
+                    if counted <= after and (clear is None or counted >= clear))
+        return min(count, 0xFFFF)
+
+    def counter_values(self, after):
+        return {name: self.counter_value(name, after) for _, name in COUNTERS}
+
+    def _register_read(self, after, address):
         for reg_address, name, _, _ in REGISTERS:
             if reg_address == address:
                 return self.registers[name]
         for reg_address, name in COUNTERS:
             if reg_address == address:
-                return self.counters[name]
+                return self.counter_value(name, after)
         if address == STATUS_ADDRESS:
-            busy = edge < self.release_edge + ACCEPT_DELAY
-            # compared with SETTLE as copied at the latest line start
-            if self.last_accepted is None:
-                settle = dict((name, reset) for _, name, reset, _ in REGISTERS)["SETTLE"]
-            else:
-                settle = self.last_accepted.shadow["SETTLE"]
-            judged = self.settle_count >= settle
-            return int(busy) | (int(self.synchronized) << 1) | (int(judged) << 2)
+            busy = after < self.release_edge + TABLE_READY
+            tvalid = (self.port_word >> 21) & 1
+            tlast = (self.port_word >> 20) & 1
+            synchronized = int(not tvalid or tlast)
+            settle = dict((name, reset) for _, name, reset, _ in REGISTERS)["SETTLE"]
+            for loaded, value, _ in self.shadow_settle:
+                if loaded <= after:
+                    settle = value
+            count = min(255, sum(1 for moved in self.settle_edges if moved <= after))
+            judged = count >= settle
+            return int(busy) | (synchronized << 1) | (int(judged) << 2)
         return 0
 
+    def _end_of_edge(self, edge):
+        pending = self.pending
+        if pending is not None and pending.sample_edge == edge:
+            words = pending.words
+            pending.reply = with_crc([words[0], self._register_read(edge, words[0] & 0xFF)])
+        for capture, line in self.flag_captures:
+            if capture == edge:
+                line.flags = list(self.flag)
+
+    # Each table entry is granted at its own edge, from the state after the edge before, so a
+    # TABLE_READ can be split by a line that starts between two of its entries.
     def _table_access(self, edge):
         pending = self.pending
-        if pending is None or pending.access_from is None or pending.run_at is not None:
+        if pending is None or pending.access_from is None or pending.reply is not None:
             return
-        if edge < pending.access_from or self.receiving is not None:
+        if edge < pending.access_from or self.receiving is not None or edge <= self.band_a_busy_until:
             return
-        if edge <= self.band_a_busy_until or edge <= self.stored_flags_until:
-            return
-        pending.run_at = edge
+        for low, high in self.fetch_blocks:
+            if low <= edge <= high:
+                return
+        if pending.run_at is None:
+            pending.run_at = edge
+        pending.access_from = edge + ENTRY_SPACING
         header = pending.words[0]
         first = header & 0x7FF
         if pending.opcode == TABLE_WRITE:
@@ -813,19 +856,18 @@ class Model:
             self.msq[first] = msq
             self.flag[first] = flag
             pending.reply = with_crc([header])
-            pending.ready = edge + 2
-            self.table_accesses.append((pending.access_from, edge, True))
         else:
-            count = pending.words[1]
+            s = first + len(pending.entries)
+            pending.entries.append(self.table_word(s))
+            if len(pending.entries) < pending.words[1]:
+                return
             reply = [header]
-            for s in range(first, first + count):
-                word = pack_word(self.gain[s], self.offset[s], self.mean[s], self.msq[s], self.flag[s])
+            for word in pending.entries:
                 reply += [(word >> 48) & 0xFFFF, (word >> 32) & 0xFFFF, (word >> 16) & 0xFFFF,
                           word & 0xFFFF]
             pending.reply = with_crc(reply)
-            pending.ready = edge + 2 + count
-            self.table_accesses.append((pending.access_from, edge, False))
-        pending.ready_range = (edge + 1, edge + 24)
+        pending.grants_end = edge
+        pending.ready = edge + TABLE_REPLY
 
     # -----------------------------------------------------------------------
     # Results
@@ -836,9 +878,7 @@ class Model:
             raise Unspecified("the run ends with a line still in flight")
         if self.fifo or self.out_valid or self.pending is not None:
             raise Unspecified("the run ends with output or a reply still pending")
-        self._check_register_reads()
-        self._check_table_accesses()
-        self._check_replies()
+        self.counters = self.counter_values(self.edge)
         line_beats = []
         reply_beats = []
         latency = None
@@ -863,80 +903,6 @@ class Model:
         self.latency = latency
         return self
 
-    # -----------------------------------------------------------------------
-    # Cases whose outcome depends on latencies the specification leaves open
-    # -----------------------------------------------------------------------
-
-    def _check_register_reads(self):
-        watched = {address: name for address, name in COUNTERS}
-        watched[STATUS_ADDRESS] = "STATUS"
-        for edge, address in self.register_reads:
-            name = watched.get(address)
-            if name is None:
-                continue
-            for event, event_edge in self.counter_events:
-                if event == name and abs(event_edge - edge) <= 8 and event_edge != edge:
-                    self._issue(edge, "read of %s within 8 edges of a change" % name)
-            if name == "STATUS":
-                for release in self.release_edges:
-                    if abs(edge - (release + ACCEPT_DELAY)) <= 8:
-                        self._issue(edge, "STATUS read near the end of the sweep")
-
-    def _check_table_accesses(self):
-        for ready, edge, is_write in self.table_accesses:
-            for line_start, kind in self.accepted_starts:
-                near = edge - 2 <= line_start <= edge + 24 or ready - 2 <= line_start <= ready + 24
-                if near and (is_write or kind != OBJECT):
-                    self._issue(edge, "table access within 24 edges of a line start")
-            for line in self.output_lines:
-                if is_write and line.released and line.base - 24 <= edge <= line.base:
-                    self._issue(edge, "table write just before a line's release")
-
-    def _reply_start(self, ready, words, limit):
-        for edge in range(ready, limit):
-            clear, waiting_start = self.condition[edge]
-            if clear and (waiting_start is None or edge - waiting_start <= REPLY_LIMIT - words):
-                return edge
-        return None
-
-    def _check_replies(self):
-        for pending in self.replies:
-            if pending.started is None:
-                continue
-            words = len(pending.reply)
-            low, high = pending.ready_range
-            limit = len(self.condition)
-            first = self._reply_start(low, words, limit)
-            last = self._reply_start(high, words, limit)
-            if first is None or last is None:
-                self._issue(pending.edge, "reply start cannot be bounded")
-                continue
-            moves = False
-            for edge in range(first, min(last + 3, limit)):
-                clear, waiting_start = self.condition[edge]
-                if not (clear and (waiting_start is None
-                                   or edge - waiting_start <= REPLY_LIMIT - words)):
-                    moves = True
-                    break
-            if moves:
-                for edge in range(first, last + words + 8):
-                    if edge in self.ready_low_edges:
-                        self._issue(pending.edge, "reply of uncertain start may meet a stall")
-                        break
-            end_low = first + words - 16
-            end_high = pending.finished + (last - pending.started) + 8
-            for packet_edge in self.good_packets:
-                if packet_edge != pending.edge and end_low <= packet_edge <= end_high:
-                    # certainly still pending when too few edges with tready high have passed since the
-                    # earliest start for all the reply's beats to have left
-                    ready_edges = sum(1 for edge in range(first, packet_edge + 1) if edge not in self.ready_low_edges)
-                    if ready_edges + 1 < words:
-                        continue
-                    self._issue(packet_edge, "packet arrives near the end of the previous reply")
-            for reset in self.reset_edges:
-                if pending.edge < reset <= end_high:
-                    self._issue(reset, "reset near the end of a reply")
-
     def meta_entries(self, phases=None):
         entries = []
         for line in self.output_lines:
@@ -948,6 +914,9 @@ class Model:
             period = line.base - line.start
             entries.append((phase << 56) | (period << 32) | line.start)
         return entries
+
+    def reply_edges(self):
+        return [edge for edge, beat in self.departures if beat[0] == "reply" and beat[2] == 0]
 
     def summary(self):
         return {

@@ -868,10 +868,10 @@ def write_run(folder, name, stim, phases, workload):
         header += [phases[0][0], phases[0][1], phases[1][1], phases[2][1]]
     else:
         header += [0, 0, 0, 0]
-    header.append((1 if workload else 0) | 2)
+    header.append((1 if workload else 0) | 2 | 4)
     write_hex(os.path.join(folder, name + ".lines"), model.line_beats + [dpc.END_OF_BEATS], 6)
     write_hex(os.path.join(folder, name + ".replies"), model.reply_beats + [dpc.END_OF_BEATS], 6)
-    write_hex(os.path.join(folder, name + ".meta"), header + model.meta_entries(phases), 16)
+    write_hex(os.path.join(folder, name + ".meta"), header + model.meta_entries(phases) + model.reply_edges(), 16)
     return model
 
 

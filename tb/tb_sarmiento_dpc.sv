@@ -86,6 +86,8 @@ module tb_sarmiento_dpc;
   int     reply_beat_count = 0;
   longint phase_edge [4]   = '{0, 0, 0, 0};
   bit     workload         = 1'b0;
+  bit     reply_edges      = 1'b0;
+  int     reply_count      = 0;
   longint watchdog_cycles  = WATCHDOG_CYCLES;
   longint drain_edge       = 0;
 
@@ -105,6 +107,7 @@ module tb_sarmiento_dpc;
   logic [20:0] held_beat       = 21'h0;
   int     line_beat_index      = 0;
   int     reply_beat_index     = 0;
+  int     reply_index          = -1;
   int     output_line          = -1;
   int     output_position      = 0;
   int     latency_failed_line  = -1;
@@ -239,7 +242,8 @@ module tb_sarmiento_dpc;
     line_beat_count  = int'(meta[2]);
     for (int k = 0; k < 4; k++)
       phase_edge[k] = longint'(meta[3 + k]);
-    workload = meta[7][0];
+    workload    = meta[7][0];
+    reply_edges = meta[7][2];
     if (line_count > META_DEPTH - META_HEADER || line_beat_count >= LINE_BEAT_DEPTH ||
         reply_beat_count >= REPLY_BEAT_DEPTH)
       give_up($sformatf("%s.meta header %0d lines, %0d line beats, %0d reply beats exceeds the bench's arrays",
@@ -275,7 +279,15 @@ module tb_sarmiento_dpc;
           give_up($sformatf("%s.replies entry %0d is %h, not the end entry", test_name, k, expected_replies[k]));
       end else if (expected_replies[k][24:21] != 4'h0 || !expected_replies[k][18])
         give_up($sformatf("%s.replies entry %0d is %h, not a reply beat", test_name, k, expected_replies[k]));
+      else if (expected_replies[k][16])
+        reply_count++;
     end
+
+    // Transfer edge of each reply's first beat, after the line entries
+    if (reply_edges)
+      for (int r = 0; r < reply_count; r++)
+        if (META_HEADER + line_count + r >= META_DEPTH || meta[META_HEADER + line_count + r] == NO_META)
+          give_up($sformatf("%s.meta lacks the first-beat edge of reply %0d", test_name, r));
 
     // Line entries
     for (int i = 0; i < line_count; i++) begin
@@ -443,15 +455,24 @@ module tb_sarmiento_dpc;
     measure_latency(k);
   endtask
 
-  task automatic take_reply_beat(logic [20:0] beat);
+  // The interface specification gives the reply's start exactly, so its first beat is checked at its edge.
+  task automatic take_reply_beat(longint k, logic [20:0] beat);
     logic [20:0] expected;
+    longint      expected_edge;
     if (reply_beat_index >= reply_beat_count) begin
       fail($sformatf("unexpected reply beat after all %0d: %s", reply_beat_count, describe(beat)));
       return;
     end
     expected = expected_replies[reply_beat_index][20:0];
+    if (expected[16])
+      reply_index++;
     if (beat != expected)
       fail($sformatf("reply beat %0d: got %s, expected %s", reply_beat_index, describe(beat), describe(expected)));
+    else if (expected[16] && reply_edges) begin
+      expected_edge = longint'(meta[META_HEADER + line_count + reply_index]);
+      if (k != expected_edge)
+        fail($sformatf("reply %0d: first beat transferred at edge %0d, expected %0d", reply_index, k, expected_edge));
+    end
     reply_beat_index++;
   endtask
 
@@ -491,7 +512,7 @@ module tb_sarmiento_dpc;
       end
       if (rst_n && m_axis_tvalid && m_axis_tready) begin
         if (beat[18])
-          take_reply_beat(beat);
+          take_reply_beat(k, beat);
         else
           take_line_beat(k, beat);
       end
