@@ -237,6 +237,20 @@ class Stimulus:
         return encoded
 
 
+# The model run on the stimulus so far, followed by idle edges, gives the exact edges that the next
+# packets are placed against.
+def probe(stim, extra=2400):
+    words = stim.encode()[:-1] + [dpc.stimulus_word()] * extra
+    return dpc.Model(strict=False).run(words)
+
+
+def reply_end(stim, packet_edge):
+    for pending in probe(stim).replies:
+        if pending.edge == packet_edge and pending.finished is not None:
+            return pending.finished
+    raise RuntimeError("the packet at edge %d gets no reply" % packet_edge)
+
+
 # ---------------------------------------------------------------------------
 # Runs
 # ---------------------------------------------------------------------------
@@ -495,7 +509,63 @@ def run_config():
     stim.idle(300)
     stim.packet(register_read("BUSY_PACKETS"))
     stim.idle(200)
+    config_latencies(stim, detector, noise)
     return stim, None, False
+
+
+# Register reads and clears at the edges where an event starts or stops counting, the edge at which
+# a packet stops being busy, and STATUS at the end of the sweep and at a settling step.
+def config_latencies(stim, detector, noise):
+    bad = register_read("CONTROL")
+    bad = bad[:-1] + [bad[-1] ^ 0x0100]
+
+    # a bad packet ending at P + 2 is read, one ending at P + 3 is not
+    stim.packet(register_read("BAD_PACKETS"), at=stim.now + 100)
+    stim.packet(bad)
+    stim.packet(register_read("BAD_PACKETS"), at=stim.now + 100)
+    stim.idle(1)
+    stim.packet(bad)
+
+    # a clear at P + 4 keeps an event counted at that edge, and drops one counted at P + 3
+    stim.packet(register_write("BAD_PACKETS", 0x0000), at=stim.now + 100)
+    stim.packet(bad)
+    stim.packet(register_write("BAD_PACKETS", 0x0000), at=stim.now + 100)
+    stim.packet([0x2010])
+    stim.packet(register_read("BAD_PACKETS"), at=stim.now + 100)
+
+    # busy up to the edge before the last reply beat leaves, accepted at that edge
+    edge = stim.packet(register_read("ID"), at=stim.now + 100)
+    stim.packet(register_read("TARGET"), at=reply_end(stim, edge) - 2)
+    edge = stim.packet(register_read("ID"), at=stim.now + 100)
+    stim.packet(register_read("TARGET"), at=reply_end(stim, edge) - 1)
+    stim.packet(register_read("BUSY_PACKETS"), at=stim.now + 100)
+    stim.idle(100)
+
+    # DROPPED counts a line at P + 3 and not one at P + 4
+    for offset in (3, 4):
+        release = stim.reset(2)
+        edge = stim.packet(register_read("DROPPED"), at=release + 100)
+        stim.line(dpc.OBJECT, detector.object_line(noise, offset), at=edge + offset)
+        stim.packet(register_read("DROPPED"), at=release + dpc.ACCEPT_DELAY + 200)
+        stim.idle(100)
+
+    # STATUS reads the sweep as busy at P = R + 2054 and as done at R + 2055
+    for offset in (2054, 2055):
+        release = stim.reset(2)
+        stim.packet(register_read("STATUS"), at=release + offset - 1)
+        stim.idle(100)
+
+    # STATUS[1] follows the port at P + 4, STATUS[2] the settling count from E(2047) + 10
+    stim.packet(register_write("SETTLE", 1), at=stim.now + 100)
+    edge = stim.packet(register_read("STATUS"), at=stim.now + 100)
+    first = stim.line(dpc.OPEN, detector.open_line(noise), at=edge + 4)
+    stim.packet(register_read("STATUS"), at=first + dpc.LINE_SAMPLES + 3)
+    stim.packet(register_write("SETTLE", 2), at=stim.now + 20)
+    second = first + PERIOD
+    stim.packet(register_read("STATUS"), at=second - 6)
+    stim.line(dpc.OPEN, detector.open_line(noise), at=second)
+    stim.packet(register_read("STATUS"), at=second + dpc.LINE_SAMPLES + 4)
+    stim.idle(4400)
 
 
 def run_readback():
