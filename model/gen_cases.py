@@ -604,7 +604,36 @@ def run_readback():
     stim.idle(4400)
     stim.packet(table_read(2041, 7))
     stim.idle(200)
+    readback_latencies(stim, detector, noise)
     return stim, None, False
+
+
+# Replies at the last edge that the waiting line's age allows and one edge later, a TABLE_READ split
+# by a line start, and table writes granted at a line's first edge and one edge later.
+def readback_latencies(stim, detector, noise):
+    gap = 2130
+    starts = [stim.now + 300 + index * gap for index in range(8)]
+    packets = {0: (register_read("SHIFTS"), 2117), 1: (register_read("SHIFTS"), 2118),
+               3: (table_read(100, 7), 2065), 4: (table_read(100, 7), 2066)}
+    for index, line_start in enumerate(starts[:7]):
+        stim.line(dpc.OBJECT, detector.object_line(noise, index), at=line_start)
+        if index in packets:
+            words, age = packets[index]
+            stim.packet(words, at=line_start + age - len(words) + 1)
+
+    split = starts[7]
+    stim.packet(table_read(200, 7), at=split - 7)
+    stim.line(dpc.DARK, detector.dark_line(noise), at=split)
+
+    line_start = split + 2150
+    for column, grant in ((0, 0), (9, 0), (1, 1)):
+        words = table_write(column, dpc.pack_word(0x8000, 0, 0, 0, 0))
+        stim.packet(words, at=line_start + grant - 3 - len(words) + 1)
+        stim.line(dpc.OBJECT, detector.object_line(noise, column), at=line_start)
+        line_start += 2150
+    stim.line(dpc.OBJECT, detector.object_line(noise, 20), at=line_start)
+    stim.line(dpc.OBJECT, detector.object_line(noise, 21), at=line_start + 2150)
+    stim.idle(4400)
 
 
 def run_framing():
