@@ -763,7 +763,34 @@ def run_release():
     stim.idle(4600)
     stim.packet(register_read("STATUS"))
     stim.idle(200)
+    release_latencies(stim, detector, noise, timeout)
     return stim, None, False
+
+
+# Around a released line's output: flag decisions of a line starting at B + 2088 and B + 2089, and
+# table writes granted at B + 2, which reach the stored flags, and at B + 3, which wait.
+def release_latencies(stim, detector, noise, timeout):
+    at = stim.now + 300
+    for late in (2088, 2089):
+        released = stim.line(dpc.OPEN, detector.open_line(noise), at=at)
+        model = probe(stim)
+        at = released + dpc.LINE_SAMPLES + 20
+        for s in (1399, 1400, 1401):
+            stim.packet(table_write(s, model.table_word(s) & ~(1 << 63)), at=at)
+            at = stim.now + 24
+        following = stim.line(dpc.OPEN, detector.open_line(noise), at=released + timeout + late)
+        stim.packet(table_read(1397, 7), at=following + dpc.LINE_SAMPLES + 20)
+        at = following + timeout + 2200
+    model = probe(stim)
+
+    for column, grant in ((900, 2), (901, 3)):
+        released = stim.line(dpc.OBJECT, detector.object_line(noise, column), at=at)
+        words = table_write(column, model.table_word(column) | (1 << 63))
+        stim.packet(words, at=released + timeout + grant - 3 - len(words) + 1)
+        at = released + timeout + 2200
+    stim.idle(4600)
+    stim.packet(table_read(897, 7))
+    stim.idle(200)
 
 
 def run_reset_input():
