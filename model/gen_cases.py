@@ -181,6 +181,18 @@ class Stimulus:
             self.push(rst_n=0)
         return self.now
 
+    # A reset inside stimulus already written keeps the words there, with rst_n low.
+    def reset_at(self, edge, length=2):
+        if edge >= self.now:
+            self.idle_until(edge)
+            return self.reset(length)
+        for index in range(edge, edge + length):
+            if index < self.now:
+                self.words[index] = (0,) + self.words[index][1:]
+            else:
+                self.push(rst_n=0)
+        return edge + length
+
     def idle(self, count):
         for _ in range(count):
             self.push()
@@ -797,7 +809,7 @@ def run_reset_input():
     stim = Stimulus()
     detector = Detector(909, {512: "dead"})
     noise = Random(9)
-    release = stim.reset(4)
+    release = stim.reset(2)
     start = FIRST_LINE
     stim.line(dpc.OPEN, detector.open_line(noise), at=start)
     stim.line(dpc.OPEN, detector.open_line(noise), at=start + PERIOD)
@@ -816,14 +828,61 @@ def run_reset_input():
     stim.idle(4400)
     stim.packet(register_read("DROPPED"))
     stim.idle(200)
+    reset_input_edges(stim, detector, noise, Random(19))
     return stim, None, False
+
+
+# Transfers on the first edges after a reset, and resets of two edges inside a packet, in the sweep
+# and in parking.
+def reset_input_edges(stim, detector, noise, draw):
+    # packets at R - 1 to R + 1, in reset, and at R + 2 to R + 4, unsynchronized, are discarded,
+    # and one at R + 5 to R + 6 is taken
+    release = stim.reset(2)
+    stim.words[-1] = (0, 1, 0, dpc.PACKET << 1, 0x1003)
+    stim.packet(register_write("TARGET", 0x1111)[1:])
+    stim.packet(register_write("TARGET", 0x2222))
+    stim.packet(register_read("TARGET"))
+    stim.packet(register_read("BAD_PACKETS"), at=release + dpc.ACCEPT_DELAY + 40)
+    stim.idle(100)
+
+    # a line at R + 2 is discarded unsynchronized, one at R + 3 after an idle edge is dropped
+    for first in (2, 3):
+        release = stim.reset(2)
+        stim.line(dpc.OPEN, detector.open_line(noise), at=release + first)
+        stim.packet(register_read("DROPPED"), at=release + dpc.ACCEPT_DELAY + 100)
+        line_start = release + dpc.ACCEPT_DELAY + 300
+        stim.line(dpc.OPEN, detector.open_line(noise), at=line_start)
+        stim.line(dpc.OPEN, detector.open_line(noise), at=line_start + PERIOD)
+        stim.idle(2300)
+
+    # a reset between two words of a packet leaves its tail unsynchronized
+    words = register_write("TARGET", 0x4444)
+    stim.packet(words[:2], at=stim.now + 100)
+    stim.words[-1] = stim.words[-1][:2] + (0,) + stim.words[-1][3:]
+    release = stim.reset(2)
+    stim.packet(words[2:])
+    stim.packet(register_read("BAD_PACKETS"), at=release + dpc.ACCEPT_DELAY + 40)
+    stim.packet(register_read("TARGET"), at=stim.now + 40)
+    stim.idle(100)
+
+    # resets at a drawn edge of the sweep and of parking, then the first accepted line
+    for low, high in ((2, 2049), (2050, 2059)):
+        release = stim.reset(2)
+        stim.idle_until(release + draw.integer(low, high))
+        release = stim.reset(2)
+        stim.packet(register_read("STATUS"), at=release + 40)
+        line_start = stim.line(dpc.OPEN, detector.open_line(noise), at=release + dpc.ACCEPT_DELAY)
+        stim.line(dpc.OPEN, detector.open_line(noise), at=line_start + PERIOD)
+        stim.idle(2300)
+    stim.packet(register_read("DROPPED"))
+    stim.idle(200)
 
 
 def run_reset_output():
     stim = Stimulus()
     detector = Detector(1010, {900: "noisy"})
     noise = Random(10)
-    release = stim.reset(4)
+    release = stim.reset(2)
     start = FIRST_LINE
     for index in range(3):
         stim.line(dpc.OPEN, detector.open_line(noise), at=start + index * PERIOD)
@@ -845,7 +904,44 @@ def run_reset_output():
     for index in range(2):
         stim.line(dpc.OPEN, detector.open_line(noise), at=start + index * PERIOD)
     stim.idle(4400)
+    reset_output_edges(stim, detector, noise, Random(20))
     return stim, None, False
+
+
+# Resets of two edges at drawn edges of a held reply, of a TABLE_READ split by a line, and of a line
+# held in the FIFO by the receiver. Each is followed by a packet and lines that must leave clean.
+def reset_output_edges(stim, detector, noise, draw):
+    edge = stim.packet(table_read(500, 7), at=stim.now + 100)
+    first = reply_start(stim, edge)
+    stim.hold_ready_low(first + 5, first + 40)
+    resume(stim, detector, noise, stim.reset_at(first + draw.integer(6, 40)))
+
+    line_start = stim.now + 300
+    stim.packet(table_read(700, 7), at=line_start - 7)
+    stim.line(dpc.DARK, detector.dark_line(noise), at=line_start)
+    resume(stim, detector, noise, stim.reset_at(line_start + draw.integer(100, 2000)))
+
+    line_start = stim.now + 300
+    stim.line(dpc.OPEN, detector.open_line(noise), at=line_start)
+    stim.line(dpc.OPEN, detector.open_line(noise), at=line_start + PERIOD)
+    stall = line_start + PERIOD + 15 + 600
+    stim.hold_ready_low(stall, stall + 80)
+    resume(stim, detector, noise, stim.reset_at(stall + draw.integer(2, 80)))
+
+
+def reply_start(stim, packet_edge):
+    for pending in probe(stim).replies:
+        if pending.edge == packet_edge and pending.started is not None:
+            return pending.started + 1
+    raise RuntimeError("the packet at edge %d gets no reply" % packet_edge)
+
+
+def resume(stim, detector, noise, release):
+    stim.packet(register_read("BUSY_PACKETS"), at=max(release + 40, stim.now + 10))
+    line_start = release + dpc.ACCEPT_DELAY + 100
+    stim.line(dpc.OBJECT, detector.object_line(noise, 1), at=line_start)
+    stim.line(dpc.OBJECT, detector.object_line(noise, 2), at=line_start + PERIOD)
+    stim.idle(2300)
 
 
 def run_random(seed):
