@@ -165,8 +165,8 @@ The configuration unit handles one packet at a time. A packet is pending from it
 last reply beat is transferred on the output stream, so a stalled reply also holds off the next packet.
 A packet whose last word arrives before the edge that transfers the previous one's last reply beat is
 dropped and counted in BUSY_PACKETS, and a bad packet is counted in BAD_PACKETS also while another is
-pending. A register read returns the value after the packet's own write, as it stands at the packet's
-last word.
+pending. A register read returns the value after the packet's own write, as it stands after the edge
+given in section 10.
 
 6. Line acceptance and framing errors
 =====================================
@@ -226,8 +226,9 @@ Framing error                                 Section 6
 Reset in mid-traffic                          Section 9
 ============================================  ===========================================================
 
-A table write is seen by every line that starts after it runs. A table read returns the words as they
-stand when it runs.
+A table write is seen by every line whose first sample arrives at or after its grant edge. A table read
+returns each word as it stands at that word's own grant edge, so a line that starts between two grants
+splits the read. Grant edges are given in section 10.
 
 8. Output FIFO and overflow
 ===========================
@@ -250,7 +251,7 @@ entries are held is discarded whole and counted once in OVERFLOWS.
 rst_n is asserted asynchronously and released through a two-stage synchronizer. Its minimum length is
 two rising edges of clk with rst_n low. Edge R is the first rising edge at which rst_n is high. Edges R
 and R+1 are still in reset, and the ingress works from R+2, unsynchronized. The sweep writes at R+2 to
-R+2049, table accesses may run from R+2050, and lines are accepted and replies may start from R+2060. A
+R+2049, parking follows, and table accesses, accepted lines and replies start from R+2060. A
 line that starts from R+3 to R+2059 is dropped and counted in DROPPED. A reset clears every register, the line buffer tags, the FIFO and
 every counter, and restores every register to its reset value. No port accepts a transfer while the
 logic behind it is in reset: input is ignored and m_axis_tvalid is low. After release the initialization
@@ -259,3 +260,94 @@ line can be accepted.
 
 A reset cuts an output line short without a TLAST, so the serializer must be reset with the block or
 resynchronize on a beat with start set and reply clear.
+
+10. Latencies
+=============
+
+The edges at which packets take effect, counters move and replies start are fixed, so that every outcome
+at the ports follows from the stimulus. They are counted in rising edges of clk. P is the edge that
+transfers a packet's last word, E(s) the edge that transfers sample s of a line, and B the start of a
+line's output timeline, which is E(0) of the next line or the release edge E(0) + T (specification,
+section 5.1). A beat loaded into the output register at edge X is transferred at the first edge after X
+with m_axis_tready high.
+
+10.1 Registers and counters
+---------------------------
+
+A register access writes at edge P + 4 and reads the register as it stands after that edge. The next
+table gives the edge at which each event reaches its counter. An event that reaches a counter at the
+edge of a clearing write still counts, so the write's reply shows it.
+
+==========================================  ================================================
+Event                                       Edge at which it counts
+==========================================  ================================================
+Dropped line (DROPPED)                      E(0) + 1 of the dropped line
+Framing error (FRAMING)                     E(j) + 1, or E(0) + 1 of an ignored line
+Truncated or lost line (OVERFLOWS)          W + 1, with W = B + 13 + o the FIFO write edge of
+                                            the closing beat or of the lost line's first beat
+Bad packet (BAD_PACKETS)                    Q + 2, with Q the edge of the last word, or of the
+                                            word or idle cycle that breaks the packet
+Busy packet (BUSY_PACKETS)                  P + 2 of the dropped packet
+==========================================  ================================================
+
+A read of STATUS returns the state after edge P + 4. The bits are listed in the next table.
+
+====  ==============================================================================================
+Bit   Value after edge P + 4
+====  ==============================================================================================
+0     1 while P + 4 is before R + 2059, so a read with P up to R + 2054 shows the sweep busy
+1     1 when the edge P + 4 had s_axis_tvalid low or transferred a word with s_axis_tlast
+2     1 when the settling count is at least SETTLE as copied at E(0) + 1 of the latest line that
+      was accepted with a good first sample. An open-belt line completed without a framing error
+      adds to the count at its E(2047) + 10
+====  ==============================================================================================
+
+10.2 Table accesses
+-------------------
+
+A table access is carried out one coefficient word at a time (TABLE_WRITE has one, TABLE_READ n). The
+first word is granted at the first edge G from P + 3 on, and each later word at the first edge G from
+the previous grant + 4 on, at which all of the following hold:
+
+* G is at or after R + 2060
+* no accepted line is in band A, which holds each line from E(0) + 1 to E(k) + 17, where k is 2047 or
+  the sample of its framing error
+* no flag fetch is running, which holds G from B + 3 to B + 2087 of a released line, and from E(j) + 3
+  to B + 2087 of the line whose line N+1 is misframed at sample j
+
+A grant at the edge of a line's first sample therefore comes before that line. A table write granted up
+to B + 2 of a released line reaches the stored flags that the line is repaired with, and one that comes
+later waits until B + 2088.
+
+10.3 Replies
+------------
+
+A reply of n words is ready at P + 6 for a register access and at G + 4 of its last grant for a table
+access. Its first beat is loaded into the output register at the first edge X from then on at which all
+of the following hold:
+
+* X is at or after R + 2060
+* the output register and the FIFO held no beat after edge X - 1
+* X lies outside B + 2 to B + 2090 of the line being output
+* when a line is waiting after edge X - 1, X - E(0) of that line is at most 2126 - n
+
+A line is waiting after edge X - 1 when it was accepted with a good first sample at or before X - 2 and,
+by X - 2, has not been misframed, released or followed by another line. The beats of a reply are
+loaded at consecutive edges while m_axis_tready is high. The testbench checks the edge of the first beat
+of every reply.
+
+10.4 Released lines
+-------------------
+
+A line whose first sample arrives from B + 1 to B + 2088 of a released line makes no flag decisions
+(specification, section 3.7). A line that starts at B + 2089 or later is judged as usual.
+
+10.5 Reset
+----------
+
+A reset cuts a reply as it cuts a line, without a TLAST. The packet that the reply belongs to, and any
+access that it was still waiting for, are dropped, and the next packet is not counted as busy. Words
+transferred at R and R + 1 are ignored. A packet or line whose first word arrives at R + 2 is discarded
+up to its TLAST, because the ingress is not synchronized yet, and is counted nowhere. A line that starts
+from R + 3 after an idle edge is dropped and counted in DROPPED.
+

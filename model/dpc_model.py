@@ -27,9 +27,8 @@ REPLY_LIMIT    = 2125
 WRITE_VISIBLE  = 4
 WRITEBACK_CUT  = 9
 
-# Port-edge latencies of the interface specification (section 10). P is the edge of a packet's last
-# word, G the grant edge of a table entry, E(s) the edge of line sample s and B the start of a line's
-# output timeline.
+# Port-edge latencies. P is the edge of a packet's last word, G the grant edge of a table entry, E(s)
+# the edge of line sample s and B the start of a line's output timeline.
 TABLE_READY      = 2059    # table accesses and replies may be granted once R + 2059 has passed
 REGISTER_SAMPLE  = 4       # a register access writes at P + 4 and reads the state after P + 4
 REGISTER_REPLY   = 6       # the first beat of a register reply is loaded at P + 6 at the earliest
@@ -304,7 +303,6 @@ class Pending:
         self.sample_edge = None
         self.entries = None
         self.run_at = None
-        self.grants_end = None
         self.reply = None
         self.ready = None
         self.started = None
@@ -330,11 +328,9 @@ class Model:
         self.departures = []
         self.output_lines = []
         self.replies = []
-        self.good_packets = []
         self.waiting_history = {}
         self.port_word = 0
         self.release_edges = []
-        self.ready_low_edges = set()
         self.accepted = 0
         self.misframed = 0
         self.lost_lines = 0
@@ -418,8 +414,6 @@ class Model:
             self.release_edges.append(edge)
         if edge < self.release_edge + SYNC_EDGES:
             return
-        if not tready:
-            self.ready_low_edges.add(edge)
         self.port_word = word
         self._table_access(edge)
         self._egress(edge, tready)
@@ -757,7 +751,6 @@ class Model:
         if not self._packet_valid(words):
             self._count("BAD_PACKETS", edge)
             return
-        self.good_packets.append(edge)
         if self.pending is not None:
             self._count("BUSY_PACKETS", edge)
             return
@@ -866,7 +859,6 @@ class Model:
                 reply += [(word >> 48) & 0xFFFF, (word >> 32) & 0xFFFF, (word >> 16) & 0xFFFF,
                           word & 0xFFFF]
             pending.reply = with_crc(reply)
-        pending.grants_end = edge
         pending.ready = edge + TABLE_REPLY
 
     # -----------------------------------------------------------------------
