@@ -1005,11 +1005,17 @@ def random_stimulus(seed):
             stim.hold_ready_low(edge, edge + draw.integer(0, 2))
         gap = draw.choice([PERIOD, PERIOD, PERIOD + draw.integer(1, 60), 2176, 2600])
         if index == reset_at:
-            cut = line_start + draw.integer(200, 4000)
-            stim.idle_until(max(cut, stim.now))
-            release = stim.reset(2)
+            release = stim.reset_at(line_start + draw.integer(200, 4000))
             line_start = release + dpc.ACCEPT_DELAY + draw.integer(0, 400)
         else:
+            # a packet that ends just before the next line starts, where its reply and table
+            # grants meet the line
+            words = draw.choice([register_read("STATUS"), register_read("FRAMING"),
+                                 table_read(draw.integer(0, 2040), draw.integer(1, 7)),
+                                 table_write(draw.integer(0, 2047), dpc.pack_word(0x4000, 0, 0, 0, 1))])
+            at = line_start + gap - len(words) - draw.integer(0, 30)
+            if draw.uniform() < 0.5 and at > stim.now:
+                stim.packet(words, at=at)
             line_start += gap
     stim.idle(4400)
     stim.packet(register_read("FRAMING"))
