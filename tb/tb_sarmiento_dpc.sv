@@ -455,7 +455,7 @@ module tb_sarmiento_dpc;
     measure_latency(k);
   endtask
 
-  // The interface specification gives the reply's start exactly, so its first beat is checked at its edge.
+  // A reply's start edge is fixed, so its first beat is checked at that edge.
   task automatic take_reply_beat(longint k, logic [20:0] beat);
     logic [20:0] expected;
     longint      expected_edge;
