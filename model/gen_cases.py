@@ -553,6 +553,14 @@ def config_latencies(stim, detector, noise):
     stim.packet(register_read("BUSY_PACKETS"), at=stim.now + 100)
     stim.idle(100)
 
+    # A packet of 11 words is bad at its seventh word, although its last three would form a good
+    # REG_WRITE to a receiver that counted words modulo 8.
+    filler = register_read("ID")[:1] * 8
+    stim.packet(filler + register_write("TARGET", 0x1234), at=stim.now + 100)
+    stim.packet(register_read("TARGET"), at=stim.now + 100)
+    stim.packet(register_read("BAD_PACKETS"), at=stim.now + 100)
+    stim.idle(100)
+
     # DROPPED counts a line at P + 3 and not one at P + 4
     for offset in (3, 4):
         release = stim.reset(2)
