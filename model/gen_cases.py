@@ -312,12 +312,14 @@ def run_calibration():
         if index in reads:
             stim.packet(table_read(*reads[index]), at=line_start + dpc.LINE_SAMPLES)
 
-    # Shifts at the top of their range and at zero, then targets that saturate the corrector and
-    # clamp gains at zero. Each setting is written in one blanking and read back in the next.
+    # Shifts at the top of their range and at zero, then a target just above half scale, whose
+    # errors cross a bit-9 boundary, and targets that saturate the corrector and clamp gains at
+    # zero. Each setting is written in one blanking and read back in the next.
     sweep = [("SHIFTS", 0x0E09, dpc.DARK, 8), ("SHIFTS", 0x0F0F, dpc.DARK, 517),
              ("SHIFTS", 0x0E9C, dpc.OPEN, 1030), ("SHIFTS", 0x09F0, dpc.OPEN, 1600),
              ("SHIFTS", 0x0000, dpc.DARK, 300), ("SHIFTS", 0x0000, dpc.OPEN, 1200),
-             ("TARGET", 0xFFFF, dpc.OPEN, 700), ("TARGET", 0x0000, dpc.OPEN, 1400)]
+             ("TARGET", 0x8100, dpc.OPEN, 300), ("TARGET", 0xFFFF, dpc.OPEN, 700),
+             ("TARGET", 0x0000, dpc.OPEN, 1400)]
     stim.packet(register_write(sweep[0][0], sweep[0][1]), at=line_start + dpc.LINE_SAMPLES + 400)
     line_start = stim.now + 200
     for index, (name, value, kind, column) in enumerate(sweep):
