@@ -204,14 +204,15 @@ Requests that can meet on one address or resource have the outcomes given in the
 ============================================  ===========================================================
 Requests                                      Outcome
 ============================================  ===========================================================
-Host table access and a line's write-backs    The access runs only when no line is in band A (from its
-                                              first sample to 17 cycles after its last), so it is
-                                              ordered after the last write-back of the previous line
-                                              and before the next line's first read
+Host table access and a line's write-backs    The access runs only when no line is in band A (from the
+                                              edge after its first sample to 17 cycles after its last,
+                                              section 10.2), so it is ordered after the last write-back
+                                              of the previous line and before the next line's first read
 Host table write and a parked word            The write also updates a parked word at the same address,
                                               so the next line sees it
 Host access pending when a line starts        It waits for that line's last write-back
-Host access and output from stored flags      It waits until the released or cut-short line is output
+Host access and output from stored flags      It waits while the released or cut-short line's flags
+                                              are fetched (section 10.2)
 Packet during the initialization sweep        It is checked at once; register accesses take effect at
                                               once, table accesses wait for the sweep, and the reply
                                               leaves once the output is enabled
@@ -219,11 +220,11 @@ Line during the sweep and parking             Dropped and counted in DROPPED
 Register write and a line start               Seen by lines that start 4 or more cycles after the
                                               packet's last word
 Reply and line output                         A reply starts only when it cannot delay a line; otherwise
-                                              it waits for the next idle output
+                                              it waits for the next idle output (section 10.3)
 Second packet while one is pending            Dropped and counted in BUSY_PACKETS
 FIFO overflow                                 The line is truncated (section 8)
 Framing error                                 Section 6
-Reset in mid-traffic                          Section 9
+Reset in mid-traffic                          Sections 9 and 10.5
 ============================================  ===========================================================
 
 A table write is seen by every line whose first sample arrives at or after its grant edge. A table read
