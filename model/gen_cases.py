@@ -181,6 +181,18 @@ class Stimulus:
             self.push(rst_n=0)
         return self.now
 
+    # A reset inside stimulus already written keeps the words there, with rst_n low.
+    def reset_at(self, edge, length=2):
+        if edge >= self.now:
+            self.idle_until(edge)
+            return self.reset(length)
+        for index in range(edge, edge + length):
+            if index < self.now:
+                self.words[index] = (0,) + self.words[index][1:]
+            else:
+                self.push(rst_n=0)
+        return edge + length
+
     def idle(self, count):
         for _ in range(count):
             self.push()
@@ -237,6 +249,20 @@ class Stimulus:
         return encoded
 
 
+# The model run on the stimulus so far, followed by idle edges, gives the exact edges that the next
+# packets are placed against.
+def probe(stim, extra=2400):
+    words = stim.encode()[:-1] + [dpc.stimulus_word()] * extra
+    return dpc.Model(strict=False).run(words)
+
+
+def reply_end(stim, packet_edge):
+    for pending in probe(stim).replies:
+        if pending.edge == packet_edge and pending.finished is not None:
+            return pending.finished
+    raise RuntimeError("the packet at edge %d gets no reply" % packet_edge)
+
+
 # ---------------------------------------------------------------------------
 # Runs
 # ---------------------------------------------------------------------------
@@ -286,12 +312,14 @@ def run_calibration():
         if index in reads:
             stim.packet(table_read(*reads[index]), at=line_start + dpc.LINE_SAMPLES)
 
-    # Shifts at the top of their range and at zero, then targets that saturate the corrector and
-    # clamp gains at zero. Each setting is written in one blanking and read back in the next.
+    # Shifts at the top of their range and at zero, then a target just above half scale, whose
+    # errors cross a bit-9 boundary, and targets that saturate the corrector and clamp gains at
+    # zero. Each setting is written in one blanking and read back in the next.
     sweep = [("SHIFTS", 0x0E09, dpc.DARK, 8), ("SHIFTS", 0x0F0F, dpc.DARK, 517),
              ("SHIFTS", 0x0E9C, dpc.OPEN, 1030), ("SHIFTS", 0x09F0, dpc.OPEN, 1600),
              ("SHIFTS", 0x0000, dpc.DARK, 300), ("SHIFTS", 0x0000, dpc.OPEN, 1200),
-             ("TARGET", 0xFFFF, dpc.OPEN, 700), ("TARGET", 0x0000, dpc.OPEN, 1400)]
+             ("TARGET", 0x8100, dpc.OPEN, 300), ("TARGET", 0xFFFF, dpc.OPEN, 700),
+             ("TARGET", 0x0000, dpc.OPEN, 1400)]
     stim.packet(register_write(sweep[0][0], sweep[0][1]), at=line_start + dpc.LINE_SAMPLES + 400)
     line_start = stim.now + 200
     for index, (name, value, kind, column) in enumerate(sweep):
@@ -495,7 +523,71 @@ def run_config():
     stim.idle(300)
     stim.packet(register_read("BUSY_PACKETS"))
     stim.idle(200)
+    config_latencies(stim, detector, noise)
     return stim, None, False
+
+
+# Register reads and clears at the edges where an event starts or stops counting, the edge at which
+# a packet stops being busy, and STATUS at the end of the sweep and at a settling step.
+def config_latencies(stim, detector, noise):
+    bad = register_read("CONTROL")
+    bad = bad[:-1] + [bad[-1] ^ 0x0100]
+
+    # a bad packet ending at P + 2 is read, one ending at P + 3 is not
+    stim.packet(register_read("BAD_PACKETS"), at=stim.now + 100)
+    stim.packet(bad)
+    stim.packet(register_read("BAD_PACKETS"), at=stim.now + 100)
+    stim.idle(1)
+    stim.packet(bad)
+
+    # a clear at P + 4 keeps an event counted at that edge, and drops one counted at P + 3
+    stim.packet(register_write("BAD_PACKETS", 0x0000), at=stim.now + 100)
+    stim.packet(bad)
+    stim.packet(register_write("BAD_PACKETS", 0x0000), at=stim.now + 100)
+    stim.packet([0x2010])
+    stim.packet(register_read("BAD_PACKETS"), at=stim.now + 100)
+
+    # busy up to the edge before the last reply beat leaves, accepted at that edge
+    edge = stim.packet(register_read("ID"), at=stim.now + 100)
+    stim.packet(register_read("TARGET"), at=reply_end(stim, edge) - 2)
+    edge = stim.packet(register_read("ID"), at=stim.now + 100)
+    stim.packet(register_read("TARGET"), at=reply_end(stim, edge) - 1)
+    stim.packet(register_read("BUSY_PACKETS"), at=stim.now + 100)
+    stim.idle(100)
+
+    # A packet of 11 words is bad at its seventh word, although its last three would form a good
+    # REG_WRITE to a receiver that counted words modulo 8.
+    filler = register_read("ID")[:1] * 8
+    stim.packet(filler + register_write("TARGET", 0x1234), at=stim.now + 100)
+    stim.packet(register_read("TARGET"), at=stim.now + 100)
+    stim.packet(register_read("BAD_PACKETS"), at=stim.now + 100)
+    stim.idle(100)
+
+    # DROPPED counts a line at P + 3 and not one at P + 4
+    for offset in (3, 4):
+        release = stim.reset(2)
+        edge = stim.packet(register_read("DROPPED"), at=release + 100)
+        stim.line(dpc.OBJECT, detector.object_line(noise, offset), at=edge + offset)
+        stim.packet(register_read("DROPPED"), at=release + dpc.ACCEPT_DELAY + 200)
+        stim.idle(100)
+
+    # STATUS reads the sweep as busy at P = R + 2054 and as done at R + 2055
+    for offset in (2054, 2055):
+        release = stim.reset(2)
+        stim.packet(register_read("STATUS"), at=release + offset - 1)
+        stim.idle(100)
+
+    # STATUS[1] follows the port at P + 4, STATUS[2] the settling count from E(2047) + 10
+    stim.packet(register_write("SETTLE", 1), at=stim.now + 100)
+    edge = stim.packet(register_read("STATUS"), at=stim.now + 100)
+    first = stim.line(dpc.OPEN, detector.open_line(noise), at=edge + 4)
+    stim.packet(register_read("STATUS"), at=first + dpc.LINE_SAMPLES + 3)
+    stim.packet(register_write("SETTLE", 2), at=stim.now + 20)
+    second = first + PERIOD
+    stim.packet(register_read("STATUS"), at=second - 6)
+    stim.line(dpc.OPEN, detector.open_line(noise), at=second)
+    stim.packet(register_read("STATUS"), at=second + dpc.LINE_SAMPLES + 4)
+    stim.idle(4400)
 
 
 def run_readback():
@@ -534,7 +626,36 @@ def run_readback():
     stim.idle(4400)
     stim.packet(table_read(2041, 7))
     stim.idle(200)
+    readback_latencies(stim, detector, noise)
     return stim, None, False
+
+
+# Replies at the last edge that the waiting line's age allows and one edge later, a TABLE_READ split
+# by a line start, and table writes granted at a line's first edge and one edge later.
+def readback_latencies(stim, detector, noise):
+    gap = 2130
+    starts = [stim.now + 300 + index * gap for index in range(8)]
+    packets = {0: (register_read("SHIFTS"), 2117), 1: (register_read("SHIFTS"), 2118),
+               3: (table_read(100, 7), 2065), 4: (table_read(100, 7), 2066)}
+    for index, line_start in enumerate(starts[:7]):
+        stim.line(dpc.OBJECT, detector.object_line(noise, index), at=line_start)
+        if index in packets:
+            words, age = packets[index]
+            stim.packet(words, at=line_start + age - len(words) + 1)
+
+    split = starts[7]
+    stim.packet(table_read(200, 7), at=split - 7)
+    stim.line(dpc.DARK, detector.dark_line(noise), at=split)
+
+    line_start = split + 2150
+    for column, grant in ((0, 0), (9, 0), (1, 1)):
+        words = table_write(column, dpc.pack_word(0x8000, 0, 0, 0, 0))
+        stim.packet(words, at=line_start + grant - 3 - len(words) + 1)
+        stim.line(dpc.OBJECT, detector.object_line(noise, column), at=line_start)
+        line_start += 2150
+    stim.line(dpc.OBJECT, detector.object_line(noise, 20), at=line_start)
+    stim.line(dpc.OBJECT, detector.object_line(noise, 21), at=line_start + 2150)
+    stim.idle(4400)
 
 
 def run_framing():
@@ -664,14 +785,41 @@ def run_release():
     stim.idle(4600)
     stim.packet(register_read("STATUS"))
     stim.idle(200)
+    release_latencies(stim, detector, noise, timeout)
     return stim, None, False
+
+
+# Around a released line's output: flag decisions of a line starting at B + 2088 and B + 2089, and
+# table writes granted at B + 2, which reach the stored flags, and at B + 3, which wait.
+def release_latencies(stim, detector, noise, timeout):
+    at = stim.now + 300
+    for late in (2088, 2089):
+        released = stim.line(dpc.OPEN, detector.open_line(noise), at=at)
+        model = probe(stim)
+        at = released + dpc.LINE_SAMPLES + 20
+        for s in (1399, 1400, 1401):
+            stim.packet(table_write(s, model.table_word(s) & ~(1 << 63)), at=at)
+            at = stim.now + 24
+        following = stim.line(dpc.OPEN, detector.open_line(noise), at=released + timeout + late)
+        stim.packet(table_read(1397, 7), at=following + dpc.LINE_SAMPLES + 20)
+        at = following + timeout + 2200
+    model = probe(stim)
+
+    for column, grant in ((900, 2), (901, 3)):
+        released = stim.line(dpc.OBJECT, detector.object_line(noise, column), at=at)
+        words = table_write(column, model.table_word(column) | (1 << 63))
+        stim.packet(words, at=released + timeout + grant - 3 - len(words) + 1)
+        at = released + timeout + 2200
+    stim.idle(4600)
+    stim.packet(table_read(897, 7))
+    stim.idle(200)
 
 
 def run_reset_input():
     stim = Stimulus()
     detector = Detector(909, {512: "dead"})
     noise = Random(9)
-    release = stim.reset(4)
+    release = stim.reset(2)
     start = FIRST_LINE
     stim.line(dpc.OPEN, detector.open_line(noise), at=start)
     stim.line(dpc.OPEN, detector.open_line(noise), at=start + PERIOD)
@@ -690,14 +838,61 @@ def run_reset_input():
     stim.idle(4400)
     stim.packet(register_read("DROPPED"))
     stim.idle(200)
+    reset_input_edges(stim, detector, noise, Random(19))
     return stim, None, False
+
+
+# Transfers on the first edges after a reset, and resets of two edges inside a packet, in the sweep
+# and in parking.
+def reset_input_edges(stim, detector, noise, draw):
+    # packets at R - 1 to R + 1, in reset, and at R + 2 to R + 4, unsynchronized, are discarded,
+    # and one at R + 5 to R + 6 is taken
+    release = stim.reset(2)
+    stim.words[-1] = (0, 1, 0, dpc.PACKET << 1, 0x1003)
+    stim.packet(register_write("TARGET", 0x1111)[1:])
+    stim.packet(register_write("TARGET", 0x2222))
+    stim.packet(register_read("TARGET"))
+    stim.packet(register_read("BAD_PACKETS"), at=release + dpc.ACCEPT_DELAY + 40)
+    stim.idle(100)
+
+    # a line at R + 2 is discarded unsynchronized, one at R + 3 after an idle edge is dropped
+    for first in (2, 3):
+        release = stim.reset(2)
+        stim.line(dpc.OPEN, detector.open_line(noise), at=release + first)
+        stim.packet(register_read("DROPPED"), at=release + dpc.ACCEPT_DELAY + 100)
+        line_start = release + dpc.ACCEPT_DELAY + 300
+        stim.line(dpc.OPEN, detector.open_line(noise), at=line_start)
+        stim.line(dpc.OPEN, detector.open_line(noise), at=line_start + PERIOD)
+        stim.idle(2300)
+
+    # a reset between two words of a packet leaves its tail unsynchronized
+    words = register_write("TARGET", 0x4444)
+    stim.packet(words[:2], at=stim.now + 100)
+    stim.words[-1] = stim.words[-1][:2] + (0,) + stim.words[-1][3:]
+    release = stim.reset(2)
+    stim.packet(words[2:])
+    stim.packet(register_read("BAD_PACKETS"), at=release + dpc.ACCEPT_DELAY + 40)
+    stim.packet(register_read("TARGET"), at=stim.now + 40)
+    stim.idle(100)
+
+    # resets at a drawn edge of the sweep and of parking, then the first accepted line
+    for low, high in ((2, 2049), (2050, 2059)):
+        release = stim.reset(2)
+        stim.idle_until(release + draw.integer(low, high))
+        release = stim.reset(2)
+        stim.packet(register_read("STATUS"), at=release + 40)
+        line_start = stim.line(dpc.OPEN, detector.open_line(noise), at=release + dpc.ACCEPT_DELAY)
+        stim.line(dpc.OPEN, detector.open_line(noise), at=line_start + PERIOD)
+        stim.idle(2300)
+    stim.packet(register_read("DROPPED"))
+    stim.idle(200)
 
 
 def run_reset_output():
     stim = Stimulus()
     detector = Detector(1010, {900: "noisy"})
     noise = Random(10)
-    release = stim.reset(4)
+    release = stim.reset(2)
     start = FIRST_LINE
     for index in range(3):
         stim.line(dpc.OPEN, detector.open_line(noise), at=start + index * PERIOD)
@@ -719,7 +914,44 @@ def run_reset_output():
     for index in range(2):
         stim.line(dpc.OPEN, detector.open_line(noise), at=start + index * PERIOD)
     stim.idle(4400)
+    reset_output_edges(stim, detector, noise, Random(20))
     return stim, None, False
+
+
+# Resets of two edges at drawn edges of a held reply, of a TABLE_READ split by a line, and of a line
+# held in the FIFO by the receiver. Each is followed by a packet and lines that must leave clean.
+def reset_output_edges(stim, detector, noise, draw):
+    edge = stim.packet(table_read(500, 7), at=stim.now + 100)
+    first = reply_start(stim, edge)
+    stim.hold_ready_low(first + 5, first + 40)
+    resume(stim, detector, noise, stim.reset_at(first + draw.integer(6, 40)))
+
+    line_start = stim.now + 300
+    stim.packet(table_read(700, 7), at=line_start - 7)
+    stim.line(dpc.DARK, detector.dark_line(noise), at=line_start)
+    resume(stim, detector, noise, stim.reset_at(line_start + draw.integer(100, 2000)))
+
+    line_start = stim.now + 300
+    stim.line(dpc.OPEN, detector.open_line(noise), at=line_start)
+    stim.line(dpc.OPEN, detector.open_line(noise), at=line_start + PERIOD)
+    stall = line_start + PERIOD + 15 + 600
+    stim.hold_ready_low(stall, stall + 80)
+    resume(stim, detector, noise, stim.reset_at(stall + draw.integer(2, 80)))
+
+
+def reply_start(stim, packet_edge):
+    for pending in probe(stim).replies:
+        if pending.edge == packet_edge and pending.started is not None:
+            return pending.started + 1
+    raise RuntimeError("the packet at edge %d gets no reply" % packet_edge)
+
+
+def resume(stim, detector, noise, release):
+    stim.packet(register_read("BUSY_PACKETS"), at=max(release + 40, stim.now + 10))
+    line_start = release + dpc.ACCEPT_DELAY + 100
+    stim.line(dpc.OBJECT, detector.object_line(noise, 1), at=line_start)
+    stim.line(dpc.OBJECT, detector.object_line(noise, 2), at=line_start + PERIOD)
+    stim.idle(2300)
 
 
 def run_random(seed):
@@ -783,11 +1015,17 @@ def random_stimulus(seed):
             stim.hold_ready_low(edge, edge + draw.integer(0, 2))
         gap = draw.choice([PERIOD, PERIOD, PERIOD + draw.integer(1, 60), 2176, 2600])
         if index == reset_at:
-            cut = line_start + draw.integer(200, 4000)
-            stim.idle_until(max(cut, stim.now))
-            release = stim.reset(2)
+            release = stim.reset_at(line_start + draw.integer(200, 4000))
             line_start = release + dpc.ACCEPT_DELAY + draw.integer(0, 400)
         else:
+            # a packet that ends just before the next line starts, where its reply and table
+            # grants meet the line
+            words = draw.choice([register_read("STATUS"), register_read("FRAMING"),
+                                 table_read(draw.integer(0, 2040), draw.integer(1, 7)),
+                                 table_write(draw.integer(0, 2047), dpc.pack_word(0x4000, 0, 0, 0, 1))])
+            at = line_start + gap - len(words) - draw.integer(0, 30)
+            if draw.uniform() < 0.5 and at > stim.now:
+                stim.packet(words, at=at)
             line_start += gap
     stim.idle(4400)
     stim.packet(register_read("FRAMING"))
@@ -868,10 +1106,10 @@ def write_run(folder, name, stim, phases, workload):
         header += [phases[0][0], phases[0][1], phases[1][1], phases[2][1]]
     else:
         header += [0, 0, 0, 0]
-    header.append((1 if workload else 0) | 2)
+    header.append((1 if workload else 0) | 2 | 4)
     write_hex(os.path.join(folder, name + ".lines"), model.line_beats + [dpc.END_OF_BEATS], 6)
     write_hex(os.path.join(folder, name + ".replies"), model.reply_beats + [dpc.END_OF_BEATS], 6)
-    write_hex(os.path.join(folder, name + ".meta"), header + model.meta_entries(phases), 16)
+    write_hex(os.path.join(folder, name + ".meta"), header + model.meta_entries(phases) + model.reply_edges(), 16)
     return model
 
 
