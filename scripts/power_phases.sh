@@ -56,6 +56,12 @@ done
 CHECK_DB=$database CHECK_SAIF_DIR=$out/saif CHECK_SPEF=$spef \
   openroad -no_init -exit scripts/power_phases.tcl > "$out/power.log" 2>&1 || true
 grep -e '^WINDOW' -e '^ANNOTATED' -e '^CHECK' "$out/power.log" || true
+
+# Full and partial windows by unit and class, for reading only: it does not change the result
+CHECK_DB=$database CHECK_SAIF_DIR=$out/saif CHECK_SPEF=$spef \
+  openroad -no_init -exit scripts/power_breakdown.tcl > "$out/breakdown.log" 2>&1 || true
+grep '^BREAKDOWN' "$out/breakdown.log" || echo "no breakdown, see $out/breakdown.log"
+
 line=$(grep '^CHECK power_phases ' "$out/power.log" || true)
 [[ -n $line ]] || result FAIL "cannot run: no result from scripts/power_phases.tcl, see $out/power.log"
 [[ $line == "CHECK power_phases PASS "* ]]
