@@ -64,15 +64,26 @@ module dpc_sram (
     // Read data register at the macro pins
     // -----------------------------------------------------------------------
 
-    // Loaded at every edge with no enable, so no logic sits between the macro output and the
-    // register. The macro holds A_DOUT between reads, so the register keeps the last word read.
+    // Loaded at the edge after each macro read only: the macro changes A_DOUT at a read and holds
+    // it until the next, so the register keeps the last word read as if it were loaded at every
+    // edge. The enable becomes a clock gate in synthesis, so no logic sits between the macro output
+    // and the register.
+    reg         read_done;
     reg  [63:0] read_word;
     wire [63:0] macro_dout;
 
     always @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
-            read_word <= 64'd0;
+            read_done <= 1'b0;
         end else begin
+            read_done <= macro_read;
+        end
+    end
+
+    always @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            read_word <= 64'd0;
+        end else if (read_done) begin
             read_word <= macro_dout;
         end
     end
