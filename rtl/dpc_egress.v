@@ -100,6 +100,43 @@ module dpc_egress #(
     // FIFO entries
     // -----------------------------------------------------------------------
 
+    // The word of the tail (the last one written) waits in tail_word. When the next write displaces
+    // it, its entry is loaded: with the word if it is still unread, and with zero if the output
+    // register takes it at that edge, so that a stream read as fast as it is written leaves the
+    // entries' data pins and the read multiplexer still. The entry's clock gate does not wait for
+    // m_axis_tready, which reaches the data only. The head is tail_word when the FIFO holds one
+    // word, and otherwise the entry at read_index, whose address array_index follows read_index
+    // only while the head lies in the entries.
+    reg  [17:0] tail_word;
+    reg  [6:0]  array_index;
+
+    wire        take_fifo;
+    wire        tail_is_head    = (fifo_count == 7'd1);
+    wire        tail_fill       = fifo_write & ~fifo_empty;
+    wire        tail_spill      = tail_fill & ~(take_fifo & tail_is_head);
+    wire [6:0]  tail_index      = (write_index == 7'd0) ? LAST_INDEX : write_index - 7'd1;
+    wire [17:0] spill_word      = {18{tail_spill}} & tail_word;
+    wire        array_follow    = tail_spill | (fifo_count > 7'd1);
+    wire [6:0]  read_index_next = ~take_fifo ? read_index
+                                : (read_index == LAST_INDEX) ? 7'd0
+                                : read_index + 7'd1;
+
+    always @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            tail_word <= 18'd0;
+        end else if (fifo_write) begin
+            tail_word <= write_word;
+        end
+    end
+
+    always @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            array_index <= 7'd0;
+        end else if (array_follow) begin
+            array_index <= read_index_next;
+        end
+    end
+
     wire [18*FIFO_DEPTH-1:0] entries;
 
     genvar i;
@@ -110,8 +147,8 @@ module dpc_egress #(
             always @(posedge clk or negedge reset_n) begin
                 if (!reset_n) begin
                     fifo_entry <= 18'd0;
-                end else if (fifo_write & (write_index == i)) begin
-                    fifo_entry <= write_word;
+                end else if (tail_fill & (tail_index == i)) begin
+                    fifo_entry <= spill_word;
                 end
             end
 
@@ -119,7 +156,8 @@ module dpc_egress #(
         end
     endgenerate
 
-    wire [17:0] head            = entries[18 * read_index +: 18];
+    wire [17:0] array_head      = entries[18 * array_index +: 18];
+    wire [17:0] head            = tail_is_head ? tail_word : array_head;
     wire        head_close      = head[17];
     wire        head_repaired   = head[16];
 
@@ -157,7 +195,7 @@ module dpc_egress #(
     wire        output_load     = ~m_axis_tvalid | m_axis_tready;
     wire        take_buffer     = output_load & ~buffer_empty;
     wire        take_reply      = output_load & buffer_empty & reply_take;
-    wire        take_fifo       = output_load & buffer_empty & ~reply_take & ~reply_active & ~fifo_empty;
+    assign      take_fifo       = output_load & buffer_empty & ~reply_take & ~reply_active & ~fifo_empty;
     wire        buffer_push     = reply_take & ~take_reply;
     wire [16:0] buffer_head     = buffer_read_pointer ? reply_buffer1 : reply_buffer0;
     wire        head_last       = head_close | (beat_count == LINE_END);
