@@ -8,6 +8,7 @@ module dpc_coef_store (
 
     input  wire        in_valid,
     input  wire [10:0] in_index,
+    input  wire [1:0]  in_type,
     input  wire        in_first,
     input  wire        in_last,
     input  wire        in_error,
@@ -40,6 +41,7 @@ module dpc_coef_store (
     // unity gain, zero offset, statistics and flag
     localparam [63:0] INITIAL_WORD = 64'h0000_0000_0000_4000;
     localparam [3:0]  FETCH_DEPTH  = 4'd8;
+    localparam [1:0]  TYPE_OBJECT  = 2'd2;
 
     // -----------------------------------------------------------------------
     // Initialization sweep
@@ -264,7 +266,9 @@ module dpc_coef_store (
     // -----------------------------------------------------------------------
 
     // The coefficient word holds the parked word of sample 0 while band A is idle, and the
-    // parked words of samples 1 to 3 wait here until E(1) to E(3).
+    // parked words of samples 1 to 3 wait here until E(1) to E(3). Its statistics fields (mean and
+    // msq, bits 62 to 36) go to dpc_stats alone, whose clock is stopped on object lines, so samples
+    // 1 to 2047 of an object line leave them as they are. Parking and host writes load whole words.
     reg  [63:0] parked_word1;
     reg  [63:0] parked_word2;
     reg  [63:0] parked_word3;
@@ -274,20 +278,40 @@ module dpc_coef_store (
     wire [3:0]  park_load_bank = {4{park_load}} & (4'd1 << park_step[1:0]);
 
     wire        line_load      = in_valid & ~in_last;
+    wire        stats_load     = line_load & (in_type != TYPE_OBJECT);
     wire        line_parked    = (in_index[10:2] == 9'd0) & (in_index[1:0] != 2'd3);
     wire [63:0] parked_next    = (in_index[1:0] == 2'd0) ? parked_word1
                                : (in_index[1:0] == 2'd1) ? parked_word2
                                : parked_word3;
+    wire [63:0] line_word      = line_parked ? parked_next : read_word;
 
+    // gain, offset and flag
     always @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
-            coef_word <= 64'd0;
+            coef_word[35:0] <= 36'd0;
+            coef_word[63]   <= 1'b0;
         end else if (host_park_bank[0]) begin
-            coef_word <= host_wdata;
+            coef_word[35:0] <= host_wdata[35:0];
+            coef_word[63]   <= host_wdata[63];
         end else if (park_load_bank[0]) begin
-            coef_word <= read_word;
+            coef_word[35:0] <= read_word[35:0];
+            coef_word[63]   <= read_word[63];
         end else if (line_load) begin
-            coef_word <= line_parked ? parked_next : read_word;
+            coef_word[35:0] <= line_word[35:0];
+            coef_word[63]   <= line_word[63];
+        end
+    end
+
+    // mean and msq
+    always @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            coef_word[62:36] <= 27'd0;
+        end else if (host_park_bank[0]) begin
+            coef_word[62:36] <= host_wdata[62:36];
+        end else if (park_load_bank[0]) begin
+            coef_word[62:36] <= read_word[62:36];
+        end else if (stats_load) begin
+            coef_word[62:36] <= line_word[62:36];
         end
     end
 

@@ -258,6 +258,7 @@ module sarmiento_dpc #(
         .reset_n       (reset_n),
         .in_valid      (in_valid),
         .in_index      (in_index),
+        .in_type       (in_type),
         .in_first      (in_first),
         .in_last       (in_last),
         .in_error      (in_error),
