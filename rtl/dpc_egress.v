@@ -17,8 +17,8 @@ module dpc_egress #(
     input  wire        rp_last,
 
     input  wire        window_active,
-    input  wire        line_waiting,
-    input  wire [11:0] line_waiting_age,
+    input  wire        line_waiting_next,
+    input  wire [11:0] line_waiting_age_next,
 
     input  wire        reply_valid,
     input  wire [15:0] reply_data,
@@ -53,7 +53,7 @@ module dpc_egress #(
     wire [6:0]  index_difference = write_index - read_index;
     wire [6:0]  fifo_count       = (write_phase == read_phase) ? index_difference
                                                                : index_difference + DEPTH;
-    wire        fifo_empty       = (fifo_count == 7'd0);
+    wire        fifo_empty       = (write_index == read_index) & (write_phase == read_phase);
 
     // -----------------------------------------------------------------------
     // FIFO write and overflow
@@ -166,7 +166,10 @@ module dpc_egress #(
     // -----------------------------------------------------------------------
 
     // A reply starts only when it leaves before the waiting line's earliest first beat, which
-    // loads the output register 2126 cycles after that line's first sample.
+    // loads the output register 2126 cycles after that line's first sample. The age test is
+    // registered from the waiting line's state after the edge, so the reply handshake starts at a
+    // register. reply_length changes only at a packet's acceptance, while no reply is valid.
+    reg         reply_age_ok;
     reg         reply_active;
     reg  [16:0] reply_buffer0;
     reg  [16:0] reply_buffer1;
@@ -179,7 +182,15 @@ module dpc_egress #(
     wire [11:0] age_limit       = REPLY_LIMIT - {6'd0, reply_length};
     wire        line_clear      = ~window_active & ~rp_valid & fifo_empty & ~m_axis_tvalid;
     wire        reply_admit     = reply_valid & ~reply_active & buffer_empty & table_ready & line_clear
-                                & (~line_waiting | (line_waiting_age <= age_limit));
+                                & reply_age_ok;
+
+    always @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            reply_age_ok <= 1'b1;
+        end else begin
+            reply_age_ok <= ~line_waiting_next | (line_waiting_age_next <= age_limit);
+        end
+    end
     wire        reply_take      = reply_valid & (reply_admit | (reply_active & ~buffer_full));
 
     assign reply_ready = reply_take;

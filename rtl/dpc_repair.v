@@ -51,8 +51,8 @@ module dpc_repair (
     output reg         rp_last,
 
     output reg         window_active,
-    output reg         line_waiting,
-    output reg  [11:0] line_waiting_age,
+    output wire        line_waiting_next,
+    output wire [11:0] line_waiting_age_next,
     output reg         release_active,
     output wire        gate_b_enable
 );
@@ -71,6 +71,8 @@ module dpc_repair (
 
     wire [15:0] timeout_limit   = (timeout < TIMEOUT_FLOOR) ? TIMEOUT_FLOOR : timeout;
 
+    reg         line_waiting;
+    reg  [11:0] line_waiting_age;
     reg  [15:0] release_count;
     reg         next_live;
 
@@ -81,6 +83,15 @@ module dpc_repair (
 
     assign store_rotate = line_start;
 
+    // The waiting line and its age after this edge, which dpc_egress registers for the reply
+    // admission of the next cycle
+    assign line_waiting_next     = line_start ? start_clean
+                                 : (in_error | release_now) ? 1'b0
+                                 : line_waiting;
+    assign line_waiting_age_next = start_clean ? 12'd1
+                                 : (line_waiting & (line_waiting_age != 12'hFFF)) ? line_waiting_age + 12'd1
+                                 : line_waiting_age;
+
     // waiting line and release time-out
     always @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
@@ -88,22 +99,13 @@ module dpc_repair (
             release_count    <= 16'd0;
             line_waiting_age <= 12'd0;
         end else begin
-            if (line_start) begin
-                line_waiting <= start_clean;
-            end else if (in_error | release_now) begin
-                line_waiting <= 1'b0;
-            end
+            line_waiting     <= line_waiting_next;
+            line_waiting_age <= line_waiting_age_next;
 
             if (start_clean) begin
                 release_count <= timeout_limit;
             end else if (line_waiting) begin
                 release_count <= release_count - 16'd1;
-            end
-
-            if (start_clean) begin
-                line_waiting_age <= 12'd1;
-            end else if (line_waiting & (line_waiting_age != 12'hFFF)) begin
-                line_waiting_age <= line_waiting_age + 12'd1;
             end
         end
     end

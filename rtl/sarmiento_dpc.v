@@ -140,8 +140,8 @@ module sarmiento_dpc #(
     wire        rp_start;
     wire        rp_last;
     wire        window_active;
-    wire        line_waiting;
-    wire [11:0] line_waiting_age;
+    wire        line_waiting_next;
+    wire [11:0] line_waiting_age_next;
     wire        release_active;
 
     // -----------------------------------------------------------------------
@@ -431,8 +431,8 @@ module sarmiento_dpc #(
         .rp_start              (rp_start),
         .rp_last               (rp_last),
         .window_active         (window_active),
-        .line_waiting          (line_waiting),
-        .line_waiting_age      (line_waiting_age),
+        .line_waiting_next     (line_waiting_next),
+        .line_waiting_age_next (line_waiting_age_next),
         .release_active        (release_active),
         .gate_b_enable         (gate_b_enable)
     );
@@ -444,29 +444,29 @@ module sarmiento_dpc #(
     dpc_egress #(
         .FIFO_DEPTH (FIFO_DEPTH)
     ) u_egress (
-        .clk              (clk),
-        .reset_n          (reset_n),
-        .table_ready      (table_ready),
-        .rp_valid         (rp_valid),
-        .rp_data          (rp_data),
-        .rp_repaired      (rp_repaired),
-        .rp_start         (rp_start),
-        .rp_last          (rp_last),
-        .window_active    (window_active),
-        .line_waiting     (line_waiting),
-        .line_waiting_age (line_waiting_age),
-        .reply_valid      (reply_valid),
-        .reply_data       (reply_data),
-        .reply_last       (reply_last),
-        .reply_length     (reply_length),
-        .reply_ready      (reply_ready),
-        .m_axis_tdata     (m_axis_tdata),
-        .m_axis_tuser     (m_axis_tuser),
-        .m_axis_tlast     (m_axis_tlast),
-        .m_axis_tvalid    (m_axis_tvalid),
-        .m_axis_tready    (m_axis_tready),
-        .event_overflow   (event_overflow),
-        .reply_done       (reply_done)
+        .clk                   (clk),
+        .reset_n               (reset_n),
+        .table_ready           (table_ready),
+        .rp_valid              (rp_valid),
+        .rp_data               (rp_data),
+        .rp_repaired           (rp_repaired),
+        .rp_start              (rp_start),
+        .rp_last               (rp_last),
+        .window_active         (window_active),
+        .line_waiting_next     (line_waiting_next),
+        .line_waiting_age_next (line_waiting_age_next),
+        .reply_valid           (reply_valid),
+        .reply_data            (reply_data),
+        .reply_last            (reply_last),
+        .reply_length          (reply_length),
+        .reply_ready           (reply_ready),
+        .m_axis_tdata          (m_axis_tdata),
+        .m_axis_tuser          (m_axis_tuser),
+        .m_axis_tlast          (m_axis_tlast),
+        .m_axis_tvalid         (m_axis_tvalid),
+        .m_axis_tready         (m_axis_tready),
+        .event_overflow        (event_overflow),
+        .reply_done            (reply_done)
     );
 
     // -----------------------------------------------------------------------
