@@ -346,6 +346,7 @@ period the output is idle for 34 cycles between lines, and a reply of 32 words f
 
 Every SRAM input is driven straight from a flip-flop and every SRAM output is captured straight into a
 flip-flop placed at its pin, because the slow-corner clock-to-output is 6.4 ns of the 8.333 ns period.
+The output register is loaded at the edge after each read, since the macro holds A_DOUT between reads.
 A_DLY is tied to 1, the BIST port is tied inactive, and A_MEN is low whenever the macro is not accessed.
 
 ==============================  ==========================================  =================================
@@ -380,6 +381,12 @@ update and stats    dpc_update, dpc_stats                                 a dark
                                                                           the write-back pipeline
 band B              dpc_line_store, dpc_repair, u_line_buf0 to 2          a line arrives or is output
 ==================  ====================================================  ===============================
+
+The FIFO keeps its tail word in a register and writes it into its entry only when the next write
+displaces it unread (otherwise the entry is loaded with zero), so a stream that leaves as fast as it
+arrives leaves the entries' data and the read multiplexer still. Each SRAM's read data register is
+loaded at the edge after a read only, so its inferred gate opens once for each read. On object lines
+the statistics fields of the coefficient word hold, behind a gate of their own.
 
 At least 90% of flip-flops sit behind a gate. The ungated part is the input register, the framing and
 configuration front end, the counters and the gate enables. Each SRAM's clock pin hangs on the gated
@@ -449,3 +456,22 @@ The core's lower left corner is at (10.08, 11.34) um in the die. The pin edges a
 s_axis_* on the west edge within band A, m_axis_* on the east edge level with band B, and clk, rst_n,
 test_mode, scan_en, scan_in and scan_out on the south edge. A later RTL change needs a reason from a
 report, a review or a failing test.
+
+The RTL changes after the freeze are listed in the next table. None changes a port, the interface
+behaviour, the outline or the output of any line or reply, cycle for cycle.
+
+=======  ====================================================  ==========================================
+Commit   Change                                                Report that called for it
+=======  ====================================================  ==========================================
+fde3a36  SRAM read data registers loaded at the edge after a   Own power_phases check at r05: partial
+         read only (gated by a registered copy of the read     load 66.8% of full load, limit 65%
+         request)
+9ce4a78  FIFO tail word in a register, written into its       Own power_phases check at r05
+         entry only when it is displaced unread, read
+         address held while the head is the tail
+e403290  Statistics fields of the coefficient word held on     Own power_phases check at r05
+         object lines
+247b300  Reply admission age test registered from the          r05 sign-off, setup at slow: gating check
+         waiting line's state after the edge                   of the reply register gate, +0.132 ns
+=======  ====================================================  ==========================================
+

@@ -119,3 +119,128 @@ ratio to 65%. The largest parts that object lines share with open-belt lines:
 
 No coefficient word is written back on an object line: the write, enable and data registers of the four
 banks do not toggle in the partial window (the wrappers tie the bit mask to ones, with no register).
+
+RTL changes
+===========
+
+Each change keeps every register that matters at the value it had, so the output stream is the same
+cycle for cycle. The twelve testbench runs were also made with a probe that writes m_axis_* and
+scan_out at every edge, on the r05 RTL and on the changed RTL, and the two traces are identical in
+all twelve runs.
+
+SRAM read data registers (fde3a36)
+    dpc_sram's read_word was loaded at every edge. It is now loaded when read_done is high, and
+    read_done is macro_read one edge later, so read_word takes A_DOUT at the edge after the macro's
+    read edge, as before. The macro changes A_DOUT only at a read (a read and a write on one edge never
+    happen, which the wrapper asserts), so between reads the old register loaded the same word again.
+    Synthesis turns the enable into one gate per SRAM, below u_gate_a for the coefficient banks and
+    below u_gate_b for the line buffers.
+
+Output FIFO (9ce4a78)
+    tail_word holds the last word written (loaded at every FIFO write). When the next write displaces
+    it (tail_fill: a write into a FIFO that is not empty), the entry at the tail's index
+    (write_index - 1) is loaded with tail_word if the tail stays unread, and with zero when the output
+    register takes the tail at that same edge (tail_spill low). The head is tail_word when the FIFO
+    holds one word, and otherwise the entry at array_index, a copy of read_index that is loaded only
+    while the FIFO holds more than one word or a spill is made. The entry gates' enables do not
+    depend on m_axis_tready, which reaches the entries' data through tail_spill only. The counts,
+    overflow, closing beat and discard rules read the same pointers as before.
+
+Statistics fields (e403290)
+    coef_word[62:36] (mean and msq) is loaded by samples 1 to 2047 only when in_type is not object,
+    and by parking and host writes as before. The other 37 bits are loaded as before. dpc_stats,
+    their only reader, is clocked on object lines neither by the line nor by the write-back that
+    ends before the next line may start.
+
+A fourth change, an enable on the corrector's stage registers (high from a sample, line end or error
+at the input register until five edges later), was built and measured (59.6% on placement
+parasitics) and then left out: its gate and tree added 0.23 mW of clock network to u_correct at full
+load and saved 0.06 mW in the partial window, so it lowered the ratio by raising full-load power.
+That build also showed that the first FIFO version, whose entry gates waited for m_axis_tready, put
+the port on six entry gates (setup -0.174 ns at the tree stage).
+
+Figures at the tree stage
+=========================
+
+Both designs were built here from synthesis to the clock tree (``make cts`` with OUT set to a folder
+of its own, 8 threads) and power_phases was run on each tree database with its netlist (OpenROAD
+write_verilog) and the placement estimate of parasitics. The r05 build above is the same RTL as the
+first column, routed.
+
+======================================  ====================  ====================
+Figure                                  r05 RTL (3c17330)     Changed RTL (247b300)
+======================================  ====================  ====================
+Full-load cell power                    47.21 mW              38.84 mW
+Partial-load cell power                 31.60 mW              23.32 mW
+Partial / full                          66.9%                 60.1%
+Idle / full                             6.9%                  7.9%
+Clock group, full and partial           14.29, 10.12 mW       13.29, 9.23 mW
+Setup and hold worst slack at the tree  +0.027, -0.003 ns     +0.076, +0.042 ns
+Flip-flops and clock gates (synthesis)  6,926 and 242         6,959 and 250
+======================================  ====================  ====================
+
+By unit, in mW at the tree stage:
+
+==================  =====================  =====================
+Unit                r05 RTL full, partial  Changed full, partial
+==================  =====================  =====================
+u_ingress           1.373, 1.303           1.175, 1.107
+u_coef_store        7.590, 4.632           6.097, 3.077
+u_correct           3.574, 3.211           3.615, 3.238
+u_update            4.906, 0.170           4.766, 0.165
+u_stats             6.714, 0.510           6.802, 0.487
+u_line_store        2.869, 2.658           1.957, 1.732
+u_repair            9.464, 8.797           9.628, 8.977
+u_egress            8.215, 8.110           2.424, 2.417
+u_config            1.944, 1.787           1.926, 1.766
+rest                0.562, 0.423           0.448, 0.358
+total               47.211, 31.600         38.839, 23.323
+==================  =====================  =====================
+
+The routed figure comes from a later full flow run; placement and routing each moved r05's ratio by
+0.1 point here (66.9% at the tree, 66.8% routed).
+
+Gating-check path
+=================
+
+The r05 path ends at _27634_, which is not one of the three coarse gates but the gate that synthesis
+inferred for u_config's reply registers (reply_data, reply_crc, reply_word), placed mid-die at
+(1082, 915) um and clocked from the free branch. Its enable is reply_start or reply_valid and
+reply_ready, and reply_ready came from the age test of dpc_egress on line_waiting_age of dpc_repair.
+After the change the test is a register (reply_age_ok). At the tree stage, with placement parasitics
+at slow, the gate's worst enable path went from +0.449 ns (reply_length to _27634_) to +3.238 ns
+(table_ready to the same gate, now _27444_). The coarse gates' enables were timed on the r05 routed
+database with its slow SPEF and were left as they are: +1.31 ns (u_gate_a), +1.43 ns (u_gate_b) and
++0.64 ns (u_gate_upd), each worst through the reset term that holds the gates open during reset.
+
+Checks on the changed RTL
+=========================
+
+=====================================================  ===================================================
+Check                                                  Result
+=====================================================  ===================================================
+make model-check                                       self-test 22 of 22, 48 case files
+make bench                                             12 of 12 runs pass, after each of the four commits
+Output traces of the twelve runs against the r05 RTL   identical at every edge
+scripts/reset_xcheck.sh on the tree-stage netlist      pass, 0 unknown in RTL and netlist
+make mutants (lock, design, bench, mutants, coverage)  pass: 27 of 30 caught (90%), control 16 of 20 (80%)
+=====================================================  ===================================================
+
+One survivor of the control draw is in the new logic: reply_age_ok stuck at 1. No testbench run has
+a reply that becomes valid while a line has waited longer than 2125 - n cycles, so no run can tell
+the test from its absence. The other survivors (product_first stuck at 1, the update gate's enable
+stuck at 1 and its reset term, gain_delay without reset, front_pre stuck at 0, the gain load enable
+stuck at 1) are in logic that these changes did not touch.
+
+The tree stage's clock report (flow/clock_report.tcl at slow) of the changed build gives SRAM clock
+offsets of 0.573 to 0.913 ns (mean 0.716 ns), against 0.350 to 1.008 ns (mean 0.689 ns) in the r05
+build's report, and SRAM input hold slacks of +0.053 to +0.105 ns. Its port registers span 0.93 ns
+(1.780 to 2.712 ns of clock arrival), against 0.40 ns in the r05 RTL rebuilt here: u_egress.read_phase,
+buffer_read_pointer and m_axis_tvalid sit on an early leaf of the free branch, which this build did not
+pad (free registers at 2.459 ns against 2.518 ns for the gated ones). The report counts only registers
+without a bus index in their names, and the sign-off limit of 0.5 ns applies to the routed database,
+so this is a risk for the next full run, not a measured failure. Whether it comes from the changed
+egress placement or from the tree was not established.
+
+Not done here: the routed figure, and the own checks other than power_phases and reset_xcheck
+(gating_share, clock_offset and the rest run on a routed database).
