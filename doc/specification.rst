@@ -458,7 +458,8 @@ test_mode, scan_en, scan_in and scan_out on the south edge. A later RTL change n
 report, a review or a failing test.
 
 The RTL changes after the freeze are listed in the next table. None changes a port, the interface
-behaviour, the outline or the output of any line or reply, cycle for cycle.
+behaviour or the outline, and the testbench runs give the same output at every edge before and after
+them.
 
 =======  ====================================================  ==========================================
 Commit   Change                                                Report that called for it
