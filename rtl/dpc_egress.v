@@ -183,6 +183,9 @@ module dpc_egress #(
     wire        line_clear      = ~window_active & ~rp_valid & fifo_empty & ~m_axis_tvalid;
     wire        reply_admit     = reply_valid & ~reply_active & buffer_empty & table_ready & line_clear
                                 & reply_age_ok;
+    wire        reply_take      = reply_valid & (reply_admit | (reply_active & ~buffer_full));
+
+    assign reply_ready = reply_take;
 
     always @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
@@ -191,9 +194,6 @@ module dpc_egress #(
             reply_age_ok <= ~line_waiting_next | (line_waiting_age_next <= age_limit);
         end
     end
-    wire        reply_take      = reply_valid & (reply_admit | (reply_active & ~buffer_full));
-
-    assign reply_ready = reply_take;
 
     // -----------------------------------------------------------------------
     // Output register
