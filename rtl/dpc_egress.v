@@ -17,8 +17,8 @@ module dpc_egress #(
     input  wire        rp_last,
 
     input  wire        window_active,
-    input  wire        line_waiting,
-    input  wire [11:0] line_waiting_age,
+    input  wire        line_waiting_next,
+    input  wire [11:0] line_waiting_age_next,
 
     input  wire        reply_valid,
     input  wire [15:0] reply_data,
@@ -53,7 +53,7 @@ module dpc_egress #(
     wire [6:0]  index_difference = write_index - read_index;
     wire [6:0]  fifo_count       = (write_phase == read_phase) ? index_difference
                                                                : index_difference + DEPTH;
-    wire        fifo_empty       = (fifo_count == 7'd0);
+    wire        fifo_empty       = (write_index == read_index) & (write_phase == read_phase);
 
     // -----------------------------------------------------------------------
     // FIFO write and overflow
@@ -100,6 +100,43 @@ module dpc_egress #(
     // FIFO entries
     // -----------------------------------------------------------------------
 
+    // The word of the tail (the last one written) waits in tail_word. When the next write displaces
+    // it, its entry is loaded: with the word if it is still unread, and with zero if the output
+    // register takes it at that edge, so that a stream read as fast as it is written leaves the
+    // entries' data pins and the read multiplexer still. The entry's clock gate does not wait for
+    // m_axis_tready, which reaches the data only. The head is tail_word when the FIFO holds one
+    // word, and otherwise the entry at read_index, whose address array_index follows read_index
+    // only while the head lies in the entries.
+    reg  [17:0] tail_word;
+    reg  [6:0]  array_index;
+
+    wire        take_fifo;
+    wire        tail_is_head    = (fifo_count == 7'd1);
+    wire        tail_fill       = fifo_write & ~fifo_empty;
+    wire        tail_spill      = tail_fill & ~(take_fifo & tail_is_head);
+    wire [6:0]  tail_index      = (write_index == 7'd0) ? LAST_INDEX : write_index - 7'd1;
+    wire [17:0] spill_word      = {18{tail_spill}} & tail_word;
+    wire        array_follow    = tail_spill | (fifo_count > 7'd1);
+    wire [6:0]  read_index_next = ~take_fifo ? read_index
+                                : (read_index == LAST_INDEX) ? 7'd0
+                                : read_index + 7'd1;
+
+    always @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            tail_word <= 18'd0;
+        end else if (fifo_write) begin
+            tail_word <= write_word;
+        end
+    end
+
+    always @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            array_index <= 7'd0;
+        end else if (array_follow) begin
+            array_index <= read_index_next;
+        end
+    end
+
     wire [18*FIFO_DEPTH-1:0] entries;
 
     genvar i;
@@ -110,8 +147,8 @@ module dpc_egress #(
             always @(posedge clk or negedge reset_n) begin
                 if (!reset_n) begin
                     fifo_entry <= 18'd0;
-                end else if (fifo_write & (write_index == i)) begin
-                    fifo_entry <= write_word;
+                end else if (tail_fill & (tail_index == i)) begin
+                    fifo_entry <= spill_word;
                 end
             end
 
@@ -119,7 +156,8 @@ module dpc_egress #(
         end
     endgenerate
 
-    wire [17:0] head            = entries[18 * read_index +: 18];
+    wire [17:0] array_head      = entries[18 * array_index +: 18];
+    wire [17:0] head            = tail_is_head ? tail_word : array_head;
     wire        head_close      = head[17];
     wire        head_repaired   = head[16];
 
@@ -128,7 +166,10 @@ module dpc_egress #(
     // -----------------------------------------------------------------------
 
     // A reply starts only when it leaves before the waiting line's earliest first beat, which
-    // loads the output register 2126 cycles after that line's first sample.
+    // loads the output register 2126 cycles after that line's first sample. The age test is
+    // registered from the waiting line's state after the edge, so the reply handshake starts at a
+    // register. reply_length changes only at a packet's acceptance, while no reply is valid.
+    reg         reply_age_ok;
     reg         reply_active;
     reg  [16:0] reply_buffer0;
     reg  [16:0] reply_buffer1;
@@ -141,10 +182,18 @@ module dpc_egress #(
     wire [11:0] age_limit       = REPLY_LIMIT - {6'd0, reply_length};
     wire        line_clear      = ~window_active & ~rp_valid & fifo_empty & ~m_axis_tvalid;
     wire        reply_admit     = reply_valid & ~reply_active & buffer_empty & table_ready & line_clear
-                                & (~line_waiting | (line_waiting_age <= age_limit));
+                                & reply_age_ok;
     wire        reply_take      = reply_valid & (reply_admit | (reply_active & ~buffer_full));
 
     assign reply_ready = reply_take;
+
+    always @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            reply_age_ok <= 1'b1;
+        end else begin
+            reply_age_ok <= ~line_waiting_next | (line_waiting_age_next <= age_limit);
+        end
+    end
 
     // -----------------------------------------------------------------------
     // Output register
@@ -157,7 +206,7 @@ module dpc_egress #(
     wire        output_load     = ~m_axis_tvalid | m_axis_tready;
     wire        take_buffer     = output_load & ~buffer_empty;
     wire        take_reply      = output_load & buffer_empty & reply_take;
-    wire        take_fifo       = output_load & buffer_empty & ~reply_take & ~reply_active & ~fifo_empty;
+    assign      take_fifo       = output_load & buffer_empty & ~reply_take & ~reply_active & ~fifo_empty;
     wire        buffer_push     = reply_take & ~take_reply;
     wire [16:0] buffer_head     = buffer_read_pointer ? reply_buffer1 : reply_buffer0;
     wire        head_last       = head_close | (beat_count == LINE_END);
