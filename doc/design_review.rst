@@ -75,3 +75,30 @@ R17    STATUS[2] compared the settling count with      low       The specificati
        the SETTLE copy of the latest line, while the             the latest line, as built
        specification named the register
 =====  ==============================================  ========  ==========================================  ===================================
+
+3. Changes after RTL freeze
+===========================
+
+The RTL changes made after the freeze to lower partial-load power (specification, section 9) were
+reviewed in the same way against the requirements and the specification. Cases were worked through the
+changed SRAM wrapper, output FIFO, coefficient word and reply admission, and the frozen and changed RTL
+were run in lockstep. The cases, runs and what was not checked are in the r06 review record. The
+findings are listed in the next table.
+
+=====  ==============================================  ========  ==========================================  ===================================
+Case   Failing case                                    Severity  Fix                                         Covered by
+=====  ==============================================  ========  ==========================================  ===================================
+R18    With the reply admission age term removed       medium    None in the RTL, which gives the            A testbench case still to be
+       (reply_age_ok tied to 1), every committed run             specified edge. A testbench case with a     written; until then the scratch
+       still passes. A REG_READ packet that ends                 waiting line (TIMEOUT 0x1000) and replies   runs age_reg and age_tab of the
+       2,118 edges after a waiting line's first                  that become ready one edge either side of   r06 review
+       sample then gets its first reply beat at                  the limit, for n = 3 and n = 30, is
+       edge 84,877 instead of 88,942, ahead of the               needed
+       line that the rule protects
+R19    dpc_egress says that m_axis_tready reaches      low       Reword the comment to name tail_spill and   Next routed sign-off run (port
+       only the output register enable, the read                 array_index, and report the path from the   budget of m_axis_tready)
+       pointer and the reply buffer pointers, but                port to the entries' data in the next
+       since the tail register it also reaches the               routed run
+       data of all 1,728 FIFO entry flops and
+       array_index
+=====  ==============================================  ========  ==========================================  ===================================
