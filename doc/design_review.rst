@@ -92,13 +92,14 @@ R18    With the reply admission age term removed       medium    None in the RTL
        (reply_age_ok tied to 1), every committed run             specified edge. A testbench case with a     written; until then the scratch
        still passes. A REG_READ packet that ends                 waiting line (TIMEOUT 0x1000) and replies   runs age_reg and age_tab of the
        2,118 edges after a waiting line's first                  that become ready one edge either side of   r06 review
-       sample then gets its first reply beat at                  the limit, for n = 3 and n = 30, is
-       edge 84,877 instead of 88,942, ahead of the               needed
-       line that the rule protects
-R19    dpc_egress says that m_axis_tready reaches      low       Reword the comment to name tail_spill and   Next routed sign-off run (port
-       only the output register enable, the read                 array_index, and report the path from the   budget of m_axis_tready)
-       pointer and the reply buffer pointers, but                port to the entries' data in the next
-       since the tail register it also reaches the               routed run
+       sample then gets its first reply beat                     the limit, for n = 3 and n = 30, is
+       transferred 2,125 edges after that sample                 needed
+       instead of 6,190, ahead of the line that the
+       rule protects
+R19    dpc_egress says that m_axis_tready reaches      low       Reword the comment to name tail_spill and   Tree-stage timing of the r06
+       only the output register enable, the read                 array_index. The path has 2.549 ns of       review (port to entry data); the
+       pointer and the reply buffer pointers, but                slack at the tree stage, so no logic        port budget of the next routed
+       since the tail register it also reaches the               change is needed                            sign-off run
        data of all 1,728 FIFO entry flops and
        array_index
 =====  ==============================================  ========  ==========================================  ===================================

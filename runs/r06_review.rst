@@ -12,8 +12,8 @@ the requirements, the architecture plan, the specification and the interface spe
 was read whole: dpc_sram, dpc_egress, dpc_coef_store, dpc_repair and sarmiento_dpc, with the parts of
 dpc_stats, dpc_ingress, dpc_config and the band gates that the changed signals reach. The description
 in the r06 power record and in the RTL freeze section of the specification was read against the RTL.
-The review tried to break the change with concrete cases, which were worked by hand and then run as
-scratch simulations in the build folder. None of the scratch benches is committed.
+The change was tested with concrete cases, each worked through the RTL cycle by cycle and then run as
+a scratch simulation in the build folder. None of the scratch benches is committed.
 
 Runs
 ====
@@ -46,6 +46,7 @@ from model/gen_cases.py functions)              (seeds 3 to 10) with added stall
                                                 age_reg and age_tab (below)
 Egress synthesis (flow/synth.tcl steps)         Clock gates whose enable cone holds            4 gates, the same 4 as in
                                                 m_axis_tready, frozen and changed egress       the frozen egress
+make cts and OpenSTA                            Tree-stage timing of the new paths             See the timing section
 Mutant on the scratch case                      reply_age_ok tied to 1, bench run age_reg      Caught (first reply beat
                                                                                                at edge 84,877, expected
                                                                                                88,942)
@@ -79,9 +80,10 @@ change is correct in every case.
   comes from the bank's read data register, not from coef_word.
 * Reply admission: a waiting line with TIMEOUT raised to 0x1000, and a REG_READ reply (n = 3) or a
   TABLE_READ reply of 7 entries (n = 30) becoming ready at each age across the limit (runs age_reg
-  and age_tab, 30 lines each). The model and the RTL agree on every first-beat edge: with n = 3 a packet
-  ending at E(0) + 2,117 gets its first beat at E(0) + 2,124, and one ending at E(0) + 2,118 waits for
-  the released line (E(0) + 6,190); with n = 30 the last admitted reply starts at E(0) + 2,096. The
+  and age_tab, 30 lines each). The model and the RTL agree on every first-beat edge. With n = 3 a packet
+  ending at E(0) + 2,117 has its first beat loaded at E(0) + 2,123, the last edge that the interface
+  rule allows, and one ending at E(0) + 2,118 waits for the released line (E(0) + 6,189). With n = 30
+  the last reply admitted is loaded at E(0) + 2,096. The
   registered test equals the frozen one because reply_length changes only at packet acceptance,
   and no reply is valid until three edges later, and because line_waiting_next differs from line_waiting
   only in cycles in which the band B gate is open (start_clean, in_error and line_waiting are terms of
@@ -97,24 +99,49 @@ Two faults were found. Both are in the design review table (R18 and R19).
 R18. The reply admission age term has no test that fails without it. The r06 mutant draw already showed
 reply_age_ok stuck at 1 surviving all twelve runs. The scratch case age_reg catches it: with the term
 removed, the reply to a REG_READ packet that ends 2,118 edges after a waiting line's first sample
-leaves at edge 84,877, 4,065 edges before the model's 88,942, ahead of the line that the rule
-protects. The testbench needs a case of this kind, with a pair of packets on either side of the limit
+has its first beat transferred 2,125 edges after that sample (edge 84,877 of the run), where the model
+transfers it after the released line at 6,190 (edge 88,942), so the reply goes ahead of the line that
+the rule protects. The testbench needs a case of this kind, with a pair of packets on either side of the limit
 for n = 3 and for n = 30.
 
 R19. The comment above the output register of dpc_egress still says that m_axis_tready reaches only
 the load enable, the FIFO read pointer and the reply buffer pointers. Since 9ce4a78 it also reaches the
 data inputs of all FIFO_DEPTH entries (1,728 flip-flops at 96 entries) through take_fifo, tail_spill
 and spill_word, and the data and enable of array_index. No gate enable is reached (the synthesized
-cones above). The comment should name these paths, and the path from the port to the entries' data
-should be reported at the next routed run, since the tree stage of the r06 power record is the only
-timing of it so far.
+cones above), and at the tree stage the path has 2.549 ns of slack (below). The comment should name
+these paths, so that a timing review of the port does not miss them.
+
+Timing at the tree stage
+========================
+
+The changed RTL was built here from synthesis to the clock tree (``make cts``, OpenROAD on two cores),
+and the new paths were timed on the tree database with propagated clocks and placement parasitics. The
+figures are listed in the next table (slow corner for setup, worst corner for hold).
+
+==============================================  ===================================  =============
+Path                                            Worst endpoint                       Slack (ns)
+==============================================  ===================================  =============
+m_axis_tready to the FIFO entries' data         u_egress.entries[1103]               +2.549
+m_axis_tready to array_index                    u_egress.array_index[5]              +2.567
+Band A input register to reply_age_ok           in_first to u_egress.reply_age_ok    +3.144
+SRAM read data, setup                           u_coef_store.bank_data3[26]          +1.471
+SRAM read data, hold                            u_line_store.buffer_word1[52]        +1.770
+SRAM input pins, hold                           u_coef_bank2 A_WEN                   +0.041
+Whole design, setup                             u_correct.product[36] to             -0.001
+                                                u_stats.residual[0]
+Whole design, hold                              As reported by the flow              +0.041
+==============================================  ===================================  =============
+
+None of the new paths is near the limit, and no clock gate enable has m_axis_tready in its cone other
+than the four that the frozen egress already had (output register, beat counter, reply buffers). The
+worst setup path of this build runs from the corrector's product to the statistics residual, which the
+change does not touch. The r06 power record's build of the same RTL gave +0.076 ns of worst setup
+slack. Both are tree-stage figures on placement parasitics, before the repair at global routing, so
+this is not counted as a finding here.
 
 Not checked
 ===========
 
-Timing was not run in this review. The new paths (m_axis_tready to the FIFO entries' data, the band A
-input register through line_waiting_next to reply_age_ok in the egress column, and the stats field
-gate) and hold at the SRAM pins with the new read data gates are timed only at the tree stage of the
-r06 power record (setup +0.076 ns, hold +0.042 ns, SRAM clock offsets 0.573 to 0.913 ns against the
-planned 0.6 to 0.8 ns). The four-state reset simulation, the scan shift simulation, the mutant draw and
-power were not rerun. The silicon behaviour of A_DOUT at a write is taken from the behavioural model.
+Routed timing, the port register skew, the SRAM clock offset at both corners, the four-state reset
+simulation, the scan shift simulation, the mutant draw and power were not run in this review. The
+silicon behaviour of A_DOUT at a write is taken from the behavioural model.
