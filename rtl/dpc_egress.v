@@ -199,8 +199,9 @@ module dpc_egress #(
     // Output register
     // -----------------------------------------------------------------------
 
-    // m_axis_tready reaches only the load enable, the FIFO read pointer and the reply buffer
-    // pointers, because the head mux is ahead of the output register.
+    // m_axis_tready reaches the load enable, the FIFO read pointer, the reply buffer pointers,
+    // array_index and the entries' data inputs, but not the entries' clock gate enables. The head
+    // mux is ahead of the output register, so the 96:1 read path is not on the ready path.
     reg  [11:0] beat_count;
 
     wire        output_load     = ~m_axis_tvalid | m_axis_tready;
