@@ -786,6 +786,7 @@ def run_release():
     stim.packet(register_read("STATUS"))
     stim.idle(200)
     release_latencies(stim, detector, noise, timeout)
+    release_replies(stim, detector, noise)
     return stim, None, False
 
 
@@ -813,6 +814,27 @@ def release_latencies(stim, detector, noise, timeout):
     stim.idle(4600)
     stim.packet(table_read(897, 7))
     stim.idle(200)
+
+
+# TABLE_READ replies of 30 words that become ready while a line released at the time-out floor has
+# waited longer than 2126 - n edges, one at the middle of that span and one at its last edge before
+# the line's output. Started at once, each would overlap the line's first beat at E(0) + 2126, so
+# each must wait until after the line.
+def release_replies(stim, detector, noise):
+    stim.packet(register_write("TIMEOUT", 0x0000), at=stim.now + 40)
+    at = stim.now + 300
+    for index, ready_age in enumerate((2104, 2113)):
+        released = stim.line(dpc.OBJECT, detector.object_line(noise, 40 + index), at=at)
+        words = table_read(1200 + 8 * index, 7)
+        packet_edge = stim.packet(words, at=released + ready_age - 31 - len(words) + 1)
+        model = probe(stim)
+        pending = next(p for p in model.replies if p.edge == packet_edge)
+        limit = released + dpc.REPLY_LIMIT + 1 - len(pending.reply)
+        if not limit < pending.ready < released + dpc.MIN_PERIOD + 2:
+            raise RuntimeError("reply ready at edge %d, outside %d to %d" % (pending.ready, limit + 1,
+                                                                           released + dpc.MIN_PERIOD + 1))
+        at = released + dpc.MIN_PERIOD + 2300
+    stim.idle(4600)
 
 
 def run_reset_input():
