@@ -313,7 +313,7 @@ ci-place: check-modes check-floorplan report early
 # Continuous integration and sign-off
 # ---------------------------------------------------------------------------
 
-ci: model-check mutants ci-place
+ci: model-check bench mutants ci-place
 
 -include mk/bench.mk
 -include mk/checks.mk

@@ -7,8 +7,14 @@
 BENCH_CONFIG := signoff/sarmiento_dpc.toml
 BENCH_JOBS   ?= 4
 
+# The bound checks of tb/tb_internal_checks.sv reach inside the RTL, which the sign-off bench must
+# not, so they are added to the bench files here only.
+BENCH_CHECKED := build/bench/checked
+
 bench:
-	scripts/run_bench.sh
+	mkdir -p $(BENCH_CHECKED)
+	python3 -c 'import json, sys; d = json.load(open("design.json")); d["bench"]["files"].append("tb/tb_internal_checks.sv"); json.dump(d, sys.stdout, indent=1)' > $(BENCH_CHECKED)/design.json
+	scripts/run_bench.sh -d $(BENCH_CHECKED)/design.json -o $(BENCH_CHECKED)
 
 model-check:
 	python3 model/dpc_model.py --self-test
