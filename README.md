@@ -94,13 +94,14 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the model self-test and the case-file check, `signoff run signoff/sarmiento_dpc.toml --only
+It runs the model self-test and the case-file check, `make bench`, `signoff run signoff/sarmiento_dpc.toml --only
 lock,design,bench,mutants,coverage`, the flow through global placement with its checks,
 `signoff run --early` on the placed database and the floorplan check. `make signoff` rebuilds the
 block from a clean checkout to GDS, runs the whole sign-off command and the project's own checks, and
 takes about an hour. `make views` writes the hand-off views of the final database (LEF with antenna
 areas, Liberty at slow and fast, SPEF, netlist, SDC and GDS; integration notes, section 1). `make bench`
-runs the twelve testbench runs alone.
+runs the twelve testbench runs alone, with the internal checks of tb/tb_internal_checks.sv, which
+the sign-off bench leaves out because they reach inside the design.
 
 ## Known weaknesses
 
