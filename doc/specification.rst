@@ -400,6 +400,97 @@ scan_out[7:0]. Scan ports are declared in the RTL, with scan_out tied low until 
 drives each scan_out from its chain's last flop through an AND with test_mode, so scan_out stays low in
 functional use. Shift runs at 25 MHz. No chain ends on a synchronizer's first stage.
 
+7.1 Clock tree balance
+----------------------
+
+Two root buffers stand beside the clk pin: one feeds the three coarse gates (u_gate_a for band A's
+datapath, u_gate_b for band B, u_gate_upd for update and statistics), the other the free branch with
+every other clk sink. Each gate output and the free branch get a tree of their own, and every fine gate
+output gets its own tree below them. The four branches are brought to one insertion delay at slow:
+
+* the mean register arrival of every branch equals the latest branch's mean, to within 0.1 ns at slow
+  on the extracted layout;
+* inside a branch, fine gates whose registers all lie well behind the branch's 75th-percentile arrival
+  take their clock from an earlier buffer of the branch (never past another gate, and by no more than
+  their enable's setup slack less 0.3 ns), and subtrees whose latest register lies 0.1 ns or more
+  ahead of it get pad buffers in front of their driver, so that no register passes that arrival;
+* the branches' means are then brought together with pad buffers at each branch's root: between the
+  coarse buffer and the coarse gate's CLK pin, which also gives the gate's enable more time, and in
+  front of the free branch's root buffer.
+
+The flow measures each step on placement parasitics and measures again after it. Because the
+placement estimate misjudges the branches by different amounts (it put u_gate_upd 0.2 to 0.3 ns too
+early at slow), each branch's estimated mean gets the difference measured on the last routed build,
+which flow/sarmiento_dpc/setup.tcl keeps (clock_branch_correction_ns). The root buffers stay beside
+the pin (the tree builder moves a root net's driver to the middle of its tree, which once left the clk
+net unbuffered across the die). The tree keeps the fanout limit of 8, the clock-pin slew limit of 150 ps
+at typical and the SRAM clocks' 0.6 to 0.8 ns lead of this section. ``make clock-reports`` gives each
+branch's arrival (min, mean, max) at slow and fast, at the tree stage and on the final layout.
+
+7.2 Skew budget between branches
+--------------------------------
+
+Branches that exchange data are listed in the next table, with the skew that their register-to-register
+paths can carry: how much later than the launching register the capturing register may be clocked
+before hold fails at fast, and how much earlier before setup fails at slow. The figures are the least
+hold and setup slack of each pair's paths with an ideal clock (zero skew), before any hold repair, on
+the placed database of r05 with placement parasitics (flow/clock_report.tcl on placed.odb, one path per
+endpoint; a dash marks a pair whose paths are not the worst at any endpoint, with more slack than that
+endpoint's worst).
+
+======================  =========  ====================  =====================
+Launch to capture       Endpoints  Later capture, hold   Earlier capture,
+                                   at fast               setup at slow
+======================  =========  ====================  =====================
+free to u_gate_a        2,574      0.227 ns              1.678 ns
+free to u_gate_b        3,200      0.273 ns              2.561 ns
+free to u_gate_upd      2,918      0.307 ns              0.663 ns
+u_gate_a to free        448        0.527 ns              -
+u_gate_a to u_gate_b    69         0.177 ns              5.008 ns
+u_gate_a to u_gate_upd  200        0.175 ns              0.592 ns
+u_gate_b to free        3,267      0.192 ns              4.689 ns
+u_gate_b to u_gate_a    26         0.255 ns              4.087 ns
+u_gate_upd to u_gate_a  256        0.366 ns              -
+======================  =========  ====================  =====================
+
+Inside each branch the shortest paths carry 0.168 ns of later capture at fast. The budget is therefore:
+the clock of a capturing register may trail the launching one's by at most 0.175 ns at fast between
+any two branches (u_gate_a to u_gate_upd and to u_gate_b are the tightest) and lead it by at most
+0.59 ns at slow (u_gate_a to u_gate_upd). A path beyond the hold figure gets delay cells from the hold
+repair, which then cost setup; the branch means are kept equal so that only the spread inside the
+branches uses the budget. The clock report measures, for every pair with paths, the skew of each
+endpoint's worst path (capture arrival minus launch arrival, least and largest), the distance between
+the two branches' means, the worst hold and setup slack, and the skew that the paths can carry as built
+(hold slack plus skew, and setup slack minus skew).
+
+7.3 Hold margins of the repair stages
+-------------------------------------
+
+Each stage that repairs hold does so on its own parasitic estimate, and the margin that it repairs to is
+the measured optimism of that estimate against the sign-off extraction: the hold slack of every endpoint
+at fast was read on the same netlist with the stage's estimate and with the sign-off SPEF, and the
+margin is a high percentile of (estimate minus sign-off).
+
+=========  ===================  ===========================  ===========  ==========  ============  ======
+Stage      Setting              Estimate                     Endpoints    Percentile  r05, r06      Margin
+=========  ===================  ===========================  ===========  ==========  ============  ======
+cts        hold_margin          placement, slow and fast     14,891       99th        0.121,        0.12
+                                                             registers                0.114, 0.107
+port_hold  port_hold_margin_ns  placement, fast alone, SDC   34 or 35     95th        0.195,        0.21
+                                read after the parasitics    inputs                   0.208, 0.133
+grt        route_hold_margin    global route, slow and fast  14,891       99th        0.144,        0.15
+                                                             registers                0.146, 0.135
+=========  ===================  ===========================  ===========  ==========  ============  ======
+
+The r06 figures were measured the same way on its second and its final build (runs/r06_clock.rst), and
+each margin covers all three of its stage's figures. The medians were +0.005, +0.067 and +0.011 ns
+in r05. The tail of the global-route estimate was mostly the clock: in r05 it put the free branch
+0.42 ns late at fast against 0.02 to 0.18 ns on the gated branches, because the free branch's root
+buffer had been moved to the middle of the die and the clk net reached it unbuffered; with the root
+buffer back at the pin the 99.9th percentile fell from 0.287 to 0.166 ns (r06's final build).
+The SDC picks each input's reference register (the one nearest the mean clock arrival) when it is read,
+so the input-port stage reads it again once the parasitics are in place, as sign-off does.
+
 8. Floorplan
 ============
 

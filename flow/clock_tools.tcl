@@ -294,3 +294,218 @@ proc repeat_clock_trunks {trunk_um buffer} {
     }
     return $added
 }
+
+# ---------------------------------------------------------------------------
+# Branches and their balance
+# ---------------------------------------------------------------------------
+
+# The branches of the tree: each coarse gate (a gate cell with a hierarchical name) and the free
+# branch behind clock_free_buffer, as {name root_instance output_net}. Before the tree is built the
+# free branch is everything on clk that no coarse gate clocks, with the clk net as its root.
+proc clock_branches {} {
+    set block [ord::get_db_block]
+    set found {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $::gate_cell || ![string match "*.*" [$inst getName]]} continue
+        lappend found [list [lindex [split [$inst getName] .] 0] $inst [[$inst findITerm GCLK] getNet]]
+    }
+    set found [lsort -index 0 $found]
+    set free [$block findInst clock_free_buffer]
+    if {$free ne "NULL"} {
+        lappend found [list free $free [[$free findITerm X] getNet]]
+    } else {
+        lappend found [list free NULL [$block findNet clk]]
+    }
+    return $found
+}
+
+# Register name to branch name, for every flop that a branch clocks
+proc clock_branch_of {} {
+    set gated {}
+    set map [dict create]
+    foreach branch [clock_branches] {
+        lassign $branch name root net
+        if {$name eq "free"} continue
+        foreach register [branch_registers $net] { dict set map [$register getName] $name }
+    }
+    foreach branch [clock_branches] {
+        lassign $branch name root net
+        if {$name ne "free"} continue
+        foreach register [branch_registers $net] {
+            if {![dict exists $map [$register getName]]} { dict set map [$register getName] free }
+        }
+    }
+    return $map
+}
+
+# Clock arrival in ns at the CLK pin of each named register
+proc register_arrivals {names} {
+    set found [dict create]
+    foreach name $names { dict set found $name [clock_arrival_ns $name/CLK] }
+    return $found
+}
+
+proc quantile {values fraction} {
+    set sorted [lsort -real $values]
+    return [lindex $sorted [expr {min([llength $sorted] - 1, int($fraction * ([llength $sorted] - 1) + 0.5))}]]
+}
+
+# The input pin of a tree node: a buffer's A or a clock gate's CLK
+proc clock_node_input {inst} {
+    if {[is_buffer $inst]} { return [$inst findITerm A] }
+    return [$inst findITerm CLK]
+}
+
+proc clock_node_output {inst} {
+    if {[is_buffer $inst]} { return [$inst findITerm X] }
+    return [$inst findITerm GCLK]
+}
+
+# count buffers of master in front of a tree node's input pin, beside the node. Returns the new instances.
+proc pad_clock_node {inst count master} {
+    set block [ord::get_db_block]
+    set input [clock_node_input $inst]
+    set source [$input getNet]
+    lassign [$inst getLocation] x y
+    set added {}
+    for {set index 0} {$index < $count} {incr index} {
+        set number [incr ::clock_pad_count]
+        set pad [odb::dbInst_create $block [[ord::get_db] findMaster $master] "clock_pad_buffer_$number"]
+        $pad setLocation $x $y
+        $pad setPlacementStatus PLACED
+        set net [odb::dbNet_create $block "clock_pad_$number"]
+        $net setSigType CLOCK
+        [$pad findITerm A] connect $source
+        [$pad findITerm X] connect $net
+        set source $net
+        lappend added $pad
+    }
+    $input disconnect
+    $input connect $source
+    return $added
+}
+set ::clock_pad_count 0
+
+# Latest register arrival below each tree node (buffers and clock gates) from root, as a dict
+# of instance name to ns; nodes with no register below them are left out
+proc subtree_latest {root arrivals latest_name} {
+    upvar $latest_name latest
+    set best ""
+    set net [[clock_node_output $root] getNet]
+    if {$net eq "NULL"} { return "" }
+    foreach load [fanout_loads $net] {
+        set inst [$load getInst]
+        set master [[$inst getMaster] getName]
+        set value ""
+        if {$master eq $::scan_flop_cell && [dict exists $arrivals [$inst getName]]} {
+            set value [dict get $arrivals [$inst getName]]
+        } elseif {[is_buffer $inst] || $master eq $::gate_cell} {
+            set value [subtree_latest $inst $arrivals latest]
+        }
+        if {$value ne "" && ($best eq "" || $value > $best)} { set best $value }
+    }
+    if {$best ne ""} { dict set latest [$root getName] $best }
+    return $best
+}
+
+# Pads every subtree below root whose latest register is at least min_ns ahead of target, top down,
+# with as many pad buffers of step_ns as bring that register nearest the target (at most limit),
+# so that the whole subtree moves together and no register passes the target. Returns the count.
+proc pad_early_subtrees {root arrivals target min_ns step_ns limit master} {
+    set latest [dict create]
+    subtree_latest $root $arrivals latest
+    set added 0
+    set queue [list [list $root 0.0]]
+    while {[llength $queue]} {
+        lassign [lindex $queue 0] node extra
+        set queue [lrange $queue 1 end]
+        set net [[clock_node_output $node] getNet]
+        foreach load [fanout_loads $net] {
+            set inst [$load getInst]
+            if {![dict exists $latest [$inst getName]]} continue
+            set room [expr {$target - [dict get $latest [$inst getName]] - $extra}]
+            set count 0
+            if {$room >= $min_ns} { set count [expr {min($limit, int($room / $step_ns + 0.5))}] }
+            if {$count > 0} {
+                pad_clock_node $inst $count $master
+                incr added $count
+            }
+            lappend queue [list $inst [expr {$extra + $count * $step_ns}]]
+        }
+    }
+    return $added
+}
+
+# Earliest register arrival below each tree node from root, as pad_early_subtrees' latest
+proc subtree_earliest {root arrivals earliest_name} {
+    upvar $earliest_name earliest
+    set best ""
+    set net [[clock_node_output $root] getNet]
+    if {$net eq "NULL"} { return "" }
+    foreach load [fanout_loads $net] {
+        set inst [$load getInst]
+        set master [[$inst getMaster] getName]
+        set value ""
+        if {$master eq $::scan_flop_cell && [dict exists $arrivals [$inst getName]]} {
+            set value [dict get $arrivals [$inst getName]]
+        } elseif {[is_buffer $inst] || $master eq $::gate_cell} {
+            set value [subtree_earliest $inst $arrivals earliest]
+        }
+        if {$value ne "" && ($best eq "" || $value < $best)} { set best $value }
+    }
+    if {$best ne ""} { dict set earliest [$root getName] $best }
+    return $best
+}
+
+# Fine gates hung on root's tree whose earliest register lies at least min_ns behind target move
+# their clock pin to an earlier point of the same tree (no other gate between), within tap_um and
+# below the fanout limit, chosen so that earliest register lands nearest the target. The move is
+# cut to the setup slack of the gate's enable less setup_ns. Returns the count moved.
+proc pull_late_gates {root arrivals target min_ns tap_um setup_ns limit} {
+    set earliest [dict create]
+    subtree_earliest $root $arrivals earliest
+    set taps {}
+    foreach driver [clock_drivers [clock_node_output $root]] {
+        lappend taps [list $driver {*}[iterm_center $driver] [clock_arrival_ns [[$driver getInst] getName]/[[$driver getMTerm] getName]]]
+    }
+    set moved 0
+    set seen [dict create]
+    set wire_ns_per_um 0.0004
+    foreach tap $taps {
+        set net [[lindex $tap 0] getNet]
+        foreach load [fanout_loads $net] {
+            set gate [$load getInst]
+            if {[[$gate getMaster] getName] ne $::gate_cell || ![dict exists $earliest [$gate getName]]} continue
+            if {[dict exists $seen [$gate getName]]} continue
+            dict set seen [$gate getName] 1
+            set late [expr {[dict get $earliest [$gate getName]] - $target}]
+            if {$late < $min_ns} continue
+            if {[catch {get_property [get_pins [$gate getName]/GATE] slack_max} slack] || $slack eq ""} continue
+            set late [expr {min($late, $slack * 1e9 - $setup_ns)}]
+            if {$late < $min_ns} continue
+            set input [clock_node_input $gate]
+            lassign [iterm_center $input] x y
+            set now [clock_arrival_ns [$gate getName]/CLK]
+            set want [expr {$now - $late}]
+            set best ""
+            foreach candidate $taps {
+                lassign $candidate driver tap_x tap_y arrival
+                if {[$driver getNet] eq $net || [llength [fanout_loads [$driver getNet]]] >= $limit} continue
+                set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / 1000.0}]
+                if {$distance > $tap_um} continue
+                set estimate [expr {$arrival + $wire_ns_per_um * $distance}]
+                if {$estimate > $now - $min_ns / 2} continue
+                set cost [expr {abs($estimate - $want)}]
+                if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $driver $estimate] }
+            }
+            if {$best eq ""} continue
+            lassign $best cost driver estimate
+            $input disconnect
+            $input connect [$driver getNet]
+            incr moved
+            puts [format "pull_late_gates: %s %.3f ns late, from %.3f to about %.3f ns at %s/%s" [$gate getName] $late $now \
+                $estimate [[$driver getInst] getName] [[$driver getMTerm] getName]]
+        }
+    }
+    return $moved
+}

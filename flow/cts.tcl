@@ -74,10 +74,22 @@ foreach inst [$block getInsts] {
     set net [[$inst findITerm GCLK] getNet]
     if {$net ne "NULL" && [llength [fanout_loads $net]]} { lappend tree_nets [$net getName] }
 }
+# The builder moves the driver of a root net to the centre of its tree: in r05 it took the free
+# branch's root buffer 700 um from the clk pin, so that the clk net ran unbuffered across the die,
+# and global route put the free branch 0.42 ns later at fast than the sign-off extraction did.
+# The root buffers stay beside the pin, and their trunks get repeaters below.
+set root_buffers [lmap name {clock_coarse_buffer clock_free_buffer} { $block findInst $name }]
+set root_places [lmap inst $root_buffers { $inst getLocation }]
+foreach inst $root_buffers { $inst setPlacementStatus FIRM }
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -clk_nets $tree_nets \
     -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
     -sink_clustering_max_diameter $cts_cluster_diameter \
     -distance_between_buffers $cts_buffer_distance -repair_clock_nets -dont_use_dummy_load
+foreach inst $root_buffers place $root_places {
+    if {[$inst getLocation] ne $place} { puts "cts: [$inst getName] moved by the builder to [$inst getLocation], put back at $place" }
+    $inst setLocation {*}$place
+    $inst setPlacementStatus PLACED
+}
 
 # Gate outputs and far sinks get buffers, for the clock-pin slew
 puts "cts: [buffer_gate_outputs $gate_cell $gate_buffer $gate_max_loads $gate_max_wire_um] gate outputs buffered"
@@ -94,44 +106,103 @@ unset_case_analysis [get_ports {test_mode scan_en}]
 estimate_parasitics -placement
 
 # ---------------------------------------------------------------------------
-# Free branch delay
+# Branch balance
 # ---------------------------------------------------------------------------
 
-# The free branch has no coarse gate stage, so its registers can lead the gated ones. Buffers at
-# its root bring its mean arrival up to theirs, which keeps the port registers within their
-# skew limit.
-proc mean_arrival {registers} {
-    set sum 0.0
-    foreach register $registers { set sum [expr {$sum + [clock_arrival_ns [$register getName]/CLK]}] }
-    return [expr {$sum / [llength $registers]}]
+# Each branch is built as a tree of its own, and fine gates and far loads add stages below some of
+# its registers, so in r05 the branches' register arrivals at slow spanned 2.2 to 3.4 ns on the
+# routed database and the worst hold paths crossed branches. Inside every branch, fine gates whose
+# registers all lie well behind the branch's clock_subtree_quantile arrival first take their clock
+# from an earlier buffer of the branch; then each subtree whose latest register is
+# clock_subtree_min_ns or more ahead of that arrival gets pad buffers in front of its driver, top
+# down, so that the subtree moves as a whole and no register passes it. Last, the branches' mean
+# arrivals (with the measured correction of the estimate) are brought to the latest branch's mean
+# with pad buffers at each branch's root: between the coarse buffer and the coarse gate's CLK pin,
+# which also gives the gate's enable more time, and in front of the free branch's root buffer.
+# Each step is measured again and corrected.
+proc branch_means {map arrivals} {
+    set values [dict create]
+    dict for {register branch} $map { dict lappend values $branch [dict get $arrivals $register] }
+    return [dict map {branch list} $values { list [tcl::mathfunc::min {*}$list] \
+        [expr {[tcl::mathop::+ {*}$list] / [llength $list]}] [tcl::mathfunc::max {*}$list] [llength $list] }]
 }
-set free_registers [branch_registers $free_net]
-set gated_registers {}
-foreach gate $coarse_gates { lappend gated_registers {*}[branch_registers [[$gate findITerm GCLK] getNet]] }
-set target [mean_arrival $gated_registers]
-set pad_master [$db findMaster $free_pad_buffer]
-set free_buffer [$block findInst clock_free_buffer]
-for {set stage 0} {$stage < $free_pad_limit} {incr stage} {
-    set free_mean [mean_arrival $free_registers]
-    puts [format "cts: free branch %d stages, %d registers at %.3f ns, gated %d at %.3f ns" $stage \
-        [llength $free_registers] $free_mean [llength $gated_registers] $target]
-    if {$free_mean >= $target - $free_pad_slack_ns} break
-    set input [$free_buffer findITerm A]
-    set net [$input getNet]
-    set pad [odb::dbInst_create $block $pad_master "clock_free_pad_buffer_$stage"]
-    lassign [$free_buffer getLocation] x y
-    $pad setLocation [expr {$x + 4000 * ($stage + 1)}] $y
-    $pad setPlacementStatus PLACED
-    set pad_net [odb::dbNet_create $block "clock_free_pad_$stage"]
-    $pad_net setSigType CLOCK
-    $input disconnect
-    [$pad findITerm A] connect $net
-    [$pad findITerm X] connect $pad_net
-    $input connect $pad_net
+proc show_branches {tag summary} {
+    dict for {branch figures} $summary {
+        puts [format "cts: %s, branch %-10s %4d registers, %.3f / %.3f / %.3f ns (min / mean / max)" $tag $branch \
+            [lindex $figures 3] {*}[lrange $figures 0 2]]
+    }
+}
+set branch_map [clock_branch_of]
+set branch_roots [dict create]
+foreach branch [clock_branches] { dict set branch_roots [lindex $branch 0] [lindex $branch 1] }
+set arrivals [register_arrivals [dict keys $branch_map]]
+show_branches "built" [branch_means $branch_map $arrivals]
+
+# Late fine gates first: each one whose earliest register lies clock_pull_min_ns or more behind the
+# branch's clock_subtree_quantile arrival takes its clock from an earlier point of its branch
+for {set round 0} {$round < $clock_pull_rounds} {incr round} {
+    set moved 0
+    dict for {branch root} $branch_roots {
+        set values [lmap register [dict keys $branch_map] { expr {[dict get $branch_map $register] eq $branch ? [dict get $arrivals $register] : [continue]} }]
+        set target [quantile $values $clock_subtree_quantile]
+        set count [pull_late_gates $root $arrivals $target $clock_pull_min_ns $sram_tap_um $clock_pull_setup_ns $max_fanout]
+        puts [format "cts: pull round %d, branch %s, %d gates moved toward %.3f ns" $round $branch $count $target]
+        incr moved $count
+    }
     estimate_parasitics -placement
+    set arrivals [register_arrivals [dict keys $branch_map]]
+    show_branches "pull round $round" [branch_means $branch_map $arrivals]
+    if {!$moved} break
 }
+
+for {set round 0} {$round < $clock_subtree_rounds} {incr round} {
+    set added 0
+    dict for {branch root} $branch_roots {
+        set values [lmap register [dict keys $branch_map] { expr {[dict get $branch_map $register] eq $branch ? [dict get $arrivals $register] : [continue]} }]
+        set target [quantile $values $clock_subtree_quantile]
+        set count [pad_early_subtrees $root $arrivals $target $clock_subtree_min_ns $clock_pad_step_ns $clock_pad_limit $clock_pad_buffer]
+        puts [format "cts: subtree round %d, branch %s, %d pad buffers toward %.3f ns" $round $branch $count $target]
+        incr added $count
+    }
+    estimate_parasitics -placement
+    set arrivals [register_arrivals [dict keys $branch_map]]
+    show_branches "subtree round $round" [branch_means $branch_map $arrivals]
+    if {!$added} break
+}
+
+# The placement estimate misjudges branches by different amounts, so each branch's mean is judged
+# with the measured difference of its routed arrival (clock_branch_correction_ns, setup.tcl) added.
+proc corrected_means {map arrivals} {
+    set summary [branch_means $map $arrivals]
+    dict for {branch correction} $::clock_branch_correction_ns {
+        if {![dict exists $summary $branch]} continue
+        dict set summary $branch [lreplace [dict get $summary $branch] 1 1 [expr {[lindex [dict get $summary $branch] 1] + $correction}]]
+    }
+    return $summary
+}
+for {set round 0} {$round < $clock_root_rounds} {incr round} {
+    set summary [corrected_means $branch_map $arrivals]
+    set target [tcl::mathfunc::max {*}[lmap {branch figures} $summary { lindex $figures 1 }]]
+    set added 0
+    dict for {branch figures} $summary {
+        set need [expr {$target - [lindex $figures 1]}]
+        if {$need < $clock_balance_slack_ns} continue
+        set count [expr {max(1, min($clock_pad_limit, int($need / $clock_root_step_ns + 0.5)))}]
+        pad_clock_node [dict get $branch_roots $branch] $count $clock_pad_buffer
+        puts [format "cts: root round %d, branch %s %.3f ns behind %.3f ns, %d pad buffers at its root" $round $branch $need $target $count]
+        incr added $count
+    }
+    if {!$added} break
+    estimate_parasitics -placement
+    set arrivals [register_arrivals [dict keys $branch_map]]
+    show_branches "root round $round" [branch_means $branch_map $arrivals]
+}
+puts "cts: $::clock_pad_count pad buffers in all"
 detailed_placement
 estimate_parasitics -placement
+set arrivals [register_arrivals [dict keys $branch_map]]
+show_branches "balanced" [branch_means $branch_map $arrivals]
+show_branches "balanced, corrected" [corrected_means $branch_map $arrivals]
 
 # ---------------------------------------------------------------------------
 # Early SRAM clocks
@@ -174,7 +245,8 @@ foreach {name gate} $sram_branch {
     $pin connect $net
 
     set correction 0.0
-    for {set round 0} {$round < 3} {incr round} {
+    set kept ""
+    for {set round 0} {$round < $sram_tap_rounds} {incr round} {
         set target [expr {$mean - $sram_clock_offset_ns - $sram_buffer_ns - $correction}]
         set best ""
         foreach candidate $candidates {
@@ -190,9 +262,43 @@ foreach {name gate} $sram_branch {
         set offset [expr {$mean - [clock_arrival_ns $name/A_CLK]}]
         puts [format "cts: %s round %d, tap %s/%s at %.3f ns, %.0f um away, offset %.3f ns" $name $round \
             [[$driver getInst] getName] [[$driver getMTerm] getName] $arrival $distance $offset]
-        if {abs($offset - $sram_clock_offset_ns) < 0.05} break
+        if {$kept eq "" || abs($offset - $sram_clock_offset_ns) < abs([lindex $kept 0] - $sram_clock_offset_ns)} {
+            set kept [list $offset $driver]
+        }
+        if {abs($offset - $sram_clock_offset_ns) < $sram_clock_tolerance_ns} break
         set correction [expr {$correction + $sram_clock_offset_ns - $offset}]
     }
+
+    # The taps are few, so the tap nearest the offset is kept, and the clock buffer's size and pad
+    # buffers in front of it trim what is left: in r06's first run the taps left the offsets 0.63
+    # to 0.77 ns on placement parasitics, and extraction moved them by up to 0.08 ns more, to 0.56
+    # and 0.82.
+    lassign $kept offset driver
+    set input [$buffer findITerm A]
+    if {[$input getNet] ne [$driver getNet]} {
+        $input disconnect
+        $input connect [$driver getNet]
+        estimate_parasitics -placement
+        set offset [expr {$mean - [clock_arrival_ns $name/A_CLK]}]
+    }
+    set size [[$buffer getMaster] getName]
+    foreach master $sram_clock_sizes {
+        replace_cell [$buffer getName] $master
+        estimate_parasitics -placement
+        set trial [expr {$mean - [clock_arrival_ns $name/A_CLK]}]
+        if {abs($trial - $sram_clock_offset_ns) < abs($offset - $sram_clock_offset_ns)} {
+            set offset $trial
+            set size $master
+        }
+    }
+    replace_cell [$buffer getName] $size
+    for {set pads 0} {$pads < 3 && $offset - $sram_clock_offset_ns > $sram_pad_ns / 2} {incr pads} {
+        pad_clock_node $buffer 1 $clock_pad_buffer
+        estimate_parasitics -placement
+        set offset [expr {$mean - [clock_arrival_ns $name/A_CLK]}]
+    }
+    puts [format "cts: %s offset %.3f ns, tap %s/%s, %s, %d pad buffers" $name $offset [[$driver getInst] getName] \
+        [[$driver getMTerm] getName] $size $pads]
 }
 detailed_placement
 global_connect

@@ -22,6 +22,13 @@ read_constraints $::env(FLOW_SDC)
 set_dont_use $dont_use
 estimate_parasitics -placement
 
+# The SDC picks each input's reference register, the one nearest the mean clock arrival, when it is
+# read. Read before the parasitics, it picked that register from arrivals without wires, and the
+# port slacks of this stage moved by up to 0.12 ns against sign-off, which reads its SPEF first
+# (r05, func: rp_data[2] here, u_egress.entries[835] in sign-off). So it is read again.
+read_constraints $::env(FLOW_SDC)
+estimate_parasitics -placement
+
 set block [ord::get_db_block]
 set db    [ord::get_db]
 

@@ -118,36 +118,82 @@ set far_group_um         40
 set clock_trunk_buffer   sg13g2_buf_8
 set clock_trunk_um       300
 
-# At most free_pad_limit buffers at the free branch root, until its mean arrival is within
-# free_pad_slack_ns of the gated registers' mean
-set free_pad_buffer      sg13g2_buf_4
-set free_pad_limit       16
-set free_pad_slack_ns    0.10
+# Branch balance (flow/cts.tcl), after the late fine gates have moved (below). Inside each branch,
+# every subtree whose latest register is at least clock_subtree_min_ns ahead of the branch's
+# clock_subtree_quantile arrival gets pad buffers in front of its driver, clock_subtree_rounds
+# times; then each branch whose mean arrival (with its correction) is more than
+# clock_balance_slack_ns behind the latest branch's mean gets pad buffers at its root, up to
+# clock_root_rounds times. A pad buffer driving one clock input adds about clock_pad_step_ns at slow
+# (measured: the step is corrected by the next round), at most clock_pad_limit in one place.
+set clock_pad_buffer       sg13g2_buf_2
+set clock_pad_step_ns      0.10
+set clock_root_step_ns     0.10
+set clock_pad_limit        8
+set clock_subtree_quantile 0.75
+set clock_subtree_min_ns   0.10
+set clock_subtree_rounds   2
+set clock_root_rounds      4
+set clock_balance_slack_ns 0.06
+
+# Before the pads, a fine gate whose earliest register lies clock_pull_min_ns or more behind the
+# branch's clock_subtree_quantile arrival takes its clock from an earlier buffer of its branch
+# within sram_tap_um, clock_pull_rounds times, by no more than its enable's setup slack less
+# clock_pull_setup_ns.
+set clock_pull_min_ns      0.15
+set clock_pull_setup_ns    0.30
+set clock_pull_rounds      2
+
+# Sign-off minus placement-estimated mean arrival of each branch at slow, less the same over all
+# registers, measured on the last routed build and added to each branch's estimated mean when the
+# roots are balanced. r06's first build, balanced on the estimate alone to 0.095 ns, came out with
+# u_gate_upd 0.28 ns behind the mean at sign-off; its corrections (a -0.071, b -0.045, upd +0.219,
+# free -0.056) brought the second build to 0.081 ns at sign-off. These are the second build's; the
+# final build, which made the same tree, measured a -0.048, b -0.046, upd +0.154, free -0.032.
+set clock_branch_correction_ns {u_gate_a -0.072 u_gate_b -0.036 u_gate_upd 0.171 free -0.035}
 
 # SRAM clocks run ahead of their pin registers, so that the SRAM input hold is met at slow
 set sram_clock_buffer    sg13g2_buf_4
 set sram_clock_offset_ns 0.70
 set sram_buffer_ns       0.12
 set sram_tap_um          300
+# Taps are tried up to sram_tap_rounds times until the offset is within sram_clock_tolerance_ns;
+# the nearest is kept and trimmed with the buffer sizes and pad buffers of about sram_pad_ns
+set sram_tap_rounds      4
+set sram_clock_tolerance_ns 0.02
+set sram_clock_sizes     {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set sram_pad_ns          0.10
 
 # Inputs whose hold slack at fast, one corner and mode a session, is under port_hold_margin_ns
 # get the first of port_hold_cells that meets it in place of their input buffer, and more delay
-# cells behind it up to port_hold_stages in all. The margin covers what routing and extraction
-# move: s_axis_tuser[0] had 0.12 ns of hold slack on placement parasitics in r04's tree database
-# and missed by 7 ps in sign-off. The clock is no data input.
-set port_hold_margin_ns  0.20
+# cells behind it up to port_hold_stages in all. The clock is no data input.
+#
+# Hold margins, from r05 (doc/specification.rst, section 7.3): the hold slack of every endpoint at
+# fast was read with each stage's parasitic estimate and with the sign-off extraction, on the same
+# netlist, and each margin is a high percentile of (estimate - sign-off), the amount by which the
+# stage's estimate was optimistic:
+# - hold_margin, tree stage on placement parasitics: 99th percentile over 14,891 register
+#   endpoints, +0.121 ns (median +0.005; 99.9th +0.151); r06's second and final builds +0.114
+#   and +0.107 ns
+# - port_hold_margin_ns, fast corner alone on placement parasitics: 95th percentile over the 35
+#   input-port endpoints of both modes, +0.195 ns (median +0.067; largest +0.224, scan_in[4]);
+#   r06's second build +0.208 ns over 34 (largest +0.263), so 0.21; its final build +0.133 ns
+# - route_hold_margin, global-route parasitics: 99th percentile over 14,891 register endpoints,
+#   +0.144 ns (median +0.011; 99.9th +0.287); r06 +0.146 and +0.135 ns (99.9th +0.184 and
+#   +0.166). Most of r05's tail was the free branch's clock, which global route put 0.42 ns late
+#   at fast against extraction, the gated branches 0.02 to 0.18 ns (the unbuffered clk wire to a
+#   root buffer that the tree builder had moved; flow/cts.tcl)
+set port_hold_margin_ns  0.21
 set port_hold_stages     3
 set port_hold_cells      {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set port_hold_skip       {clk}
 
 set setup_margin         0.05
-set hold_margin          0.05
+set hold_margin          0.12
 
-# Global route repairs with more margin. Extraction moved the input registers' clock about
-# 0.5 ns later than the global-route estimate, and the slow corner's maximum RC costs long
-# paths about 0.3 ns against the flow's nominal RC.
+# Global route repairs setup with more margin: the slow corner's maximum RC costs long paths
+# about 0.3 ns against the flow's nominal RC. Hold, see above.
 set route_setup_margin   0.15
-set route_hold_margin    0.20
+set route_hold_margin    0.15
 
 # Slew and capacitance are repaired 20% inside the limits, which sign-off's maximum RC ate into.
 # Nets longer than max_wire_um get repeaters: in r04, register outputs whose wires ran about
