@@ -482,7 +482,7 @@ grt        route_hold_margin    global route, slow and fast  14,891       99th  
                                                              registers                0.146, 0.135
 =========  ===================  ===========================  ===========  ==========  ============  ======
 
-The r06 figures were measured the same way on its second and its final build (runs/r06_clock.rst), and
+The r06 figures were measured the same way on its second and its final build (run r06), and
 each margin covers all three of its stage's figures. The medians were +0.005, +0.067 and +0.011 ns
 in r05. The tail of the global-route estimate was mostly the clock: in r05 it put the free branch
 0.42 ns late at fast against 0.02 to 0.18 ns on the gated branches, because the free branch's root

@@ -33,7 +33,7 @@ Diagnosis on r05
   between the free and the gated branches, and the blanket 0.20 ns margin on top padded every short
   path: 4,336 hold cells at global route.
 - Each repair stage's estimate against sign-off, endpoint by endpoint on the same netlist (hold at
-  fast; doc/specification.rst, section 7.3): placement 99th percentile +0.121 ns, global route +0.144
+  fast; sarmiento-dpc specification, section 7.3): placement 99th percentile +0.121 ns, global route +0.144
   ns (99.9th +0.287), input ports at fast alone +0.195 ns (95th). The input-port stage read the SDC
   before its parasitics, so the SDC's reference register for the input budgets was picked from arrivals
   without wires (rp_data[2], where sign-off picks u_egress.entries[835]); that moved port slack by up
@@ -187,8 +187,8 @@ Open after this run
 - clock_branch_correction_ns comes from the previous routed build; r06c's own measurement gives
   u_gate_a -0.048, u_gate_b -0.046, u_gate_upd +0.154 and free -0.032 ns, for the next change of the
   tree. A change of the RTL or the placement moves these figures, so they are to be measured again then.
-- The coarse gates' enables are to come from flops beside the gates (another engineer's RTL change);
-  the gate-input pad buffers (four at u_gate_b, two at u_gate_upd, none at u_gate_a, the latest
+- A planned RTL change gives each coarse gate's enable a flop beside the gate. The gate-input pad
+  buffers (four at u_gate_b, two at u_gate_upd, none at u_gate_a, the latest
   branch) give those enables about 0.4 and 0.2 ns more time at slow.
-- DRC, LVS, power, IR drop and the whole sign-off command were not run on r06; the lockup latch
-  counts are the scan work's.
+- DRC, LVS, power, IR drop, the other own checks and the whole sign-off command were not run on r06,
+  and the lockup latches were not counted.

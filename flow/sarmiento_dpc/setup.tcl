@@ -167,7 +167,7 @@ set sram_pad_ns          0.10
 # get the first of port_hold_cells that meets it in place of their input buffer, and more delay
 # cells behind it up to port_hold_stages in all. The clock is no data input.
 #
-# Hold margins, from r05 (doc/specification.rst, section 7.3): the hold slack of every endpoint at
+# Hold margins, from r05 (sarmiento-dpc specification, section 7.3): the hold slack of every endpoint at
 # fast was read with each stage's parasitic estimate and with the sign-off extraction, on the same
 # netlist, and each margin is a high percentile of (estimate - sign-off), the amount by which the
 # stage's estimate was optimistic:
