@@ -66,12 +66,27 @@ proc read_corner_spef {corner spef} {
     if {$failed || [regexp {WARNING|ERROR} $messages]} { error "eco: $spef does not fit routed.odb $reason" }
 }
 
+# A driver whose net has no load carries no wire, so it needs no parasitics
 proc unannotated {} {
     sta::redirect_string_begin
-    report_parasitic_annotation
+    report_parasitic_annotation -report_unannotated
     set text [sta::redirect_string_end]
+    if {![regexp {Found \d+ unannotated} $text] || ![regexp {Found \d+ partially unannotated} $text]} {
+        error "eco: unparsed parasitic annotation report: $text"
+    }
     set count 0
-    foreach {all number} [regexp -all -inline {Found (\d+) (?:partially )?unannotated} $text] { incr count $number }
+    set loadless 0
+    foreach line [split $text "\n"] {
+        if {![regexp {^\s+(\S+)$} $line -> driver]} continue
+        set iterm [[ord::get_db_block] findITerm $driver]
+        set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+        if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] == 1} {
+            incr loadless
+            continue
+        }
+        incr count
+    }
+    if {$loadless} { puts "eco: $loadless drivers without a load, and so without wires" }
     return $count
 }
 
