@@ -170,13 +170,24 @@ $(OUT)/routed.odb: $(OUT)/route.hash
 
 route: $(OUT)/routed.odb
 
-ECO_INPUTS := $(OUT)/routed.odb $(BLOCK_DIR)/eco.tcl $(SETTINGS) $(SDC)
+# The ECO judges the routed database on sign-off's parasitics of it where ECO_PARASITICS names
+# the folder that holds them (sign-off's parasitics/ of a final.odb that the ECO passed on
+# unchanged), and else on the flow's own extraction, in a session of its own: extraction orders
+# the wires again, and the router cannot route a database so ordered (runs/r06_eco.rst).
+ECO_PARASITICS ?=
+ECO_SPEF     := $(if $(ECO_PARASITICS),$(or $(wildcard $(ECO_PARASITICS)/slow_*.spef $(ECO_PARASITICS)/fast_*.spef),\
+                    $(error ECO_PARASITICS=$(ECO_PARASITICS) holds no slow_*.spef or fast_*.spef)))
+ECO_INPUTS   := $(OUT)/routed.odb $(BLOCK_DIR)/eco.tcl flow/clock_tools.tcl $(SETTINGS) $(SDC) $(ECO_SPEF)
 
 $(OUT)/eco.hash: $(OUT)/routed.odb FORCE
 	$(call hash,$@,$(ECO_INPUTS))
 
 $(OUT)/eco.odb: $(OUT)/eco.hash
-	$(call openroad_stage,eco,$(BLOCK_DIR)/eco.tcl)
+ifeq ($(ECO_PARASITICS),)
+	FLOW_ECO_STEP=extract $(call openroad_stage,eco_extract,$(BLOCK_DIR)/eco.tcl)
+endif
+	FLOW_ECO_PARASITICS=$(ECO_PARASITICS) $(call openroad_stage,eco,$(BLOCK_DIR)/eco.tcl)
+	@grep "^eco:" $(OUT)/eco.log
 
 eco: $(OUT)/eco.odb
 

@@ -1,101 +1,351 @@
 # ---------------------------------------------------------------------------
-# eco.tcl  Last timing and antenna fixes on the routed database
+# eco.tcl  Timing repair on the routed database
 # ---------------------------------------------------------------------------
+
+# Two sessions of this script make the stage. With FLOW_ECO_STEP=extract it only extracts the
+# routed database with the flow's rules, scaled for each corner as sign-off scales it. The main
+# session reads routed.odb and either sign-off's parasitics of that database (FLOW_ECO_PARASITICS,
+# the folder that holds sign-off's slow_*.spef and fast_*.spef) or the flow's, judges setup, hold,
+# slew, capacitance, antennas and clock fanout, and repairs only a database that misses, with
+# eco_repair set. One that misses nothing goes on as it is.
+#
+# Extraction is never run ahead of the repair in the session that routes. extract_parasitics
+# orders every net's wire again: it drops the router's patches and joins the router's one-segment
+# paths into paths that turn into a point with an extension at a pin, which detailed_route then
+# reads as diagonal (DRT-1010). Routed so, r02 stopped at 330,384 markers (DRT-1231) and r06's
+# reproduction at 359,884 (DRT-0206), on nets that the repair had not touched (runs/r06_eco.rst).
 
 source $::env(FLOW_BLOCK)/setup.tcl
 source flow/kit.tcl
 source flow/clock_tools.tcl
 
+set out      $::env(FLOW_OUT)
+set step     [expr {[info exists ::env(FLOW_ECO_STEP)] ? $::env(FLOW_ECO_STEP) : "repair"}]
+set signoff  [expr {[info exists ::env(FLOW_ECO_PARASITICS)] ? $::env(FLOW_ECO_PARASITICS) : ""}]
+
 read_kit
-read_db $::env(FLOW_OUT)/routed.odb
+read_db $out/routed.odb
+set block [ord::get_db_block]
+
+# Sign-off extracts with the flow's rules and scales capacitance for its corners (the C_UNIT of
+# its SPEFs), so the flow's extraction is given the same scale for each corner
+proc extract_corners {out name} {
+    define_process_corner -ext_model_index 0 nominal
+    extract_parasitics -ext_model_file $::platform/IHP_rcx_patterns.rules
+    write_spef $out/$name.spef
+    set file [open $out/$name.spef]
+    set text [read $file]
+    close $file
+    dict for {corner scale} $::eco_c_scale {
+        if {![regsub {\n\*C_UNIT 1 PF\n} $text "\n*C_UNIT $scale PF\n" scaled]} { error "eco: $name.spef has no C_UNIT of 1 PF" }
+        set file [open $out/${name}_$corner.spef w]
+        puts -nonewline $file $scaled
+        close $file
+    }
+}
+
+if {$step eq "extract"} {
+    extract_corners $out routed
+    puts "eco: flow extraction of routed.odb written to routed_slow.spef and routed_fast.spef"
+    exit
+}
+
+# ---------------------------------------------------------------------------
+# Parasitics of the routed database
+# ---------------------------------------------------------------------------
+
+# A SPEF is read with its own divider, as sign-off reads it. Every warning and every driver left
+# unannotated stops the stage: parasitics of another database would repair the wrong nets.
+proc read_corner_spef {corner spef} {
+    sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
+    sta::redirect_string_begin
+    set failed [catch {read_spef -corner $corner $spef} reason]
+    set messages [sta::redirect_string_end]
+    sta::set_path_divider /
+    puts -nonewline $messages
+    if {$failed || [regexp {WARNING|ERROR} $messages]} { error "eco: $spef does not fit routed.odb $reason" }
+}
+
+proc unannotated {} {
+    sta::redirect_string_begin
+    report_parasitic_annotation
+    set text [sta::redirect_string_end]
+    set count 0
+    foreach {all number} [regexp -all -inline {Found (\d+) (?:partially )?unannotated} $text] { incr count $number }
+    return $count
+}
+
+if {$signoff ne ""} {
+    set slow_spef [glob -nocomplain $signoff/slow_*.spef]
+    set fast_spef [glob -nocomplain $signoff/fast_*.spef]
+    if {[llength $slow_spef] != 1 || [llength $fast_spef] != 1} {
+        error "eco: $signoff holds no single slow_*.spef and fast_*.spef"
+    }
+    read_corner_spef slow [lindex $slow_spef 0]
+    read_corner_spef fast [lindex $fast_spef 0]
+    set source "sign-off parasitics of $signoff"
+} else {
+    read_corner_spef slow $out/routed_slow.spef
+    read_corner_spef fast $out/routed_fast.spef
+    set source "flow extraction, capacitance scaled as sign-off's"
+}
+if {[set missing [unannotated]] > 0} { error "eco: $missing drivers have no parasitics from $source" }
+
+# The SDC is read after the parasitics, as sign-off reads it: its port budgets count from the
+# register at the mean clock arrival, which the tree's wires move. Read before them, the session
+# picked another register and read output hold at fast 0.24 ns worse than sign-off (r06).
 set ::clock_tree_built 1
 read_constraints $sdc_func
 set_dont_use $dont_use
 unset_case_analysis [get_ports {test_mode scan_en}]
 set_routing_layers -signal $signal_layers -clock $signal_layers
-define_process_corner -ext_model_index 0 nominal
 
 # ---------------------------------------------------------------------------
-# Slack on extracted parasitics, test pins free as in every stage
+# What misses
 # ---------------------------------------------------------------------------
 
-# extract_parasitics annotates only part of each net in a session with two corners, so its
-# result goes through a SPEF file to both
-proc extract_both {spef} {
-    extract_parasitics -ext_model_file $::platform/IHP_rcx_patterns.rules
-    write_spef $spef
-    read_spef -corner slow $spef
-    read_spef -corner fast $spef
+# Slew and capacitance against Liberty's and the SDC's limits. OpenSTA's count of fanout misses
+# crashes in this version (signal 11 in CheckFanouts), so fanout is judged on clock nets only.
+proc electrical_misses {} {
+    return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 }
 
-# The database is written first, because extraction drops the router's patches
-write_db $::env(FLOW_OUT)/eco.odb
-extract_both $::env(FLOW_OUT)/routed.spef
-set setup_slack [sta::worst_slack_cmd max]
-set hold_slack  [sta::worst_slack_cmd min]
-set antennas    [check_antennas]
-set wide_clocks 0
-foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    if {[llength [fanout_loads $net]] > $max_fanout} { incr wide_clocks }
+proc wide_clock_nets {} {
+    set count 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] eq "CLOCK" && [llength [fanout_loads $net]] > $::max_fanout} { incr count }
+    }
+    return $count
 }
-puts [format "eco: routed setup %.3f ns, hold %.3f ns, %d antenna nets, %d clock nets over the fanout limit" \
-    [expr {$setup_slack * 1e9}] [expr {$hold_slack * 1e9}] $antennas $wide_clocks]
+
+# Endpoints with negative slack
+proc failing {min_max} {
+    return [sta::endpoint_violation_count $min_max]
+}
+
+proc judge {label} {
+    set figures [dict create \
+        setup [expr {[sta::worst_slack_cmd max] * 1e9}] setup_ends [failing max] \
+        hold [expr {[sta::worst_slack_cmd min] * 1e9}] hold_ends [failing min] \
+        electrical [electrical_misses] antennas [check_antennas] wide_clocks [wide_clock_nets]]
+    puts [format "eco: %s setup %.3f ns (%d endpoints under 0), hold %.3f ns (%d under 0), %d slew or capacitance misses, %d antenna nets, %d clock nets over the fanout limit" \
+        $label [dict get $figures setup] [dict get $figures setup_ends] [dict get $figures hold] [dict get $figures hold_ends] \
+        [dict get $figures electrical] [dict get $figures antennas] [dict get $figures wide_clocks]]
+    return $figures
+}
+
+puts "eco: parasitics from $source"
+set routed [judge routed]
+set misses {}
+if {[dict get $routed setup] < 0}       { lappend misses setup }
+if {[dict get $routed hold] < 0}        { lappend misses hold }
+if {[dict get $routed electrical] > 0}  { lappend misses electrical }
+if {[dict get $routed antennas] > 0}    { lappend misses antenna }
+if {[dict get $routed wide_clocks] > 0} { lappend misses fanout }
+
+# Nothing to repair, or repair off: the routed database goes on byte for byte
+if {![llength $misses] || !$eco_repair} {
+    file copy -force $out/routed.odb $out/eco.odb
+    if {![llength $misses]} {
+        puts "eco: nothing to repair; eco.odb is routed.odb unchanged"
+    } else {
+        puts "eco: misses ([join $misses {, }]) but eco_repair is 0; eco.odb is routed.odb unchanged"
+    }
+    exit
+}
+puts "eco: repairing [join $misses {, }]"
 
 # ---------------------------------------------------------------------------
 # Repair round
 # ---------------------------------------------------------------------------
 
-# Only a routed database that misses is touched, and only with eco_repair set. Fill cells give
-# way to the new buffers and diodes, and the router reworks the nets whose pins changed.
-if {$eco_repair && ($setup_slack < 0 || $hold_slack < 0 || $antennas > 0 || $wide_clocks > 0)} {
-    set block [ord::get_db_block]
-    set before [dict create]
-    foreach inst [$block getInsts] { dict set before [$inst getName] [$inst getLocation] }
+# Each instance's master, place and orientation, and each net's terminals, before the edits
+proc snapshot_instances {block} {
+    set found [dict create]
+    foreach inst [$block getInsts] {
+        dict set found [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    return $found
+}
+proc net_terminals {net} {
+    set terms [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
+    foreach bterm [$net getBTerms] { lappend terms [$bterm getName] }
+    return [lsort $terms]
+}
+proc snapshot_nets {block} {
+    set found [dict create]
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        dict set found [$net getName] [net_terminals $net]
+    }
+    return $found
+}
 
-    remove_fillers
-    global_route -start_incremental
-    if {$wide_clocks > 0} { split_clock_fanout $max_fanout $cts_split_buffer }
-    if {$setup_slack < 0} { repair_timing -setup -setup_margin $setup_margin -repair_tns 100 }
-    if {$hold_slack < 0}  { repair_timing -hold -hold_margin $hold_margin }
-    if {$antennas > 0}    { repair_antennas $antenna_cell -iterations 1 -ratio_margin $antenna_margin }
-    detailed_placement
+# Nets whose wires detailed_route of this version reads back wrongly: a path that turns into or
+# out of a point with an explicit extension comes back as one diagonal segment (DRT-1010). The
+# router writes one segment a path, so its own database has none; an ordered wire has many.
+proc misread_wire {wire} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set points {}
+    set misread 0
+    while {!$misread} {
+        set op [$decoder next]
+        if {$op == $::odb::dbWireDecoder_END_DECODE} break
+        if {$op <= $::odb::dbWireDecoder_VWIRE} {
+            set points {}
+        } elseif {$op == $::odb::dbWireDecoder_POINT} {
+            lappend points [list {*}[$decoder getPoint] 0]
+        } elseif {$op == $::odb::dbWireDecoder_POINT_EXT} {
+            lappend points [list {*}[lrange [$decoder getPoint_ext] 0 1] 1]
+        } else {
+            continue
+        }
+        if {[llength $points] < 3} continue
+        lassign [lindex $points end-2] ax ay aext
+        lassign [lindex $points end-1] bx by
+        lassign [lindex $points end] cx cy cext
+        if {($aext || $cext) && (($ax == $bx) != ($bx == $cx))} { set misread 1 }
+    }
+    return $misread
+}
 
-    # Nets on new or moved cells lose their detailed wires and are routed again
-    set touched [dict create]
+# Cells that the edits left as they were are locked while the new and resized ones are legalized.
+# Nets that are new, whose terminals changed, or that reach a new, resized or moved cell then lose
+# their wires, and so do nets that the router would misread. Returns the nets to route.
+proc legalize_and_unroute {block before_insts before_nets} {
+    set locked {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {[dict exists $before $name] && [dict get $before $name] eq [$inst getLocation]} continue
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
-        }
+        if {![dict exists $before_insts $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+        if {[lindex [dict get $before_insts $name] 0] ne [[$inst getMaster] getName]} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
     }
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
 
-    # The router also fails to read back its own off-grid jogs at the SRAM and block pins, so
-    # those nets are routed again too
-    foreach bterm [$block getBTerms] {
-        set net [$bterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
-    }
+    set touched [dict create]
+    set new_cells 0
+    set changed_cells 0
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] ne $sram} continue
+        set name [$inst getName]
+        set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+        if {[dict exists $before_insts $name]} {
+            if {[dict get $before_insts $name] eq $now} continue
+            incr changed_cells
+        } else {
+            if {[string match sg13g2_fill_* [lindex $now 0]]} continue
+            incr new_cells
+        }
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] 1 }
         }
     }
-    dict for {name net} $touched {
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set name [$net getName]
+        if {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_terminals $net]} {
+            dict set touched $name 1
+        }
     }
-    puts "eco: [dict size $touched] nets rerouted"
+    set misread 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL" || [dict exists $touched [$net getName]]} continue
+        if {[misread_wire [$net getWire]]} {
+            dict set touched [$net getName] 1
+            incr misread
+        }
+    }
+    set destroyed 0
+    foreach name [dict keys $touched] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr destroyed
+        }
+    }
+    puts "eco: $new_cells new cells, $changed_cells resized or moved, [llength $locked] locked; [dict size $touched] nets to route ($destroyed wires removed, $misread of them for the router's reading)"
+    return [dict keys $touched]
+}
 
-    global_route -end_incremental
+foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Detailed route as in flow/route.tcl. A pin that the router finds without an access point on a
+# net that keeps its wires (DRT-1231) has that net's wires removed, and the route runs again.
+proc route_round {out} {
+    global fill_cells route_iterations
     filler_placement $fill_cells
     global_connect
-    detailed_route -output_drc $::env(FLOW_OUT)/eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
-    write_db $::env(FLOW_OUT)/eco.odb
-    extract_both $::env(FLOW_OUT)/eco.spef
-    puts [format "eco: after repair setup %.3f ns, hold %.3f ns, %d antenna nets" \
-        [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}] [check_antennas]]
+    check_placement -verbose
+    for {set attempt 1} {1} {incr attempt} {
+        utl::redirectStringBegin
+        set failed [catch {
+            detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
+        } reason]
+        set text [utl::redirectStringEnd]
+        puts -nonewline $text
+        if {!$failed} {
+            set markers [llength [regexp -all -inline -line {^violation type} [exec cat $out/eco_drc.rpt]]]
+            puts "eco: detailed route left $markers markers"
+            return
+        }
+        set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+        if {![llength $pins] || $attempt > 3} { error "eco: detailed_route failed: $reason" }
+        set block [ord::get_db_block]
+        foreach {all pin} $pins {
+            set iterm [$block findITerm $pin]
+            set net [expr {$iterm eq "NULL" ? [[$block findBTerm [string range $pin 4 end]] getNet] : [$iterm getNet]}]
+            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+            puts "eco: DRT-1231 at $pin, wires of [$net getName] removed"
+        }
+    }
 }
+
+# Timing, slew and fanout repair, with global route's incremental mode around the edits
+if {[llength [lsearch -all -inline -not -exact $misses antenna]]} {
+    set before_insts [snapshot_instances $block]
+    set before_nets  [snapshot_nets $block]
+    remove_fillers
+    global_route -start_incremental
+    if {"fanout" in $misses}     { split_clock_fanout $max_fanout $cts_split_buffer }
+    if {"electrical" in $misses} {
+        repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin -max_wire_length $max_wire_um
+    }
+    if {"setup" in $misses}      { repair_timing -setup -setup_margin $setup_margin -repair_tns 100 }
+    if {"hold" in $misses}       { repair_timing -hold -hold_margin $hold_margin }
+    legalize_and_unroute $block $before_insts $before_nets
+    global_route -end_incremental -congestion_report_file $out/eco_congestion.rpt
+    route_round $out
+}
+
+# Antenna rounds as in flow/route.tcl
+for {set round 1} {[check_antennas] > 0 && $round <= $antenna_rounds} {incr round} {
+    puts "eco: antenna round $round"
+    set before_insts [snapshot_instances $block]
+    set before_nets  [snapshot_nets $block]
+    remove_fillers
+    global_route -start_incremental
+    repair_antennas $antenna_cell -iterations 1 -ratio_margin $antenna_margin
+    legalize_and_unroute $block $before_insts $before_nets
+    global_route -end_incremental
+    route_round $out
+}
+check_antennas -report_file $out/eco_antenna.rpt
+
+# The database is written before extraction, which drops the router's patches
+write_db $out/eco.odb
+extract_corners $out eco
+read_corner_spef slow $out/eco_slow.spef
+read_corner_spef fast $out/eco_fast.spef
+set after [judge "after repair, flow extraction:"]
+set left {}
+if {[dict get $after setup] < 0}       { lappend left setup }
+if {[dict get $after hold] < 0}        { lappend left hold }
+if {[dict get $after electrical] > 0}  { lappend left electrical }
+if {[dict get $after antennas] > 0}    { lappend left antenna }
+if {[dict get $after wide_clocks] > 0} { lappend left fanout }
+if {[llength $left]} { puts "eco: still misses after the repair: [join $left {, }]" }

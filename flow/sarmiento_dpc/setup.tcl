@@ -168,10 +168,18 @@ set antenna_margin    30
 set antenna_rounds    3
 set fill_cells        {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
-# The ECO's repair round is off. On the routed database its detailed_route stopped on the
-# router's own off-grid jogs (DRT-1010), then on pin access (DRT-1231), with 330,000 markers,
-# so the routed database goes on to fill unchanged.
-set eco_repair        0
+# The ECO repairs a routed database that misses setup, hold, slew, capacitance, antennas or the
+# clock fanout limit, and passes one that misses nothing on unchanged (37 s). Its repair round failed
+# in r02 (DRT-1010, then DRT-1231, 330,000 markers) because the session had extracted the routed
+# database before routing it again, which orders the wires anew. In r06 it repaired a database that
+# missed hold at sign-off by 82 ps with 371 delay cells in 10 to 11 minutes, one detailed route of
+# about 4 minutes and an antenna round, and the result passed sign-off (runs/r06_eco.rst).
+set eco_repair        1
+
+# Sign-off extracts with the flow's rules and scales capacitance for its corners, maximum RC at
+# slow and minimum at fast: its SPEFs of r05 are the flow's with C_UNIT 1.12 and 0.88 PF, and
+# resistance unscaled. The ECO gives its own extraction the same scale.
+set eco_c_scale       {slow 1.12 fast 0.88}
 
 # ---------------------------------------------------------------------------
 # Reports
