@@ -170,10 +170,9 @@ $(OUT)/routed.odb: $(OUT)/route.hash
 
 route: $(OUT)/routed.odb
 
-# The ECO judges the routed database on sign-off's parasitics of it where ECO_PARASITICS names
-# the folder that holds them (sign-off's parasitics/ of a final.odb that the ECO passed on
-# unchanged), and else on the flow's own extraction, in a session of its own: extraction orders
-# the wires again, and the router cannot route a database so ordered (runs/r06_eco.rst).
+# ECO_PARASITICS names sign-off's parasitics/ folder of a final database that the ECO passed on
+# unchanged. Without it the ECO extracts in a session of its own, because extraction orders the
+# wires again and the router cannot route a database so ordered.
 ECO_PARASITICS ?=
 ECO_SPEF     := $(if $(ECO_PARASITICS),$(or $(wildcard $(ECO_PARASITICS)/slow_*.spef $(ECO_PARASITICS)/fast_*.spef),\
                     $(error ECO_PARASITICS=$(ECO_PARASITICS) holds no slow_*.spef or fast_*.spef)))

@@ -10,7 +10,7 @@ The ECO stage (``make eco``, flow/sarmiento_dpc/eco.tcl) had its repair round of
 detailed_route on the routed database stopped with DRT-1010 and then DRT-1231 (330,384 markers). This
 run found the cause, fixed the stage, and showed it on a routed database that misses hold at sign-off.
 All runs used 8 threads, one OpenROAD run at a time, in a copy of r05's build folder (flow of commit
-19c9fa7 and this commit's ECO files; RTL 3c17330).
+19c9fa7 with this commit's ECO files, RTL 3c17330).
 
 1. The failure, reproduced on r05's routed.odb
 ==============================================
@@ -33,11 +33,11 @@ detailed_placement, with every cell free, moved 15 placed cells.
   paired the start of one segment with the end of the next.
 - **B, the script as committed before this run** (also every block-pin and SRAM-pin net, 2,550 nets).
   Iteration 0 reported 359,884 markers, iterations 1 and 2 left 360,772 and 360,465, and iteration 3,
-  which rips up what it reroutes, ended at 1,110; then the session stopped, 691 s in, with
+  which rips up what it reroutes, ended at 1,110. The session then stopped, 691 s in, with
   ``[ERROR DRT-0206] checkConnectivity error`` after 6,624 lines of ``Error: NET N pin not visited``:
-  the nets it had ripped up no longer reached their pins. r02's run of the same script stopped at 330,384 markers with DRT-1231
-  (``Pin ... does not have access point``): the same failure, the router's picture of wires and pins
-  not agreeing.
+  the nets it had ripped up no longer reached their pins. r02's run of the same script stopped at
+  330,384 markers with DRT-1231 (``Pin ... does not have access point``), the same failure of the
+  router's picture of wires and pins. Iteration 0 of B found these markers.
 
   ==============  ======  ======  ====  =======  ======  ======
   Iteration 0     Metal1  Metal2  Via2  Metal3   Metal4  Metal5
@@ -71,7 +71,7 @@ the ordered wires the shorts and the lost connections. r02 had already found tha
 the patches, and so moved write_db ahead of it, but the repair round went on routing the ordered
 wires. The other suspects were ruled out by the fixed stage, which keeps the old one's tracks, fill
 cells, detailed_route settings (those of flow/route.tcl) and incremental global route, and routes
-clean; the 15 moved cells had their nets' wires removed by the old script as well.
+clean. The 15 moved cells had their nets' wires removed by the old script as well.
 
 3. The fix
 ==========
@@ -94,14 +94,15 @@ flow/sarmiento_dpc/eco.tcl, the eco target of the Makefile and the ECO lines of 
   after it, so only new and resized cells move (0 moved in every repair below, against 15 before).
 - Wires are removed on every net that is new, whose terminals changed, or that reaches a new, resized
   or moved cell, and on any net that the router would read as diagonal (a walk of each wire for a
-  turn next to a point with an extension; it found none in any database here). In every repair below
-  the nets to route had no wires left to remove: repair_timing and repair_antennas had removed them.
+  turn next to a point with an extension, which found none in any database here). In every repair
+  below the nets to route had no wires left to remove, since repair_timing and repair_antennas had
+  removed them.
   global_route -start_incremental and -end_incremental frame the edits, with grt.tcl's layer
   adjustments.
 - detailed_route as in flow/route.tcl (fill first, global_connect, check_placement, the same
   -droute_end_iter and -output_drc), then route.tcl's antenna rounds, each edit framed the same way.
-  A DRT-1231 on a net that kept its wires removes that net's wires and routes again, up to three times;
-  it did not occur.
+  A DRT-1231 on a net that kept its wires removes that net's wires and routes again, up to three
+  times. It did not occur.
 - Nothing to repair, or eco_repair 0: routed.odb is copied to eco.odb byte for byte and the log says
   ``eco: nothing to repair; eco.odb is routed.odb unchanged`` (or names the misses left).
 - The Makefile's eco stage hashes flow/clock_tools.tcl, which eco.tcl sources and ECO_INPUTS left out,
@@ -111,7 +112,7 @@ flow/sarmiento_dpc/eco.tcl, the eco target of the Makefile and the ECO lines of 
 On r05's routed.odb with r05's sign-off parasitics and the repair forced (hold margin 0.10 ns), the
 fixed stage read setup +0.132 ns and hold +0.064 ns (sign-off's own figures), added 4 hold buffers,
 locked 36,483 cells, routed 8 nets, and detailed_route ended with no marker in 4 min 23 s. Its
-iteration 0 found 3,768 markers, 3,449 of them Metal1 spacing; the first detailed_route of a session
+iteration 0 found 3,768 markers, 3,449 of them Metal1 spacing. The first detailed_route of a session
 finds about as many on any routed database read back (3,492 on the database of section 4, 10 on the
 second route of the same session), and its repair iterations clear them by rerouting nearby wires
 (282,481 vias after iteration 0, 282,883 at the end). The whole session took 417 s.
@@ -132,29 +133,31 @@ route_hold_margin        grt (s)     route (s)   Sign-off setup, hold    ECO sta
 -0.50 (no repair)        100.7       1,090.4     +0.424, +0.0092 ns      +0.423, +0.009 ns (1)
 =======================  ==========  ==========  ======================  ======================
 
-(1) With the SDC read after the parasitics; the stage as first written read hold -0.073 ns there
+(1) With the SDC read after the parasitics. The stage as first written read hold -0.073 ns there
 (section 3). It also reads one slew miss on that database, u_line_store.u_line_buf1.u_macro/A_DIN[47]
-at 0.61 ns against the SRAM's 0.60, which sign-off's electrical check was not run to confirm; with
-eco_repair on it would have repaired it.
+at 0.61 ns against the SRAM's 0.60, which sign-off's electrical check was not run to confirm. With
+eco_repair on, the stage would have repaired it.
 
 (2) Read by the stage as first written, with the SDC read before the parasitics.
 
 Hold at sign-off is set by the tree stage's repair and port_hold, not by global route's: with no
 hold repair at global route at all the block met hold by 9 ps, where r05's global route repaired
-hold to a margin of 0.20 ns (4,336 delay cells by r05's record; repair_timing's own count understates,
-see below). That is for the owners of flow/grt.tcl and route_hold_margin to weigh.
+hold to a margin of 0.20 ns (4,336 delay cells by r05's record, a count that may come from
+repair_timing's own summary, which understates as noted below). That is for the owners of
+flow/grt.tcl and route_hold_margin to weigh.
 
 The database that misses was made from r05's placed.odb by cts, port_hold, grt and route with a
 scratch copy of setup.tcl that sets hold_margin -0.05 (the tree stage's) and route_hold_margin -0.50
 (cts 106 s, port_hold 180 s, grt 84 s, route 767 s). The ECO stage itself ran with this commit's
-setup.tcl (hold_margin 0.05). ``make -o
-build/sarmiento_dpc/routed.odb eco`` (make takes routed.odb as it is and runs the eco stage alone) with
-eco_repair 0 passed it on, ``make -o build/sarmiento_dpc/eco.odb final gds`` built its final database,
-and sign-off was run on it (``--only slack,electrical --out build/so_miss``, then
-``--only routing,antenna --out build/so_miss_layout``). The stage was then run with eco_repair 1 on
+setup.tcl (hold_margin 0.05). ``make -o build/sarmiento_dpc/routed.odb eco`` (make takes routed.odb as
+it is and runs the eco stage alone) with eco_repair 0 passed it on, ``make -o
+build/sarmiento_dpc/eco.odb final gds`` built its final database, and sign-off was run on it
+(``--only slack,electrical --out build/so_miss``, then ``--only routing,antenna --out
+build/so_miss_layout``). The stage was then run with eco_repair 1 on
 sign-off's parasitics (``make -o build/sarmiento_dpc/routed.odb eco
 ECO_PARASITICS=build/so_miss/parasitics``), final and GDS again, and sign-off again
-(``--only slack,electrical,routing,antenna --out build/so_eco``, ``--only drc,lvs --out build/so_eco_decks``).
+(``--only slack,electrical,routing,antenna --out build/so_eco``, then ``--only drc,lvs --out
+build/so_eco_decks``). Sign-off gave these figures before and after the ECO.
 
 =============================  ==========================================  ==========================================
 Sign-off                       Before the ECO                              After the ECO
@@ -174,7 +177,7 @@ The worst hold before was u_coef_store.u_coef_bank2.macro_data[5] to the SRAM's 
 u_line_store.u_line_buf0.macro_address[5] to A_ADDR[5] at fast, the same in both modes. The stage's
 own reading matched sign-off's before (setup +0.079, hold -0.082 ns, 98 endpoints under 0 over both
 corners) and after (flow extraction of eco.odb: setup +0.082, hold +0.041 ns). The round added 371
-sg13g2_dlygate4sd3_1 (repair_timing's summary says 7 buffers; the database has 371 new instances),
+sg13g2_dlygate4sd3_1 (repair_timing's summary says 7 buffers, the database has 371 new instances),
 locked 31,736 cells and moved none, routed 742 nets, and its detailed_route ended with no marker in
 3 min 53 s (iteration 0 4,492 markers, iteration 3 9). One antenna net followed: one diode, 1 net, a
 second detailed_route of 2 min 13 s, no marker, no antenna net. The stage took 619 s (10 min 19 s with
@@ -184,11 +187,11 @@ The same stage without sign-off's parasitics (``make -o build/sarmiento_dpc/rout
 own extraction step first) read the same figures and made the same repair: its routed_slow.spef and
 routed_fast.spef equal sign-off's SPEFs of that database but for the date line, and its eco.odb
 equals the one above byte for byte (10.5 s extraction, 663 s repair, 11 min 14 s in make). DRC took
-1,506 s and LVS 430 s; the SRAM is a black box in both, and DRC did not check density.
+1,506 s and LVS 430 s. The SRAM is a black box in both, and DRC did not check density.
 
 The stage as committed (the runs above predate only comments and a closing line that names any miss
 left) was run twice more: on r05's routed.odb with its own extraction it read setup +0.132 ns and hold
-+0.064 ns, sign-off's figures, and passed routed.odb on byte for byte (12.2 s and 34.0 s); on the
++0.064 ns, sign-off's figures, and passed routed.odb on byte for byte (12.2 s and 34.0 s). On the
 database that misses it wrote the same eco.odb, byte for byte, in 12.0 s and 686 s.
 
 The check for misread wires and the DRT-1231 retry found nothing to do in any run here: no database
@@ -197,7 +200,7 @@ read in the routing session carried an ordered wire, and no DRT-1231 occurred.
 5. Should eco_repair be on?
 ===========================
 
-Yes; this commit sets eco_repair 1. The evidence:
+Yes, and this commit sets eco_repair 1. The evidence is as follows.
 
 - When nothing misses, the stage costs what it did (12.5 s extraction and 25 s judging on the
   database above, against 37 s for r05's stage) and its database is routed.odb, copied.
@@ -213,14 +216,16 @@ Yes; this commit sets eco_repair 1. The evidence:
   here) and another sign-off run.
 - The repaired database passed slack, electrical, routing, antenna, DRC and LVS.
 
-What it does not cover: it judges mode func with scan_en and test_mode free, as the flow's other
-stages do (shift hold failed and was repaired on the same endpoints here); repair_timing may leave a
-few endpoints (the stage then logs them in its after-repair line and sign-off fails); and its own
-after-repair figures come from the flow's extraction, so sign-off is still run on the result.
+The stage judges mode func with scan_en and test_mode free, as the flow's other stages do. Shift hold
+failed here on the same endpoints and was repaired with them. repair_timing may leave a few endpoints,
+which the stage then names in its after-repair line and sign-off fails. The stage's own after-repair
+figures come from the flow's extraction, so sign-off is still run on the result.
 ``make signoff`` reruns every stage after this commit, since setup.tcl is an input of each.
 
 6. Time
 =======
+
+The runs took these times at 8 threads.
 
 =============================================  ==========
 Run                                            Time
@@ -229,10 +234,11 @@ Repro A, r02's script on r05 (DRT-1010)        179 s
 Repro B, the committed script on r05           691 s
 Extraction census                              about 60 s
 Fixed stage on r05, forced repair              417 s
-Four builds with small route hold margins      93, 98, 83 and 101 s grt; 1,032, 1,166, 1,099, 1,090 s route
+Four builds with small route hold margins      91, 99, 83 and 101 s grt, 1,032, 1,166, 1,099 and 1,090 s route
 Build that misses (cts to route)               1,137 s
-ECO stage, nothing to repair                   12.5 s extraction + 24.9 s; r05: 12.2 s + 34.0 s
-ECO stage, repair of the miss                  619 s (sign-off's parasitics); 663 and 686 s (own extraction, plus 10.5 and 12.0 s for it)
+ECO stage, nothing to repair                   12.5 s extraction and 24.9 s (r05: 12.2 s and 34.0 s)
+ECO stage, repair on sign-off's parasitics     619 s
+ECO stage, repair on its own extraction        10.5 s and 663 s, then 12.0 s and 686 s
 final and GDS                                  about 30 s
 Sign-off slack, electrical                     40 to 60 s each
 Sign-off routing, antenna                      about 2 min

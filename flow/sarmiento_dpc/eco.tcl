@@ -2,18 +2,10 @@
 # eco.tcl  Timing repair on the routed database
 # ---------------------------------------------------------------------------
 
-# Two sessions of this script make the stage. With FLOW_ECO_STEP=extract it only extracts the
-# routed database with the flow's rules, scaled for each corner as sign-off scales it. The main
-# session reads routed.odb and either sign-off's parasitics of that database (FLOW_ECO_PARASITICS,
-# the folder that holds sign-off's slow_*.spef and fast_*.spef) or the flow's, judges setup, hold,
-# slew, capacitance, antennas and clock fanout, and repairs only a database that misses, with
-# eco_repair set. One that misses nothing goes on as it is.
-#
-# Extraction is never run ahead of the repair in the session that routes. extract_parasitics
-# orders every net's wire again: it drops the router's patches and joins the router's one-segment
-# paths into paths that turn into a point with an extension at a pin, which detailed_route then
-# reads as diagonal (DRT-1010). Routed so, r02 stopped at 330,384 markers (DRT-1231) and r06's
-# reproduction at 359,884 (DRT-0206), on nets that the repair had not touched (runs/r06_eco.rst).
+# extract_parasitics orders every wire again: it drops the router's patches and joins its
+# one-segment paths, which detailed_route then reads as diagonal at pins (DRT-1010). The session
+# that routes therefore never extracts first. Its parasitics come from sign-off (the folder in
+# FLOW_ECO_PARASITICS) or from a session of its own (FLOW_ECO_STEP=extract).
 
 source $::env(FLOW_BLOCK)/setup.tcl
 source flow/kit.tcl
@@ -63,7 +55,8 @@ proc read_corner_spef {corner spef} {
     set messages [sta::redirect_string_end]
     sta::set_path_divider /
     puts -nonewline $messages
-    if {$failed || [regexp {WARNING|ERROR} $messages]} { error "eco: $spef does not fit routed.odb $reason" }
+    if {$failed} { error "eco: $spef could not be read: $reason" }
+    if {[regexp {WARNING|ERROR} $messages]} { error "eco: $spef does not fit routed.odb" }
 }
 
 proc unannotated {} {
@@ -93,7 +86,7 @@ if {[set missing [unannotated]] > 0} { error "eco: $missing drivers have no para
 
 # The SDC is read after the parasitics, as sign-off reads it: its port budgets count from the
 # register at the mean clock arrival, which the tree's wires move. Read before them, the session
-# picked another register and read output hold at fast 0.24 ns worse than sign-off (r06).
+# picked another register and read output hold at fast 0.24 ns worse than sign-off in r06.
 set ::clock_tree_built 1
 read_constraints $sdc_func
 set_dont_use $dont_use

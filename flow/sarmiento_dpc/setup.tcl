@@ -173,7 +173,7 @@ set fill_cells        {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # in r02 (DRT-1010, then DRT-1231, 330,000 markers) because the session had extracted the routed
 # database before routing it again, which orders the wires anew. In r06 it repaired a database that
 # missed hold at sign-off by 82 ps with 371 delay cells in 10 to 11 minutes, one detailed route of
-# about 4 minutes and an antenna round, and the result passed sign-off (runs/r06_eco.rst).
+# about 4 minutes and an antenna round, and the result passed sign-off.
 set eco_repair        1
 
 # Sign-off extracts with the flow's rules and scales capacitance for its corners, maximum RC at
