@@ -109,6 +109,12 @@ flow/sarmiento_dpc/eco.tcl, the eco target of the Makefile and the ECO lines of 
   and the two SPEFs when ECO_PARASITICS is given. It reruns when routed.odb, eco.tcl, clock_tools.tcl,
   kit.tcl, setup.tcl, an SDC or those SPEFs change, and not otherwise.
 
+Each check of the stage was seen to fail once. r05's sign-off SPEFs read against the database of
+section 4 stopped it with ``eco: .../slow_1p08V_125C.spef does not fit routed.odb`` (3,003 STA-1650
+and STA-1651 warnings) before anything was written, the wire walk counted 2,361 misread nets on the
+ordered wires of section 2, and ``make eco ECO_PARASITICS=`` with a folder that holds no SPEF stops
+make before any stage runs.
+
 On r05's routed.odb with r05's sign-off parasitics and the repair forced (hold margin 0.10 ns), the
 fixed stage read setup +0.132 ns and hold +0.064 ns (sign-off's own figures), added 4 hold buffers,
 locked 36,483 cells, routed 8 nets, and detailed_route ended with no marker in 4 min 23 s. Its
@@ -244,3 +250,13 @@ Sign-off slack, electrical                     40 to 60 s each
 Sign-off routing, antenna                      about 2 min
 Sign-off DRC, LVS                              1,506 s, 430 s
 =============================================  ==========
+
+7. Not checked
+==============
+
+Sign-off's power, IR, clocks, placement, equivalence and gate-level simulation were not run on the
+repaired database, nor DRC and LVS on the database before the repair. The repair was shown for hold
+only: setup, slew, capacitance, fanout and antenna repair take the same path through legalization and
+routing but were not exercised on a database that misses them. The misread-wire check and the
+DRT-1231 retry never had to act on a database from the router. The README's note that the repair
+round is off, and the run table, predate this run.
