@@ -88,18 +88,18 @@ findings are listed in the next table.
 =====  ==============================================  ========  ==========================================  ===================================
 Case   Failing case                                    Severity  Fix                                         Covered by
 =====  ==============================================  ========  ==========================================  ===================================
-R18    With the reply admission age term removed       medium    None in the RTL, which gives the            A testbench case still to be
-       (reply_age_ok tied to 1), every committed run             specified edge. A testbench case with a     written; until then the scratch
-       still passes. A REG_READ packet that ends                 waiting line (TIMEOUT 0x1000) and replies   runs age_reg and age_tab of the
-       2,118 edges after a waiting line's first                  that become ready one edge either side of   r06 review
+R18    With the reply admission age term removed       medium    None in the RTL, which gives the            Testbench run release: two replies
+       (reply_age_ok tied to 1), every committed run             specified edge. A testbench case with a     ready past the limit of a waiting
+       still passes. A REG_READ packet that ends                 waiting line (TIMEOUT 0x1000) and replies   line start after it (r06 test
+       2,118 edges after a waiting line's first                  that become ready one edge either side of   record); mutant 92 is caught
        sample then gets its first reply beat                     the limit, for n = 3 and n = 30, is
        transferred 2,125 edges after that sample                 needed
        instead of 6,190, ahead of the line that the
        rule protects
-R19    dpc_egress says that m_axis_tready reaches      low       Reword the comment to name tail_spill and   Tree-stage timing of the r06
-       only the output register enable, the read                 array_index. The path has 2.549 ns of       review (port to entry data); the
-       pointer and the reply buffer pointers, but                slack at the tree stage, so no logic        port budget of the next routed
-       since the tail register it also reaches the               change is needed                            sign-off run
+R19    dpc_egress says that m_axis_tready reaches      low       Comment reworded (commit 17a3996). The      Tree-stage timing of the r06
+       only the output register enable, the read                 path has 2.549 ns of slack at the tree      review (port to entry data); the
+       pointer and the reply buffer pointers, but                stage, so no logic change is needed         port budget of the next routed
+       since the tail register it also reaches the                                                           sign-off run
        data of all 1,728 FIFO entry flops and
        array_index
 =====  ==============================================  ========  ==========================================  ===================================
