@@ -57,12 +57,13 @@ VDD and VSS are block pins on TopMetal1 vertical straps 6 um wide, each net at a
 two nets 50 um apart. The block was signed off for drop with the chip's TopMetal2 straps taken as
 horizontal, VDD and VSS alternating every 100 um from 50 um above the die's south edge, so that each net
 is fed every 200 um on each of its straps. A chip grid with that pitch or a finer one keeps the block's
-share of the drop. The r05 run gives 10.5 mV (0.87%) on the worse rail at the full-load power of
-57.71 mW, so about 2.1% of the 3% limit is left for the chip's own grid. TopMetal2 belongs to the chip,
+share of the drop. The release run r08 gives 20.0 mV (1.67%) on the worse rail at the full-load power
+of 49.80 mW, so about 1.3% of the 3% limit is left for the chip's own grid. TopMetal2 belongs to the chip,
 and the block draws nothing on it.
 
 The SRAM figures are in the next table and in the view sarmiento_dpc_sram_current.txt, which
-scripts/sram_current.py writes at each ``make views``. The figures are those of run r06 (the views of the r05 build), at the typical corner and 1.2 V. All of them
+scripts/sram_current.py writes at each ``make views``. The figures are those of the release run r08, at the typical corner and 1.2 V (r06's views of the r05
+build gave the same within rounding). All of them
 are estimates: they rest on the SRAM Liberty's state-dependent internal power (over 99% of each figure;
 leakage is 0.40 uW a macro). The Liberty names no supply for its power, so VDD and VDDARRAY are not
 told apart, and the IR analysis put each instance's whole figure on VDD and on VSS.
@@ -99,14 +100,15 @@ line buffers draw only their leakage and idle internal power.
 ========
 
 Port budgets count from the mean clock arrival at the block's registers, so the chip's tree must allow
-for the block's insertion delay. The mean arrival in r05 is 2.56 ns at slow, 1.58 ns at typical and
-1.04 ns at fast. The block has one clock, clk, at 8.333 ns in mode func and 40 ns in mode shift. The SDC
+for the block's insertion delay. The mean arrival in r08 is 2.53 ns at slow, 1.59 ns at typical and
+1.07 ns at fast. The block has one clock, clk, at 8.333 ns in mode func and 40 ns in mode shift. The SDC
 views name the register that stands for that mean and its arrival at each corner (section 7).
 
 The input budgets take data that changes no earlier than the block's mean clock arrival (a minimum
 input delay of 0 from it). The input stream and scan_in pins reach their first registers through delay
-cells wherever hold at fast had less than 0.20 ns of slack on placement parasitics with that budget; the
-sign-off run of r05 gives them at least +0.064 ns at fast.
+cells wherever hold at fast had less than 0.21 ns of slack on placement parasitics with that budget
+(specification, section 7.3); in the sign-off run of r08 no endpoint of the block has less than
++0.015 ns of hold slack at fast.
 
 5. Reset and the output stream
 ==============================
@@ -135,15 +137,15 @@ with the slow, typical and fast corners and their sign-off parasitics, takes the
 picks, and writes the constraints' own text again with the helper's lines replaced by that pin and its
 arrival. Clock, uncertainty, case analysis, derates, driving cell (sg13g2_buf_4 on every input) and
 load (30 fF on every output), port delays and exceptions, with their comments, are the constraints'.
-The clock is propagated without the flow's ::clock_tree_built switch. In run r06 the pin is
-u_stats.averages[378]$_DFF_PN0_/CLK in both modes, and its arrival is:
+The clock is propagated without the flow's ::clock_tree_built switch. In the release run r08 the pin
+is u_egress.entries[269]$_DFF_PN0_/CLK, and its arrival is:
 
 =======  ===========  ==========  ===========================
 Corner   Early (ns)   Late (ns)   Registers' mean (ns)
 =======  ===========  ==========  ===========================
-slow     2.4408       2.6977      2.5640
-typical  1.5019       1.6600      1.5819
-fast     0.9806       1.0839      1.0374
+slow     2.4067       2.6601      2.5342
+typical  1.5136       1.6730      1.5944
+fast     1.0209       1.1284      1.0745
 =======  ===========  ==========  ===========================
 
 The SDC works two ways:
@@ -160,15 +162,18 @@ The SDC works two ways:
 flow/views_sdc_check.tcl reads each SDC view in a session that has only the views and the kit (the kit's
 LEF and Liberty, final.v, the two SPEF views; nothing of the project or of /opt/signoff, read from
 within the views folder): the read prints no warning or error, and the constraints the timer then holds
-(write_sdc) equal those it holds with the committed constraints, line for line. Timed so, the views give
-the sign-off worst slacks: func setup +0.1317 ns at slow, hold +0.0741 (slow) and +0.0639 ns (fast);
-shift setup +17.644 and +18.886 ns. The one difference is func setup at fast, +2.7387 against sign-off's
-+2.7333 ns: sign-off's one-corner sessions each pick their own pin (at fast one whose mid arrival is
-1.0374 ns), while the view names one pin for every corner (1.032 ns at fast), which moves the fast
-port budgets by 5 ps.
+(write_sdc) equal those it holds with the committed constraints, line for line. Timed so in r08, the
+views give func setup +0.0791 ns at slow and +2.3901 ns at fast, hold +0.2289 (slow) and +0.0155 ns
+(fast), and shift setup +17.545 and +18.925 ns, against sign-off's +0.0783, +2.3903, +0.2289, +0.0155,
++17.545 and +18.925 ns. The view names one pin for every corner, while sign-off's one-corner sessions
+each pick their own, which can move a port budget by a few picoseconds (5 ps at fast in r06).
 
 8. Corners and timing models
 ============================
+
+The port-arc figures of this section come from run r06, the views of the r05 build. The release views
+of r08 were written by the same scripts and passed the same checks (sections 9 and 10), and their arcs
+were not tabulated again.
 
 The sign-off command (``signoff help timing``; its output folder build/signoff/sarmiento_dpc/parasitics)
 extracts the final layout once with OpenRCX and the kit's IHP_rcx_patterns.rules, after setting each
@@ -269,8 +274,9 @@ can't run (a missing or unreadable view, no KLayout) fails. Its items:
   views carry C_UNIT 1.12 (slow) and 0.88 (fast).
 - sdc: the SDC views read no other file and name no part of the sign-off installation.
 
-In run r06 it passes all seven: 64 signal pins in six buses and single pins, 21 on the west edge, 23 on the
-east and 20 on the south.
+In the release run r08 it passes all seven: 64 signal pins in six buses and single pins, 21 on the west
+edge, 23 on the east and 20 on the south. In run r06 it failed, as it must, on a copy of the views with
+a renamed LEF pin, on one without the GDS, and on a LEF with a pin moved 2 um off its edge.
 
 10. Integration trial
 =====================
@@ -285,9 +291,11 @@ database, corner SPEF, committed constraints), and scripts/views_compare.py writ
 slacks and their difference to build/sarmiento_dpc/views_trial/compare.txt. It fails when a read warns
 or a link fails, when a port is timed on one side only, or when a slack through the model is negative.
 
-In run r06 it passes. Every read is clean, and the worst slacks through the model are func setup +0.861 ns
-(slow) and +2.756 ns (fast), func hold +0.848 and +0.118 ns, shift setup +20.447 and +22.502 ns and
-shift hold +0.667 and +0.222 ns, all at the ports (the block's internal paths are inside the model). The
+In the release run r08 it passes. Every read is clean, and the worst slacks through the model are func
+setup +0.071 ns (slow) and +2.388 ns (fast), func hold +0.370 and +0.145 ns, shift setup +20.605 and
++22.527 ns and shift hold +0.499 and +0.143 ns, all at the ports (the block's internal paths are inside
+the model). The worst func setup at slow is m_axis_tready, whose arc carries the block's path to the
+FIFO entries (+0.078 ns in the block). The
 block's own slack at the same ports differs by the errors of section 8. check_setup at the top lists as
 unconstrained only the ports that the block's constraints bound by set_max_delay alone or hold constant
 (scan_out in func; rst_n; scan_in in func; the stream ports in shift), as in the block.

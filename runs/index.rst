@@ -8,9 +8,9 @@ Runs
 
 Each run below has a record in this folder. Slack figures are at the slow corner (1.08 V, 125 C) with 5%
 derates and 250 ps of setup uncertainty, and hold at the worst corner. Area is the core area and the
-standard-cell area. runs/signoff.csv holds the figures that ``signoff run --record`` wrote for r05, and
-runs/excerpts/ the worst paths (scripts/worst_paths.py for r05). layout_placed.png and layout_routed.png
-are the placed and routed design of r05, both written by scripts/layout_picture.py.
+standard-cell area. runs/signoff.csv holds the figures that ``signoff run --record`` wrote for r07, which
+the release run r08 reproduced, and runs/excerpts/ the worst paths (scripts/worst_paths.py). layout_placed.png
+and layout_routed.png are the placed and routed design of r08, both written by scripts/layout_picture.py.
 
 =====  =====================  ===================  =========  ========  ==========  ========  =====  ===========================
 Run    RTL / flow commit      Stage reached        WNS (ns)   TNS (ns)  Hold (ns)   Overflow  DRC    Area (mm2, core / cells)
@@ -33,7 +33,26 @@ r04    3c17330 / 0d06561      GDS, whole           -0.009     -0.009    -0.028  
 r05    3c17330 / 30aff40      GDS, make signoff    +0.132     0         +0.064      0         0      3.210 / 0.834
                               from a clean                              (fast)
                               checkout
+r06c   3c17330 / 9486c43      GDS, sign-off slack  +0.251     0         +0.074      0         not    3.210 / not read
+                              and clocks only                           (fast)                run
+                              (r05's placement)
+r06e   3c17330 / 43359b4      ECO on a database    +0.082     0         +0.041      0         0      3.210 / not read
+                              that missed hold                          (fast),
+                              by 0.082 ns                               -0.082
+                                                                        before
+                                                                        (slow)
+r07    17a3996 / 008d015      GDS, sign-off        +0.078     0         +0.015      0         not    3.210 / 0.781
+                              without DRC and LVS                       (fast)                run
+r08    17a3996 / 109c60d      GDS, make signoff    +0.078     0         +0.015      0         0      3.210 / 0.781
+                              from a clean                              (fast)
+                              checkout, views,
+                              release run
 =====  =====================  ===================  =========  ========  ==========  ========  =====  ===========================
 
 The first routing attempt of r02 is described in its record: its ECO stage failed and its first sign-off
 showed 8,163 Min_Area markers on Metal2, which the corrected order of writing and extraction removed.
+
+The other records of r06 change no layout: r06_power.rst (power by unit and class, and the RTL changes
+at the tree stage), r06_repeat.rst (two builds compared stage by stage, chains by clock branch, through
+global route), r06_tests.rst (mutant survivors, exact latencies, resets), r06_review.rst (the review of
+the RTL change) and r06_views.rst (hand-off views, their check and trial on the r05 build).

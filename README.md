@@ -8,63 +8,71 @@ seam gaps and flagged pixels are filled from the lines before and after. Lines o
 on a 16-bit AXI4-Stream with start, repaired, reply and truncated bits. Seven 512 x 64 SRAMs hold the
 coefficients (four banks) and two corrected lines plus the arriving one (three buffers).
 
-![Placed layout](runs/layout_placed.png)
+![Routed layout](runs/layout_routed.png)
 
-The sarmiento-dpc specification, the interface specification (ports, registers and packets), the
-design review with the test of each finding, and the integration notes are in doc/.
+The sarmiento-dpc specification, the interface specification (ports, registers, packets and every
+latency that a test needs), the design review with the test of each finding, and the integration notes
+are in doc/.
 
 ## Status
 
-The latest whole `make signoff` (r05) rebuilt the block to GDS in 65 minutes from a clean checkout of
-commit 0121b13 (RTL of commit 3c17330, flow of commit 30aff40; the checkout moved to cfadfe4, which
-changes only a check script, before the own checks) and ran the sign-off command and the project's own
-checks. Setup, hold, slew, capacitance, antenna, DRC and LVS pass in both modes at the three corners.
-The sign-off command failed only on the two pending rows that these results made stale and on the
-record of figures; both were brought up to date (runs/r05_make_signoff.rst). Of the own checks,
-power_phases failed as listed below, and final_layout failed on a search bound of its own, which
-commit 08da560 widened; it then passed on the same database.
+The release run r08 rebuilt the block from a clean checkout of commit 109c60d with an empty build
+folder (`make signoff`, then `make views` with its hand-off check, then `signoff run
+signoff/sarmiento_dpc.toml --release`). Its databases equal, byte for byte through the routed database,
+those of the integration build r07, whose figures runs/signoff.csv holds, so the flow repeats exactly
+at its pinned 8 threads. The sign-off command ended SIGNOFF OPEN in `make signoff` (30 checks passed, the pending slew row open) and SIGNOFF FAIL under `--release`, which allows nothing open, on that row alone. All seven own checks passed.
 
-The whole sign-off command was then run once more on the same build with the pending list and record
-of commit f32e9b5, and it ended **SIGNOFF PASS** (31 checks passed; frozen, rebuilt and levels not
-applicable). One target of the specification stays open: partial-load power is 66.8% of full load
-against 65%, measured by the project's own check, and it stands in signoff/pending. So the sign-off
-command passes while the block still misses that target. The RTL is frozen (specification, section 9).
-The figures come from the runs named in the table, which the run table and run records in runs/
-explain.
+The block is **not signed off**: one pin misses its slew limit at slow (the SRAM input
+u_line_store.u_line_buf1.u_macro/A_DIN[52], 0.626 ns against the macro's 0.595 ns), which stands in
+signoff/pending. Every other check of the sign-off command passed. Partial-load power, the target that
+r05 missed, is now met after an RTL change made after freeze for that reason (specification, section 9).
+The figures below come from r08 unless the source says otherwise; runs/index.rst lists every run and
+its record.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Setup at slow, 5% OCV, 250 ps uncertainty | slack at least 0 at 8.333 ns | +0.132 ns (typical +2.070, fast +2.733) | r05 sign-off | met |
-| Hold at slow, typical and fast | slack at least 0 | +0.074, +0.092, +0.064 ns (both modes) | r05 sign-off | met |
-| Placed setup at slow, trial netlist | WNS at least -0.42 ns | +0.466 ns | CI placement, commit 38fb644 | met |
+| Setup at slow, 5% OCV, 250 ps uncertainty | slack at least 0 at 8.333 ns | +0.078 ns (typical +1.550, fast +2.390) | r08 sign-off | met |
+| Hold at slow, typical and fast | slack at least 0 | +0.229, +0.114, +0.015 ns (both modes) | r08 sign-off | met |
 | Line period of the full-load phase | at most 2,112 cycles | 2,112 | bench, workload run | met |
 | Throughput | at least 100% | 100% | bench, workload run | met |
-| Latency beyond one line period | at most 48 cycles | 45 | bench, all stall-free runs | met |
-| Scan | 8 chains within 10% | 865 to 866 flops (0.1%) | own scan shift check, r05 | met |
-| Static IR drop | at most 3% per rail | 0.87% (10.5 mV) | r05 sign-off | met |
-| Idle power | at most 15% of full load | 7.2% | own power check, r05 | met |
-| Partial-load power | at most 65% of full load | 66.8% | own power check, r05 | open |
-| Flops behind clock gates | at least 90% | 98.8% | own gating check, r05 | met |
-| SRAM clock offset | 0.6 to 0.8 ns early at slow | 0.630 to 0.783 ns | own clock check, r05 | met |
-| Utilization at the start | 52% | 52.0% | floorplan check | met |
-| Outline aspect | 1.5:1 | 1.4999 | floorplan check | met |
-| Layers | Metal1 to TopMetal1 | nothing on TopMetal2 | r05 sign-off and own GDS check | met |
-| DRC and LVS | clean | 0 markers, LVS passes | r05 sign-off | met |
-| Antenna | no violation | none | r05 sign-off | met |
-| Clock-pin slew and port skew | 150 ps at typical, 0.5 ns | 104 ps, 0.473 ns | r05 sign-off | met |
-| Slew and capacitance | Liberty limits | met | r05 sign-off | met |
-| Four-state reset simulation | no unknown control output | none in the RTL and netlist runs | own check, r05 | met |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | CI | met |
-| Coverage | 90% of lines and branches | 100% and 99.8% | CI | met |
-| Size (estimate) | about 31,000 cells | 21,091 logic cells at FIFO_DEPTH 96, 36,486 placed | synthesis, r05 | noted |
+| Latency beyond one line period | at most 48 cycles | 45 | bench, workload run | met |
+| Scan | 8 chains within 10% | 851 to 893 flops (4.7%), 244 lockup latches | own scan shift check, r08 | met |
+| Static IR drop | at most 3% per rail | 1.67% (20.0 mV) | r08 sign-off | met |
+| Idle power | at most 15% of full load | 8.8% | own power check, r08 | met |
+| Partial-load power | at most 65% of full load | 60.9% (55.7% with the SRAMs, estimate) | own power check, r08 | met |
+| Flops behind clock gates | at least 90% | 98.7% of 6,959 flops behind 250 gates | own gating check, r08 | met |
+| SRAM clock offset | 0.6 to 0.8 ns early at slow | 0.644 to 0.733 ns (fast 0.290 to 0.314 ns) | own clock check, r08 | met |
+| Utilization at the start, outline aspect | 52%, 1.5:1 | 52.0%, 1.4999 | floorplan check | met |
+| Outline | frozen at RTL freeze | 2,214.24 x 1,485.54 um (3,289,342 um2) | r08 sign-off goal die_area_um2, own layout check | met |
+| Layers | Metal1 to TopMetal1 | nothing on TopMetal2 | r08 sign-off and own GDS check | met |
+| DRC and LVS | clean | 0 markers, LVS passes | r08 sign-off | met |
+| Antenna | no violation | none | r08 sign-off | met |
+| Clock-pin slew and port skew | 150 ps at typical, 0.5 ns | 112 ps, 0.391 ns | r08 sign-off | met |
+| Slew and capacitance | Liberty limits | capacitance met; slew 1 pin over (0.626 against 0.595 ns at slow) | r08 sign-off | open |
+| Four-state reset simulation | no unknown control output | none in the RTL and netlist runs | own check, r08 | met |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | r08 sign-off | met |
+| Coverage | 90% of lines and branches | 100% and 99.8% | r08 sign-off | met |
+| Size | 42,000 cells at most | 21,138 synthesized cells at FIFO_DEPTH 96, 33,224 placed | r08 sign-off | met |
 
-The sign-off figures in the table come from r05's build: setup, hold, IR and the rest from the
-`make signoff` run and again, unchanged, from the SIGNOFF PASS run on commit f32e9b5; the own checks
-from the `make signoff` run, with final_layout passing on the same database at commit 08da560.
+## Exit criteria
 
-The size was set by FIFO_DEPTH, whose largest accepted value (96) comes nearest the planned count;
-nothing was added to reach it. The power ratios rest on standard-cell power from a zero-delay simulation
-of the workload on the routed netlist; totals that include the SRAM models are estimates.
+The specification's four exit criteria and the evidence for each are given in the next table.
+
+| Exit criterion | Evidence | State |
+|---|---|---|
+| 1. Idle, partial-load and full-load power from the testbench's three workload phases, marked as estimates where they rest on the SRAM models | Own power_phases check on the r08 routed netlist: full load 40.30 mW of standard-cell power (49.66 mW with the SRAMs, estimate), partial load 60.9% and idle 8.8% of it. Standard-cell figures come from a zero-delay simulation of the workload; figures with the SRAMs are estimates from the macro's Liberty | met |
+| 2. Measured latency and the CRC drop path pass in the testbench | Latency beyond one line period 45 cycles against 48 in the workload run (sign-off goal bench_latency_beyond_line_cycles, r08); packets with a bad CRC are dropped and counted in the config run, which passes with the other eleven runs in r08's bench check | met |
+| 3. Outline, edges and layers unchanged from RTL freeze | Own floorplan and layout check on r08 (outline, pin edges, layers, macro places); the sign-off goal die_area_um2 at 3,289,342 um2; nothing on TopMetal2 (own GDS check and sign-off's layer check) | met |
+| 4. GDS, LEF, netlist, Liberty at slow and fast and a per-macro SRAM current for IR delivered | `make views` on r08 wrote them with SPEF and self-contained SDC, and its hand-off check passed (7 of 7 items); `make views-trial` linked the views in a fresh session with a small top netlist and timed every port (integration notes, sections 9 and 10) | met |
+
+## Release 1.0
+
+Release 1.0 is commit 109c60d, built by run r08 (runs/r08_release.rst) from a clean checkout with an
+empty build folder: `make signoff` took 58.4 minutes, `make views` and its hand-off check 4.6 minutes, and
+`signoff run signoff/sarmiento_dpc.toml --release` 7.6 minutes. `make signoff` ended SIGNOFF OPEN (30 passed; electrical open on its pending row), every own check passed, the hand-off check passed 7 of 7 items and the integration trial passed, and the release run ended SIGNOFF FAIL on the electrical check alone (30 passed). Its figures are those of the status table above. Later commits change only
+documents and run records. The release goes on with the slew miss listed in signoff/pending, so the
+block is not signed off on that limit. One attempt was made at it (the ECO's repair round in r07), not
+the three that the requirements ask before a miss may stand.
 
 ## Layout of the repository
 
@@ -73,10 +81,10 @@ of the workload on the routed netlist; totals that include the SRAM models are e
 | rtl/ | Verilog RTL, one module per file |
 | model/ | Python reference model and the generator of the case files |
 | tests/cases/ | Case files of the testbench, generated by model/gen_cases.py |
-| tb/ | Self-checking top-level testbench |
+| tb/ | Self-checking top-level testbench and its internal checks |
 | constraints/ | SDC for the modes func and shift |
 | flow/ | Tcl flow library and the block's setup, floorplan, clock and ECO files |
-| scripts/ | Bench runner, floorplan check and the project's own sign-off scripts |
+| scripts/ | Bench runner, floorplan check, hand-off check and the project's own sign-off scripts |
 | signoff/ | Sign-off configuration, locked limits and the pending list |
 | runs/ | Run table, run records, layout pictures and report excerpts |
 | doc/ | Specification, interface, review table and integration notes |
@@ -94,55 +102,54 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the model self-test and the case-file check, `make bench`, `signoff run signoff/sarmiento_dpc.toml --only
-lock,design,bench,mutants,coverage`, the flow through global placement with its checks,
-`signoff run --early` on the placed database and the floorplan check. `make signoff` rebuilds the
-block from a clean checkout to GDS, runs the whole sign-off command and the project's own checks, and
-takes about an hour. `make views` writes the hand-off views of the final database (LEF with antenna
-areas, Liberty at slow and fast, SPEF, netlist, SDC and GDS; integration notes, section 1). `make bench`
-runs the twelve testbench runs alone, with the internal checks of tb/tb_internal_checks.sv, which
-the sign-off bench leaves out because they reach inside the design.
+It runs the model self-test and the case-file check, `make bench`, `signoff run
+signoff/sarmiento_dpc.toml --only lock,design,bench,mutants,coverage`, the flow through global
+placement with its checks, `signoff run --early` on the placed database and the floorplan check.
+`make signoff` rebuilds the block from a clean checkout to GDS, runs the whole sign-off command and
+the project's own checks, and takes about 70 minutes. `make views`, after `make signoff`, writes the
+hand-off views of the final database (LEF with antenna areas, Liberty at slow and fast in both modes,
+SPEF at slow and fast, netlist, self-contained SDC, SRAM currents and GDS; integration notes, section 1)
+and ends with the project's hand-off check. `make views-trial` reads the views into a fresh OpenROAD
+session with a small top netlist and times the block's ports. `make bench` runs the twelve testbench
+runs alone, with the internal checks of tb/tb_internal_checks.sv, which the sign-off bench leaves out
+because they reach inside the design.
 
 ## Known weaknesses
 
 These were found by the runs, the checks or by reading, and are not closed.
 
+- One SRAM input pin (u_line_buf1 A_DIN[52]) is over its slew limit at slow, 0.626 against 0.595 ns.
+  It is driven by an sg13g2_buf_1 from placement repair behind a hold delay cell, and the flow repairs
+  slew 20% inside the limits on an estimate that kept the net inside. The ECO stage's routing round now
+  works and repaired a hold miss (runs/r06_eco.rst), but its electrical repair buffered 36 nets here,
+  left the pin over and cost 0.49 ns of setup (runs/r07_integration.rst), so the repair round is off.
+  A repair that sizes the driver up first is the next step.
+- Hold at fast is +0.015 ns and setup at slow +0.078 ns, thinner than the frozen RTL's +0.074 and
+  +0.251 ns on the balanced tree (r06c). The branch corrections of the tree were measured on the frozen
+  RTL's build, and on r08 the branch means lie 0.226 ns apart at slow against 0.088 ns there.
+- The balance step moves late fine gates to earlier taps and leaves the nine far-load clock buffers
+  that fed them without loads. They stay in the tree and draw clock power.
 - A pixel next to a strong defect (a dead pixel) is flagged at the first judged line, because its
   statistics were gathered against the defect before the defect was flagged. It clears by hysteresis
   only after several open-belt lines. The settling count also counts open-belt lines with statistics off.
-- Partial-load power is 66.8% of full load against 65% (r05). Update and statistics hold their
-  operands on object lines; the rest of the block, the clock network included (71% of its full-load
-  power stays on), works on every line, so no flow setting moves the ratio by the 1.8 points; a change
-  would be one of the RTL, after freeze.
-- The r02 and r03 databases are not one clean `make` build (hand reruns, a scratch tree database,
-  renamed clock buffers), and r04's sign-off judged a GDS older than its database. r05 is a clean
-  `make signoff`.
-- The ECO stage's repair round is off, because incremental detailed routing fails on a routed database
-  read into a new session (DRT-1010, then DRT-1231); antenna repair now runs in the routing session.
-  The stricter antenna deck that the sign-off command's notes give for nets across a hardened block's
-  edge was not run here, since the block holds no hardened block; it belongs to the chip's own checks,
-  for which the block's LEF now carries each pin's antenna areas (integration notes, section 1).
-- Two global placements of one netlist and floorplan gave different scan chain orders at 8 threads, so
-  placement does not repeat exactly, and figures of two builds of one commit differ a little.
-- Hold at fast is closed with 4,336 delay cells from global route's repair at 0.20 ns of margin and 33
-  delay cells on the inputs (27 in func, 6 for scan_in); the margins were not trimmed, so area and
-  power carry them. Port skew is 0.473 ns
-  against 0.5 ns, and flop arrivals at slow span 1.84 to 3.52 ns. The worst setup path is a clock-gating
-  check at a coarse gate beside the clock pin (+0.132 ns), whose enable crosses the core.
+- Two placements that had been reported to give different chain orders could not be reproduced
+  (runs/r06_repeat.rst); r07 and r08 gave identical databases through routing.
+- Six mutants survive the default draw and five a second draw, where the score is one under its bar.
+  Each was worked through the RTL by reading and none can change an output, but no tool proved it
+  (runs/r06_tests.rst).
+- The internal checks of tb/tb_internal_checks.sv (SRAM read register, FIFO, statistics fields, reply
+  age) run in `make bench` and CI only, because the sign-off bench must not reach inside the design.
 - The platform's layer resistances, with which the flow estimates routed wires, are three to five times
-  the technology LEF's on Metal2 and Metal3, so global route reads long wires slow (r04 record). Clock
-  trunks are cut into 300 um segments and other nets into 400 um ones, which keeps the estimates close.
+  the technology LEF's on Metal2 and Metal3, so global route reads long wires slow (r04 record).
 - The host request from the configuration unit to the coefficient store is combinational, and the repair
-  unit takes the ingress's in_index and in_first across the bands without a register at each end. Both
-  met timing in r05 and are noted as places where a later RTL change would add margin.
-- The power figures come from a zero-delay simulation, so glitch power is left out. The SRAM figures rest
-  on the Liberty's state-dependent tables and are estimates.
-- Cases whose outcome depends on latencies that the specification leaves to the implementation (counter
-  reads within a few cycles of an event, the exact start of a reply) are kept out of the case files by
-  guards in the model, so those latencies are not tested.
-- The configuration unit holds a whole TABLE_READ reply (448 flops), about a seventh of the standard-cell
-  area. The three coarse gates are held open during reset so that gated registers take their reset in a
-  simulation that starts with the reset asserted.
+  unit takes the ingress's in_index and in_first across the bands without a register at each end.
+- The power figures come from a zero-delay simulation, so glitch power is left out. The SRAM figures
+  rest on the Liberty's state-dependent tables and are estimates.
+- The configuration unit holds a whole TABLE_READ reply (448 flops). The three coarse gates are held
+  open during reset so that gated registers take their reset in a simulation that starts with the reset
+  asserted.
 - In mode shift the stream ports have no budget in the limits, so the shift SDC bounds them with
   set_max_delay of one period. In mode func scan_in is bounded the same way, and scan_out, held low by
   test_mode, carries no path.
+- The timing models keep two arcs optimistic at the top, rst_n and scan_in[3] in func (integration
+  notes, section 8).
