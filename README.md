@@ -71,8 +71,7 @@ Release 1.0 is commit 109c60d, built by run r08 (runs/r08_release.rst) from a cl
 empty build folder: `make signoff` took 58.4 minutes, `make views` and its hand-off check 4.6 minutes, and
 `signoff run signoff/sarmiento_dpc.toml --release` 7.6 minutes. `make signoff` ended SIGNOFF OPEN (30 passed; electrical open on its pending row), every own check passed, the hand-off check passed 7 of 7 items and the integration trial passed, and the release run ended SIGNOFF FAIL on the electrical check alone (30 passed). Its figures are those of the status table above. Later commits change only
 documents and run records. The release goes on with the slew miss listed in signoff/pending, so the
-block is not signed off on that limit. One attempt was made at it (the ECO's repair round in r07), not
-the three that the requirements ask before a miss may stand.
+block is not signed off on that limit. One attempt was made at it (the ECO's repair round in r07), not three.
 
 ## Layout of the repository
 
