@@ -318,6 +318,39 @@ proc route_round {out} {
     }
 }
 
+# The driver of each pin over its slew or capacitance limit takes the next stronger cell of its
+# family. repair_design would buffer every long wire of the routed block again (36 buffers and
+# 0.49 ns of setup for one pin in r07).
+proc size_up_slow_drivers {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators
+    set text [sta::redirect_string_end]
+    set sized 0
+    set done {}
+    foreach line [split $text "\n"] {
+        if {![regexp {^\s*(\S+)\s+.*\(VIOLATED\)} $line -> name]} continue
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} continue
+        foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+            set inst [get_cells -of_objects $driver]
+            set inst_name [get_full_name $inst]
+            if {$inst_name in $done} continue
+            lappend done $inst_name
+            set master [get_property $inst ref_name]
+            if {![regexp {^(sg13g2_[a-z0-9]+)_(\d+)$} $master -> family drive]} continue
+            foreach stronger {2 4 8 16} {
+                if {$stronger <= $drive} continue
+                if {[get_lib_cells -quiet */${family}_$stronger] eq ""} continue
+                replace_cell $inst ${family}_$stronger
+                puts "eco: $inst_name $master to ${family}_$stronger for $name"
+                incr sized
+                break
+            }
+        }
+    }
+    return $sized
+}
+
 # Timing, slew and fanout repair, with global route's incremental mode around the edits
 if {[llength [lsearch -all -inline -not -exact $misses antenna]]} {
     set before_insts [snapshot_instances $block]
@@ -325,9 +358,7 @@ if {[llength [lsearch -all -inline -not -exact $misses antenna]]} {
     remove_fillers
     global_route -start_incremental
     if {"fanout" in $misses}     { split_clock_fanout $max_fanout $cts_split_buffer }
-    if {"electrical" in $misses} {
-        repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin -max_wire_length $max_wire_um
-    }
+    if {"electrical" in $misses} { puts "eco: [size_up_slow_drivers] drivers sized up" }
     if {"setup" in $misses}      { repair_timing -setup -setup_margin $setup_margin -repair_tns 100 }
     if {"hold" in $misses}       { repair_timing -hold -hold_margin $hold_margin }
     legalize_and_unroute $block $before_insts $before_nets

@@ -215,12 +215,11 @@ set antenna_rounds    3
 set fill_cells        {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # The ECO repairs a routed database that misses setup, hold, slew, capacitance, antennas or the
-# clock fanout limit when eco_repair is 1, and passes one that misses nothing on unchanged. Its
-# routing round works since the session stopped extracting before routing (runs/r06_eco.rst). On
-# the r07 integration build its repair_design round, given one SRAM input pin over its slew limit,
-# added 36 buffers, left the pin over and took setup at slow to -0.412 ns, so the round is off and
-# the routed database goes on unchanged.
-set eco_repair        0
+# clock fanout limit, and passes one that misses nothing on unchanged. Its routing round works since
+# the session stopped extracting before routing (runs/r06_eco.rst). A slew or capacitance miss sizes
+# the pin's driver up: in r07 repair_design buffered 36 long nets for one pin and cost 0.49 ns of
+# setup, and in r09 sizing one driver up closed the same miss (runs/r09_eco_slew.rst).
+set eco_repair        1
 
 # Sign-off extracts with the flow's rules and scales capacitance for its corners, maximum RC at
 # slow and minimum at fast: its SPEFs of r05 are the flow's with C_UNIT 1.12 and 0.88 PF, and
