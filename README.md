@@ -22,9 +22,12 @@ signoff/sarmiento_dpc.toml --release`). Its databases equal, byte for byte throu
 those of the integration build r07, whose figures runs/signoff.csv holds, so the flow repeats exactly
 at its pinned 8 threads. The sign-off command ended SIGNOFF OPEN in `make signoff` (30 checks passed, the pending slew row open) and SIGNOFF FAIL under `--release`, which allows nothing open, on that row alone. All seven own checks passed.
 
-The block is **not signed off**: one pin misses its slew limit at slow (the SRAM input
-u_line_store.u_line_buf1.u_macro/A_DIN[52], 0.626 ns against the macro's 0.595 ns), which stands in
-signoff/pending. Every other check of the sign-off command passed. Partial-load power, the target that
+The block is **not signed off**. In r08 one pin misses its slew limit at slow (the SRAM input
+u_line_store.u_line_buf1.u_macro/A_DIN[52], 0.626 ns against the macro's 0.595 ns), and every other
+check of the sign-off command passed. A later commit (4bbc82c) makes the ECO stage size that pin's
+driver up, which on a copy of r08's routed database (r09) brought the pin inside its limit with setup
++0.077 ns and hold +0.016 ns at sign-off; that commit empties signoff/pending and renews
+runs/signoff.csv from r09. No clean `make signoff` of it was run, so r08 stays the release. Partial-load power, the target that
 r05 missed, is now met after an RTL change made after freeze for that reason (specification, section 9).
 The figures below come from r08 unless the source says otherwise; runs/index.rst lists every run and
 its record.
@@ -48,7 +51,7 @@ its record.
 | DRC and LVS | clean | 0 markers, LVS passes | r08 sign-off | met |
 | Antenna | no violation | none | r08 sign-off | met |
 | Clock-pin slew and port skew | 150 ps at typical, 0.5 ns | 112 ps, 0.391 ns | r08 sign-off | met |
-| Slew and capacitance | Liberty limits | capacitance met; slew 1 pin over (0.626 against 0.595 ns at slow) | r08 sign-off | open |
+| Slew and capacitance | Liberty limits | capacitance met; slew 1 pin over (0.626 against 0.595 ns at slow); within its limit after the ECO of r09 | r08 sign-off; r09 electrical check | open in the release |
 | Four-state reset simulation | no unknown control output | none in the RTL and netlist runs | own check, r08 | met |
 | Mutants | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | r08 sign-off | met |
 | Coverage | 90% of lines and branches | 100% and 99.8% | r08 sign-off | met |
@@ -69,8 +72,8 @@ The specification's four exit criteria and the evidence for each are given in th
 
 Release 1.0 is commit 109c60d, built by run r08 (runs/r08_release.rst) from a clean checkout with an
 empty build folder: `make signoff` took 58.4 minutes, `make views` and its hand-off check 4.6 minutes, and
-`signoff run signoff/sarmiento_dpc.toml --release` 7.6 minutes. `make signoff` ended SIGNOFF OPEN (30 passed; electrical open on its pending row), every own check passed, the hand-off check passed 7 of 7 items and the integration trial passed, and the release run ended SIGNOFF FAIL on the electrical check alone (30 passed). Its figures are those of the status table above. Later commits change only
-documents and run records. The release goes on with the slew miss listed in signoff/pending, so the
+`signoff run signoff/sarmiento_dpc.toml --release` 7.6 minutes. `make signoff` ended SIGNOFF OPEN (30 passed; electrical open on its pending row), every own check passed, the hand-off check passed 7 of 7 items and the integration trial passed, and the release run ended SIGNOFF FAIL on the electrical check alone (30 passed). Its figures are those of the status table above. Later commits add the ECO
+change of r09 (commit 4bbc82c), documents and run records. The release goes on with the slew miss listed in signoff/pending, so the
 block is not signed off on that limit. One attempt was made at it (the ECO's repair round in r07), not three.
 
 ## Layout of the repository
@@ -117,12 +120,11 @@ because they reach inside the design.
 
 These were found by the runs, the checks or by reading, and are not closed.
 
-- One SRAM input pin (u_line_buf1 A_DIN[52]) is over its slew limit at slow, 0.626 against 0.595 ns.
-  It is driven by an sg13g2_buf_1 from placement repair behind a hold delay cell, and the flow repairs
-  slew 20% inside the limits on an estimate that kept the net inside. The ECO stage's routing round now
-  works and repaired a hold miss (runs/r06_eco.rst), but its electrical repair buffered 36 nets here,
-  left the pin over and cost 0.49 ns of setup (runs/r07_integration.rst), so the repair round is off.
-  A repair that sizes the driver up first is the next step.
+- One SRAM input pin (u_line_buf1 A_DIN[52]) is over its slew limit at slow in the release, 0.626
+  against 0.595 ns. It is driven by an sg13g2_buf_1 from placement repair behind a hold delay cell, and
+  the flow repairs slew 20% inside the limits on an estimate that kept the net inside. The ECO stage's
+  repair_design round buffered 36 nets for it and cost 0.49 ns of setup (r07); sizing the driver up
+  (r09) closed it on a copy of the routed database, but no clean build has run that change.
 - Hold at fast is +0.015 ns and setup at slow +0.078 ns, thinner than the frozen RTL's +0.074 and
   +0.251 ns on the balanced tree (r06c). The branch corrections of the tree were measured on the frozen
   RTL's build, and on r08 the branch means lie 0.226 ns apart at slow against 0.088 ns there.
