@@ -47,7 +47,7 @@ r08    17a3996 / 109c60d      GDS, make signoff    +0.078     0         +0.015  
                               from a clean                              (fast)
                               checkout, views,
                               release run
-r09    17a3996 / 4bbc82c      ECO on r08's routed  +0.077     0         +0.016      0         see     3.210 / 0.781
+r09    17a3996 / 4bbc82c      ECO on r08's routed  +0.077     0         +0.016      0         see    3.210 / 0.781
                               database (slew)                           (fast)                record
 =====  =====================  ===================  =========  ========  ==========  ========  =====  ===========================
 
