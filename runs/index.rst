@@ -47,8 +47,8 @@ r08    17a3996 / 109c60d      GDS, make signoff    +0.078     0         +0.015  
                               from a clean                              (fast)
                               checkout, views,
                               release run
-r09    17a3996 / 4bbc82c      ECO on r08's routed  +0.077     0         +0.016      0         see    3.210 / 0.781
-                              database (slew)                           (fast)                record
+r09    17a3996 / 4bbc82c      ECO on r08's routed  +0.077     0         +0.016      0         0      3.210 / 0.781
+                              database (slew)                           (fast)
 =====  =====================  ===================  =========  ========  ==========  ========  =====  ===========================
 
 The first routing attempt of r02 is described in its record: its ECO stage failed and its first sign-off

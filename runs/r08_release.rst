@@ -32,7 +32,7 @@ The one open item is the pending slew row::
 
     fail slew/func/slow_1p08V_125C: 1 pins over; worst u_line_store.u_line_buf1.u_macro/A_DIN[52] 0.6257 ns (at most 0.5952)
 
-DRC (0 markers, 1,454 s), LVS (10 of 10 items), antenna, routing, slack, clocks, power, IR, equivalence,
+DRC (0 markers, 1,454 s; the command notes that density was not checked), LVS (10 of 10 items), antenna, routing, slack, clocks, power, IR, equivalence,
 gate-level simulation, mutants, coverage, goals and record passed. The main figures are given in the
 next table.
 

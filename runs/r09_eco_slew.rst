@@ -44,15 +44,15 @@ Hold slack, slow, typical, fast             +0.229, +0.114,       +0.229, +0.115
                                             +0.015 ns             +0.016 ns
 Port skew, clock-pin slew                   0.391 ns, 112 ps      0.392 ns, 112 ps
 Antenna, routing, clocks, placement         pass                  pass
-DRC, LVS                                    pass                  see below
+DRC, LVS                                    pass                  pass
 ==========================================  ====================  ====================
 
 The electrical check's one failure says that nothing fails under the pending slew row any more, so the
 row was removed with this record, eco_repair set to 1, and runs/signoff.csv renewed from this database
 (``signoff run ... --only bench,size,placement,routing,power,slack,exceptions,record --record``).
 
-DRC and LVS on the result were still running when this record was first written; their verdicts
-follow in the next section.
+DRC (3 of 3 items; the command notes that density was not checked, as in r08) and LVS (10 of 10
+items) passed on the result.
 
 Not run
 =======
