@@ -152,5 +152,9 @@ These were found by the runs, the checks or by reading, and are not closed.
 - In mode shift the stream ports have no budget in the limits, so the shift SDC bounds them with
   set_max_delay of one period. In mode func scan_in is bounded the same way, and scan_out, held low by
   test_mode, carries no path.
+- The sign-off command's DRC notes that layer density was not checked; the GDS carries the metal fill
+  of the flow's final stage, and no density check of its own was run.
+- The ECO stage passes an unrepaired database on with a file copy that keeps routed.odb's date, so make
+  runs the stage again at every later target (35 s, same result).
 - The timing models keep two arcs optimistic at the top, rst_n and scan_in[3] in func (integration
   notes, section 8).
