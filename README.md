@@ -19,7 +19,8 @@ are in doc/.
 The release run r08 rebuilt the block from a clean checkout of commit 109c60d with an empty build
 folder (`make signoff`, then `make views` with its hand-off check, then `signoff run
 signoff/sarmiento_dpc.toml --release`). Its databases equal, byte for byte through the routed database,
-those of the integration build r07, whose figures runs/signoff.csv holds, so the flow repeats exactly
+those of the integration build r07, whose figures runs/signoff.csv held at the release commit, so the
+flow repeats exactly
 at its pinned 8 threads. The sign-off command ended SIGNOFF OPEN in `make signoff` (30 checks passed, the pending slew row open) and SIGNOFF FAIL under `--release`, which allows nothing open, on that row alone. All seven own checks passed.
 
 The block is **not signed off**. In r08 one pin misses its slew limit at slow (the SRAM input
@@ -74,7 +75,8 @@ Release 1.0 is commit 109c60d, built by run r08 (runs/r08_release.rst) from a cl
 empty build folder: `make signoff` took 58.4 minutes, `make views` and its hand-off check 4.6 minutes, and
 `signoff run signoff/sarmiento_dpc.toml --release` 7.6 minutes. `make signoff` ended SIGNOFF OPEN (30 passed; electrical open on its pending row), every own check passed, the hand-off check passed 7 of 7 items and the integration trial passed, and the release run ended SIGNOFF FAIL on the electrical check alone (30 passed). Its figures are those of the status table above. Later commits add the ECO
 change of r09 (commit 4bbc82c), documents and run records. The release goes on with the slew miss listed in signoff/pending, so the
-block is not signed off on that limit. One attempt was made at it (the ECO's repair round in r07), not three.
+block is not signed off on that limit. One attempt was made at it before the release (the ECO's repair round in r07) and a
+second after it (r09), not three.
 
 ## Layout of the repository
 
