@@ -324,16 +324,23 @@ ci-place: check-modes check-floorplan report early
 # Continuous integration and sign-off
 # ---------------------------------------------------------------------------
 
-ci: model-check bench mutants ci-place
+ci: model-check bench mutants ci-place eco-ci
 
 -include mk/bench.mk
 -include mk/checks.mk
+-include mk/eco.mk
 
-# From a clean build folder to GDS, then the sign-off command and the project's own checks
+# From a clean build folder to Release 1.2's GDS and the ECO's, then the sign-off command on both
+# configurations side by side, and the project's own checks on both databases
 signoff:
-	rm -rf $(OUT)
-	$(MAKE) gds clock-reports picture
-	status=0; signoff run $(CONFIG) || status=$$?; $(MAKE) own-checks || status=1; exit $$status
+	rm -rf $(OUT) $(ECO1_OUT)
+	$(MAKE) gds clock-reports picture eco-gds
+	status=0; \
+	signoff run $(CONFIG) > build/signoff_$(BLOCK).log 2>&1 & block=$$!; \
+	signoff run $(ECO1_CONFIG) > build/signoff_$(ECO1).log 2>&1 & eco=$$!; \
+	wait $$block || status=1; wait $$eco || status=1; \
+	cat build/signoff_$(BLOCK).log build/signoff_$(ECO1).log; \
+	$(MAKE) own-checks || status=1; $(MAKE) eco-own-checks || status=1; exit $$status
 
 clean-flow:
 	rm -rf $(OUT)
