@@ -334,7 +334,7 @@ ci: model-check bench mutants ci-place eco-ci
 # configurations side by side, and the project's own checks on both databases
 signoff:
 	rm -rf $(OUT) $(ECO1_OUT)
-	$(MAKE) gds clock-reports picture eco-gds
+	$(MAKE) gds clock-reports picture eco-gds eco-picture
 	status=0; \
 	signoff run $(CONFIG) > build/signoff_$(BLOCK).log 2>&1 & block=$$!; \
 	signoff run $(ECO1_CONFIG) > build/signoff_$(ECO1).log 2>&1 & eco=$$!; \

@@ -64,8 +64,9 @@ R13    A line released by the time-out, or cut short   high      Flags of column
        by line N+1's framing error, has no flags                 deliver are fetched from the coefficient
                                                                  banks on free slots (4.5)
 R14    The first open-belt lines after reset flag      high      No flag decisions until SETTLE open-belt    defects
-       healthy pixels, because the statistics start              lines have completed (3.7)
-       from zero
+       healthy pixels, because the statistics start              lines with statistics set have completed
+       from zero                                                 since reset or since one with statistics
+                                                                 clear (3.7, ECO 1)
 R15    Diagonal pairs mix line types, so a dark line   medium    A pair is eligible only when its lines      defects
        between object lines takes belt values                    have line N's type (4.3)
 R16    A packet was accepted while the previous        medium    The pending flag is cleared by the          config
@@ -103,3 +104,42 @@ R19    dpc_egress says that m_axis_tready reaches      low       Comment reworde
        data of all 1,728 FIFO entry flops and
        array_index
 =====  ==============================================  ========  ==========================================  ===================================
+
+4. ECO 1
+========
+
+The settling count restart of ECO 1 (specification, section 9.1) was reviewed against the requirements
+and the specification by working cases through the patched RTL, the model, the new cases and the
+netlist edit: the count at 0, SETTLE - 1, SETTLE and 255, SETTLE of 0 and 255, STATUS reads at
+E(2047) + 9 and + 10, table readback of flags, resets in a line, in blanking and at the count edge,
+register writes on either side of the 4-cycle rule and after a line's last sample, a write dropped for
+its CRC, and ignored, dropped, released and misframed lines. A scratch case with hand-derived STATUS
+and flag values passed on the model and on the patched RTL, and a SAT proof of the edited cone of the
+released netlist against the patched RTL passed. Setup and hold of the new paths, the routed edit and
+a gate-level simulation were left to the sign-off run of the ECO's configuration. The findings are
+listed in the next table.
+
+=====  ==============================================  ========  ==========================================  ===================================
+Case   Failing case                                    Severity  Fix                                         Covered by
+=====  ==============================================  ========  ==========================================  ===================================
+R20    The ECO's bench target ran no test: the case    medium    The target passes the case folder as an     make eco-bench in CI
+       folder added to every run's plusargs put a                extra plusarg, and the runs keep their
+       slash into each log's name                                names
+R21    The regenerated defects run lost its flag       medium    The run writes SETTLE 3 in place of 6, so   defects (its table reads equal
+       reads: the count now restarts after its three             that it judges from the same line as        Release 1.2's, the SETTLE read
+       open-belt lines with statistics clear, and                before                                      aside)
+       pixels 77, 447, 650 and 1640 were read back
+       unflagged
+R22    Specification 3.7 cited a section 9.1 that      low       Section 9.1 added; the pointer corrected    Documents only
+       did not exist, and pointed to 5.4 for
+       released lines in place of 4.6
+R23    SETTLE in the interface specification and the   low       Both reworded to count lines with           Documents only
+       fix of R14 still described Release 1.2's count            statistics set
+R24    A time with statistics off that holds only      low       None: the count follows the change as       Review scratch case, not kept; the
+       dark lines does not restart the count, so the             specified, in which dark, object and        limitation stands in specification
+       next open-belt line with statistics set is                misframed lines leave it. Restarting on     3.7 and in the README
+       judged at once                                            any line with statistics clear would need
+                                                                 the shadow bit in place of
+                                                                 statistics_enable
+=====  ==============================================  ========  ==========================================  ===================================
+

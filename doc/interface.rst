@@ -98,7 +98,7 @@ Address  Name          Type  Reset    Fields
 0x05     FLAG_OFF      RW    0x0040   [7:0] off factor, unsigned Q4.4 (4.0)
 0x06     FLAG_FLOOR    RW    0x0040   [14:0] least on level (msq units)
 0x07     MEAN_LIMIT    RW    0x0200   [10:0] mean limit (sample units)
-0x08     SETTLE        RW    0x0040   [7:0] open-belt lines before flags are judged
+0x08     SETTLE        RW    0x0040   [7:0] open-belt lines with statistics before judgement
 0x09     TIMEOUT       RW    0x0880   Release time-out in cycles (2,176); below 2,112 acts as 2,112
 0x10     STATUS        RO    -        [0] sweep busy, [1] ingress synchronized, [2] flags judged
 0x11     BAD_PACKETS   CW    0x0000   Packets dropped for CRC, length or content
@@ -300,7 +300,8 @@ Bit   Value after edge P + 4
 1     1 when the edge P + 4 had s_axis_tvalid low or transferred a word with s_axis_tlast
 2     1 when the settling count is at least SETTLE as copied at E(0) + 1 of the latest line that
       was accepted with a good first sample. An open-belt line completed without a framing error
-      adds to the count at its E(2047) + 10
+      sets the count at its E(2047) + 10: to count + 1, held at 255, when its copy of
+      CONTROL.statistics is set, and to 0 when it is clear (specification, section 3.7)
 ====  ==============================================================================================
 
 10.2 Table accesses

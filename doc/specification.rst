@@ -134,13 +134,32 @@ they stay in range without a clamp. The square is formed from |r| (at most 2,048
 
 Flags are judged on open-belt lines with CONTROL.statistics set, for samples that were not skipped,
 once the settling count has reached SETTLE, and never on a line that started while a released line
-(section 5.4) was being output. The settling count is the number of open-belt lines completed without
-a framing error since reset, held at 255, and a line is judged when the count at its first sample has
-reached that line's copy of SETTLE. Before that, flags keep their value, because the running
-statistics and the module averages start from zero after reset and would flag every pixel.
+(section 4.6) was being output. A line is judged when the count at its first sample has reached that
+line's copy of SETTLE. Before that, flags keep their value, because the running statistics and the
+module averages start from zero after reset, or stood still while statistics was off, and would
+flag pixels on stale figures.
+
+The settling count is 0 after reset and changes only at E(2047) + 10 of an open-belt line completed
+without a framing error. It is set as given in the next table, where the line's copy of
+CONTROL.statistics is the one taken at its first sample (interface specification, section 4).
+
+===================================================  ==========================================
+Line                                                 Settling count after E(2047) + 10
+===================================================  ==========================================
+Open-belt, no framing error, statistics set          count + 1, held at 255
+Open-belt, no framing error, statistics clear        0
+Open-belt with a framing error, dark, object         unchanged
+===================================================  ==========================================
+
+Release 1.2 counted open-belt lines with statistics clear as well. After a time with statistics off
+(a belt at rest while the housing warms and dark current drifts), a line with statistics set was then
+judged at once on running statistics that had not followed the drift. ECO 1 (section 9.1) makes such
+a line restart the count, so that SETTLE lines with statistics set pass before flags are judged again.
+Only an open-belt line restarts it: a time with statistics off that holds only dark, object or
+misframed lines leaves the count, and the next open-belt line with statistics set is judged at once.
 
 Each of the 32 module rows (e, m) has a module average a(e, m), the mean msq of that module row on
-the previous open-belt line. With the FLAG_ON, FLAG_OFF, FLAG_FLOOR and MEAN_LIMIT registers:
+the previous open-belt line with CONTROL.statistics set. With the FLAG_ON, FLAG_OFF, FLAG_FLOOR and MEAN_LIMIT registers:
 
     on_level  = max((a FLAG_ON) >> 4, FLAG_FLOOR)
     off_level = max((a FLAG_OFF) >> 4, FLAG_FLOOR >> 1)
@@ -554,9 +573,9 @@ s_axis_* on the west edge within band A, m_axis_* on the east edge level with ba
 test_mode, scan_en, scan_in and scan_out on the south edge. A later RTL change needs a reason from a
 report, a review or a failing test.
 
-The RTL changes after the freeze are listed in the next table. None changes a port, the interface
-behaviour or the outline, and the testbench runs give the same output at every edge before and after
-them.
+The RTL changes after the freeze and up to Release 1.2 are listed in the next table. None changes a
+port, the interface behaviour or the outline, and the testbench runs give the same output at every
+edge before and after them.
 
 =======  ====================================================  ==========================================
 Commit   Change                                                Report that called for it
@@ -573,3 +592,42 @@ e403290  Statistics fields of the coefficient word held on     Own power_phases 
          waiting line's state after the edge                   of the reply register gate, +0.132 ns
 =======  ====================================================  ==========================================
 
+9.1 ECO 1: settling count restart
+---------------------------------
+
+Release 1.2 (commit 2b2a10c, run r13) takes one functional change as an ECO. The committed RTL, model,
+testbench and cases stay those of Release 1.2, so that make rebuilds its database. The change is held
+as patches in eco/, which make applies to a copy of the RTL, model and cases, and a script edits
+Release 1.2's final database. The change and the case that called for it are given in the next table.
+
+========================================================  ==========================================
+Change                                                    Failing case on Release 1.2's RTL
+========================================================  ==========================================
+The settling count counts only open-belt lines whose      settle_restart: a STATUS read after an
+copy of CONTROL.statistics is set, and an open-belt       open-belt line with statistics clear at a
+line completed with that copy clear sets it to 0          count equal to SETTLE returns 0x0006
+(section 3.7)                                             (flags judged) where 0x0002 is specified
+========================================================  ==========================================
+
+No register is added. statistics_enable is loaded at E(0) + 2 with line_open AND the line's copy of
+CONTROL.statistics, and holds it until E(0) + 2 of the next accepted line, which is E(2047) + 67 at
+the earliest. It therefore still holds the copy at the count edge E(2047) + 10. The clock tree, the
+scan chains and the branch corrections measured on that tree (section 7.1) stay those of Release 1.2.
+
+A metal-only change is not possible, because the block has no spare cells. The edit adds the cells
+in the next table in free sites next to their loads, and every cell of Release 1.2 keeps its place.
+
+=========================  ===============  ==================================================================
+Cells                      Type             Function
+=========================  ===============  ==================================================================
+eco1_settle_next_0 to 7    sg13g2_and2_1    D of settle_count[i]: the incremented count AND the line's copy
+eco1_settle_full           sg13g2_and2_1    Count of 255 AND the line's copy, into the enable NOR of the
+                                            count's clock gate, so that the gate opens at 255 after a line
+                                            with statistics clear
+eco1_statistics_buffer     sg13g2_buf_2     Copy of statistics_enable for the eight AND gates, whose own net
+                                            has 7 of its 8 loads
+=========================  ===============  ==================================================================
+
+The testbench is unchanged. The cases of the change (settle_restart and settle_saturate) are joined
+to the defects run, because the sign-off bench allows twelve runs. The defects run writes SETTLE 3 in
+place of 6, so that after the restart it judges from the same line as before (design review, R21).

@@ -278,14 +278,15 @@ global_route -end_incremental -congestion_report_file $out/eco1_congestion.rpt
 
 # Read back from the database, the clock nets' non-default rules make the router flag 3,824
 # spacing violations on the released clock wires, which the kit's rule deck passes, and it then
-# reroutes the tree. The rules are taken off, and the released clock wires stay as they are.
-set rules 0
+# reroutes the tree. The rules are taken off while the router runs and put back after it, so the
+# released clock wires stay as they are.
+set clock_rules [dict create]
 foreach net [$block getNets] {
     if {[$net getNonDefaultRule] eq "NULL"} continue
+    dict set clock_rules [$net getName] [$net getNonDefaultRule]
     $net setNonDefaultRule NULL
-    incr rules
 }
-puts "eco1: non-default rules taken off $rules clock nets"
+puts "eco1: non-default rules taken off [dict size $clock_rules] clock nets"
 
 filler_placement $fill_cells
 global_connect
@@ -306,6 +307,10 @@ for {set round 1} {[check_antennas] > 0 && $round <= $antenna_rounds} {incr roun
     detailed_route -output_drc $out/eco1_drc.rpt -droute_end_iter $route_iterations -verbose 1
 }
 check_antennas -report_file $out/eco1_antenna.rpt
+dict for {name rule} $clock_rules {
+    [$block findNet $name] setNonDefaultRule $rule
+}
+puts "eco1: non-default rules put back on [dict size $clock_rules] clock nets"
 foreach inst $locked { $inst setPlacementStatus PLACED }
 
 # ---------------------------------------------------------------------------

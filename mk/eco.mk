@@ -2,7 +2,7 @@
 # eco.mk  ECO 1, settling count restart, on Release 1.2's database
 # ---------------------------------------------------------------------------
 
-.PHONY: eco-tree eco-model-check eco-bench eco-mutants eco-synth eco-changes eco1 eco-gds \
+.PHONY: eco-tree eco-model-check eco-bench eco-mutants eco-synth eco-changes eco1 eco-gds eco-picture \
         eco-own-checks eco-views eco-views-trial eco-ci
 
 ECO1           := $(BLOCK)_eco1
@@ -94,13 +94,18 @@ $(ECO1_OUT)/final.gds: $(ECO1_OUT)/final.odb flow/stream.py
 
 eco-gds: $(ECO1_OUT)/final.gds
 
+# The ECO's region in Release 1.2's layout and in the ECO's, side by side
+eco-picture: $(ECO1_OUT)/final.gds eco/eco1_picture.py
+	$(PYTHON) eco/eco1_picture.py $(OUT)/final.gds $(ECO1_OUT)/final.gds $(ECO1_OUT)/final.def $(ECO1_OUT)/region.png
+
 # ---------------------------------------------------------------------------
 # Own checks and views of the ECO's database
 # ---------------------------------------------------------------------------
 
-# The floorplan and scan chains are the released ones, which the ECO keeps
-eco-own-checks:
-	$(MAKE) --no-print-directory own-checks CHECKS=$(ECO1_CHECKS) CHECK_DB=$(ECO1_OUT)/final.odb \
+# The floorplan and scan chains are the released ones, which the ECO keeps. The reset simulation
+# runs the patched RTL beside the ECO's netlist.
+eco-own-checks: $(ECO1_OUT)/design.json
+	XCHECK_DESIGN=$(ECO1_OUT)/design.json $(MAKE) --no-print-directory own-checks CHECKS=$(ECO1_CHECKS) CHECK_DB=$(ECO1_OUT)/final.odb \
 	    CHECK_GDS=$(ECO1_OUT)/final.gds CHECK_SPEF_DIR=build/signoff/$(ECO1)/parasitics
 
 # The views rules are run on the ECO's folder; -o keeps make from building its database again

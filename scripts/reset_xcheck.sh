@@ -20,15 +20,16 @@ result() {
 
 (( $# <= 1 )) || result FAIL "cannot run: usage reset_xcheck.sh [NETLIST]"
 netlist=${1:-}
+design=${XCHECK_DESIGN:-design.json}
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 srams=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-for file in design.json tests/xcheck/xcheck_tb.v "$cells/sg13g2_stdcell.v" "$cells/sg13g2_udp.v" \
+for file in "$design" tests/xcheck/xcheck_tb.v "$cells/sg13g2_stdcell.v" "$cells/sg13g2_udp.v" \
             "$srams/RM_IHPSG13_1P_512x64_c2_bm_bist.v" "$srams/RM_IHPSG13_1P_core_behavioral_bm_bist.v" ${netlist:+"$netlist"}; do
   [[ -f $file ]] || result FAIL "cannot run: $file is missing"
 done
 mkdir -p "$out"
 
-mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+mapfile -t rtl < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design")
 
 # The kit's flip-flop models update Q in the active region, so a flip-flop whose clock arrives
 # through more buffers or gates than its data's launching flip-flop would take the new value.

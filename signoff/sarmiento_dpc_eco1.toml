@@ -95,7 +95,7 @@ reason = "test_mode passes the raw rst_n to every flop, and the tester holds it 
 # VDD and VSS alternating 100 um apart, so each net is fed every 200 um on each of its
 # TopMetal1 straps. The points are printed by flow/power_sources.tcl.
 [power]
-workload = "test=workload"
+workload = "+test=workload +cases=build/sarmiento_dpc_eco1/tree/tests/cases"
 from_ns  = "full_load_start_ns"
 to_ns    = "full_load_end_ns"
 sources.VDD = [
