@@ -278,16 +278,21 @@ $(VIEWS)/$(BLOCK)_sram_current.txt: $(OUT)/final.odb $(VIEWS_WORK)/rc.done scrip
 	    || { tail -20 $(OUT)/views_sram.log; exit 1; }
 	$(PYTHON) scripts/sram_current.py $(OUT)/final.odb $(SIGNOFF_OUT) $(VIEW_POWER) $(VIEWS_WORK)/sram_power.tsv $@
 
-views: $(VIEW_LIBS) $(VIEWS)/$(BLOCK).lef $(VIEWS)/final.v $(VIEWS)/final.gds $(VIEWS)/$(BLOCK)_sram_current.txt \
+block-views: $(VIEW_LIBS) $(VIEWS)/$(BLOCK).lef $(VIEWS)/final.v $(VIEWS)/final.gds $(VIEWS)/$(BLOCK)_sram_current.txt \
        $(foreach mode,$(VIEW_MODES),$(VIEWS_WORK)/sdc_check_$(mode).done) scripts/check_views.py
 	$(PYTHON) scripts/check_views.py $(VIEWS) $(OUTLINE) $(BLOCK_DIR)/setup.tcl | tee $(OUT)/views_check.log
 	ls $(VIEWS)
 
 # Integration trial: the views read into a fresh session with a small top, each port timed through
 # the Liberty model at slow and fast in both modes, against the block's own timing
-.PHONY: views-trial
-views-trial: views scripts/views_trial.sh scripts/views_trial.tcl scripts/views_compare.py
+.PHONY: block-views block-views-trial views-trial
+block-views-trial: block-views scripts/views_trial.sh scripts/views_trial.tcl scripts/views_compare.py
 	scripts/views_trial.sh $(OUT)/views_trial | tee $(OUT)/views_trial.log
+
+# Both databases: Release 1.2's and the ECO's (eco-views, eco-views-trial in mk/eco.mk)
+views: block-views eco-views
+
+views-trial: block-views-trial eco-views-trial
 
 $(OUT)/final_clock_%.rpt: $(OUT)/final.odb flow/clock_report.tcl flow/clock_tools.tcl
 	$(call CLOCK_REPORT,$<,$(OUT)/final.spef,$*,$@)

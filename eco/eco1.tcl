@@ -277,16 +277,33 @@ puts "eco1: [llength $touched] nets to route: [lsort $touched]"
 global_route -end_incremental -congestion_report_file $out/eco1_congestion.rpt
 
 # Read back from the database, the clock nets' non-default rules make the router flag 3,824
-# spacing violations on the released clock wires, which the kit's rule deck passes, and it then
-# reroutes the tree. The rules are taken off while the router runs and put back after it, so the
-# released clock wires stay as they are.
-set clock_rules [dict create]
-foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] eq "NULL"} continue
-    dict set clock_rules [$net getName] [$net getNonDefaultRule]
-    $net setNonDefaultRule NULL
+# spacing violations at the clock pins, where the released wires step down to the default rule, and
+# rewrite every clock net. The rules' spacing is set to the layers' own while the router runs and put
+# back after it, so the clock nets keep their wires and rules. New wires keep the kit's spacing from
+# the clock wires, and the rules' double spacing is not held for them.
+set rule_spacing {}
+foreach rule [$block getNonDefaultRules] {
+    foreach layer [[ord::get_db_tech] getLayers] {
+        if {[$layer getType] ne "ROUTING"} continue
+        set layer_rule [$rule getLayerRule $layer]
+        if {$layer_rule eq "NULL"} continue
+        lappend rule_spacing $layer_rule [$layer_rule getSpacing]
+        $layer_rule setSpacing [$layer getSpacing]
+    }
 }
-puts "eco1: non-default rules taken off [dict size $clock_rules] clock nets"
+puts "eco1: spacing of [llength [$block getNonDefaultRules]] non-default rules set to the layers' own for routing"
+
+# The router also writes back every net that it reads, and gives a clock net's tapered pin segments
+# its rule. The clock nets' wires are therefore kept aside as unattached copies and put back after
+# routing wherever the router left their number of segments and vias as it was.
+set held [dict create]
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} continue
+    set copy [odb::dbWire_create $block]
+    $copy append [$net getWire]
+    dict set held [$net getName] [list $copy [[$net getWire] count]]
+}
+puts "eco1: wires of [dict size $held] clock nets kept aside"
 
 filler_placement $fill_cells
 global_connect
@@ -307,10 +324,25 @@ for {set round 1} {[check_antennas] > 0 && $round <= $antenna_rounds} {incr roun
     detailed_route -output_drc $out/eco1_drc.rpt -droute_end_iter $route_iterations -verbose 1
 }
 check_antennas -report_file $out/eco1_antenna.rpt
-dict for {name rule} $clock_rules {
-    [$block findNet $name] setNonDefaultRule $rule
+foreach {layer_rule spacing} $rule_spacing {
+    $layer_rule setSpacing $spacing
 }
-puts "eco1: non-default rules put back on [dict size $clock_rules] clock nets"
+puts "eco1: spacing of the non-default rules put back"
+
+set restored 0
+dict for {name held_wire} $held {
+    lassign $held_wire copy count
+    set net [$block findNet $name]
+    if {[[$net getWire] count] != $count} {
+        puts "eco1: $name was rerouted, and keeps the router's wire"
+        odb::dbWire_destroy $copy
+        continue
+    }
+    odb::dbWire_destroy [$net getWire]
+    $copy attach $net
+    incr restored
+}
+puts "eco1: $restored clock nets have their released wires back"
 foreach inst $locked { $inst setPlacementStatus PLACED }
 
 # ---------------------------------------------------------------------------

@@ -113,7 +113,7 @@ ECO1_VIEWS_ARGS := OUT=$(ECO1_OUT) SIGNOFF_OUT=build/signoff/$(ECO1) VIEW_POWER=
                   -o $(ECO1_OUT)/final.odb -o $(ECO1_OUT)/final.gds
 
 eco-views:
-	$(MAKE) --no-print-directory views $(ECO1_VIEWS_ARGS)
+	$(MAKE) --no-print-directory block-views $(ECO1_VIEWS_ARGS)
 
 eco-views-trial:
-	$(MAKE) --no-print-directory views-trial $(ECO1_VIEWS_ARGS)
+	$(MAKE) --no-print-directory block-views-trial $(ECO1_VIEWS_ARGS)
