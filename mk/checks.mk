@@ -8,6 +8,9 @@ OPENROAD       ?= openroad -no_init -exit
 PYTHON_EXE     ?= python3
 
 CHECKS         := build/checks
+
+# The scripts keep their work under the same folder
+export CHECK_WORK = $(CHECKS)
 CHECK_DB       ?= $(OUT)/final.odb
 CHECK_GDS      ?= $(OUT)/final.gds
 CHECK_FLOORPLAN ?= $(OUT)/floorplan.odb

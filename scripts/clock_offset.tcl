@@ -89,11 +89,12 @@ if {![info exists ::env(CHECK_CORNER)]} {
                 }
             }
             if {$routed} {
-                file mkdir build/checks
+                set work [expr {[info exists ::env(CHECK_WORK)] ? $::env(CHECK_WORK) : "build/checks"}]
+                file mkdir $work
                 define_process_corner -ext_model_index 0 X
                 extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-                write_spef build/checks/clock_offset_rcx.spef
-                set ::env(CHECK_RCX_SPEF) build/checks/clock_offset_rcx.spef
+                write_spef $work/clock_offset_rcx.spef
+                set ::env(CHECK_RCX_SPEF) $work/clock_offset_rcx.spef
             }
         }
 

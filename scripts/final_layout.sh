@@ -8,7 +8,7 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 name=final_layout
-out=build/checks
+out=${CHECK_WORK:-build/checks}
 
 result() {
   echo "CHECK $name $1 ${*:2}"

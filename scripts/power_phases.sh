@@ -8,7 +8,7 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 name=power_phases
-out=build/checks/power
+out=${CHECK_WORK:-build/checks}/power
 workload=tests/cases/workload
 
 result() {

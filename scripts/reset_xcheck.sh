@@ -8,7 +8,7 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 name=reset_xcheck
-out=build/checks/xcheck
+out=${CHECK_WORK:-build/checks}/xcheck
 least_lines=6
 least_reply_beats=3
 

@@ -10,7 +10,7 @@ cd "$(dirname "$0")/.."
 name=scan_shift
 chains=8
 balance_pct=10
-out=build/checks/scan
+out=${CHECK_WORK:-build/checks}/scan
 
 result() {
   echo "CHECK $name $1 ${*:2}"
