@@ -326,3 +326,36 @@ FIFO entries (+0.114 ns in the block). The
 block's own slack at the same ports differs by the errors of section 8. check_setup at the top lists as
 unconstrained only the ports that the block's constraints bound by set_max_delay alone or hold constant
 (scan_out in func; rst_n; scan_in in func; the stream ports in shift), as in the block.
+
+11. ECO 1
+=========
+
+ECO 1 (specification, section 9.1) changes the settling count of Release 1.2 without moving a pin, the
+outline, a released cell or the clock tree. ``make views`` writes its views from the ECO's final
+database into build/sarmiento_dpc_eco1/views/, beside Release 1.2's, by the same scripts, and runs the
+hand-off check on them; ``make views-trial`` runs the integration trial on both. The views that the
+chip's owner swaps are given in the next table, against Release 1.2's views of the same build.
+
+=================================  ============  ====================================================
+View                               Changes       Difference from Release 1.2
+=================================  ============  ====================================================
+sarmiento_dpc.lef                  no            Equal byte for byte
+final.gds                          yes           Ten cells and 25 nets in a 61 x 27 um region at
+                                                 about (1,485, 873) um; fill redrawn around the new
+                                                 wires
+final.v                            yes           Ten cells and ten nets added, nine released pins
+                                                 connected anew
+sarmiento_dpc_slow.spef, _fast     yes           Parasitics of the rerouted nets
+sarmiento_dpc_slow.lib, _fast,     yes           17, 12, 58 and 46 values, each by at most
+sarmiento_dpc_shift_slow.lib,                    0.06 ps, and the area by 0.25 um2
+sarmiento_dpc_shift_fast.lib
+sarmiento_dpc_func.sdc, _shift     no            Equal but for the title line, which names the
+                                                 database
+sarmiento_dpc_sram_current.txt     no            Equal but for the title line
+=================================  ============  ====================================================
+
+The chip's owner therefore swaps the GDS, the netlist, the SPEF and the Liberty views, and reruns
+timing; the LEF, the pins, the constraints and the SRAM current figures stay as they are, so the chip's
+floorplan, power grid and drop analysis need no change. The figures of sections 3 to 10 are those of
+Release 1.2's database (r13); the ECO's differ from them by less than 0.1 ps of slack and 0.001 mW of
+power, as the record of its release gives (runs/r15_release.rst).

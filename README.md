@@ -16,46 +16,54 @@ are in doc/.
 
 ## Status
 
-The block is **signed off**. Run r13 rebuilt it from a clean checkout of commit 2b2a10c with an empty
-build folder: `make signoff` ended SIGNOFF PASS (31 checks passed, none pending; not applicable:
-frozen, rebuilt and levels, which this configuration does not use), every own check passed, `make
-views` and its hand-off check passed 7 of 7 items, the integration trial passed, and `signoff run
-signoff/sarmiento_dpc.toml --release` ended SIGNOFF PASS. runs/signoff.csv holds the figures of r12,
-the clean build of the same flow without the denser fill, and r13 reproduced every one of them: its
-databases equal r12's byte for byte up to the final stage, so the flow repeats exactly at its pinned 8
-threads. Against Release 1.1 (r10, commit 119e7b5, also SIGNOFF PASS) the clock tree's trunks are
-repeated per group of far loads and its branches balanced on corrections measured on that tree, which
-took hold at fast from +0.016 to +0.076 ns and setup at slow from +0.077 to +0.114 ns for 2.5% more
-power, and the metal fill now meets the kit's density rules on Metal1 to Metal5 (a probe outside the
-sign-off configuration, runs/r13_release.rst). Partial-load power,
-the target that r05 missed, is met after an RTL change made after freeze for that reason
-(specification, section 9). The figures below come from r13 unless the source says otherwise;
-runs/index.rst lists every run and its record.
+Release 1.3 is **signed off**. It is Release 1.2 (commit 2b2a10c, run r13) with ECO 1, a functional
+change made as a production block takes one after hand-off: an open-belt line with statistics off now
+restarts the settling count, so that flags are not judged at once on statistics that stood still
+(specification, sections 3.7 and 9.1). The committed RTL, model, testbench and cases stay Release
+1.2's, and `make` still rebuilds Release 1.2's database. The change is held as patches in eco/, which
+make applies to a copy, and eco/eco1.tcl edits Release 1.2's final database: ten cells in free sites
+next to their loads, 25 nets routed, and every released cell, pin and clock-tree wire kept. A
+metal-only change was not possible, because the block has no spare cells.
 
-| Target | Specification | Measured | Source | State |
-|---|---|---|---|---|
-| Setup at slow, 5% OCV, 250 ps uncertainty | slack at least 0 at 8.333 ns | +0.114 ns (typical +1.578, fast +2.414) | r13 sign-off | met |
-| Hold at slow, typical and fast | slack at least 0 | +0.224, +0.136, +0.076 ns (both modes) | r13 sign-off | met |
-| Line period of the full-load phase | at most 2,112 cycles | 2,112 | bench, workload run | met |
-| Throughput | at least 100% | 100% | bench, workload run | met |
-| Latency beyond one line period | at most 48 cycles | 45 | bench, workload run | met |
-| Scan | 8 chains within 10% | 851 to 893 flops (4.7%), 244 lockup latches | own scan shift check, r13 | met |
-| Static IR drop | at most 3% per rail | 1.65% (19.8 mV) | r13 sign-off | met |
-| Idle power | at most 15% of full load | 9.6% | own power check, r13 | met |
-| Partial-load power | at most 65% of full load | 61.7% (56.4% with the SRAMs, estimate) | own power check, r13 | met |
-| Flops behind clock gates | at least 90% | 98.7% of 6,959 flops behind 250 gates | own gating check, r13 | met |
-| SRAM clock offset | 0.6 to 0.8 ns early at slow | 0.689 to 0.733 ns (fast 0.293 to 0.316 ns) | own clock check, r13 | met |
-| Utilization at the start, outline aspect | 52%, 1.5:1 | 52.0%, 1.4999 | floorplan check | met |
-| Outline | frozen at RTL freeze | 2,214.24 x 1,485.54 um (3,289,342 um2) | r13 sign-off goal die_area_um2, own layout check | met |
-| Layers | Metal1 to TopMetal1 | nothing on TopMetal2 | r13 sign-off and own GDS check | met |
-| DRC and LVS | clean | 0 markers, LVS passes | r13 sign-off | met |
-| Antenna | no violation | none | r13 sign-off | met |
-| Clock-pin slew and port skew | 150 ps at typical, 0.5 ns | 72 ps, 0.250 ns | r13 sign-off | met |
-| Slew and capacitance | Liberty limits | no pin over its limit (r08 had one slew pin over, 0.626 against 0.595 ns at slow, which the ECO stage now repairs) | r13 sign-off | met |
-| Four-state reset simulation | no unknown control output | none in the RTL and netlist runs | own check, r13 | met |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | r13 sign-off | met |
-| Coverage | 90% of lines and branches | 100% and 99.8% | r13 sign-off | met |
-| Size | 42,000 cells at most | 21,138 synthesized cells at FIFO_DEPTH 96, 33,502 placed | r13 sign-off | met |
+Run r15 rebuilt both from a clean checkout of commit 5a3423c with an empty build folder: `make
+signoff` ended SIGNOFF PASS for Release 1.2's configuration (signoff/sarmiento_dpc.toml) and for the
+ECO's (signoff/sarmiento_dpc_eco1.toml), and every own check passed on both databases; `make views`
+and its hand-off check, `make views-trial`, and `signoff run signoff/sarmiento_dpc_eco1.toml
+--release` passed (runs/r15_release.rst). The ECO's own goals, set before its first run, hold: 10
+cells added (at most 10), none removed, resized or moved, 25 nets rerouted (at most 40). Partial-load
+power, the target that r05 missed, is met after an RTL change made after freeze for that reason
+(specification, section 9). The figures below come from r15; runs/index.rst lists every run and its
+record.
+
+The next table gives Release 1.3's figures (the ECO's database, run r15) with Release 1.2's (r13)
+where they differ at the precision shown.
+
+| Target | Specification | Release 1.3 (r15) | Release 1.2 (r13) | Source | State |
+|---|---|---|---|---|---|
+| Setup at slow, 5% OCV, 250 ps uncertainty | slack at least 0 at 8.333 ns | +0.114 ns (typical +1.578, fast +2.414) | equal (+0.11415 against +0.11412 ns) | sign-off | met |
+| Hold at slow, typical and fast | slack at least 0 | +0.224, +0.136, +0.076 ns (both modes) | equal | sign-off | met |
+| Line period of the full-load phase | at most 2,112 cycles | 2,112 | equal | bench, workload run | met |
+| Throughput | at least 100% | 100% | equal | bench, workload run | met |
+| Latency beyond one line period | at most 48 cycles | 45 | equal | bench, workload run | met |
+| Scan | 8 chains within 10% | 851 to 893 flops (4.7%), 244 lockup latches | equal | own scan shift check | met |
+| Static IR drop | at most 3% per rail | 1.65% (19.8 mV) | equal | sign-off | met |
+| Idle power | at most 15% of full load | 9.6% | equal | own power check | met |
+| Partial-load power | at most 65% of full load | 61.7% (56.4% with the SRAMs, estimate) | equal | own power check | met |
+| Flops behind clock gates | at least 90% | 98.7% of 6,959 flops behind 250 gates | equal | own gating check | met |
+| SRAM clock offset | 0.6 to 0.8 ns early at slow | 0.689 to 0.733 ns (fast 0.293 to 0.316 ns) | equal | own clock check | met |
+| Utilization at the start, outline aspect | 52%, 1.5:1 | 52.0%, 1.4999 | equal | floorplan check | met |
+| Outline | frozen at RTL freeze | 2,214.24 x 1,485.54 um (3,289,342 um2) | equal | sign-off goal die_area_um2, own layout check | met |
+| Layers | Metal1 to TopMetal1 | nothing on TopMetal2 | equal | sign-off and own GDS check | met |
+| DRC and LVS | clean | 0 markers, LVS passes | equal | sign-off | met |
+| Antenna | no violation | none | equal | sign-off | met |
+| Clock-pin slew and port skew | 150 ps at typical, 0.5 ns | 72 ps, 0.250 ns | equal | sign-off | met |
+| Slew and capacitance | Liberty limits | no pin over its limit | equal | sign-off | met |
+| Four-state reset simulation | no unknown control output | none in the RTL and netlist runs | equal | own check | met |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | equal | sign-off | met |
+| Coverage | 90% of lines and branches | 100% and 99.8% | equal | sign-off | met |
+| Size | 42,000 cells at most | 21,371 synthesized cells at FIFO_DEPTH 96, 33,512 placed | 21,138 and 33,502 | sign-off | met |
+| Power at full load | figure only | 51.04 mW (clock 16.11 mW) | equal | sign-off | recorded |
+| ECO goals (own, set before the first ECO run) | 10 cells added at most, none removed, resized or moved, 40 nets rerouted at most | 10, 0, 0, 0, 25 | not applicable | sign-off goals | met |
 
 ## Exit criteria
 
@@ -63,18 +71,33 @@ The specification's four exit criteria and the evidence for each are given in th
 
 | Exit criterion | Evidence | State |
 |---|---|---|
-| 1. Idle, partial-load and full-load power from the testbench's three workload phases, marked as estimates where they rest on the SRAM models | Own power_phases check on the r13 routed netlist: full load 41.54 mW of standard-cell power (50.90 mW with the SRAMs, estimate), partial load 61.7% and idle 9.6% of it. Standard-cell figures come from a zero-delay simulation of the workload; figures with the SRAMs are estimates from the macro's Liberty | met |
-| 2. Measured latency and the CRC drop path pass in the testbench | Latency beyond one line period 45 cycles against 48 in the workload run (sign-off goal bench_latency_beyond_line_cycles, r13); packets with a bad CRC are dropped and counted in the config run, which passes with the other eleven runs in r13's bench check | met |
-| 3. Outline, edges and layers unchanged from RTL freeze | Own floorplan and layout check on r13 (outline, pin edges, layers, macro places); the sign-off goal die_area_um2 at 3,289,342 um2; nothing on TopMetal2 (own GDS check and sign-off's layer check) | met |
-| 4. GDS, LEF, netlist, Liberty at slow and fast and a per-macro SRAM current for IR delivered | `make views` on r13 wrote them with SPEF and self-contained SDC, and its hand-off check passed (7 of 7 items); `make views-trial` linked the views in a fresh session with a small top netlist and timed every port (integration notes, sections 9 and 10) | met |
+| 1. Idle, partial-load and full-load power from the testbench's three workload phases, marked as estimates where they rest on the SRAM models | Own power_phases check on the routed netlists of r15, Release 1.2's and the ECO's alike: full load 41.54 mW of standard-cell power (50.90 mW with the SRAMs, estimate), partial load 61.7% and idle 9.6% of it. Standard-cell figures come from a zero-delay simulation of the workload; figures with the SRAMs are estimates from the macro's Liberty | met |
+| 2. Measured latency and the CRC drop path pass in the testbench | Latency beyond one line period 45 cycles against 48 in the workload run (sign-off goal bench_latency_beyond_line_cycles, r15, both configurations); packets with a bad CRC are dropped and counted in the config run, which passes with the other eleven runs in r15's bench checks | met |
+| 3. Outline, edges and layers unchanged from RTL freeze | Own floorplan and layout check on both of r15's databases (outline, pin edges, layers, macro places); the sign-off goal die_area_um2 at 3,289,342 um2; nothing on TopMetal2 (own GDS check and sign-off's layer check) | met |
+| 4. GDS, LEF, netlist, Liberty at slow and fast and a per-macro SRAM current for IR delivered | `make views` on r15 wrote them, for Release 1.2's database and for the ECO's, with SPEF and self-contained SDC, and its hand-off check passed (7 of 7 items); `make views-trial` linked the views in a fresh session with a small top netlist and timed every port (integration notes, sections 9 and 10) | met |
+
+## Release 1.3
+
+Release 1.3 is commit 5a3423c, built by run r15 (runs/r15_release.rst) from a clean checkout with an
+empty build folder. `make signoff` rebuilt Release 1.2's database, applied the patches of eco/ to a
+copy, resynthesised it to find the changed registers (the eight bits of the settling count), ran
+eco/eco1.tcl on Release 1.2's final database, ran the sign-off command on both configurations side by
+side, and ran the own checks on both databases; both configurations ended SIGNOFF PASS and every own
+check passed. `make views` wrote the twelve views of each database and its hand-off check passed 7 of 7
+items on each, `make views-trial` passed on both, and `signoff run signoff/sarmiento_dpc_eco1.toml
+--release` ended SIGNOFF PASS. The chip's owner swaps the GDS, netlist, SPEF and Liberty views; the LEF,
+pins, constraints and SRAM currents do not change (integration notes, section 11). runs/r14_eco1.rst
+records how the ECO was developed, failing runs included, and runs/eco1_region.png shows its region in
+Release 1.2's layout and in the ECO's. Later commits change documents and run records only.
 
 ## Release 1.2
 
 Release 1.2 is commit 2b2a10c, built by run r13 (runs/r13_release.rst) from a clean checkout with an
 empty build folder: `make signoff` took 57.6 minutes and ended SIGNOFF PASS, every own check passed,
 `make views` and its hand-off check (4.6 minutes) passed 7 of 7 items, `make views-trial` passed, and
-`signoff run signoff/sarmiento_dpc.toml --release` ended SIGNOFF PASS. Its figures are those of the
-status table above. Later commits change documents and run records only.
+`signoff run signoff/sarmiento_dpc.toml --release` ended SIGNOFF PASS. It stays the base of Release 1.3
+and stays buildable: the committed RTL and flow are its own, and `make signoff` rebuilds its database,
+which r15 did again with the same figures, before the ECO.
 
 Release 1.1 was commit 119e7b5, built by run r10 (runs/r10_release.rst), with the same verdicts and
 the figures of runs/r10_release.rst: setup +0.077 ns, hold +0.016 ns at fast, port skew 0.392 ns,
@@ -93,15 +116,16 @@ ECO stage now repairs by sizing its driver up (r09).
 | constraints/ | SDC for the modes func and shift |
 | flow/ | Tcl flow library and the block's setup, floorplan, clock and ECO files |
 | scripts/ | Bench runner, floorplan check, hand-off check and the project's own sign-off scripts |
-| signoff/ | Sign-off configuration, locked limits and the pending list |
+| eco/ | ECO 1: patches of the RTL, model and cases, the comparison that finds the changed registers, the edit of the released database and its picture |
+| signoff/ | Sign-off configurations of Release 1.2 and of the ECO, locked limits and the pending list |
 | runs/ | Run table, run records, layout pictures and report excerpts |
 | doc/ | Specification, interface, review table and integration notes |
 
 ## Tools
 
 The project needs the `signoff` command (sign-off checks and the locked limits), OpenROAD, Yosys
-with read_slang, Verilator, Icarus Verilog, KLayout with its Python module, Python 3.11 and GNU make,
-with the IHP SG13G2 kit in `$PDK_ROOT` and OpenROAD-flow-scripts' platform files in `$FLOW_HOME`.
+with read_slang, Verilator, Icarus Verilog, KLayout with its Python module, Python 3.11 GNU make and
+GNU patch, with the IHP SG13G2 kit in `$PDK_ROOT` and OpenROAD-flow-scripts' platform files in `$FLOW_HOME`.
 Only a SIGNOFF PASS from `signoff` counts as signed off.
 
 ## Commands
@@ -112,19 +136,36 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs the model self-test and the case-file check, `make bench`, `signoff run
 signoff/sarmiento_dpc.toml --only lock,design,bench,mutants,coverage`, the flow through global
-placement with its checks, `signoff run --early` on the placed database and the floorplan check.
-`make signoff` rebuilds the block from a clean checkout to GDS, runs the whole sign-off command and
-the project's own checks, and takes about an hour at 8 threads. `make views`, after `make signoff`, writes the
-hand-off views of the final database (LEF with antenna areas, Liberty at slow and fast in both modes,
-SPEF at slow and fast, netlist, self-contained SDC, SRAM currents and GDS; integration notes, section 1)
-and ends with the project's hand-off check. `make views-trial` reads the views into a fresh OpenROAD
-session with a small top netlist and times the block's ports. `make bench` runs the twelve testbench
+placement with its checks, `signoff run --early` on the placed database and the floorplan check, and
+the same for the ECO's patched copy (`make eco-ci`: its model self-test and case check, its bench with
+the internal checks, and `signoff run signoff/sarmiento_dpc_eco1.toml --only
+lock,design,bench,mutants,coverage`). `make signoff` rebuilds Release 1.2's database from a clean
+checkout to GDS, applies ECO 1 to it, runs the whole sign-off command on both configurations side by
+side and the project's own checks on both databases, and fails when either fails; it takes about 90
+minutes at 8 threads. `make views`, after `make signoff`, writes the hand-off views of both final
+databases (LEF with antenna areas, Liberty at slow and fast in both modes, SPEF at slow and fast,
+netlist, self-contained SDC, SRAM currents and GDS; integration notes, sections 1 and 11) and ends each
+with the project's hand-off check. `make views-trial` reads each set of views into a fresh OpenROAD
+session with a small top netlist and times the block's ports. `make eco1` runs the ECO stage alone on
+an existing Release 1.2 database. `make bench` runs the twelve testbench
 runs alone, with the internal checks of tb/tb_internal_checks.sv, which the sign-off bench leaves out
 because they reach inside the design.
 
 ## Known weaknesses
 
 These were found by the runs, the checks or by reading, and are not closed.
+
+- ECO 1 restarts the settling count only on an open-belt line with statistics off. A time with
+  statistics off that holds only dark, object or misframed lines leaves the count, and the next
+  open-belt line with statistics on is judged at once (design review, R24). The change follows its
+  specification there; restarting on any line would need the shadow bit of CONTROL.statistics.
+- The ECO's router holds the tapered pin segments of the released clock wires to the clock rules'
+  doubled spacing when it reads them back, so the ECO stage sets the rules' spacing to the layers' own
+  while it routes. The 25 rerouted nets keep the kit's spacing from clock wires, not the doubled one.
+  The clock nets' wires are kept aside and put back, guarded by their count of segments and vias only.
+- The settling count's cases make the defects run about 646,000 cycles long, and its 4.5 MB of case
+  files are written at build time from the patched generator rather than kept; the defects run's SETTLE
+  write went from 6 to 3 so that it judges from the same line as before (design review, R21).
 
 - The flow's slew repair keeps 20% inside the limits on its own estimate, and in r08 one SRAM input
   still ended over its limit at sign-off; the ECO stage sizes such a driver up after routing (r09,
@@ -139,7 +180,7 @@ These were found by the runs, the checks or by reading, and are not closed.
   block), and the partial-load ratio rose from 60.9% to 61.7% of the 65% limit.
 - A pixel next to a strong defect (a dead pixel) is flagged at the first judged line, because its
   statistics were gathered against the defect before the defect was flagged. It clears by hysteresis
-  only after several open-belt lines. The settling count also counts open-belt lines with statistics off.
+  only after several open-belt lines.
 - Two placements that had been reported to give different chain orders could not be reproduced
   (runs/r06_repeat.rst); r07, r08 and r10 gave identical databases through routing, as did r12 and r13.
 - Six mutants survive the default draw and five a second draw, where the score is one under its bar.
