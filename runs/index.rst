@@ -9,9 +9,11 @@ Runs
 Each run below has a record in this folder. Slack figures are at the slow corner (1.08 V, 125 C) with 5%
 derates and 250 ps of setup uncertainty, and hold at the worst corner. Area is the core area and the
 standard-cell area. runs/signoff.csv holds the figures that ``signoff run --record`` wrote for r12, which
-r13 reproduced, and runs/excerpts/ the worst paths (scripts/worst_paths.py). layout_placed.png and
+r13 reproduced, and under sarmiento_dpc_eco1 those of r14, and runs/excerpts/ the worst paths (scripts/worst_paths.py). layout_placed.png and
 layout_routed.png are the placed and routed design of r13 (its placement is r10's), both written by
-scripts/layout_picture.py.
+scripts/layout_picture.py. eco1_region.png shows ECO 1's region in r15, Release 1.2's layout on the
+left and the ECO's on the right with the new cells outlined, written by eco/eco1_picture.py. r14 and
+r15 give the ECO's figures; Release 1.2's are those of r13.
 
 =====  =====================  ===================  =========  ========  ==========  ========  =====  ===========================
 Run    RTL / flow commit      Stage reached        WNS (ns)   TNS (ns)  Hold (ns)   Overflow  DRC    Area (mm2, core / cells)
@@ -71,6 +73,15 @@ r13    17a3996 / 2b2a10c      GDS, make signoff    +0.114     0         +0.076  
                               checkout, views,
                               release run: SIGNOFF
                               PASS (denser fill)
+r14    eco/ on 17a3996 /      ECO 1 on r13's       +0.114     0         +0.076      0         0      3.210 / 0.785
+       15699f7                final database:                           (fast)
+                              SIGNOFF PASS of
+                              sarmiento_dpc_eco1
+r15    eco/ on 17a3996 /      make signoff from a  +0.114     0         +0.076      0         0      3.210 / 0.785
+       5a3423c                clean checkout, both                      (fast)
+                              configurations,
+                              views, release run
+                              (Release 1.3)
 =====  =====================  ===================  =========  ========  ==========  ========  =====  ===========================
 
 The first routing attempt of r02 is described in its record: its ECO stage failed and its first sign-off

@@ -113,5 +113,64 @@ s1        rtl, structure, equiv and crossings could not read the netlist: a cell
 s2        28 passed; power and ir could not find the workload run, whose name now carries the case folder of
           the copy (the workload is given by its plusargs since); goals failed on nets_rerouted 592 (at most
           40) with the rules taken off; record had no rows
-s3        see below
+s3        SIGNOFF PASS, 31 passed (``--record``: 20 figures written to runs/signoff.csv under sarmiento_dpc_eco1)
 ========  ===================================================================================================
+
+s3 ended::
+
+    PASS  frozen       6 of 6 items passed, 192 s
+    PASS  goals        10 of 10 items passed, 0 s
+    PASS  faults       2 of 2 items passed, 11 s
+    SIGNOFF PASS sarmiento_dpc_eco1: 31 passed; not applicable: rebuilt, levels, record
+
+with ``cells_added=10 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=25``. equiv proved
+the edited layout against the resynthesised patched RTL (6 of 6 items), rtl against the patched RTL,
+and both faults failed the bench as they must: the bank assertion planted in the copy, and Release
+1.2's settling count put back into it. The own checks on the ECO's database all passed, with the
+figures of r13 to the digit shown (runs/r13_release.rst), the reset simulation running the patched RTL.
+The figures against Release 1.2's database (r13) are given in the next table.
+
+==========================================  ====================  ====================
+Figure                                      r13 (Release 1.2)     r14 (ECO 1)
+==========================================  ====================  ====================
+Cells added, removed, resized, moved        not applicable        10, 0, 0, 0
+Nets rerouted                               not applicable        25: the edit's 20 and
+                                                                  neighbours that the
+                                                                  router moved
+Setup slack, slow, typical, fast            +0.114145, +1.577674, +0.114118, +1.577676,
+                                            +2.413985 ns          +2.413959 ns
+Hold, slow, typical, fast                   +0.223944, +0.13574,  equal,
+                                            +0.075869 ns          +0.075878 ns at fast
+Port skew                                   0.24966 ns            0.24963 ns
+Clock-pin slew at typical                   72.3 ps               72.3 ps
+Power, clock power                          51.0404, 16.1115 mW   51.0406, 16.1116 mW
+IR drop                                     1.65% (19.8 mV)       1.65% (19.8 mV)
+DRC markers, LVS                            0, pass               0, pass
+Synthesised cells, placed cells             21,138, 33,502        21,371, 33,512
+Cell area, utilization                      784,652 um2, 57.18%   784,743 um2, 57.19%
+Wire length, vias                           2.4677 m, 268,398     2.4680 m, 268,443
+==========================================  ====================  ====================
+
+The worst paths are those of r13 (runs/excerpts/r13_worst_paths.txt): the edit's paths, from the
+settling count and statistics_enable to the count's D pins and its clock gate's enable, are short and
+none is near the worst. The ECO stage takes 3.7 minutes, of which detailed routing is most; the
+sign-off run of the ECO's configuration took 26 minutes, 25 of them in DRC.
+
+Views
+=====
+
+``make eco-views`` wrote the twelve views of the ECO's database, and its hand-off check passed 7 of
+7 items; ``make eco-views-trial`` passed. Against Release 1.2's views of the same build, the LEF is
+equal byte for byte, the SDC and SRAM current views differ in their title line only, and the four
+Liberty views differ in 17, 12, 58 and 46 values by at most 0.06 ps and in the area by 0.25 um2
+(integration notes, section 11). The first views run stopped because the own checks' scripts kept
+their work under build/checks whatever the database, so the ECO's power check had put its activity
+where Release 1.2's SRAM current view reads it; they now keep it under the checks folder of their
+database.
+
+Not checked
+===========
+
+The ECO region was not simulated at gate level with delays; gatesim ran both netlists with the bench's
+runs without delays. The restored clock wires are guarded by their count of segments and vias, not by
+a shape comparison; sign-off's routing, DRC and LVS checks passed on the result.
