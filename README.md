@@ -141,8 +141,8 @@ the same for the ECO's patched copy (`make eco-ci`: its model self-test and case
 the internal checks, and `signoff run signoff/sarmiento_dpc_eco1.toml --only
 lock,design,bench,mutants,coverage`). `make signoff` rebuilds Release 1.2's database from a clean
 checkout to GDS, applies ECO 1 to it, runs the whole sign-off command on both configurations side by
-side and the project's own checks on both databases, and fails when either fails; it takes about 90
-minutes at 8 threads. `make views`, after `make signoff`, writes the hand-off views of both final
+side and the project's own checks on both databases, and fails when either fails; it took 72
+minutes at 8 threads in r15. `make views`, after `make signoff`, writes the hand-off views of both final
 databases (LEF with antenna areas, Liberty at slow and fast in both modes, SPEF at slow and fast,
 netlist, self-contained SDC, SRAM currents and GDS; integration notes, sections 1 and 11) and ends each
 with the project's hand-off check. `make views-trial` reads each set of views into a fresh OpenROAD
