@@ -35,7 +35,7 @@ if {$found ne [lsort $expected]} {
 }
 
 # ---------------------------------------------------------------------------
-# Helpers
+# Procedures
 # ---------------------------------------------------------------------------
 
 proc find_inst {name} {

@@ -14,7 +14,7 @@ records under sarmiento_dpc_eco1.
 Cases first
 ===========
 
-The cases of the change were written from the specification's new text by a second author, first as
+The cases of the change were written from the specification's new text, first as
 two runs of their own, and run on Release 1.2's RTL and on the patched RTL. Release 1.2's RTL failed
 both, and the defects run, whose expected flags the change moves::
 
