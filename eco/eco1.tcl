@@ -35,7 +35,7 @@ if {$found ne [lsort $expected]} {
 }
 
 # ---------------------------------------------------------------------------
-# Procedures
+# Helpers
 # ---------------------------------------------------------------------------
 
 proc find_inst {name} {
