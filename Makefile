@@ -5,7 +5,8 @@
 SHELL        := /bin/bash
 .SHELLFLAGS  := -eu -o pipefail -c
 
-BLOCK        := sarmiento_dpc
+TOP          := sarmiento_dpc
+BLOCK        := $(TOP)
 BLOCK_DIR    := flow/$(BLOCK)
 OUT          := build/$(BLOCK)
 RTL          ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -209,7 +210,7 @@ $(OUT)/final.odb: $(OUT)/final.hash
 final: $(OUT)/final.odb
 
 $(OUT)/final.gds: $(OUT)/final.odb flow/stream.py
-	$(call TIMED,gds) $(PYTHON) flow/stream.py $(BLOCK) $(OUT)/final.def $@ > $(OUT)/gds.log 2>&1 \
+	$(call TIMED,gds) $(PYTHON) flow/stream.py $(TOP) $(OUT)/final.def $@ > $(OUT)/gds.log 2>&1 \
 	    || { tail -20 $(OUT)/gds.log; exit 1; }
 	@tail -1 $(OUT)/gds.log
 
@@ -227,9 +228,10 @@ VIEWS        := $(OUT)/views
 VIEWS_WORK   := $(OUT)/views_work
 VIEW_MODES   := func shift
 VIEW_CORNERS := slow fast
-VIEW_LIBS    := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(BLOCK)_$(corner).lib $(VIEWS)/$(BLOCK)_shift_$(corner).lib)
+VIEW_LIBS    := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib $(VIEWS)/$(TOP)_shift_$(corner).lib)
 VIEW_POWER   := build/checks/power
 SIGNOFF_OUT  := build/signoff/$(BLOCK)
+VIEWS_SETUP  := $(BLOCK_DIR)/setup.tcl
 
 # The stamps are kept, so that a second make views reruns nothing that is up to date
 .SECONDARY: $(foreach mode,$(VIEW_MODES),$(VIEWS_WORK)/sdc_$(mode).done $(VIEWS_WORK)/sdc_check_$(mode).done)
@@ -243,20 +245,20 @@ $(VIEWS_WORK)/sdc_%.done: $(VIEWS_WORK)/rc.done constraints/$(BLOCK)_%.sdc flow/
 	FLOW_MODE=$* $(call openroad_stage,views_sdc_$*,flow/views_sdc.tcl)
 	@touch $@
 
-$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(BLOCK)_shift_$(corner).lib): $(VIEWS)/$(BLOCK)_shift_%.lib: \
+$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_shift_$(corner).lib): $(VIEWS)/$(TOP)_shift_%.lib: \
         $(VIEWS_WORK)/sdc_shift.done flow/views.tcl
 	FLOW_CORNER=$* FLOW_MODE=shift $(call openroad_stage,views_shift_$*,flow/views.tcl)
 
-$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(BLOCK)_$(corner).lib): $(VIEWS)/$(BLOCK)_%.lib: \
+$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib): $(VIEWS)/$(TOP)_%.lib: \
         $(VIEWS_WORK)/sdc_func.done flow/views.tcl
 	FLOW_CORNER=$* FLOW_MODE=func $(call openroad_stage,views_func_$*,flow/views.tcl)
 
 # The abstract LEF gets each pin's metal, diffusion and gate area, which OpenROAD leaves out
 PLATFORM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 
-$(VIEWS)/$(BLOCK).lef: $(VIEWS)/$(BLOCK)_slow.lib $(OUT)/final.def flow/lef_antenna.py
+$(VIEWS)/$(TOP).lef: $(VIEWS)/$(TOP)_slow.lib $(OUT)/final.def flow/lef_antenna.py
 	$(PYTHON) flow/lef_antenna.py $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef \
-	    $(OUT)/final.def $(VIEWS_WORK)/$(BLOCK)_abstract.lef $@
+	    $(OUT)/final.def $(VIEWS_WORK)/$(TOP)_abstract.lef $@
 
 $(VIEWS)/final.v: $(OUT)/final.v
 	cp $< $@
@@ -271,16 +273,16 @@ $(VIEWS_WORK)/sdc_check_%.done: $(VIEWS_WORK)/sdc_%.done $(VIEWS)/final.v flow/v
 
 # SRAM currents: the sign-off IR analysis's figure and the own power check's sweep, which both need
 # their runs on this database; scripts/sram_current.py says which to run when they are missing
-$(VIEWS)/$(BLOCK)_sram_current.txt: $(OUT)/final.odb $(VIEWS_WORK)/rc.done scripts/sram_power.tcl scripts/sram_current.py \
+$(VIEWS)/$(TOP)_sram_current.txt: $(OUT)/final.odb $(VIEWS_WORK)/rc.done scripts/sram_power.tcl scripts/sram_current.py \
                                     $(wildcard $(VIEW_POWER)/saif/sweep.saif $(VIEW_POWER)/saif/full.saif $(SIGNOFF_OUT)/report.json)
-	SRAM_DB=$(OUT)/final.odb SRAM_SAIF_DIR=$(VIEW_POWER)/saif SRAM_SPEF=$(VIEWS_WORK)/$(BLOCK)_typical.spef \
+	SRAM_DB=$(OUT)/final.odb SRAM_SAIF_DIR=$(VIEW_POWER)/saif SRAM_SPEF=$(VIEWS_WORK)/$(TOP)_typical.spef \
 	    SRAM_OUT=$(VIEWS_WORK)/sram_power.tsv $(OPENROAD) scripts/sram_power.tcl > $(OUT)/views_sram.log 2>&1 \
 	    || { tail -20 $(OUT)/views_sram.log; exit 1; }
 	$(PYTHON) scripts/sram_current.py $(OUT)/final.odb $(SIGNOFF_OUT) $(VIEW_POWER) $(VIEWS_WORK)/sram_power.tsv $@
 
-block-views: $(VIEW_LIBS) $(VIEWS)/$(BLOCK).lef $(VIEWS)/final.v $(VIEWS)/final.gds $(VIEWS)/$(BLOCK)_sram_current.txt \
+block-views: $(VIEW_LIBS) $(VIEWS)/$(TOP).lef $(VIEWS)/final.v $(VIEWS)/final.gds $(VIEWS)/$(TOP)_sram_current.txt \
        $(foreach mode,$(VIEW_MODES),$(VIEWS_WORK)/sdc_check_$(mode).done) scripts/check_views.py
-	$(PYTHON) scripts/check_views.py $(VIEWS) $(OUTLINE) $(BLOCK_DIR)/setup.tcl | tee $(OUT)/views_check.log
+	$(PYTHON) scripts/check_views.py $(VIEWS) $(OUTLINE) $(VIEWS_SETUP) | tee $(OUT)/views_check.log
 	ls $(VIEWS)
 
 # Integration trial: the views read into a fresh session with a small top, each port timed through
@@ -289,10 +291,10 @@ block-views: $(VIEW_LIBS) $(VIEWS)/$(BLOCK).lef $(VIEWS)/final.v $(VIEWS)/final.
 block-views-trial: block-views scripts/views_trial.sh scripts/views_trial.tcl scripts/views_compare.py
 	scripts/views_trial.sh $(OUT)/views_trial | tee $(OUT)/views_trial.log
 
-# Both databases: Release 1.2's and the ECO's (eco-views, eco-views-trial in mk/eco.mk)
-views: block-views eco-views
+# Release 1.2's database, the ECO's (mk/eco.mk) and the 144 MHz grade's (mk/grade.mk)
+views: block-views eco-views grade-views
 
-views-trial: block-views-trial eco-views-trial
+views-trial: block-views-trial eco-views-trial grade-views-trial
 
 $(OUT)/final_clock_%.rpt: $(OUT)/final.odb flow/clock_report.tcl flow/clock_tools.tcl
 	$(call CLOCK_REPORT,$<,$(OUT)/final.spef,$*,$@)
@@ -329,23 +331,32 @@ ci-place: check-modes check-floorplan report early
 # Continuous integration and sign-off
 # ---------------------------------------------------------------------------
 
-ci: model-check bench mutants ci-place eco-ci
+ci: model-check bench mutants ci-place eco-ci grade-ci
 
 -include mk/bench.mk
 -include mk/checks.mk
 -include mk/eco.mk
+-include mk/grade.mk
 
-# From a clean build folder to Release 1.2's GDS and the ECO's, then the sign-off command on both
-# configurations side by side, and the project's own checks on both databases
+# From a clean build folder, Release 1.2's and the ECO's GDS beside the 144 MHz grade's (8 and 7
+# threads), then the sign-off command on the three configurations side by side, and the project's
+# own checks on the three databases
 signoff:
-	rm -rf $(OUT) $(ECO1_OUT)
-	$(MAKE) gds clock-reports picture eco-gds eco-picture
+	rm -rf $(OUT) $(ECO1_OUT) $(GRADE_OUT)
+	mkdir -p build
 	status=0; \
+	$(MAKE) gds clock-reports picture eco-gds eco-picture > build/make_release.log 2>&1 & release=$$!; \
+	$(MAKE) grade-picture > build/make_grade.log 2>&1 & grade=$$!; \
+	wait $$release || { status=1; tail -30 build/make_release.log; }; \
+	wait $$grade || { status=1; tail -30 build/make_grade.log; }; \
+	[ $$status = 0 ] || exit 1; \
 	signoff run $(CONFIG) > build/signoff_$(BLOCK).log 2>&1 & block=$$!; \
 	signoff run $(ECO1_CONFIG) > build/signoff_$(ECO1).log 2>&1 & eco=$$!; \
-	wait $$block || status=1; wait $$eco || status=1; \
-	cat build/signoff_$(BLOCK).log build/signoff_$(ECO1).log; \
-	$(MAKE) own-checks || status=1; $(MAKE) eco-own-checks || status=1; exit $$status
+	signoff run $(GRADE_CONFIG) > build/signoff_$(GRADE).log 2>&1 & grade=$$!; \
+	wait $$block || status=1; wait $$eco || status=1; wait $$grade || status=1; \
+	cat build/signoff_$(BLOCK).log build/signoff_$(ECO1).log build/signoff_$(GRADE).log; \
+	$(MAKE) own-checks || status=1; $(MAKE) eco-own-checks || status=1; $(MAKE) grade-own-checks || status=1; \
+	exit $$status
 
 clean-flow:
 	rm -rf $(OUT)

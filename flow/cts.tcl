@@ -316,6 +316,11 @@ unset_case_analysis [get_ports {test_mode scan_en}]
 estimate_parasitics -placement
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin -max_wire_length $max_wire_um
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+if {$buffer_chain_limit > 0} {
+    puts "cts: [remove_buffer_chains rebuffer $buffer_chain_limit] buffers in chains removed"
+    repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin -max_wire_length $max_wire_um
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering -verbose
+}
 repair_timing -hold -hold_margin $hold_margin -verbose
 detailed_placement
 check_placement -verbose

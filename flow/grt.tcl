@@ -31,6 +31,11 @@ report_worst_slack -min -digits 3
 
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin -max_wire_length $max_wire_um
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
+if {$buffer_chain_limit > 0} {
+    puts "grt: [remove_buffer_chains rebuffer $buffer_chain_limit] buffers in chains removed"
+    repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin -max_wire_length $max_wire_um
+    repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100 -skip_buffering
+}
 repair_timing -hold -hold_margin $route_hold_margin
 
 # Setup repair upsizes loads and hold repair adds delay cells behind drivers, so slew and

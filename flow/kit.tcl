@@ -59,6 +59,37 @@ proc bounded {name} {
     return [llength $ends]
 }
 
+# Buffers named PREFIX* that repair_timing strung in series, chains of at least LIMIT, are removed
+# and their nets joined again. Returns how many were removed.
+proc remove_buffer_chains {prefix limit} {
+    set block [ord::get_db_block]
+    set names {}
+    foreach inst [$block getInsts] {
+        if {![string match $prefix* [$inst getName]]} continue
+        set input [lindex [lmap term [$inst getITerms] { expr {[$term isInputSignal] ? [$term getNet] : [continue]} }] 0]
+        set driver [lindex [lmap term [$input getITerms] { expr {[$term isOutputSignal] ? [$term getInst] : [continue]} }] 0]
+        if {$driver ne "" && [string match $prefix* [$driver getName]]} continue
+
+        set chain [list [$inst getName]]
+        set current $inst
+        while {1} {
+            set output [lindex [lmap term [$current getITerms] { expr {[$term isOutputSignal] ? [$term getNet] : [continue]} }] 0]
+            set next ""
+            foreach term [$output getITerms] {
+                if {[$term isInputSignal] && [string match $prefix* [[$term getInst] getName]]} { set next [$term getInst] }
+            }
+            if {$next eq ""} break
+            lappend chain [$next getName]
+            set current $next
+        }
+        if {[llength $chain] >= $limit} { lappend names {*}$chain }
+    }
+
+    # remove_buffers with no instance would strip every buffer, the clock tree too
+    if {[llength $names]} { remove_buffers {*}$names }
+    return [llength $names]
+}
+
 proc check_constrained {} {
     set clean 1
     foreach finding [sta::check_timing_cmd 1 1 1 1 1 1 1] {

@@ -16,6 +16,12 @@ CHECK_GDS      ?= $(OUT)/final.gds
 CHECK_FLOORPLAN ?= $(OUT)/floorplan.odb
 CHECK_CHAINS   ?= $(OUT)/scan_chains.txt
 CHECK_SPEF_DIR ?= build/signoff/$(BLOCK)/parasitics
+
+# The level's constraints, clock period for the power run and SRAM clock offset window at slow
+export CHECK_SDC_FUNC   ?= constraints/$(BLOCK)_func.sdc
+export CHECK_SDC_SHIFT  ?= constraints/$(BLOCK)_shift.sdc
+export CHECK_PERIOD_PS  ?= 8333
+export CHECK_SRAM_EARLY ?= 0.6 0.8
 CHECK_NETLIST  := $(CHECKS)/final.v
 CHECK_TARGETS  := check-reset check-power check-gating check-clock check-topmetal check-scan check-layout
 
@@ -74,7 +80,7 @@ check-layout:
 	$(call own_check,final_layout,scripts/final_layout.sh $(CHECK_FLOORPLAN) $(CHECK_DB))
 
 # ---------------------------------------------------------------------------
-# All checks, one after another, with a summary and the rows for signoff/pending
+# All checks, one after another, with a summary and the rows for tb/pending
 # ---------------------------------------------------------------------------
 
 own-checks:
@@ -85,5 +91,5 @@ own-checks:
 	@awk '$$3 == "FAIL" { name = $$2; $$1 = $$2 = $$3 = ""; sub(/^ +/, ""); printf "%-20s %s\n", name, $$0 }' \
 	    $(CHECKS)/*.result > $(CHECKS)/pending_rows.txt
 	@if [ -s $(CHECKS)/pending_rows.txt ]; then \
-	    echo "$$(wc -l < $(CHECKS)/pending_rows.txt) failed; rows for signoff/pending in $(CHECKS)/pending_rows.txt"; exit 1; fi
+	    echo "$$(wc -l < $(CHECKS)/pending_rows.txt) failed; rows for tb/pending in $(CHECKS)/pending_rows.txt"; exit 1; fi
 	@echo "all own checks pass"
