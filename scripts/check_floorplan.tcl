@@ -2,7 +2,7 @@
 # check_floorplan.tcl  Placed design against floorplan and scan targets
 # ---------------------------------------------------------------------------
 
-source flow/sarmiento_dpc/setup.tcl
+source $::env(FLOW_BLOCK)/setup.tcl
 source flow/kit.tcl
 
 set failures 0

@@ -2,12 +2,12 @@
 # clock_offset.tcl  SRAM clock offset, insertion delay and clock slew
 # ---------------------------------------------------------------------------
 
-set sram_early      {0.6 0.8}
+set sram_early      $::env(CHECK_SRAM_EARLY)
 set tree_fanout     64     ;# more sinks on one clock net than this means no tree was built
 set platform        $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_views      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 set sram            RM_IHPSG13_1P_512x64_c2_bm_bist
-set mode_sdc        [dict create func constraints/sarmiento_dpc_func.sdc shift constraints/sarmiento_dpc_shift.sdc]
+set mode_sdc        [dict create func $::env(CHECK_SDC_FUNC) shift $::env(CHECK_SDC_SHIFT)]
 
 # Cell view, SRAM view and the parasitics file name of each corner
 set corners [dict create \

@@ -8,7 +8,7 @@ import sys
 import klayout.db as db
 import klayout.lay as lay
 
-out = "build/sarmiento_dpc"
+out = os.environ["FLOW_OUT"]
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
 layer_properties = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.tech", "klayout", "tech", "sg13g2.lyp")
 width, height = 900, 600

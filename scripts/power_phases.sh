@@ -20,6 +20,7 @@ result() {
 (( $# >= 2 && $# <= 3 )) || result FAIL "cannot run: usage power_phases.sh DATABASE NETLIST [SPEF]"
 database=$1
 netlist=$2
+[[ -n ${CHECK_PERIOD_PS:-} && -n ${CHECK_SDC_FUNC:-} ]] || result FAIL "cannot run: CHECK_PERIOD_PS and CHECK_SDC_FUNC must be set"
 spef=${3:-}
 sram_models=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 for file in "$database" "$netlist" "$workload.stim" "$workload.meta" "$sram_models/RM_IHPSG13_1P_512x64_c2_bm_bist.v" \
@@ -42,7 +43,7 @@ verilator --cc --exe --build --trace-saif --trace-underscore --timescale 1ns/1ps
   "$out/models/cells.v" "$out/models/clock_gates.v" "$netlist" tests/power/power_harness.sv tests/power/power_main.cpp \
   > "$out/build.log" 2>&1 || result FAIL "cannot run: Verilator build failed, see $out/build.log"
 
-"$out/obj/power_sim" +verilator+seed+1 +case="$workload" +saif_dir="$out/saif" > "$out/workload.log" 2>&1 \
+"$out/obj/power_sim" +verilator+seed+1 +case="$workload" +saif_dir="$out/saif" +period_ps="$CHECK_PERIOD_PS" > "$out/workload.log" 2>&1 \
   || result FAIL "cannot run: workload run failed, see $out/workload.log"
 grep '^POWER' "$out/workload.log"
 for window in sweep full partial idle; do

@@ -30,7 +30,7 @@ if {[catch {
     read_liberty $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib
     read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${sram}_typ_1p20V_25C.lib
     set ::clock_tree_built 1
-    read_sdc constraints/sarmiento_dpc_func.sdc
+    read_sdc $::env(CHECK_SDC_FUNC)
 
     # Parasitics from sign-off, else extracted here from the routing, else estimated from placement
     set routed 0

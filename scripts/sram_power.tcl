@@ -19,7 +19,7 @@ read_db $::env(SRAM_DB)
 read_liberty $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${sram}_typ_1p20V_25C.lib
 set ::clock_tree_built 1
-read_sdc constraints/sarmiento_dpc_func.sdc
+read_sdc $::env(CHECK_SDC_FUNC)
 read_spef $::env(SRAM_SPEF)
 
 set macros [lsort [lmap inst [get_cells -hierarchical *] {

@@ -24,8 +24,12 @@ int main(int argc, char** argv) {
     if (argument[0]) folder = std::string(argument).substr(std::string("+saif_dir=").size());
 
     // 8.333 ns in picoseconds, the high phase rounded down
-    const uint64_t high = 4166;
-    const uint64_t low = 4167;
+    // Period in ps from +period_ps=, 8333 unless given; the high phase is rounded down
+    uint64_t period = 8333;
+    const char* period_argument = context->commandArgsPlusMatch("period_ps=");
+    if (period_argument[0]) period = std::stoull(std::string(period_argument).substr(std::string("+period_ps=").size()));
+    const uint64_t high = period / 2;
+    const uint64_t low = period - high;
 
     std::unique_ptr<VerilatedSaifC> saif;
     unsigned open_window = 0;
