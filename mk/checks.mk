@@ -17,11 +17,13 @@ CHECK_FLOORPLAN ?= $(OUT)/floorplan.odb
 CHECK_CHAINS   ?= $(OUT)/scan_chains.txt
 CHECK_SPEF_DIR ?= build/signoff/$(BLOCK)/parasitics
 
-# The level's constraints, clock period for the power run and SRAM clock offset window at slow
+# The level's constraints, clock period for the power run and SRAM clock offset windows at slow
+# and, where the level has one, at fast
 export CHECK_SDC_FUNC   ?= constraints/$(BLOCK)_func.sdc
 export CHECK_SDC_SHIFT  ?= constraints/$(BLOCK)_shift.sdc
 export CHECK_PERIOD_PS  ?= 8333
 export CHECK_SRAM_EARLY ?= 0.6 0.8
+export CHECK_SRAM_EARLY_FAST ?=
 CHECK_NETLIST  := $(CHECKS)/final.v
 CHECK_TARGETS  := check-reset check-power check-gating check-clock check-topmetal check-scan check-layout
 

@@ -2,7 +2,7 @@
 # grade.mk  The 144 MHz grade, a second level in the same outline
 # ---------------------------------------------------------------------------
 
-.PHONY: grade-tree grade-model-check grade-bench grade-mutants grade-synth grade-place grade-ci \
+.PHONY: grade-tree grade-model-check grade-bench grade-lockstep grade-mutants grade-synth grade-place grade-ci \
         grade-gds grade-picture grade-own-checks grade-views grade-views-trial grade-lef-compare
 
 GRADE          := $(TOP)_144
@@ -14,17 +14,19 @@ GRADE_PATCHES  := eco/eco1_rtl.patch eco/eco1_model.patch eco/eco1_cases.patch g
 GRADE_SOURCES  := $(sort $(wildcard rtl/*.v model/*.py tb/*.sv tests/cases/*)) design.json
 GRADE_RTL      := $(addprefix $(GRADE_TREE)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 
+# The grade's block files source the released ones, so every stage depends on both
+GRADE_SETTINGS := flow/kit.tcl $(sort $(wildcard flow/$(TOP)/*.tcl flow/$(GRADE)/*.tcl))
+
+# SRAM clock offset windows at slow and fast (sarmiento-dpc specification, section 10.2)
+GRADE_SRAM_EARLY      := 0.8 1.0
+GRADE_SRAM_EARLY_FAST := 0.34 0.43
+
 # The grade's stages are the block's rules, run on its own folder, settings, constraints and RTL,
 # inside the released outline
 GRADE_MAKE     := $(MAKE) --no-print-directory BLOCK=$(GRADE) RTL="$(GRADE_RTL)" OUTLINE=flow/$(TOP)/outline.tcl \
                   CHECKS=$(GRADE_CHECKS) CHECK_PERIOD_PS=6944 CHECK_SRAM_EARLY="$(GRADE_SRAM_EARLY)" \
+                  CHECK_SRAM_EARLY_FAST="$(GRADE_SRAM_EARLY_FAST)" \
                   VIEWS_SETUP=flow/$(TOP)/setup.tcl SETTINGS="$(GRADE_SETTINGS)"
-
-# The grade's block files source the released ones, so every stage depends on both
-GRADE_SETTINGS := flow/kit.tcl $(sort $(wildcard flow/$(TOP)/*.tcl flow/$(GRADE)/*.tcl))
-
-# SRAM clock offset window at slow (sarmiento-dpc specification, section 10)
-GRADE_SRAM_EARLY := 0.8 1.0
 
 # ---------------------------------------------------------------------------
 # Patched copy: Release 1.3's function, ECO 1 and the speed changes
@@ -56,6 +58,10 @@ grade-bench: $(GRADE_OUT)/design.json
 	    $(GRADE_OUT)/design.json $(GRADE_TREE)/tb/tb_internal_checks.sv > $(GRADE_BENCH)/design.json
 	scripts/run_bench.sh -d $(GRADE_BENCH)/design.json -o $(GRADE_BENCH) -p +cases=$(GRADE_TREE)/tests/cases
 
+# The grade's RTL against Release 1.3's, edge by edge, on every case with three ready patterns
+grade-lockstep: $(GRADE_OUT)/design.json $(ECO1_OUT)/design.json
+	scripts/lockstep.sh $(GRADE_TREE) $(ECO1_TREE) build/lockstep_144
+
 grade-mutants: $(GRADE_OUT)/design.json
 	signoff run $(GRADE_CONFIG) --only lock,design,bench,mutants,coverage -j $(BENCH_JOBS) --out build/mutants_144
 
@@ -70,7 +76,7 @@ grade-synth: $(GRADE_OUT)/design.json
 grade-place: $(GRADE_OUT)/design.json
 	$(GRADE_MAKE) ci-place
 
-grade-ci: grade-model-check grade-bench grade-mutants grade-place
+grade-ci: grade-model-check grade-bench grade-lockstep grade-mutants grade-place
 
 grade-gds: $(GRADE_OUT)/design.json
 	$(GRADE_MAKE) gds clock-reports

@@ -3,6 +3,8 @@
 # ---------------------------------------------------------------------------
 
 set sram_early      $::env(CHECK_SRAM_EARLY)
+# The fast window, where the level's specification gives one; Release 1.2's gives none
+set sram_early_fast $::env(CHECK_SRAM_EARLY_FAST)
 set tree_fanout     64     ;# more sinks on one clock net than this means no tree was built
 set platform        $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_views      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
@@ -130,6 +132,11 @@ if {![info exists ::env(CHECK_CORNER)]} {
             if {$corner eq "slow" && ($low < [lindex $sram_early 0] || $high > [lindex $sram_early 1])} {
                 lappend problems [format "SRAM clock %.3f to %.3f ns early at slow, planned %.1f to %.1f" \
                     $low $high {*}$sram_early]
+            }
+            if {$corner eq "fast" && [llength $sram_early_fast] \
+                && ($low < [lindex $sram_early_fast 0] || $high > [lindex $sram_early_fast 1])} {
+                lappend problems [format "SRAM clock %.3f to %.3f ns early at fast, planned %.2f to %.2f" \
+                    $low $high {*}$sram_early_fast]
             }
         }
         set figure "SRAM clock early by [join $summary {, }]"

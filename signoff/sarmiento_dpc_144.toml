@@ -182,6 +182,14 @@ name  = "release_settling_count"
 build = "patch -R -s -p1 -d build/sarmiento_dpc_144/tree < eco/eco1_rtl.patch"
 fails = "bench"
 
+# A reply word in the skid register counted as a held line word truncates a line one sample early,
+# which the bench does not reach; the lockstep comparison with Release 1.3 must fail.
+[[fault]]
+name    = "skid_reply_counted"
+build   = "sed -i 's/skid_valid & ~skid_user\\[2\\]}/skid_valid}/' build/sarmiento_dpc_144/tree/rtl/dpc_egress.v"
+command = "make grade-lockstep"
+says    = "CHECK lockstep FAIL"
+
 # ---------------------------------------------------------------------------
 # Coverage
 # ---------------------------------------------------------------------------
