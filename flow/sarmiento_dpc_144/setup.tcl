@@ -24,3 +24,12 @@ set abc_period_ps   6944
 set sram_clock_offset_ns 0.90
 
 set buffer_chain_limit   4
+
+# Branch corrections of the grade's own tree, measured on run r16's third build (cts.log's
+# balanced means against final_clock_slow.rpt), which was balanced with Release 1.3's corrections
+# and came out 0.259 ns apart, u_gate_upd early and u_gate_b late
+set clock_branch_correction_ns {u_gate_a -0.058 u_gate_b 0.010 u_gate_upd -0.002 free 0.017}
+
+# The third build reached 0.80 to 0.88 ns of SRAM lead on its estimate with taps up to 300 um
+# away, short of the 0.90 ns aimed at for two macros; further taps give the tree more choice
+set sram_tap_um          450
