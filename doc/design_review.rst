@@ -143,3 +143,80 @@ R24    A time with statistics off that holds only      low       None: the count
                                                                  statistics_enable
 =====  ==============================================  ========  ==========================================  ===================================
 
+5. The 144 MHz grade
+====================
+
+The 144 MHz grade (specification, section 10) was reviewed against the requirements, its limits and
+constraints and the sections it cites, by working cases through the speed patch on Release 1.3's RTL.
+The bench's twelve runs pass on the patched RTL at 6.944 ns, and the workload measures 45 cycles beyond
+the line period, as for Release 1.3, so no change adds a cycle. Release 1.3's RTL and the grade's were
+run side by side from the twelve case stimuli with m_axis_tready from the case, random and in stalls of
+up to 319 cycles (72 runs), comparing the ports, the coefficient write-back and the statistics registers
+at every edge. Write-back words, residuals, module averages and flag levels were equal throughout,
+across resets, framing errors, lines with statistics clear, first rows and row ends, and the port kept
+the AXI4-Stream rules with no lost or repeated beat. The terms of section 10.2 agree with the kit's
+Liberty within 0.006 ns, and the stream budgets of section 10.3 hold. On the grade's build with all
+three changes the clock tree stage reached +0.04 ns of setup and +0.10 ns of hold slack on placement
+parasitics (u_stats.residual read -1.068 ns at placement, before timing repair). There m_axis_tready
+reaches only m_axis_tvalid, skid_valid, reply_done and two clock gate enables, with +0.036 ns at the
+output register's gate, whose clock leads the registers' mean by 1.04 ns. The eight scan chains hold 874
+to 890 flops, the 91 new flops included. Power was not simulated. With the same activity neither power
+ratio can rise from 120 to 144 MHz, because leakage does not scale with the clock, and the new flops
+switch only under load. Routing, sign-off extraction, the reset and scan simulations and the mutants
+were not run. The lockstep comparison that the project keeps for R25 (make grade-lockstep) later showed
+R29. The findings are listed in the next table.
+
+=====  ==============================================  ========  ==========================================  ===================================
+Case   Failing case                                    Severity  Fix                                         Covered by
+=====  ==============================================  ========  ==========================================  ===================================
+R25    A reply word in the skid register counts as a   medium    held_count counts the skid word only when   make grade-lockstep, 36 runs equal
+       held line word. The first beat of a reply                 it holds a line sample (skid_valid and not  to Release 1.3 at every edge; with
+       waits in the output register and its second in            its reply bit), as specification 10.4 now   the earlier count 6 of 36 differ,
+       the skid register while the line being output             says                                        and the grade's sign-off
+       fills the FIFO. When output position 95                                                               configuration plants it as the
+       arrives with 94 samples in the FIFO, Release                                                          fault skid_reply_counted. The
+       1.3 writes it and closes the line at position                                                         locked bench has no such case
+       96, but the grade counts 95 held and closes it
+       at position 95, one sample short. A line can
+       likewise be lost whole one sample early. In
+       the side-by-side runs 19 of 72 differ at the
+       port in this way
+R26    The window of section 10.2 does not meet A_DIN  medium    The delay cells of section 7, at most one   Hold at slow, typical and fast at
+       hold without delay cells. Its lower edge (0.80            for each SRAM input pin, stay in the        every SRAM pin in the grade's
+       ns at slow) is 0.01 ns above the A_DIN bound              grade's plan (specification 10.2)           sign-off run, and the clock_offset
+       of 0.79 ns for a register at the macro's mean,                                                        check
+       while the tree stage repairs hold with a
+       margin of 0.12 ns (section 7.3) and driving
+       registers lie ahead of the mean
+       (u_coef_bank0's A_DIN drivers at 0.540 ns
+       against a mean of 0.680 ns in Release 1.3's
+       routed layout). The grade's tree stage, with
+       offsets of 0.797 to 0.876 ns, put a
+       sg13g2_dlygate4sd3_1 on 395 SRAM input pins
+R27    The fast window of section 10.2 (0.34 to 0.43   low       The clock check compares the fast offsets   clock_offset check of the grade
+       ns), which section 10.6 sets as an aim of the             with the fast window where the level has
+       tree, is not checked. The project's clock                 one (the grade's; Release 1.2's
+       check compares only the slow offsets with the             specification gives none)
+       grade's window (0.8 to 1.0 ns) and prints the
+       fast ones, so a tree whose fast lead falls
+       below the A_DIN bound of 0.33 ns passes it
+R28    Section 10 changes nothing in the integration   low       Section 12 of the integration notes gives   Documents only
+       notes, which give clk at 8.333 ns, budgets                the grade's clock, port budgets, mean
+       counted from the 120 MHz tree's mean arrival              clock arrivals and what the chip's owner
+       and port budgets that leave the chip 3.3 ns on            swaps
+       the input stream and 4.2 ns on the output
+       stream. The grade leaves it 2.75 and 3.5 ns,
+       so a front end whose data arrive 3.0 ns after
+       the clock meets the notes and misses the grade
+       by 0.25 ns
+R29    The residual terms of change 2, first           medium    The terms are registered in dpc_correct,    make grade-lockstep, which compares
+       registered in dpc_stats, miss the edges at                whose clock domain is that of corrected     the statistics registers at every
+       which corrected and xa_data change while the              and xa_data, and dpc_stats reads them       edge
+       statistics clock is gated, so the first                   (specification 10.4)
+       residual after the gate opens can use stale
+       terms. In random_2 the residual register read
+       0x800 where Release 1.3's read 0x000 and then
+       0x8E4 (edges 25,460 and 25,461 of the lockstep
+       run); the write-back was equal there, and the
+       bench passed
+=====  ==============================================  ========  ==========================================  ===================================

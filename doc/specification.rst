@@ -631,3 +631,269 @@ eco1_statistics_buffer     sg13g2_buf_2     Copy of statistics_enable for the ei
 The testbench is unchanged. The cases of the change (settle_restart and settle_saturate) are joined
 to the defects run, because the sign-off bench allows twelve runs. The defects run writes SETTLE 3 in
 place of 6, so that after the restart it judges from the same line as before (design review, R21).
+
+10. The 144 MHz grade
+=====================
+
+sarmiento_dpc_144 is a speed grade of the block. It hardens Release 1.3's function (Release 1.2 with
+ECO 1) at 144 MHz, the rate of 32 front-end converters at 4.5 MS/s, in the frozen outline of section 9
+with the same pins, so that a chip floorplanned for the 120 MHz macro takes it by swapping views. The
+grade's RTL is built by make in a copy from the committed RTL, ECO 1's patch and then the grade's speed
+patch in grade/, and Release 1.2 and Release 1.3 keep rebuilding byte for byte.
+
+10.1 What changes and what stays
+--------------------------------
+
+The grade is compared with Release 1.3 in the next table. Every target that the table does not name
+holds unchanged.
+
+==================================  ===============================  ====================================
+Item                                Release 1.3                      144 MHz grade
+==================================  ===============================  ====================================
+Level and sign-off configuration    sarmiento_dpc_eco1               sarmiento_dpc_144
+Clock in mode func                  8.333 ns (120 MHz)               6.944 ns (144 MHz)
+s_axis_* input delay                3.3 ns                           2.75 ns (section 10.3)
+m_axis_* input and output delay     4.2 ns                           3.5 ns (section 10.3)
+SRAM clock offset                   window of section 7              window of section 10.2
+Output stage                        output register                  skid register added (section 10.4)
+RTL                                 committed RTL and ECO 1's        the same, then the speed patch
+                                    patch
+Flow settings                       flow/sarmiento_dpc               flow/sarmiento_dpc_144, which sources
+                                                                     them and overrides what the period
+                                                                     changes
+Mode shift and scan ports           25 MHz, scan_* 40% of the        unchanged
+                                    period each way
+Uncertainty, OCV and corners        50 and 250 ps, 5%, setup at      unchanged
+                                    slow, hold at slow, typical
+                                    and fast
+Outline, pins and layers            section 9, Metal1 to TopMetal1   unchanged
+Size and static IR drop             42,000 cells at most, 3% per     unchanged
+                                    rail
+Scan chains and clock gating        8 chains within 10%, 90% of      unchanged
+                                    flops behind a gate
+Line period, throughput, latency    sections 2 and 5.1, at 100%      unchanged in cycles
+                                    throughput
+Idle and partial-load power         at most 15% and 65% of full      unchanged, at the grade's own clock
+                                    load                             (section 10.8)
+DRC, LVS, antenna, hand-off views   clean, SRAM current view         unchanged
+                                    included
+==================================  ===============================  ====================================
+
+10.2 SRAM read path and clock offset
+------------------------------------
+
+At 6.944 ns the SRAM read takes nearly the whole period, so it closes only with the SRAM clock ahead of
+the registers that capture it. The offset o below is the mean clock arrival at a macro's driving and
+capturing registers less the arrival at its A_CLK, as the project's clock check measures it. Each
+check is taken between one register and one macro pin. The terms come from the kit's Liberty views of
+RM_IHPSG13_1P_512x64_c2_bm_bist (slow at 1.08 V and 125 C, fast at 1.32 V and -55 C) and of
+sg13g2_sdfrbpq_1 (slow, and fast at -40 C). They are read at the slews and loads of Release 1.3's
+routed layout: A_CLK slew 0.05 ns at slow and 0.02 ns at fast, data slew 0.07 and 0.03 ns at the
+fastest SRAM input pins (the fastest edges have the largest hold), 0.01 pF on a register output and
+0.043 pF on the longest A_DOUT net. Cell delays carry the 5% derate. The clock paths below the last
+buffer that a macro shares with its registers lose 5% at each end, about 0.05 ns at slow and 0.02 ns at
+fast, which is the last term of each sum in the next table.
+
+=========================  ======  ===============================================  =============
+Check                      Corner  Terms (ns)                                       Offset (ns)
+=========================  ======  ===============================================  =============
+Read data setup at the     slow    1.05 x 6.527 + 0.352 + 0.25 - 6.944 + 0.05       at least 0.56
+capture register
+A_DIN hold                 slow    1.006 + 0.05 - 0.95 x 0.332 + 0.05               at least 0.79
+A_ADDR hold                slow    0.827 + 0.05 - 0.95 x 0.332 + 0.05               at least 0.61
+A_MEN, A_WEN, A_REN hold   slow    0.393 + 0.05 - 0.95 x 0.332 + 0.05               at least 0.18
+A_DIN hold                 fast    0.392 + 0.05 - 0.95 x 0.139 + 0.02               at least 0.33
+A_ADDR hold                fast    0.328 + 0.05 - 0.95 x 0.139 + 0.02               at least 0.27
+A_MEN setup                slow    6.944 - 0.25 - 0.580 - 1.05 x 0.433 - 0.05       at most 5.61
+Read data hold at the      fast    0.95 x 2.327 + 0.095 - 0.05 - 0.02               at most 2.24
+capture register
+=========================  ======  ===============================================  =============
+
+In the read setup, 6.527 ns is the rising clock-to-output of A_DOUT at 0.043 pF and 0.352 ns the
+capture register's setup at 0.13 ns of data slew. In the holds, the first term is the SRAM pin's hold
+and 0.332 and 0.139 ns are the register's clock-to-output at slow and fast. In the input setup, 0.580 ns
+is A_MEN's setup at 0.2 ns of data slew and 0.433 ns the register's clock-to-output at 0.03 pF. In the
+read data hold, 2.327 ns is the falling clock-to-output of A_DOUT at fast and 0.005 pF, and the capture
+register's hold is -0.095 ns. The 0.05 and 0.25 ns terms are the hold and setup uncertainties.
+
+At 8.333 ns the same read needs no offset (-0.83 ns), so the window of section 7 came from the input
+holds alone. At 6.944 ns the read sets a lower bound that only the offset can meet, while an input hold
+can also be met by one delay cell on the pin (section 7). A lead built of the tree's buffers is about
+0.43 times as long at fast as at slow (Release 1.3's offsets in section 10.6), and the fast A_DIN bound
+corresponds to about 0.77 ns at slow. The grade's window starts at 0.8 ns at slow. At that lead the read
+keeps 0.24 ns for the spread of the capture registers around their mean. A_DIN hold at a register that
+clocks ahead of the macro's mean, with the tree stage's hold margin of section 7.3, is still short at
+the lower edge, so the delay cells of section 7, one for each SRAM input pin at most, stay in the
+grade's plan. The window keeps the 0.2 ns width that Release 1.3's tree met. Its upper
+edge is set by the tree, which must tap each SRAM clock further up its branch for a larger lead, and not
+by timing, whose upper bounds lie several nanoseconds higher. The windows are given in the next table.
+
+======  =====================  ======================
+Corner  Release 1.3            144 MHz grade
+======  =====================  ======================
+slow    0.6 to 0.8 ns          0.8 to 1.0 ns
+fast    none, measured only    0.34 to 0.43 ns
+======  =====================  ======================
+
+The fast window follows from the slow one by the ratio of the tree's delays and lies within the fast
+bounds of the previous table. A pin whose hold at fast is not met by the offset gets its delay cell. The
+project's clock check judges the grade's offsets against both windows.
+
+10.3 Stream budgets
+-------------------
+
+The stream ports keep their shares of the period. A port path has the period less the external delay
+and the setup uncertainty for the logic inside the block, as the next table gives for both clocks.
+
+=====================  ========  =======================  =======================
+Port                   Share     At 8.333 ns              At 6.944 ns
+=====================  ========  =======================  =======================
+s_axis_* input         39.6%     3.3 ns, 4.783 ns left    2.75 ns, 3.944 ns left
+m_axis_* output        50.4%     4.2 ns, 3.883 ns left    3.5 ns, 3.194 ns left
+m_axis_tready input    50.4%     4.2 ns, 3.883 ns left    3.5 ns, 3.194 ns left
+=====================  ========  =======================  =======================
+
+The input stream loses 0.839 ns and the output stream 0.689 ns. Of these paths only m_axis_tready
+fanned out into the FIFO in Release 1.3 (section 10.4).
+
+10.4 Speed changes and the output stage
+---------------------------------------
+
+A speed change is an RTL change that the shorter period calls for. Each is made only for a reason
+from a timing report, keeps Release 1.3's function, and is listed in the next table with the report
+that called for it and the cycles that it adds to the latency of section 5.1.
+
+===  ==============================  ================================================  ======
+No.  Change                          Report that called for it                         Cycles
+                                                                                       added
+===  ==============================  ================================================  ======
+1    Skid register in the output     m_axis_tready cone: 1,386 endpoints at -0.538 ns  0
+     stage (dpc_egress)              when Release 1.3's routed database is timed at
+                                     6.944 ns with the grade's constraints (flow
+                                     extraction, slow)
+2    Residual terms without y(s+1)   u_correct.product to u_stats.residual: 11         0
+     registered a cycle early        endpoints at -0.349 ns placed (base144) and 9 at
+     (dpc_correct, read by           -0.331 ns after its clock tree
+     dpc_stats)
+3    Module average taken a cycle    u_stats.average_next to level_on_next and         0
+     early, flag levels formed as    level_off: 10 endpoints at -0.736 ns placed, in
+     two partial products and their  the grade's second build with changes 1 and 2
+     sum (dpc_stats)
+===  ==============================  ================================================  ======
+
+Change 2 keeps the residual of section 3.6. Two registers of the corrector hold 2 y(s) - y(s-1) and
+y(s) - y(s-1), loaded from the values that corrected and xa_data take at the same edge, so that the
+residual stage has one subtraction after the product's saturation in place of a three-operand sum. They
+stand in the corrector's clock domain, because the statistics unit's clock is gated and would miss the
+edges at which corrected and xa_data change while it is closed. Change 3 keeps the
+levels of section 3.7. The row's module average is selected at E+4 in place of E+5, and each level
+product (average times FLAG_ON or FLAG_OFF) is registered as two partial products of four factor bits
+and summed in the next cycle, so that FLAG_ON's product still reaches its register at E+7 and
+FLAG_OFF's at E+8.
+
+In Release 1.3 the m_axis_tready cone used all but 0.114 ns of what its budget left at 8.333 ns, and
+the budget shrinks at 6.944 ns as section 10.3 gives. The grade puts a skid register of one beat
+(data, user bits and last) beside the output register. The FIFO, the reply buffer and the head
+selection take a word whenever the skid register is empty. A word taken in a cycle in which the port
+stalls waits in the skid register, and the output register takes it first when the port moves again.
+The stream keeps one beat per cycle. The registers that m_axis_tready reaches are given in the next
+table.
+
+============  ======================================================================
+Design        Registers reached by m_axis_tready
+============  ======================================================================
+Release 1.3   Output register, FIFO read pointer, reply buffer pointers, array_index
+              and, through the tail register's select, the data inputs of the FIFO
+              entries (1,728 pins)
+Grade         Output register (22 flops), skid register (21 flops), skid_valid and
+              the reply-done flag, through their load enables
+============  ======================================================================
+
+The FIFO keeps its FIFO_DEPTH entries, and the truncation rule of the interface specification
+(section 8) is unchanged. A word in the skid register counts as held for that rule, and the FIFO's full
+and closing-beat decisions see the entries plus the skid word. Between the repair output and the port
+the grade therefore holds as many words before a line is truncated as Release 1.3, and the port sees
+exactly the truncation that Release 1.3 gives. A reply word in the skid register does not count, because
+in Release 1.3 it would have waited in the reply buffer. A reply waits while a line word is in the skid register,
+as it waits while one is in the FIFO or the output register (section 5.5). With m_axis_tready high the
+skid register stays empty and the head selection loads the output register at the same edge as in
+Release 1.3.
+
+10.5 Stage budgets and placement
+--------------------------------
+
+A register-to-register stage has the period less the setup uncertainty and the capture register's
+setup (0.33 to 0.46 ns at slow, by data slew) for clock-to-output and logic: 6.24 to 6.36 ns at
+6.944 ns, against 7.63 to 7.75 ns at 8.333 ns. The three multiplies keep their two stages, the
+20 x 16 corrector multiply being the longest, and the repair window keeps its pair differences and its
+minimum select on separate edges (section 5.1).
+
+Placement at 6.944 ns of Release 1.3's function, from the grade's first synthesis (build base144,
+without the skid register), gave the worst slacks of the next table with ideal clocks at slow on
+placement parasitics, after the flow's repair. These are the figures that the grade starts from. They
+come before the clock tree and hold neither skew nor SRAM clock offset. The last three rows were
+read on the same database with the same settings.
+
+===================================================  ===========
+Path class                                           Worst slack
+===================================================  ===========
+SRAM read, before the clock offset                   -0.396 ns
+SRAM inputs                                          +5.257 ns
+Into the multipliers                                 +0.863 ns
+Out of the multipliers                               +0.390 ns
+Output FIFO                                          +0.086 ns
+m_axis_tready, the same path as the output FIFO's    +0.086 ns
+Band A to band B crossing                            +5.231 ns
+Repair window, pair differences and minimum select   +0.414 ns
+Corrected sample into the residual (u_correct to     -0.349 ns
+u_stats)
+Module averages and flag levels (inside u_stats)     -0.043 ns
+===================================================  ===========
+
+The placement held 28,002 standard cells in 679,021 um2. Below zero were the 448 read data endpoints
+(seven macros of 64 bits), which the clock offset of section 10.2 closes, 11 bits of the residual and
+5 bits of the module sums and flag levels. Changes 2 and 3 of section 10.4 close the last two classes.
+
+10.6 Clock tree
+---------------
+
+The grade's tree is built as in section 7.1, with three aims:
+
+* the SRAM clocks lead their registers by the grade's window of section 10.2 at slow and at fast;
+* the insertion delay spreads less than Release 1.3's, because at 6.944 ns the setup side of the skew
+  budget is bounded by the placement slacks of section 10.5 and no longer by those of section 7.2,
+  while the hold side does not depend on the period;
+* the branch corrections of section 7.1 are measured on a routed build of the grade's own tree before
+  the branches are balanced, since corrections do not carry over from another tree.
+
+Release 1.3's figures and the grade's are given in the next table.
+
+===============================  ===================  ==========================================
+Figure                           Release 1.3 (r15)    144 MHz grade
+===============================  ===================  ==========================================
+Insertion delay at slow          2.36 to 3.36 ns      to be measured on the grade's routed build
+Worst skew on a data path, slow  0.775 ns             to be measured on the grade's routed build
+SRAM clock offset, slow          0.689 to 0.733 ns    to be measured on the grade's routed build
+SRAM clock offset, fast          0.293 to 0.316 ns    to be measured on the grade's routed build
+Branch corrections               from r11's trial     to be measured on the grade's routed build
+===============================  ===================  ==========================================
+
+10.7 Latency
+------------
+
+Latency is counted in cycles. The limit of section 5.1 and its 3 cycles of margin hold for the grade
+unchanged, and the bench's workload run measures the grade's figure again. The cycles that each speed
+change adds are listed in the table of section 10.4, and their sum must stay within that margin. A
+stage added in band A before the write-back also changes W of section 5.2. W + L must then still not be
+a multiple of 4, so that a read and a write-back never meet in one bank, and the last write-back must
+still land before the parking reads of section 5.3.
+
+10.8 Power
+----------
+
+Idle and partial-load power are limited as ratios to full-load power at one clock. The switching of each
+phase, the clock tree's included, scales with the clock while leakage does not, and ratios measured at
+120 MHz do not carry over. The grade's ratios are judged at 144 MHz, from the bench's three workload
+phases run with a 6.944 ns clock on the grade's routed netlist. The full-load phase at that clock also
+gives the sign-off power, the window for static IR drop and the per-macro SRAM current of the hand-off.
+Figures that rest on the SRAM models are marked as estimates.
