@@ -62,18 +62,24 @@ verilator --binary --timing --timescale 1ns/1ps --top-module tb_lockstep -o lock
   || result FAIL "cannot run: Verilator build failed, see $out/build.log"
 
 # ---------------------------------------------------------------------------
-# Runs: every case with its own ready, random ready low half the time, and long stalls
+# Runs: every stimulus with its own ready, random ready low half the time, and long stalls
 # ---------------------------------------------------------------------------
 
+# The cases' stimuli, and one whose flag factors have their low bits set
+mkdir -p "$out/stimuli"
+cp "$grade"/tests/cases/*.stim "$out/stimuli/"
+python3 tests/lockstep/flag_levels.py "$grade" "$out/stimuli/flag_levels.stim" > "$out/flag_levels.log" 2>&1 \
+  || result FAIL "cannot run: tests/lockstep/flag_levels.py failed, see $out/flag_levels.log"
+
 runs=()
-for stimulus in "$grade"/tests/cases/*.stim; do
+for stimulus in "$out"/stimuli/*.stim; do
   case=$(basename "$stimulus" .stim)
   runs+=("$case case 0 1" "$case random 50 2" "$case stalls 20 3")
 done
 
 for run in "${runs[@]}"; do
   read -r case mode percent seed <<< "$run"
-  echo "$out/obj/lockstep +stim=$grade/tests/cases/$case.stim +ready=$mode +percent=$percent +seed=$seed > $out/logs/${case}_$mode.log 2>&1"
+  echo "$out/obj/lockstep +stim=$out/stimuli/$case.stim +ready=$mode +percent=$percent +seed=$seed > $out/logs/${case}_$mode.log 2>&1"
 done > "$out/commands.txt"
 xargs -P 4 -d '\n' -n 1 bash -c < "$out/commands.txt" || true
 
