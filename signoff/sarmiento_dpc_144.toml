@@ -169,17 +169,22 @@ sources.VSS = [
 # Faults special to this design
 # ---------------------------------------------------------------------------
 
+# A fault's copy of the project leaves out built files of over 1 MB, so the two case stimuli of
+# that size that the patched copy's bench reads are named in each fault's needs.
+
 # The bank assertion of dpc_sram must stop the bench of the grade's copy when a read meets a
 # write-back. The copy lies under build/, which patch does not enter through the link, so sed plants it.
 [[fault]]
 name  = "sram_read_write"
 build = "sed -i 's/(bank_read\\[0\\]),/(bank_read[0] | bank_write[0]),/' build/sarmiento_dpc_144/tree/rtl/dpc_coef_store.v"
+needs = ["build/sarmiento_dpc_144/tree/tests/cases/defects.stim", "build/sarmiento_dpc_144/tree/tests/cases/backpressure.stim"]
 fails = "bench"
 
 # Release 1.2's settling count, put back into the grade's copy, must fail the bench.
 [[fault]]
 name  = "release_settling_count"
 build = "patch -R -s -p1 -d build/sarmiento_dpc_144/tree < eco/eco1_rtl.patch"
+needs = ["build/sarmiento_dpc_144/tree/tests/cases/defects.stim", "build/sarmiento_dpc_144/tree/tests/cases/backpressure.stim"]
 fails = "bench"
 
 # A reply word in the skid register counted as a held line word truncates a line one sample early,
@@ -187,6 +192,7 @@ fails = "bench"
 [[fault]]
 name    = "skid_reply_counted"
 build   = "sed -i 's/skid_valid & ~skid_user\\[2\\]}/skid_valid}/' build/sarmiento_dpc_144/tree/rtl/dpc_egress.v"
+needs   = ["build/sarmiento_dpc_144/tree/tests/cases/defects.stim", "build/sarmiento_dpc_144/tree/tests/cases/backpressure.stim"]
 command = "make grade-lockstep"
 says    = "CHECK lockstep FAIL"
 

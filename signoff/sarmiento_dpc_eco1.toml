@@ -191,17 +191,22 @@ sources.VSS = [
 # Faults special to this design
 # ---------------------------------------------------------------------------
 
+# A fault's copy of the project leaves out built files of over 1 MB, so the two case stimuli of
+# that size that the patched copy's bench reads are named in each fault's needs.
+
 # The bank assertion of dpc_sram must stop the bench of the patched copy when a read meets a
 # write-back. The copy lies under build/, which patch does not enter through the link, so sed plants it.
 [[fault]]
 name  = "sram_read_write"
 build = "sed -i 's/(bank_read\\[0\\]),/(bank_read[0] | bank_write[0]),/' build/sarmiento_dpc_eco1/tree/rtl/dpc_coef_store.v"
+needs = ["build/sarmiento_dpc_eco1/tree/tests/cases/defects.stim", "build/sarmiento_dpc_eco1/tree/tests/cases/backpressure.stim"]
 fails = "bench"
 
 # Release 1.2's settling count, put back into the patched copy, must fail the bench.
 [[fault]]
 name  = "release_settling_count"
 build = "patch -R -s -p1 -d build/sarmiento_dpc_eco1/tree < eco/eco1_rtl.patch"
+needs = ["build/sarmiento_dpc_eco1/tree/tests/cases/defects.stim", "build/sarmiento_dpc_eco1/tree/tests/cases/backpressure.stim"]
 fails = "bench"
 
 # ---------------------------------------------------------------------------
