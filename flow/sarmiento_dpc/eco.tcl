@@ -362,7 +362,7 @@ if {[llength [lsearch -all -inline -not -exact $misses antenna]]} {
     global_route -start_incremental
     if {"fanout" in $misses}     { split_clock_fanout $max_fanout $cts_split_buffer }
     if {"electrical" in $misses} { puts "eco: [size_up_slow_drivers] drivers sized up" }
-    if {"setup" in $misses}      { repair_timing -setup -setup_margin $setup_margin -repair_tns 100 }
+    if {"setup" in $misses}      { repair_timing -setup -setup_margin $setup_margin -repair_tns 100 {*}$eco_setup_options }
     if {"hold" in $misses}       { repair_timing -hold -hold_margin $hold_margin }
     legalize_and_unroute $block $before_insts $before_nets
     global_route -end_incremental -congestion_report_file $out/eco_congestion.rpt

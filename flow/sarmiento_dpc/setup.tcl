@@ -232,6 +232,10 @@ set fill_cells        {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # setup, and in r09 sizing one driver up closed the same miss (runs/r09_eco_slew.rst).
 set eco_repair        1
 
+# Options of the ECO's setup repair. The grade's first routed repair stopped with a segmentation
+# fault in the move that removes buffers (UnbufferMove), so the grade leaves that move out.
+set eco_setup_options {}
+
 # Sign-off extracts with the flow's rules and scales capacitance for its corners, maximum RC at
 # slow and minimum at fast: its SPEFs of r05 are the flow's with C_UNIT 1.12 and 0.88 PF, and
 # resistance unscaled. The ECO gives its own extraction the same scale.

@@ -33,3 +33,10 @@ set clock_branch_correction_ns {u_gate_a -0.058 u_gate_b 0.010 u_gate_upd -0.002
 # The third build reached 0.80 to 0.88 ns of SRAM lead on its estimate with taps up to 300 um
 # away, short of the 0.90 ns aimed at for two macros; further taps give the tree more choice
 set sram_tap_um          450
+
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+
+# The fourth build's ECO stage stopped with a segmentation fault in repair_timing's buffer removal
+set eco_setup_options {-skip_buffer_removal}
