@@ -189,6 +189,8 @@ ifeq ($(ECO_PARASITICS),)
 endif
 	FLOW_ECO_PARASITICS=$(ECO_PARASITICS) $(call openroad_stage,eco,$(BLOCK_DIR)/eco.tcl)
 	@grep "^eco:" $(OUT)/eco.log
+	FLOW_ECO_STEP=size $(call openroad_stage,eco_size,$(BLOCK_DIR)/eco.tcl)
+	@grep "^eco:" $(OUT)/eco_size.log
 
 eco: $(OUT)/eco.odb
 

@@ -164,7 +164,15 @@ to 890 flops, the 91 new flops included. Power was not simulated. With the same 
 ratio can rise from 120 to 144 MHz, because leakage does not scale with the clock, and the new flops
 switch only under load. Routing, sign-off extraction, the reset and scan simulations and the mutants
 were not run. The lockstep comparison that the project keeps for R25 (make grade-lockstep) later showed
-R29. The findings are listed in the next table.
+R29. Changes 4 to 6 were each run beside a copy of the grade's RTL with that change undone, comparing
+every register and SRAM output at every edge, on the twelve case stimuli and on two more with TIMEOUT
+from 0 to 0xFFFF, line N+1 one edge before, at and after the time-out and resets in a line and while a
+line waits (32 runs for each change, with rst_n falling or low from time zero), and no register
+differed. The bench's twelve runs, the lockstep comparison with Release 1.3 on the same stimuli (45
+runs), a four-state reset from time zero and the gating checks of the fourth build's routed database
+were run, while the crossings check was only worked through for gate_stage, which its reset rule takes
+as a later stage of the synchronizer, and no build with changes 4 to 6 was timed or scan-simulated. The
+findings are listed in the next table.
 
 =====  ==============================================  ========  ==========================================  ===================================
 Case   Failing case                                    Severity  Fix                                         Covered by
@@ -183,9 +191,9 @@ R25    A reply word in the skid register counts as a   medium    held_count coun
        port in this way
 R26    The window of section 10.2 does not meet A_DIN  medium    The delay cells of section 7, at most one   Hold at slow, typical and fast at
        hold without delay cells. Its lower edge (0.80            for each SRAM input pin, stay in the        every SRAM pin in the grade's
-       ns at slow) is 0.01 ns above the A_DIN bound              grade's plan (specification 10.2)           sign-off run, and the clock_offset
-       of 0.79 ns for a register at the macro's mean,                                                        check
-       while the tree stage repairs hold with a
+       ns at slow) is 0.01 ns above the A_DIN bound              grade's plan, and the read alone sets the   sign-off run, and the clock_offset
+       of 0.79 ns for a register at the macro's mean,            window's lower edge: 0.6 ns at slow and     check
+       while the tree stage repairs hold with a                  0.26 ns at fast (specification 10.2)
        margin of 0.12 ns (section 7.3) and driving
        registers lie ahead of the mean
        (u_coef_bank0's A_DIN drivers at 0.540 ns
@@ -219,4 +227,27 @@ R29    The residual terms of change 2, first           medium    The terms are r
        0x8E4 (edges 25,460 and 25,461 of the lockstep
        run); the write-back was equal there, and the
        bench passed
+R30    Specification 10.4 says that u_gate_b stays     low       Reword specification 10.4: after each       Review scratch comparison with each
+       open for one cycle after the window closes,               reset u_gate_upd and u_gate_b take one      change undone, not kept; documents
+       and that all three gates stay open one cycle              more edge, in which every register behind   only
+       longer after a reset. window_active falls only            them keeps its reset value, and u_gate_b
+       at the edge that ends the window (valid11 and             opens at the same edges as in Release 1.3
+       last11), which also sets rp_valid, so
+       gate_b_hold is 1 only in cycles in which
+       rp_valid or window_active opens the gate
+       anyway. With rp_valid put back in the enable,
+       u_gate_b opened at the same edges in all 32
+       runs. After a reset only u_gate_upd and
+       u_gate_b take one more edge, because u_gate_a
+       is open for the sweep then (8 of each in the
+       config case)
+R31    The report of change 4 names u_gate_a (-0.255   low       Add u_gate_b at -0.195 ns to the report of  Documents only; the gating checks
+       ns) and u_gate_upd (-0.104 ns). On the fourth             change 4 in specification 10.4              of the next routed build
+       build's routed database (flow extraction,
+       slow, which gives those figures and change 5's
+       -0.234 ns again) u_gate_b's gating check also
+       fails from u_reset_sync.second_stage, at
+       -0.195 ns. Change 5 alone therefore leaves
+       u_gate_b short, and the table does not show
+       that change 4 is needed there
 =====  ==============================================  ========  ==========================================  ===================================

@@ -718,26 +718,29 @@ register's hold is -0.095 ns. The 0.05 and 0.25 ns terms are the hold and setup 
 
 At 8.333 ns the same read needs no offset (-0.83 ns), so the window of section 7 came from the input
 holds alone. At 6.944 ns the read sets a lower bound that only the offset can meet, while an input hold
-can also be met by one delay cell on the pin (section 7). A lead built of the tree's buffers is about
-0.43 times as long at fast as at slow (Release 1.3's offsets in section 10.6), and the fast A_DIN bound
-corresponds to about 0.77 ns at slow. The grade's window starts at 0.8 ns at slow. At that lead the read
-keeps 0.24 ns for the spread of the capture registers around their mean. A_DIN hold at a register that
-clocks ahead of the macro's mean, with the tree stage's hold margin of section 7.3, is still short at
-the lower edge, so the delay cells of section 7, one for each SRAM input pin at most, stay in the
-grade's plan. The window keeps the 0.2 ns width that Release 1.3's tree met. Its upper
-edge is set by the tree, which must tap each SRAM clock further up its branch for a larger lead, and not
-by timing, whose upper bounds lie several nanoseconds higher. The windows are given in the next table.
+can also be met by one delay cell on the pin (section 7). The input holds need more lead than the read
+(0.79 ns on A_DIN at slow), but a register that clocks ahead of the macro's mean, with the tree stage's
+hold margin of section 7.3, is short even at 0.8 ns, so the delay cells of section 7, one for each SRAM
+input pin at most, stay in the grade's plan and meet the input holds. The read alone then sets the lower
+edge: 0.56 ns for a capture register at the macro's mean, and 0.6 ns for the capture registers' spread
+around it, which lie at the macro's pins. The upper edge is set by the tree, which must tap each SRAM
+clock further up its branch for a larger lead, and not by timing, whose upper bounds lie several
+nanoseconds higher; the tree's taps near the macros lie about 1.0 ns ahead of the registers' mean. A
+lead built of the tree's buffers is about 0.43 times as long at fast as at slow (Release 1.3's offsets
+in section 10.6), which gives the fast window. The windows are given in the next table.
 
 ======  =====================  ======================
 Corner  Release 1.3            144 MHz grade
 ======  =====================  ======================
-slow    0.6 to 0.8 ns          0.8 to 1.0 ns
-fast    none, measured only    0.34 to 0.43 ns
+slow    0.6 to 0.8 ns          0.6 to 1.0 ns
+fast    none, measured only    0.26 to 0.43 ns
 ======  =====================  ======================
 
 The fast window follows from the slow one by the ratio of the tree's delays and lies within the fast
-bounds of the previous table. A pin whose hold at fast is not met by the offset gets its delay cell. The
-project's clock check judges the grade's offsets against both windows.
+bounds of the previous table. A pin whose hold at either corner is not met by the offset gets its delay
+cell. The project's clock check judges the grade's offsets against both windows. The first version of
+this section set the window at 0.8 to 1.0 ns at slow (0.34 to 0.43 ns at fast) so that A_DIN hold would
+need no delay cell, which review finding R26 showed false.
 
 10.3 Stream budgets
 -------------------
@@ -779,6 +782,19 @@ No.  Change                          Report that called for it                  
      early, flag levels formed as    level_off: 10 endpoints at -0.736 ns placed, in
      two partial products and their  the grade's second build with changes 1 and 2
      sum (dpc_stats)
+4    A reset stage of the coarse     Gating checks of u_gate_a at -0.255 ns,           0
+     gates' own, one cycle after     u_gate_b at -0.195 ns and u_gate_upd at
+     the synchronizer's second       -0.104 ns, routed (fourth build), from
+     (dpc_reset_sync)                u_reset_sync.second_stage through the reset
+                                     tree's buffers
+5    gate_b_hold, set from valid11   Gating check of u_gate_b at -0.234 ns, routed     0
+     or window_active, in u_gate_b's (fourth build), from rp_valid, which drives the
+     enable in place of rp_valid     egress in the east column
+     (dpc_repair)
+6    release_one, the release        u_repair.release_count to window_lead: 2          0
+     count's compare with 1 formed   endpoints at -0.082 ns, routed (fourth build)
+     from its next value
+     (dpc_repair)
 ===  ==============================  ================================================  ======
 
 Change 2 keeps the residual of section 3.6. Two registers of the corrector hold 2 y(s) - y(s-1) and
@@ -790,6 +806,13 @@ levels of section 3.7. The row's module average is selected at E+4 in place of E
 product (average times FLAG_ON or FLAG_OFF) is registered as two partial products of four factor bits
 and summed in the next cycle, so that FLAG_ON's product still reaches its register at E+7 and
 FLAG_OFF's at E+8.
+
+Changes 4 and 5 keep the gates open in every cycle in which Release 1.3 opens them. After a reset
+u_gate_upd and u_gate_b take one more edge, at which every register behind them keeps its reset value;
+u_gate_a is open at that edge in Release 1.3 too, for the initialization sweep. gate_b_hold is set
+only where the gate is open already, because window_active falls at the edge that sets rp_valid, so
+u_gate_b opens at Release 1.3's edges otherwise. Change 6 fires the release time-out at the same edge
+as before.
 
 In Release 1.3 the m_axis_tready cone used all but 0.114 ns of what its budget left at 8.333 ns, and
 the budget shrinks at 6.944 ns as section 10.3 gives. The grade puts a skid register of one beat

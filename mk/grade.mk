@@ -18,8 +18,8 @@ GRADE_RTL      := $(addprefix $(GRADE_TREE)/,$(shell python3 -c 'import json; pr
 GRADE_SETTINGS := flow/kit.tcl $(sort $(wildcard flow/$(TOP)/*.tcl flow/$(GRADE)/*.tcl))
 
 # SRAM clock offset windows at slow and fast (sarmiento-dpc specification, section 10.2)
-GRADE_SRAM_EARLY      := 0.8 1.0
-GRADE_SRAM_EARLY_FAST := 0.34 0.43
+GRADE_SRAM_EARLY      := 0.6 1.0
+GRADE_SRAM_EARLY_FAST := 0.26 0.43
 
 # The grade's stages are the block's rules, run on its own folder, settings, constraints and RTL,
 # inside the released outline

@@ -23,8 +23,16 @@ set out      $::env(FLOW_OUT)
 set step     [expr {[info exists ::env(FLOW_ECO_STEP)] ? $::env(FLOW_ECO_STEP) : "repair"}]
 set signoff  [expr {[info exists ::env(FLOW_ECO_PARASITICS)] ? $::env(FLOW_ECO_PARASITICS) : ""}]
 
+# The sizing step is a second session on the repaired database and its own extraction, where the
+# level asks for it
+if {$step eq "size" && !$eco_size_up_rounds && $eco_port_skew_ns == 0} {
+    puts "eco: no sizing step"
+    exit
+}
+set start [expr {$step eq "size" ? "eco" : "routed"}]
+
 read_kit
-read_db $out/routed.odb
+read_db $out/$start.odb
 set block [ord::get_db_block]
 
 # Sign-off extracts with the flow's rules and scales capacitance for its corners (the C_UNIT of
@@ -100,8 +108,8 @@ if {$signoff ne ""} {
     read_corner_spef fast [lindex $fast_spef 0]
     set source "sign-off parasitics of $signoff"
 } else {
-    read_corner_spef slow $out/routed_slow.spef
-    read_corner_spef fast $out/routed_fast.spef
+    read_corner_spef slow $out/${start}_slow.spef
+    read_corner_spef fast $out/${start}_fast.spef
     set source "flow extraction, capacitance scaled as sign-off's"
 }
 if {[set missing [unannotated]] > 0} { error "eco: $missing drivers have no parasitics from $source" }
@@ -147,6 +155,121 @@ proc judge {label} {
     return $figures
 }
 
+# While the worst setup slack is under margin, the stages of the worst path whose cells have a
+# stronger cell of their family are tried slowest first, and the first that raises the worst slack
+# keeps its stronger cell; the others are put back. It mends the last few picoseconds that
+# repair_timing leaves (the grade's fifth build: -0.034 ns on one path through weak gates), up to
+# rounds times. Without the check, a stronger cell slowed its driver more than itself (-0.592 ns).
+proc size_up_worst_paths {rounds margin} {
+    set sized 0
+    for {set round 0} {$round < $rounds} {incr round} {
+        set worst [sta::worst_slack_cmd max]
+        if {$worst * 1e9 >= $margin} break
+        set end [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0]
+        set stages {}
+        set input_arrival ""
+        foreach point [get_property $end points] {
+            set pin [get_property $point pin]
+            set arrival [get_property $point arrival]
+            if {[get_property $pin direction] ne "output"} {
+                set input_arrival $arrival
+                continue
+            }
+            if {$input_arrival eq ""} continue
+            set inst [get_cells -of_objects $pin]
+            set master [get_property $inst ref_name]
+            if {![regexp {^(sg13g2_[a-z0-9]+)_(\d+)$} $master -> family drive]} continue
+            foreach stronger {2 4 8 16} {
+                if {$stronger > $drive && [get_lib_cells -quiet */${family}_$stronger] ne ""} {
+                    lappend stages [list [expr {$arrival - $input_arrival}] $inst $master ${family}_$stronger]
+                    break
+                }
+            }
+        }
+        set kept 0
+        foreach stage [lsort -real -decreasing -index 0 $stages] {
+            lassign $stage delay inst master stronger
+            replace_cell $inst $stronger
+            set after [sta::worst_slack_cmd max]
+            if {$after > $worst} {
+                puts [format "eco: %s %s to %s, worst slack %.3f to %.3f ns" [get_full_name $inst] $master $stronger \
+                    [expr {$worst * 1e9}] [expr {$after * 1e9}]]
+                incr sized
+                set kept 1
+                break
+            }
+            replace_cell $inst $master
+        }
+        if {!$kept} break
+    }
+    return $sized
+}
+
+# Registers on the stream ports whose clock arrives more than limit_ns ahead of the mean over all
+# registers at slow. The grade's fifth tree left six on one net early by 0.85 ns, because the net
+# also fed a clock gate, whose later registers kept the subtree from being padded.
+proc early_port_registers {limit_ns} {
+    set clocks {}
+    set ends [concat [get_fanout -from [get_ports {s_axis_* m_axis_tready}] -endpoints_only -flat] \
+                  [get_fanin -to [get_ports {m_axis_tdata* m_axis_tuser* m_axis_tlast m_axis_tvalid}] -startpoints_only -flat]]
+    foreach pin $ends {
+        foreach clock [get_pins -quiet -of_objects [get_cells -quiet -of_objects $pin] -filter "is_register_clock"] {
+            lappend clocks [get_full_name $clock]
+        }
+    }
+    set arrivals {}
+    foreach pin [get_pins -hierarchical */CLK] {
+        if {[get_property $pin is_register_clock]} { lappend arrivals [clock_arrival_ns [get_full_name $pin]] }
+    }
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set early {}
+    foreach clock [lsort -unique $clocks] {
+        set arrival [clock_arrival_ns $clock]
+        if {$arrival < $mean - $limit_ns} { lappend early [list $clock $arrival $mean] }
+    }
+    return $early
+}
+
+# The early registers of each clock net move to a chain of pad buffers on that net, long enough
+# to bring the earliest within limit_ns / 2 of the mean; the net's other loads stay
+proc pad_early_port_registers {early limit_ns step_ns master} {
+    set block [ord::get_db_block]
+    set groups [dict create]
+    foreach entry $early {
+        lassign $entry clock arrival mean
+        set iterm [$block findITerm $clock]
+        dict lappend groups [[$iterm getNet] getName] [list $iterm $arrival $mean]
+    }
+    set pads 0
+    dict for {name members} $groups {
+        set net [$block findNet $name]
+        set earliest [tcl::mathfunc::min {*}[lmap member $members { lindex $member 1 }]]
+        set mean [lindex $members 0 2]
+        set count [expr {int(ceil(($mean - $limit_ns / 2.0 - $earliest) / $step_ns))}]
+        lassign [iterm_center [lindex $members 0 0]] x y
+        set source $net
+        for {set index 0} {$index < $count} {incr index} {
+            set pad [odb::dbInst_create $block [[ord::get_db] findMaster $master] "clock_skew_pad_buffer_${pads}"]
+            $pad setLocation $x $y
+            $pad setPlacementStatus PLACED
+            set pad_net [odb::dbNet_create $block "clock_skew_pad_net_${pads}"]
+            $pad_net setSigType CLOCK
+            [$pad findITerm A] connect $source
+            [$pad findITerm X] connect $pad_net
+            set source $pad_net
+            incr pads
+        }
+        foreach member $members {
+            set iterm [lindex $member 0]
+            $iterm disconnect
+            $iterm connect $source
+        }
+        puts [format "eco: %d registers of %s, earliest %.3f ns against a mean of %.3f ns, behind %d pad buffers" \
+            [llength $members] $name $earliest $mean $count]
+    }
+    return $pads
+}
+
 puts "eco: parasitics from $source"
 set routed [judge routed]
 set misses {}
@@ -155,6 +278,18 @@ if {[dict get $routed hold] < 0}        { lappend misses hold }
 if {[dict get $routed electrical] > 0}  { lappend misses electrical }
 if {[dict get $routed antennas] > 0}    { lappend misses antenna }
 if {[dict get $routed wide_clocks] > 0} { lappend misses fanout }
+
+# In the sizing step only setup and the stream ports' clock skew are repaired, and a database that
+# misses neither stays as it is
+if {$step eq "size"} {
+    set misses [lsearch -all -inline -exact $misses setup]
+    set early [expr {$eco_port_skew_ns > 0 ? [early_port_registers $eco_port_skew_ns] : {}}]
+    if {[llength $early]} { lappend misses skew }
+    if {![llength $misses]} {
+        puts "eco: nothing to size"
+        exit
+    }
+}
 
 # Nothing to repair, or repair off: the routed database goes on byte for byte
 if {![llength $misses] || !$eco_repair} {
@@ -362,7 +497,15 @@ if {[llength [lsearch -all -inline -not -exact $misses antenna]]} {
     global_route -start_incremental
     if {"fanout" in $misses}     { split_clock_fanout $max_fanout $cts_split_buffer }
     if {"electrical" in $misses} { puts "eco: [size_up_slow_drivers] drivers sized up" }
-    if {"setup" in $misses}      { repair_timing -setup -setup_margin $setup_margin -repair_tns 100 {*}$eco_setup_options }
+    if {"skew" in $misses} {
+        puts "eco: [pad_early_port_registers $early $eco_port_skew_ns $clock_pad_step_ns $clock_pad_buffer] pad buffers for early stream port registers"
+        if {[sta::worst_slack_cmd min] < 0} { repair_timing -hold -hold_margin $hold_margin }
+    }
+    if {$step eq "size" && [sta::worst_slack_cmd max] * 1e9 < $setup_margin} {
+        puts "eco: [size_up_worst_paths $eco_size_up_rounds $setup_margin] cells on the worst paths sized up"
+    } elseif {"setup" in $misses} {
+        repair_timing -setup -setup_margin $setup_margin -repair_tns 100 {*}$eco_setup_options
+    }
     if {"hold" in $misses}       { repair_timing -hold -hold_margin $hold_margin }
     legalize_and_unroute $block $before_insts $before_nets
     global_route -end_incremental -congestion_report_file $out/eco_congestion.rpt

@@ -236,6 +236,14 @@ set eco_repair        1
 # fault in the move that removes buffers (UnbufferMove), so the grade leaves that move out.
 set eco_setup_options {}
 
+# Stream port registers whose clock leads the registers' mean by more than this at slow are padded
+# in the ECO's sizing step; 0 leaves them
+set eco_port_skew_ns     0
+
+# Rounds of size_up_worst_paths in the ECO's sizing step, a session of its own after the repair on
+# the repaired database's extraction; 0 leaves the step out
+set eco_size_up_rounds 0
+
 # Sign-off extracts with the flow's rules and scales capacitance for its corners, maximum RC at
 # slow and minimum at fast: its SPEFs of r05 are the flow's with C_UNIT 1.12 and 0.88 PF, and
 # resistance unscaled. The ECO gives its own extraction the same scale.

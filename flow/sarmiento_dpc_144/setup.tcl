@@ -20,7 +20,7 @@ set abc_period_ps   6944
 # Clock tree and timing repair
 # ---------------------------------------------------------------------------
 
-# SRAM clocks lead their pin registers by the middle of the grade's window, 0.8 to 1.0 ns at slow
+# SRAM clocks aim at 0.90 ns of lead, inside the grade's window of 0.6 to 1.0 ns at slow
 set sram_clock_offset_ns 0.90
 
 set buffer_chain_limit   4
@@ -40,3 +40,10 @@ set sram_tap_um          450
 
 # The fourth build's ECO stage stopped with a segmentation fault in repair_timing's buffer removal
 set eco_setup_options {-skip_buffer_removal}
+
+# The fifth build's repair left one path at -0.034 ns, through NAND gates of the smallest drive
+set eco_size_up_rounds 30
+
+# The fifth build's tree left six stream port registers 0.85 ns ahead of the mean at slow, against
+# sign-off's 0.5 ns
+set eco_port_skew_ns     0.3
