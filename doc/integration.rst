@@ -359,3 +359,76 @@ timing; the LEF, the pins, the constraints and the SRAM current figures stay as 
 floorplan, power grid and drop analysis need no change. The figures of sections 3 to 10 are those of
 Release 1.2's database (r13); the ECO's differ from them by less than 0.1 ps of slack and 0.001 mW of
 power, as the record of its release gives (runs/r15_release.rst).
+
+12. The 144 MHz grade
+=====================
+
+The 144 MHz grade (specification, section 10) is a new layout of Release 1.3's function in the same
+outline with the same pins. ``make views`` writes its twelve views from the grade's final database into
+build/sarmiento_dpc_144/views/ under the same file names as Release 1.3's, runs the hand-off check on
+them, and compares the grade's LEF with Release 1.3's (scripts/lef_compare.py); ``make views-trial``
+runs the integration trial of section 10 on them. The figures of this section come from run r17's
+database in the working build folder, whose views were written by the same rules; the release run of
+the grade has not been made.
+
+12.1 Views to swap
+------------------
+
+The views are listed in the next table against Release 1.3's.
+
+=================================  ============  ====================================================
+View                               Changes       Difference from Release 1.3
+=================================  ============  ====================================================
+sarmiento_dpc.lef                  antenna       Outline, 66 pin names, directions, uses, layers,
+                                   figures only  shapes and positions equal (lef_compare PASS, and
+                                                 the sign-off command's frozen check); the pins'
+                                                 antenna areas differ on 58 of 66 pins, since the
+                                                 wires and cells behind them are new; the
+                                                 obstructions are equal
+final.gds, final.v                 yes           A new layout and netlist of the same top module and
+                                                 macro name
+sarmiento_dpc_slow.spef, _fast     yes           The new layout's parasitics
+sarmiento_dpc_slow.lib, _fast,     yes           Models at 6.944 ns in mode func (section 12.2);
+sarmiento_dpc_shift_slow.lib,                    mode shift keeps 40 ns
+sarmiento_dpc_shift_fast.lib
+sarmiento_dpc_func.sdc, _shift     yes           clk at 6.944 ns, the grade's port budgets and
+                                                 reference pin
+sarmiento_dpc_sram_current.txt     yes           SRAM currents at 144 MHz
+=================================  ============  ====================================================
+
+The chip's owner therefore keeps the floorplan, the pin access and the power grid, swaps every other
+view, and reruns timing, clock tree balancing and drop analysis. Because the block's ports keep their
+names and places, the chip's netlist needs no change.
+
+12.2 What the chip gives the ports at 144 MHz
+---------------------------------------------
+
+The chip clocks the block at 6.944 ns in mode func, with 50 ps of hold and 250 ps of setup
+uncertainty. The port budgets keep their shares of the period, counted as at 120 MHz from the mean
+clock arrival at the block's registers (section 7). The budgets are given in the next table.
+
+=====================  ===================================  ===================================
+Port                   120 MHz grade                        144 MHz grade
+=====================  ===================================  ===================================
+s_axis_* inputs        valid 3.3 ns after the reference     valid 2.75 ns after the reference
+m_axis_tready input    valid 4.2 ns after the reference     valid 3.5 ns after the reference
+m_axis_* outputs       required 4.2 ns before the next      required 3.5 ns before the next
+                       edge at the reference                edge at the reference
+scan_* (mode shift)    16 ns each way at 40 ns              unchanged
+=====================  ===================================  ===================================
+
+The grade's reference pin is u_egress.entries[371]$_DFF_PN0_/CLK, with these arrivals (ns).
+
+=======  ===========  ==========  ===========================
+Corner   Early (ns)   Late (ns)   Registers' mean (ns)
+=======  ===========  ==========  ===========================
+slow     2.5136       2.7782      2.6414
+typical  1.5758       1.7416      1.6586
+fast     1.0624       1.1742      1.1161
+=======  ===========  ==========  ===========================
+
+The mean arrival is 2.64 ns at slow against Release 1.3's 2.61 ns, so a chip tree balanced for the
+120 MHz macro is about 0.03 ns early for the grade at slow, which the chip's tree must take up. The
+front end must deliver each input stream beat within 2.75 ns of the reference edge, 0.55 ns sooner than
+for the 120 MHz macro, and each output beat is valid 3.444 ns after the reference edge (4.133 ns at
+120 MHz), which leaves the link serializer 3.5 ns of the cycle.

@@ -889,17 +889,28 @@ The grade's tree is built as in section 7.1, with three aims:
 * the branch corrections of section 7.1 are measured on a routed build of the grade's own tree before
   the branches are balanced, since corrections do not carry over from another tree.
 
-Release 1.3's figures and the grade's are given in the next table.
+Release 1.3's figures and the grade's (run r17, the final database's clock reports on the flow's
+extraction) are given in the next table.
 
 ===============================  ===================  ==========================================
-Figure                           Release 1.3 (r15)    144 MHz grade
+Figure                           Release 1.3 (r15)    144 MHz grade (r17)
 ===============================  ===================  ==========================================
-Insertion delay at slow          2.36 to 3.36 ns      to be measured on the grade's routed build
-Worst skew on a data path, slow  0.775 ns             to be measured on the grade's routed build
-SRAM clock offset, slow          0.689 to 0.733 ns    to be measured on the grade's routed build
-SRAM clock offset, fast          0.293 to 0.316 ns    to be measured on the grade's routed build
-Branch corrections               from r11's trial     to be measured on the grade's routed build
+Insertion delay at slow          2.36 to 3.36 ns      1.83 to 3.16 ns; four configuration
+                                                      registers at 1.83 ns, every gated branch
+                                                      from 2.465 ns
+Worst skew on a data path, slow  0.775 ns             0.543 ns
+Branch means apart, slow         0.047 ns             0.097 ns
+Stream port registers, slow      -0.125 to +0.204 ns  -0.072 to +0.072 ns from the mean
+SRAM clock offset, slow          0.649 to 0.740 ns    0.629 to 0.996 ns
+SRAM clock offset, fast          0.293 to 0.316 ns    0.289 to 0.425 ns
+Branch corrections               from r11's trial     a -0.058, b +0.010, upd -0.002, free
+                                                      +0.017 ns, from r16's third build
 ===============================  ===================  ==========================================
+
+The second aim is met for the worst skew on a data path but not for the whole insertion spread, which
+four configuration registers on a net shared with a clock gate keep wide (run r17). The ECO's sizing
+step moves stream port registers that lead the mean by more than 0.3 ns behind pad buffers, and
+leaves other registers where the tree put them.
 
 10.7 Latency
 ------------

@@ -16,24 +16,33 @@ are in doc/.
 
 ## Status
 
-Release 1.3 is **signed off**. It is Release 1.2 (commit 2b2a10c, run r13) with ECO 1, a functional
-change made as a production block takes one after hand-off: an open-belt line with statistics off now
-restarts the settling count, so that flags are not judged at once on statistics that stood still
-(specification, sections 3.7 and 9.1). The committed RTL, model, testbench and cases stay Release
-1.2's, and `make` still rebuilds Release 1.2's database. The change is held as patches in eco/, which
-make applies to a copy, and eco/eco1.tcl edits Release 1.2's final database: ten cells in free sites
-next to their loads, 25 nets routed, and every released cell, pin and clock-tree wire kept. A
-metal-only change was not possible, because the block has no spare cells.
+The block comes in two speed grades with the same function, outline and pins. The 120 MHz grade is
+Release 1.3, **signed off** (commit 5a3423c, run r15). The 144 MHz grade, sarmiento_dpc_144, is **not
+yet released**: its database (runs r16 and r17) passes the whole sign-off command and every own check
+in the working build folder, but the clean-checkout run of Release 1.4 (`make signoff` on all three
+configurations, `make views`, `make views-trial` and the grade's `--release` run) has not been made.
 
-Run r15 rebuilt both from a clean checkout of commit 5a3423c with an empty build folder: `make
-signoff` ended SIGNOFF PASS for Release 1.2's configuration (signoff/sarmiento_dpc.toml) and for the
-ECO's (signoff/sarmiento_dpc_eco1.toml), and every own check passed on both databases; `make views`
-and its hand-off check, `make views-trial`, and `signoff run signoff/sarmiento_dpc_eco1.toml
---release` passed (runs/r15_release.rst). The ECO's own goals, set before its first run, hold: 10
-cells added (at most 10), none removed, resized or moved, 25 nets rerouted (at most 40). Partial-load
-power, the target that r05 missed, is met after an RTL change made after freeze for that reason
-(specification, section 9). The figures below come from r15; runs/index.rst lists every run and its
-record.
+The 144 MHz grade hardens Release 1.3's function at 6.944 ns (specification, section 10). Its RTL is
+the committed RTL with ECO 1's patch and then a speed patch (grade/grade144_rtl.patch), applied by make
+to a copy, so that Release 1.2's and Release 1.3's databases still rebuild byte for byte (shown in run
+r16). The speed patch holds six changes, each called for by a timing report and none adding a cycle of
+latency: a skid register at the output stream, so that m_axis_tready no longer reaches the FIFO's 1,728
+entry data pins; the statistics' residual terms and flag-level products formed a cycle early; a reset
+stage and an enable register of the coarse clock gates' own; and the release time-out's compare formed
+from the count's next value. The grade's LEF boundary equals Release 1.3's (the sign-off command's
+frozen check and the project's LEF comparison), so a chip floorplanned for the 120 MHz macro takes the
+144 MHz one by swapping views (integration notes, section 12). The grade's flow block,
+flow/sarmiento_dpc_144, sources the released scripts and sets what the period changes, and its own
+clock tree settings (branch corrections measured on the grade's routed tree, SRAM lead of 0.90 ns).
+
+Release 1.3 is Release 1.2 (commit 2b2a10c, run r13) with ECO 1, a functional change made as a
+production block takes one after hand-off: an open-belt line with statistics off now restarts the
+settling count, so that flags are not judged at once on statistics that stood still (specification,
+sections 3.7 and 9.1). The change is held as patches in eco/, which make applies to a copy, and
+eco/eco1.tcl edits Release 1.2's final database. Run r15 rebuilt both from a clean checkout of commit
+5a3423c with an empty build folder: `make signoff` ended SIGNOFF PASS for both configurations, every own
+check passed on both databases, and `make views`, its hand-off check, `make views-trial` and `signoff
+run signoff/sarmiento_dpc_eco1.toml --release` passed (runs/r15_release.rst).
 
 The next table gives Release 1.3's figures (the ECO's database, run r15) with Release 1.2's (r13)
 where they differ at the precision shown.
