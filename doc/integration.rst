@@ -397,7 +397,10 @@ sarmiento_dpc_sram_current.txt     yes           SRAM currents at 144 MHz
 =================================  ============  ====================================================
 
 The chip's owner therefore keeps the floorplan, the pin access and the power grid, swaps every other
-view, and reruns timing, clock tree balancing and drop analysis. Because the block's ports keep their
+view, and reruns timing, clock tree balancing and drop analysis. The integration trial of section 10
+passed on the grade's views in r17: worst func setup through the model +0.316 ns at slow and +2.149 ns
+at fast, hold +0.578 and +0.197 ns, against the block's own +0.0045 and +2.154 ns setup and +0.231 and
++0.056 ns hold. Because the block's ports keep their
 names and places, the chip's netlist needs no change.
 
 12.2 What the chip gives the ports at 144 MHz

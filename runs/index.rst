@@ -13,7 +13,8 @@ r13 reproduced, and under sarmiento_dpc_eco1 those of r14, and runs/excerpts/ th
 layout_routed.png are the placed and routed design of r13 (its placement is r10's), both written by
 scripts/layout_picture.py. eco1_region.png shows ECO 1's region in r15, Release 1.2's layout on the
 left and the ECO's on the right with the new cells outlined, written by eco/eco1_picture.py. r14 and
-r15 give the ECO's figures; Release 1.2's are those of r13.
+r15 give the ECO's figures; Release 1.2's are those of r13. r16 and r17 are the 144 MHz grade, timed at
+6.944 ns; runs/signoff.csv holds its figures under sarmiento_dpc_144, from r17.
 
 =====  =====================  ===================  =========  ========  ==========  ========  =====  ===========================
 Run    RTL / flow commit      Stage reached        WNS (ns)   TNS (ns)  Hold (ns)   Overflow  DRC    Area (mm2, core / cells)
@@ -82,6 +83,16 @@ r15    eco/ on 17a3996 /      make signoff from a  +0.114     0         +0.076  
                               configurations,
                               views, release run
                               (Release 1.3)
+r16    grade/ on 17a3996 /    144 MHz grade,       +0.005     0         +0.080      0         0      3.210 / 0.791
+       28f91d2                build 3: GDS, whole                       (fast)
+                              sign-off run on a
+                              copy (its RTL then
+                              failed the lockstep)
+r17    grade/ on 17a3996 /    144 MHz grade,       +0.005     0         +0.056      0         0      3.210 / 0.794
+       c569b46, 60e919a       build 5: GDS, ECO                         (fast)
+                              sizing step, whole
+                              sign-off run
+                              (--record), views
 =====  =====================  ===================  =========  ========  ==========  ========  =====  ===========================
 
 The first routing attempt of r02 is described in its record: its ECO stage failed and its first sign-off

@@ -44,34 +44,38 @@ eco/eco1.tcl edits Release 1.2's final database. Run r15 rebuilt both from a cle
 check passed on both databases, and `make views`, its hand-off check, `make views-trial` and `signoff
 run signoff/sarmiento_dpc_eco1.toml --release` passed (runs/r15_release.rst).
 
-The next table gives Release 1.3's figures (the ECO's database, run r15) with Release 1.2's (r13)
-where they differ at the precision shown.
+The next table gives both grades against their targets: the 120 MHz grade from Release 1.3's release
+run (the ECO's database, run r15, commit 5a3423c; Release 1.2's r13 figures equal them at the precision
+shown but for size), and the 144 MHz grade from run r17 (the database of commits c569b46 and 60e919a,
+signed off in the working build folder, not yet from a clean checkout). Where the grades' targets
+differ, the specification column gives both.
 
-| Target | Specification | Release 1.3 (r15) | Release 1.2 (r13) | Source | State |
+| Target | Specification | 120 MHz grade, Release 1.3 (r15) | 144 MHz grade (r17) | Source | State |
 |---|---|---|---|---|---|
-| Setup at slow, 5% OCV, 250 ps uncertainty | slack at least 0 at 8.333 ns | +0.114 ns (typical +1.578, fast +2.414) | equal (+0.11415 against +0.11412 ns) | sign-off | met |
-| Hold at slow, typical and fast | slack at least 0 | +0.224, +0.136, +0.076 ns (both modes) | equal | sign-off | met |
-| Line period of the full-load phase | at most 2,112 cycles | 2,112 | equal | bench, workload run | met |
-| Throughput | at least 100% | 100% | equal | bench, workload run | met |
-| Latency beyond one line period | at most 48 cycles | 45 | equal | bench, workload run | met |
-| Scan | 8 chains within 10% | 851 to 893 flops (4.7%), 244 lockup latches | equal | own scan shift check | met |
-| Static IR drop | at most 3% per rail | 1.65% (19.8 mV) | equal | sign-off | met |
-| Idle power | at most 15% of full load | 9.6% | equal | own power check | met |
-| Partial-load power | at most 65% of full load | 61.7% (56.4% with the SRAMs, estimate) | equal | own power check | met |
-| Flops behind clock gates | at least 90% | 98.7% of 6,959 flops behind 250 gates | equal | own gating check | met |
-| SRAM clock offset | 0.6 to 0.8 ns early at slow | 0.689 to 0.733 ns (fast 0.293 to 0.316 ns) | equal | own clock check | met |
-| Utilization at the start, outline aspect | 52%, 1.5:1 | 52.0%, 1.4999 | equal | floorplan check | met |
-| Outline | frozen at RTL freeze | 2,214.24 x 1,485.54 um (3,289,342 um2) | equal | sign-off goal die_area_um2, own layout check | met |
-| Layers | Metal1 to TopMetal1 | nothing on TopMetal2 | equal | sign-off and own GDS check | met |
-| DRC and LVS | clean | 0 markers, LVS passes | equal | sign-off | met |
-| Antenna | no violation | none | equal | sign-off | met |
-| Clock-pin slew and port skew | 150 ps at typical, 0.5 ns | 72 ps, 0.250 ns | equal | sign-off | met |
-| Slew and capacitance | Liberty limits | no pin over its limit | equal | sign-off | met |
-| Four-state reset simulation | no unknown control output | none in the RTL and netlist runs | equal | own check | met |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | equal | sign-off | met |
-| Coverage | 90% of lines and branches | 100% and 99.8% | equal | sign-off | met |
-| Size | 42,000 cells at most | 21,371 synthesized cells at FIFO_DEPTH 96, 33,512 placed | 21,138 and 33,502 | sign-off | met |
-| Power at full load | figure only | 51.04 mW (clock 16.11 mW) | equal | sign-off | recorded |
+| Setup at slow, 5% OCV, 250 ps uncertainty | slack at least 0 at 8.333 ns and at 6.944 ns | +0.114 ns (typical +1.578, fast +2.414) | +0.0045 ns (typical +1.484, fast +2.154) | sign-off | met, met |
+| Hold at slow, typical and fast | slack at least 0 | +0.224, +0.136, +0.076 ns (both modes) | +0.231, +0.146, +0.056 ns (both modes) | sign-off | met, met |
+| Line period of the full-load phase | at most 2,112 cycles | 2,112 | 2,112 | bench, workload run | met, met |
+| Throughput | at least 100% | 100% | 100% | bench, workload run | met, met |
+| Latency beyond one line period | at most 48 cycles | 45 | 45 | bench, workload run | met, met |
+| Scan | 8 chains within 10% | 851 to 893 flops (4.7%), 244 lockup latches | 877 to 888 flops (1.2%), 246 lockup latches | own scan shift check | met, met |
+| Static IR drop | at most 3% per rail | 1.65% (19.8 mV) | 1.27% (15.3 mV) | sign-off | met, met |
+| Idle power | at most 15% of full load at the grade's clock | 9.6% | 7.8% | own power check | met, met |
+| Partial-load power | at most 65% of full load at the grade's clock | 61.7% (56.4% with the SRAMs, estimate) | 61.0% (55.8% with the SRAMs, estimate) | own power check | met, met |
+| Flops behind clock gates | at least 90% | 98.7% of 6,959 flops behind 250 gates | 98.7% of 7,053 flops behind 251 gates | own gating check | met, met |
+| SRAM clock offset | 0.6 to 0.8 ns early at slow (120 MHz); 0.6 to 1.0 ns at slow and 0.26 to 0.43 ns at fast (144 MHz) | 0.689 to 0.733 ns (fast 0.293 to 0.316 ns) | 0.641 to 0.987 ns (fast 0.295 to 0.409 ns) | own clock check | met, met |
+| Utilization at the start, outline aspect | 52%, 1.5:1 | 52.0%, 1.4999 | same floorplan | floorplan check | met, met |
+| Outline | frozen at RTL freeze | 2,214.24 x 1,485.54 um (3,289,342 um2) | equal; ports, pins, pin order and outline equal to Release 1.3's | sign-off goal die_area_um2 and frozen check, own layout check | met, met |
+| Layers | Metal1 to TopMetal1 | nothing on TopMetal2 | nothing on TopMetal2 | sign-off and own GDS check | met, met |
+| DRC and LVS | clean | 0 markers, LVS passes | 0 markers, LVS passes | sign-off | met, met |
+| Antenna | no violation | none | none | sign-off | met, met |
+| Clock-pin slew and port skew | 150 ps at typical, 0.5 ns | 72 ps, 0.250 ns | 136 ps, 0.374 ns | sign-off | met, met |
+| Slew and capacitance | Liberty limits | no pin over its limit | no pin over its limit | sign-off | met, met |
+| Four-state reset simulation | no unknown control output | none in the RTL and netlist runs | none in the RTL and netlist runs | own check | met, met |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | sign-off | met, met |
+| Coverage | 90% of lines and branches | 100% and 99.8% | 100% and 99.7% | sign-off | met, met |
+| Size | 42,000 cells at most | 21,371 synthesized cells at FIFO_DEPTH 96, 33,512 placed | 21,465 synthesized, 33,901 placed | sign-off | met, met |
+| Power at full load | figure only | 51.04 mW (clock 16.11 mW) | 61.12 mW (clock 18.19 mW) | sign-off | recorded |
+| Drop-in LEF | boundary equal to Release 1.3's | not applicable | outline, 66 pins, layers, shapes and positions equal; antenna areas differ on 58 pins | own LEF comparison, views hand-off check 7 of 7 | met |
 | ECO goals (own, set before the first ECO run) | 10 cells added at most, none removed, resized or moved, 40 nets rerouted at most | 10, 0, 0, 0, 25 | not applicable | sign-off goals | met |
 
 ## Exit criteria
@@ -84,6 +88,27 @@ The specification's four exit criteria and the evidence for each are given in th
 | 2. Measured latency and the CRC drop path pass in the testbench | Latency beyond one line period 45 cycles against 48 in the workload run (sign-off goal bench_latency_beyond_line_cycles, r15, both configurations); packets with a bad CRC are dropped and counted in the config run, which passes with the other eleven runs in r15's bench checks | met |
 | 3. Outline, edges and layers unchanged from RTL freeze | Own floorplan and layout check on both of r15's databases (outline, pin edges, layers, macro places); the sign-off goal die_area_um2 at 3,289,342 um2; nothing on TopMetal2 (own GDS check and sign-off's layer check) | met |
 | 4. GDS, LEF, netlist, Liberty at slow and fast and a per-macro SRAM current for IR delivered | `make views` on r15 wrote them, for Release 1.2's database and for the ECO's, with SPEF and self-contained SDC, and its hand-off check passed (7 of 7 items); `make views-trial` linked the views in a fresh session with a small top netlist and timed every port (integration notes, sections 9 and 10) | met |
+
+For the 144 MHz grade, run r17 gives the same kinds of evidence in the working build folder: power
+from the workload's three phases at 6.944 ns (full load 48.97 mW of standard-cell power, 60.20 mW
+with the SRAMs, estimate; idle 7.8% and partial load 61.0%), latency 45 cycles and the CRC drop path in
+the config run, the outline, pins and layers equal to Release 1.3's (frozen check, LEF comparison,
+own layout and GDS checks), and the twelve views with the hand-off check passing 7 of 7 items.
+
+## Release 1.4 (not yet made)
+
+Release 1.4 is to be Release 1.3 as the 120 MHz grade and sarmiento_dpc_144 as the 144 MHz grade, built
+by one `make signoff` from a clean checkout of one commit with an empty build folder. That run has not
+been made. What stands is run r17 in the working build folder: `signoff run
+signoff/sarmiento_dpc_144.toml --record` ended SIGNOFF PASS (31 checks, faults 3 of 3), every own
+check passed on the grade's database (reset, power, gating, clock, TopMetal2, scan, layout), the
+grade's twelve views passed the hand-off check (7 of 7 items), the LEF comparison with Release 1.3
+and the integration trial (every port timed through the models at slow and fast in both modes), and
+the grade's RTL equals Release 1.3's at every edge of the lockstep comparison (39 runs). The
+grade's database came from build 5 of commit c569b46 through its ECO repair step, and from the sizing
+step of commit 60e919a (runs/r17_grade_closure.rst); r16 showed Release 1.3's databases rebuilt byte
+for byte after the flow's changes. The clean run, and `make views`, `make views-trial` and `signoff run signoff/sarmiento_dpc_144.toml
+--release` from it, remain.
 
 ## Release 1.3
 
@@ -154,7 +179,7 @@ the internal checks, and `signoff run signoff/sarmiento_dpc_eco1.toml --only
 lock,design,bench,mutants,coverage`). `make signoff` rebuilds Release 1.2's database from a clean
 checkout to GDS, applies ECO 1 to it, runs the whole sign-off command on both configurations side by
 side and the project's own checks on both databases, and fails when either fails; it took 72
-minutes at 8 threads in r15. Since Release 1.4 it also builds the 144 MHz grade beside them (8 and 7
+minutes at 8 threads in r15. It now also builds the 144 MHz grade beside them (8 and 7
 threads), runs the sign-off command on the three configurations side by side and the own checks on the
 three databases. CI also runs `make grade-ci`: the grade's model self-test and case check, its bench
 with the internal checks, the lockstep comparison with Release 1.3 (`make grade-lockstep`), `signoff
@@ -174,6 +199,27 @@ because they reach inside the design.
 ## Known weaknesses
 
 These were found by the runs, the checks or by reading, and are not closed.
+
+- The 144 MHz grade is signed off only in the working build folder (r17), not yet from a clean
+  checkout, and its figures rest on a database built in two sessions of the same committed scripts
+  (the repair step of build 5's make run and a later sizing step). The release run must show that
+  make alone rebuilds it.
+- The grade's setup at slow is +0.0045 ns, on u_stats.msq_mean to u_stats.row_sum, after the ECO's
+  sizing step took the path from -0.034 ns with four stronger cells; hold at fast is +0.056 ns. These
+  are the grade's thinnest margins.
+- The grade's flop insertion delay spreads from 1.83 to 3.16 ns at slow, wider than Release 1.3's 2.36
+  to 3.36 ns, against the aim of section 10.6 of the specification: four configuration registers on a
+  far-load buffer's net that also feeds a clock gate were left early by the tree's subtree balance,
+  which judges a subtree by its latest register. The ECO pads only stream port registers (two here).
+- The grade's clock-pin slew at typical is 136 ps of the 150 ps limit (Release 1.3: 72 ps).
+- The grade's SRAM window was first set at 0.8 to 1.0 ns at slow; after review finding R26 it is set by
+  the read alone (0.6 to 1.0 ns). Two macros lead by 0.64 and 0.73 ns at slow and rely on delay cells
+  for A_DIN hold.
+- A mutant of the grade's split flag-level product (level_low never loaded) survives the sign-off bench,
+  whose cases keep the flag factors' low bits at zero; the lockstep comparison's stimulus with odd
+  factors catches it. The locked bench cannot take that case.
+- The grade's ECO repair leaves out buffer removal, because repair_timing stopped there with a
+  segmentation fault (runs/r17_grade_closure.rst).
 
 - ECO 1 restarts the settling count only on an open-belt line with statistics off. A time with
   statistics off that holds only dark, object or misframed lines leaves the count, and the next
