@@ -116,9 +116,45 @@ u_coef_bank3 0.731 ns at their capture registers), because the tree offered no e
 grade's window (specification 10.2) was set from the read alone after review finding R26; the first
 window, 0.8 to 1.0 ns, would have failed both.
 
+Sign-off, own checks and views
+==============================
+
+``signoff run signoff/sarmiento_dpc_144.toml --record`` on this database::
+
+    PASS  slack        39 of 39 items passed
+    PASS  clocks       10 of 10 items passed
+    PASS  frozen       4 of 4 items passed
+    PASS  drc          3 of 3 items passed, 1641 s
+    PASS  faults       3 of 3 items passed, 37 s
+    SIGNOFF PASS sarmiento_dpc_144: 31 passed; not applicable: rebuilt, levels, record
+
+with setup +0.004548 ns at slow (typical +1.484, fast +2.154), hold +0.056 ns at fast, port skew
+0.374 ns, clock-pin slew 136 ps at typical, IR drop 1.27% (15.3 mV), 61.12 mW, 21,465 synthesized and
+33,901 placed cells, mutants 27 of 30 and 17 of 20, coverage 100% of lines and 99.7% of branches. Its
+figures are runs/signoff.csv's rows of sarmiento_dpc_144. runs/excerpts/r17_worst_paths.txt lists the
+worst paths. The three faults now fail as they must: the settling-count and SRAM faults once their
+copies had the two case stimuli over 1 MB (needs), and the skid-count fault through the lockstep.
+
+The own checks (``make grade-own-checks``) passed, 7 of 7::
+
+    power_phases  idle 7.8% (at most 15%), partial 61.0% (at most 65%) of full-load cell power 48.97 mW
+    gating_share  98.7% of 7053 flip-flops behind 251 clock gates
+    clock_offset  SRAM clock early by 0.641 to 0.987 ns at slow, 0.295 to 0.409 ns at fast
+    scan_shift    lengths 881 888 880 877 878 885 885 879, spread 1.2%
+
+The grade's views (the rules of ``make views`` on this database) passed the hand-off check, 7 of 7
+items, and the LEF comparison::
+
+    lef_compare: antenna figures differ on 58 of 66 pins, for example clk
+    lef_compare: obstructions equal
+    CHECK lef_compare PASS outline, 66 pin names, layers, shapes and positions equal
+
+and the integration trial passed, with func setup through the model +0.316 ns at slow and hold +0.197 ns
+at fast (integration notes, section 12).
+
 Not done in this run
 ====================
 
-Build 5 is the grade's database, but it was not rebuilt from a clean checkout: the clean run of
-``make signoff`` on all three configurations, ``make views`` and the release run of the grade belong to
-the release and were not run here.
+Build 5 was not rebuilt from a clean checkout: the clean run of ``make signoff`` on all three
+configurations, and ``make views``, ``make views-trial`` and the grade's release run from it, belong to
+Release 1.4 and were not run.
