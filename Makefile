@@ -342,7 +342,7 @@ ci: model-check bench mutants ci-place eco-ci grade-ci
 
 # From a clean build folder, Release 1.2's and the ECO's GDS beside the 144 MHz grade's (8 and 7
 # threads), then the sign-off command on the three configurations side by side, and the project's
-# own checks on the three databases
+# own checks on the three databases, also side by side
 signoff:
 	rm -rf $(OUT) $(ECO1_OUT) $(GRADE_OUT)
 	mkdir -p build
@@ -357,7 +357,11 @@ signoff:
 	signoff run $(GRADE_CONFIG) > build/signoff_$(GRADE).log 2>&1 & grade=$$!; \
 	wait $$block || status=1; wait $$eco || status=1; wait $$grade || status=1; \
 	cat build/signoff_$(BLOCK).log build/signoff_$(ECO1).log build/signoff_$(GRADE).log; \
-	$(MAKE) own-checks || status=1; $(MAKE) eco-own-checks || status=1; $(MAKE) grade-own-checks || status=1; \
+	$(MAKE) own-checks > build/own_checks_$(BLOCK).log 2>&1 & block=$$!; \
+	$(MAKE) eco-own-checks > build/own_checks_$(ECO1).log 2>&1 & eco=$$!; \
+	$(MAKE) grade-own-checks > build/own_checks_$(GRADE).log 2>&1 & grade=$$!; \
+	wait $$block || status=1; wait $$eco || status=1; wait $$grade || status=1; \
+	cat build/own_checks_$(BLOCK).log build/own_checks_$(ECO1).log build/own_checks_$(GRADE).log; \
 	exit $$status
 
 clean-flow:
