@@ -128,8 +128,9 @@ Sign-off, own checks and views
     PASS  faults       3 of 3 items passed, 37 s
     SIGNOFF PASS sarmiento_dpc_144: 31 passed; not applicable: rebuilt, levels, record
 
-with setup +0.004548 ns at slow (typical +1.484, fast +2.154), hold +0.056 ns at fast, port skew
-0.374 ns, clock-pin slew 136 ps at typical, IR drop 1.27% (15.3 mV), 61.12 mW, 21,465 synthesized and
+and ``signoff run signoff/sarmiento_dpc_144.toml --release`` on the same database ended ``SIGNOFF PASS
+sarmiento_dpc_144: 32 passed`` (record 22 of 22, drc 761 s). The figures were setup +0.004548 ns at
+slow (typical +1.484, fast +2.154), hold +0.056 ns at fast, port skew 0.374 ns, clock-pin slew 136 ps at typical, IR drop 1.27% (15.3 mV), 61.12 mW, 21,465 synthesized and
 33,901 placed cells, mutants 27 of 30 and 17 of 20, coverage 100% of lines and 99.7% of branches. Its
 figures are runs/signoff.csv's rows of sarmiento_dpc_144. runs/excerpts/r17_worst_paths.txt lists the
 worst paths. The three faults now fail as they must: the settling-count and SRAM faults once their

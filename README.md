@@ -100,7 +100,8 @@ own layout and GDS checks), and the twelve views with the hand-off check passing
 Release 1.4 is to be Release 1.3 as the 120 MHz grade and sarmiento_dpc_144 as the 144 MHz grade, built
 by one `make signoff` from a clean checkout of one commit with an empty build folder. That run has not
 been made. What stands is run r17 in the working build folder: `signoff run
-signoff/sarmiento_dpc_144.toml --record` ended SIGNOFF PASS (31 checks, faults 3 of 3), every own
+signoff/sarmiento_dpc_144.toml --record` ended SIGNOFF PASS (31 checks, faults 3 of 3), the same
+configuration's `--release` run on that database ended SIGNOFF PASS (32 checks, record 22 of 22), every own
 check passed on the grade's database (reset, power, gating, clock, TopMetal2, scan, layout), the
 grade's twelve views passed the hand-off check (7 of 7 items), the LEF comparison with Release 1.3
 and the integration trial (every port timed through the models at slow and fast in both modes), and
