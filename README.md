@@ -2,7 +2,7 @@
 
 sarmiento-dpc is the flat-field correction and pixel repair engine of a 16-module dual-energy line-scan
 X-ray detector, built as one hard macro on IHP SG13G2. Raw samples enter on a 16-bit AXI4-Stream at one
-sample per 120 MHz cycle. Each sample is corrected for offset and gain, the coefficients are averaged
+sample per clock cycle, at 120 MHz or, in the faster grade, 144 MHz. Each sample is corrected for offset and gain, the coefficients are averaged
 on dark and open-belt lines, defective pixels are flagged from running residual statistics, and the
 seam gaps and flagged pixels are filled from the lines before and after. Lines of 2,078 samples leave
 on a 16-bit AXI4-Stream with start, repaired, reply and truncated bits. Seven 512 x 64 SRAMs hold the
