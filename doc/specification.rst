@@ -788,9 +788,9 @@ No.  Change                          Report that called for it                  
      (dpc_reset_sync)                u_reset_sync.second_stage through the reset
                                      tree's buffers
 5    gate_b_hold, set from valid11   Gating check of u_gate_b at -0.234 ns, routed     0
-     or window_active, in u_gate_b's (fourth build), from rp_valid, which drives the
-     enable in place of rp_valid     egress in the east column
-     (dpc_repair)
+     or window_active, in the        (fourth build), from rp_valid, which drives the
+     enable of u_gate_b in place of  egress in the east column
+     rp_valid (dpc_repair)
 6    release_one, the release        u_repair.release_count to window_lead: 2          0
      count's compare with 1 formed   endpoints at -0.082 ns, routed (fourth build)
      from its next value
