@@ -185,7 +185,9 @@ threads), runs the sign-off command on the three configurations side by side and
 three databases. CI also runs `make grade-ci`: the grade's model self-test and case check, its bench
 with the internal checks, the lockstep comparison with Release 1.3 (`make grade-lockstep`), `signoff
 run signoff/sarmiento_dpc_144.toml --only lock,design,bench,mutants,coverage`, and the grade's flow
-through global placement with the floorplan check and `signoff run --early`. `make grade-gds`,
+through global placement with the floorplan check and `signoff run --early`. With the grade's steps
+CI took 22 minutes on a clean clone of commit 3a7a287, over the 20-minute aim; the grade's mutants and
+coverage take about 4 of them. `make grade-gds`,
 `grade-own-checks`, `grade-views` and `grade-views-trial` run the grade's stages alone; `make views`
 and `make views-trial` include them, and `make grade-views` ends with the drop-in comparison of the
 grade's LEF with Release 1.3's (scripts/lef_compare.py). `make views`, after `make signoff`, writes the hand-off views of both final
