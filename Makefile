@@ -341,28 +341,13 @@ ci: model-check bench mutants ci-place eco-ci grade-ci
 -include mk/grade.mk
 
 # From a clean build folder, Release 1.2's and the ECO's GDS beside the 144 MHz grade's (8 and 7
-# threads), then the sign-off command on the three configurations side by side, and the project's
-# own checks on the three databases, also side by side
+# threads), then the sign-off command on the three configurations, at most two runs at a time, and
+# the project's own checks on the three databases side by side (scripts/signoff_all.sh)
 signoff:
 	rm -rf $(OUT) $(ECO1_OUT) $(GRADE_OUT)
 	mkdir -p build
-	status=0; \
-	$(MAKE) gds clock-reports picture eco-gds eco-picture > build/make_release.log 2>&1 & release=$$!; \
-	$(MAKE) grade-picture > build/make_grade.log 2>&1 & grade=$$!; \
-	wait $$release || { status=1; tail -30 build/make_release.log; }; \
-	wait $$grade || { status=1; tail -30 build/make_grade.log; }; \
-	[ $$status = 0 ] || exit 1; \
-	signoff run $(CONFIG) > build/signoff_$(BLOCK).log 2>&1 & block=$$!; \
-	signoff run $(ECO1_CONFIG) > build/signoff_$(ECO1).log 2>&1 & eco=$$!; \
-	signoff run $(GRADE_CONFIG) > build/signoff_$(GRADE).log 2>&1 & grade=$$!; \
-	wait $$block || status=1; wait $$eco || status=1; wait $$grade || status=1; \
-	cat build/signoff_$(BLOCK).log build/signoff_$(ECO1).log build/signoff_$(GRADE).log; \
-	$(MAKE) own-checks > build/own_checks_$(BLOCK).log 2>&1 & block=$$!; \
-	$(MAKE) eco-own-checks > build/own_checks_$(ECO1).log 2>&1 & eco=$$!; \
-	$(MAKE) grade-own-checks > build/own_checks_$(GRADE).log 2>&1 & grade=$$!; \
-	wait $$block || status=1; wait $$eco || status=1; wait $$grade || status=1; \
-	cat build/own_checks_$(BLOCK).log build/own_checks_$(ECO1).log build/own_checks_$(GRADE).log; \
-	exit $$status
+	BLOCK=$(BLOCK) CONFIG=$(CONFIG) ECO1=$(ECO1) ECO1_CONFIG=$(ECO1_CONFIG) \
+	    GRADE=$(GRADE) GRADE_CONFIG=$(GRADE_CONFIG) scripts/signoff_all.sh
 
 clean-flow:
 	rm -rf $(OUT)
