@@ -367,9 +367,8 @@ The 144 MHz grade (specification, section 10) is a new layout of Release 1.3's f
 outline with the same pins. ``make views`` writes its twelve views from the grade's final database into
 build/sarmiento_dpc_144/views/ under the same file names as Release 1.3's, runs the hand-off check on
 them, and compares the grade's LEF with Release 1.3's (scripts/lef_compare.py); ``make views-trial``
-runs the integration trial of section 10 on them. The figures of this section come from run r17's
-database in the working build folder, whose views were written by the same rules; the release run of
-the grade has not been made.
+runs the integration trial of section 10 on them. The figures of this section come from run r18, the
+release build of Release 1.4 from a clean checkout.
 
 12.1 Views to swap
 ------------------
@@ -398,7 +397,7 @@ sarmiento_dpc_sram_current.txt     yes           SRAM currents at 144 MHz
 
 The chip's owner therefore keeps the floorplan, the pin access and the power grid, swaps every other
 view, and reruns timing, clock tree balancing and drop analysis. The integration trial of section 10
-passed on the grade's views in r17: worst func setup through the model +0.316 ns at slow and +2.149 ns
+passed on the grade's views in r18: worst func setup through the model +0.316 ns at slow and +2.149 ns
 at fast, hold +0.578 and +0.197 ns, against the block's own +0.0045 and +2.154 ns setup and +0.231 and
 +0.056 ns hold. Because the block's ports keep their
 names and places, the chip's netlist needs no change.

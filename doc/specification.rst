@@ -889,28 +889,31 @@ The grade's tree is built as in section 7.1, with three aims:
 * the branch corrections of section 7.1 are measured on a routed build of the grade's own tree before
   the branches are balanced, since corrections do not carry over from another tree.
 
-Release 1.3's figures and the grade's (run r17, the final database's clock reports on the flow's
+Release 1.3's figures and the grade's (run r18, the final database's clock reports on the flow's
 extraction) are given in the next table.
 
 ===============================  ===================  ==========================================
-Figure                           Release 1.3 (r15)    144 MHz grade (r17)
+Figure                           Release 1.3 (r18)    144 MHz grade (r18)
 ===============================  ===================  ==========================================
-Insertion delay at slow          2.36 to 3.36 ns      1.83 to 3.16 ns; four configuration
-                                                      registers at 1.83 ns, every gated branch
-                                                      from 2.465 ns
+Insertion delay at slow          2.357 to 3.359 ns    2.465 to 3.161 ns
+Insertion delay at fast          1.030 to 1.623 ns    1.071 to 1.475 ns
 Worst skew on a data path, slow  0.775 ns             0.543 ns
 Branch means apart, slow         0.047 ns             0.097 ns
-Stream port registers, slow      -0.125 to +0.204 ns  -0.072 to +0.072 ns from the mean
+Stream port registers, slow      -0.125 to +0.204 ns  -0.072 to +0.076 ns from the mean
 SRAM clock offset, slow          0.649 to 0.740 ns    0.629 to 0.996 ns
 SRAM clock offset, fast          0.293 to 0.316 ns    0.289 to 0.425 ns
 Branch corrections               from r11's trial     a -0.058, b +0.010, upd -0.002, free
                                                       +0.017 ns, from r16's third build
 ===============================  ===================  ==========================================
 
-The second aim is met for the worst skew on a data path but not for the whole insertion spread, which
-four configuration registers on a net shared with a clock gate keep wide (run r17). The ECO's sizing
-step moves stream port registers that lead the mean by more than 0.3 ns behind pad buffers, and
-leaves other registers where the tree put them.
+All three aims are met. The insertion delay spreads over 0.696 ns at slow, against Release 1.3's
+1.002 ns. The tree itself leaves six registers on one far-load net about 0.9 ns ahead of the mean,
+because that net also feeds a clock gate whose later registers keep the subtree from being padded:
+two stream port registers (pkt_valid, pkt_abort) and four configuration registers. The ECO's sizing
+step finds the stream port registers that lead the mean by more than 0.3 ns and moves them behind a
+chain of pad buffers on their net, together with every other register on that net that leads the mean
+by as much; clock gates and buffers on the net stay. In run r17 the step moved the port registers
+only, and the four configuration registers kept the spread at 1.33 ns (1.832 to 3.161 ns).
 
 10.7 Latency
 ------------

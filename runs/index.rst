@@ -13,8 +13,9 @@ r13 reproduced, and under sarmiento_dpc_eco1 those of r14, and runs/excerpts/ th
 layout_routed.png are the placed and routed design of r13 (its placement is r10's), both written by
 scripts/layout_picture.py. eco1_region.png shows ECO 1's region in r15, Release 1.2's layout on the
 left and the ECO's on the right with the new cells outlined, written by eco/eco1_picture.py. r14 and
-r15 give the ECO's figures; Release 1.2's are those of r13. r16 and r17 are the 144 MHz grade, timed at
-6.944 ns; runs/signoff.csv holds its figures under sarmiento_dpc_144, from r17.
+r15 give the ECO's figures; Release 1.2's are those of r13. r16 to r18 are the 144 MHz grade, timed at
+6.944 ns; runs/signoff.csv holds its figures under sarmiento_dpc_144, from r17, which r18 reproduced.
+layout_routed_144.png is the grade's routed layout of r18, Release 1.4.
 
 =====  =====================  ===================  =========  ========  ==========  ========  =====  ===========================
 Run    RTL / flow commit      Stage reached        WNS (ns)   TNS (ns)  Hold (ns)   Overflow  DRC    Area (mm2, core / cells)
@@ -93,6 +94,11 @@ r17    grade/ on 17a3996 /    144 MHz grade,       +0.005     0         +0.056  
                               sizing step, whole
                               sign-off run
                               (--record), views
+r18    grade/ on a204805 /    Release 1.4 from a     +0.005     0         +0.056      0         0      3.210 / 0.794
+       a204805                clean checkout: both                      (fast)
+                              grades, three
+                              sign-off runs,
+                              views, --release
 =====  =====================  ===================  =========  ========  ==========  ========  =====  ===========================
 
 The first routing attempt of r02 is described in its record: its ECO stage failed and its first sign-off

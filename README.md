@@ -16,11 +16,13 @@ are in doc/.
 
 ## Status
 
-The block comes in two speed grades with the same function, outline and pins. The 120 MHz grade is
-Release 1.3, **signed off** (commit 5a3423c, run r15). The 144 MHz grade, sarmiento_dpc_144, is **not
-yet released**: its database (runs r16 and r17) passes the whole sign-off command and every own check
-in the working build folder, but the clean-checkout run of Release 1.4 (`make signoff` on all three
-configurations, `make views`, `make views-trial` and the grade's `--release` run) has not been made.
+The block comes in two speed grades with the same function, outline and pins, released together as
+Release 1.4 (commit a204805, run r18). The 120 MHz grade is Release 1.3, **signed off** (commit 5a3423c,
+run r15), whose databases r18 rebuilt byte for byte. The 144 MHz grade, sarmiento_dpc_144, is **signed
+off** at 6.944 ns: from a clean checkout of commit a204805 with an empty build folder, `make signoff`
+ended SIGNOFF PASS on sarmiento_dpc, sarmiento_dpc_eco1 and sarmiento_dpc_144 with every own check
+passing on the three databases, and `make views` with its hand-off check, `make views-trial` and
+`signoff run signoff/sarmiento_dpc_144.toml --release` passed (runs/r18_release.rst).
 
 The 144 MHz grade hardens Release 1.3's function at 6.944 ns (specification, section 10). Its RTL is
 the committed RTL with ECO 1's patch and then a speed patch (grade/grade144_rtl.patch), applied by make
@@ -45,12 +47,12 @@ check passed on both databases, and `make views`, its hand-off check, `make view
 run signoff/sarmiento_dpc_eco1.toml --release` passed (runs/r15_release.rst).
 
 The next table gives both grades against their targets: the 120 MHz grade from Release 1.3's release
-run (the ECO's database, run r15, commit 5a3423c; Release 1.2's r13 figures equal them at the precision
-shown but for size), and the 144 MHz grade from run r17 (the database of commits c569b46 and 60e919a,
-signed off in the working build folder, not yet from a clean checkout). Where the grades' targets
-differ, the specification column gives both.
+run (the ECO's database, run r15, commit 5a3423c; run r18 rebuilt it byte for byte, and Release 1.2's
+r13 figures equal it at the precision shown but for size), and the 144 MHz grade from Release 1.4's
+release run (run r18, commit a204805). Where the grades' targets differ, the specification column gives
+both.
 
-| Target | Specification | 120 MHz grade, Release 1.3 (r15) | 144 MHz grade (r17) | Source | State |
+| Target | Specification | 120 MHz grade, Release 1.3 (r15) | 144 MHz grade, Release 1.4 (r18) | Source | State |
 |---|---|---|---|---|---|
 | Setup at slow, 5% OCV, 250 ps uncertainty | slack at least 0 at 8.333 ns and at 6.944 ns | +0.114 ns (typical +1.578, fast +2.414) | +0.0045 ns (typical +1.484, fast +2.154) | sign-off | met, met |
 | Hold at slow, typical and fast | slack at least 0 | +0.224, +0.136, +0.076 ns (both modes) | +0.231, +0.146, +0.056 ns (both modes) | sign-off | met, met |
@@ -63,6 +65,7 @@ differ, the specification column gives both.
 | Partial-load power | at most 65% of full load at the grade's clock | 61.7% (56.4% with the SRAMs, estimate) | 61.0% (55.8% with the SRAMs, estimate) | own power check | met, met |
 | Flops behind clock gates | at least 90% | 98.7% of 6,959 flops behind 250 gates | 98.7% of 7,053 flops behind 251 gates | own gating check | met, met |
 | SRAM clock offset | 0.6 to 0.8 ns early at slow (120 MHz); 0.6 to 1.0 ns at slow and 0.26 to 0.43 ns at fast (144 MHz) | 0.689 to 0.733 ns (fast 0.293 to 0.316 ns) | 0.641 to 0.987 ns (fast 0.295 to 0.409 ns) | own clock check | met, met |
+| Flop insertion delay at slow (specification, section 10.6) | spreads less than Release 1.3's (144 MHz) | 2.357 to 3.359 ns | 2.465 to 3.161 ns | flow's final clock report | met |
 | Utilization at the start, outline aspect | 52%, 1.5:1 | 52.0%, 1.4999 | same floorplan | floorplan check | met, met |
 | Outline | frozen at RTL freeze | 2,214.24 x 1,485.54 um (3,289,342 um2) | equal; ports, pins, pin order and outline equal to Release 1.3's | sign-off goal die_area_um2 and frozen check, own layout check | met, met |
 | Layers | Metal1 to TopMetal1 | nothing on TopMetal2 | nothing on TopMetal2 | sign-off and own GDS check | met, met |
@@ -89,27 +92,29 @@ The specification's four exit criteria and the evidence for each are given in th
 | 3. Outline, edges and layers unchanged from RTL freeze | Own floorplan and layout check on both of r15's databases (outline, pin edges, layers, macro places); the sign-off goal die_area_um2 at 3,289,342 um2; nothing on TopMetal2 (own GDS check and sign-off's layer check) | met |
 | 4. GDS, LEF, netlist, Liberty at slow and fast and a per-macro SRAM current for IR delivered | `make views` on r15 wrote them, for Release 1.2's database and for the ECO's, with SPEF and self-contained SDC, and its hand-off check passed (7 of 7 items); `make views-trial` linked the views in a fresh session with a small top netlist and timed every port (integration notes, sections 9 and 10) | met |
 
-For the 144 MHz grade, run r17 gives the same kinds of evidence in the working build folder: power
+For the 144 MHz grade, run r18 (Release 1.4, commit a204805) gives the same kinds of evidence: power
 from the workload's three phases at 6.944 ns (full load 48.97 mW of standard-cell power, 60.20 mW
 with the SRAMs, estimate; idle 7.8% and partial load 61.0%), latency 45 cycles and the CRC drop path in
 the config run, the outline, pins and layers equal to Release 1.3's (frozen check, LEF comparison,
 own layout and GDS checks), and the twelve views with the hand-off check passing 7 of 7 items.
 
-## Release 1.4 (not yet made)
+## Release 1.4
 
-Release 1.4 is to be Release 1.3 as the 120 MHz grade and sarmiento_dpc_144 as the 144 MHz grade, built
-by one `make signoff` from a clean checkout of one commit with an empty build folder. That run has not
-been made. What stands is run r17 in the working build folder: `signoff run
-signoff/sarmiento_dpc_144.toml --record` ended SIGNOFF PASS (31 checks, faults 3 of 3), the same
-configuration's `--release` run on that database ended SIGNOFF PASS (32 checks, record 22 of 22), every own
-check passed on the grade's database (reset, power, gating, clock, TopMetal2, scan, layout), the
-grade's twelve views passed the hand-off check (7 of 7 items), the LEF comparison with Release 1.3
-and the integration trial (every port timed through the models at slow and fast in both modes), and
-the grade's RTL equals Release 1.3's at every edge of the lockstep comparison (39 runs). The
-grade's database came from build 5 of commit c569b46 through its ECO repair step, and from the sizing
-step of commit 60e919a (runs/r17_grade_closure.rst); r16 showed Release 1.3's databases rebuilt byte
-for byte after the flow's changes. The clean run, and `make views`, `make views-trial` and `signoff run signoff/sarmiento_dpc_144.toml
---release` from it, remain.
+Release 1.4 is commit a204805, built by run r18 (runs/r18_release.rst) from a clean checkout with an
+empty build folder. It holds Release 1.3 as the 120 MHz grade and sarmiento_dpc_144 as the 144 MHz
+grade. `make signoff` (88 minutes) rebuilt Release 1.2's and the ECO's databases equal to
+r15's byte for byte, and built the grade beside them, equal to r17's database through the ECO's repair
+step; its sizing step now pads the four configuration registers that r17 left early along with the two
+port registers, so the flop insertion spread at slow fell from 1.33 to 0.70 ns. The sign-off command
+ended SIGNOFF PASS on sarmiento_dpc, sarmiento_dpc_eco1 and sarmiento_dpc_144 (31, 32 and 32 checks),
+and the own checks passed, 7 of 7, on each of the three databases. `make views` (13.4 minutes) wrote
+the twelve views of each database, the hand-off check passed 7 of 7 items on each, and the grade's LEF
+comparison with Release 1.3's passed. `make views-trial` passed on all three sets of views, and
+`signoff run signoff/sarmiento_dpc_144.toml --release` ended SIGNOFF PASS (32 checks, record
+22 of 22). The chip's owner moves from 120 MHz to 144 MHz by swapping the GDS, netlist, SPEF, Liberty,
+SDC and SRAM-current views and keeping the LEF's boundary, pins and power grid (integration notes,
+section 12). runs/r16_grade_builds.rst and runs/r17_grade_closure.rst record how the grade was closed,
+failed builds included.
 
 ## Release 1.3
 
@@ -181,8 +186,9 @@ lock,design,bench,mutants,coverage`). `make signoff` rebuilds Release 1.2's data
 checkout to GDS, applies ECO 1 to it, runs the whole sign-off command on both configurations side by
 side and the project's own checks on both databases, and fails when either fails; it took 72
 minutes at 8 threads in r15. It now also builds the 144 MHz grade beside them (8 and 7
-threads), runs the sign-off command on the three configurations side by side and the own checks on the
-three databases. CI also runs `make grade-ci`: the grade's model self-test and case check, its bench
+threads), runs the sign-off command on the three configurations, at most two at a time with 8 cores
+each (scripts/signoff_all.sh; three side by side ran the machine out of memory in r18's second attempt),
+and the own checks on the three databases side by side; it took 88 minutes in r18. CI also runs `make grade-ci`: the grade's model self-test and case check, its bench
 with the internal checks, the lockstep comparison with Release 1.3 (`make grade-lockstep`), `signoff
 run signoff/sarmiento_dpc_144.toml --only lock,design,bench,mutants,coverage`, and the grade's flow
 through global placement with the floorplan check and `signoff run --early`. With the grade's steps
@@ -203,17 +209,13 @@ because they reach inside the design.
 
 These were found by the runs, the checks or by reading, and are not closed.
 
-- The 144 MHz grade is signed off only in the working build folder (r17), not yet from a clean
-  checkout, and its figures rest on a database built in two sessions of the same committed scripts
-  (the repair step of build 5's make run and a later sizing step). The release run must show that
-  make alone rebuilds it.
 - The grade's setup at slow is +0.0045 ns, on u_stats.msq_mean to u_stats.row_sum, after the ECO's
   sizing step took the path from -0.034 ns with four stronger cells; hold at fast is +0.056 ns. These
   are the grade's thinnest margins.
-- The grade's flop insertion delay spreads from 1.83 to 3.16 ns at slow, wider than Release 1.3's 2.36
-  to 3.36 ns, against the aim of section 10.6 of the specification: four configuration registers on a
-  far-load buffer's net that also feeds a clock gate were left early by the tree's subtree balance,
-  which judges a subtree by its latest register. The ECO pads only stream port registers (two here).
+- The grade's tree leaves six registers on one far-load net 0.9 ns ahead of the mean at slow, because
+  the net also feeds a clock gate and the tree's subtree balance judges a subtree by its latest
+  register. The ECO's sizing step pads them behind eight buffers after routing; the tree itself was not
+  changed.
 - The grade's clock-pin slew at typical is 136 ps of the 150 ps limit (Release 1.3: 72 ps).
 - The grade's SRAM window was first set at 0.8 to 1.0 ns at slow; after review finding R26 it is set by
   the read alone (0.6 to 1.0 ns). Two macros lead by 0.64 and 0.73 ns at slow and rely on delay cells
@@ -223,6 +225,9 @@ These were found by the runs, the checks or by reading, and are not closed.
   factors catches it. The locked bench cannot take that case.
 - The grade's ECO repair leaves out buffer removal, because repair_timing stopped there with a
   segmentation fault (runs/r17_grade_closure.rst).
+- `make signoff`'s schedule is sized for this machine (15 cores, 47 GB): two sign-off runs side by side
+  fit, three did not (r18's second attempt). The memory of one run was not measured, so a smaller
+  machine may need the runs one at a time.
 
 - ECO 1 restarts the settling count only on an open-belt line with statistics off. A time with
   statistics off that holds only dark, object or misframed lines leaves the count, and the next
