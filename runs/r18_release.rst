@@ -79,7 +79,7 @@ Release 1.3's build, and the grade's beside them from the end of its build. They
     SIGNOFF PASS sarmiento_dpc_eco1: 32 passed; not applicable: rebuilt, levels
     SIGNOFF PASS sarmiento_dpc_144: 32 passed; not applicable: rebuilt, levels
 
-with tb/pending empty. DRC took 1,429 s (sarmiento_dpc), 1,514 s (sarmiento_dpc_eco1) and 1,480 s (sarmiento_dpc_144), 0 markers each,, and LVS passed
+with tb/pending empty. DRC took 1,429 s (sarmiento_dpc), 1,514 s (sarmiento_dpc_eco1) and 1,480 s (sarmiento_dpc_144), 0 markers each, and LVS passed
 10 of 10 items on each. Each record check passed 22 of 22 figures against runs/signoff.csv. The grade's
 figures equal r17's to the digits that the record keeps: setup +0.004548 ns at slow (typical +1.484,
 fast +2.153), hold +0.056228 ns at fast (slow +0.231, typical +0.146), port skew 0.374 ns, clock-pin

@@ -54,7 +54,7 @@ both.
 
 | Target | Specification | 120 MHz grade, Release 1.3 (r15) | 144 MHz grade, Release 1.4 (r18) | Source | State |
 |---|---|---|---|---|---|
-| Setup at slow, 5% OCV, 250 ps uncertainty | slack at least 0 at 8.333 ns and at 6.944 ns | +0.114 ns (typical +1.578, fast +2.414) | +0.0045 ns (typical +1.484, fast +2.154) | sign-off | met, met |
+| Setup at slow, 5% OCV, 250 ps uncertainty | slack at least 0 at 8.333 ns and at 6.944 ns | +0.114 ns (typical +1.578, fast +2.414) | +0.0045 ns (typical +1.484, fast +2.153) | sign-off | met, met |
 | Hold at slow, typical and fast | slack at least 0 | +0.224, +0.136, +0.076 ns (both modes) | +0.231, +0.146, +0.056 ns (both modes) | sign-off | met, met |
 | Line period of the full-load phase | at most 2,112 cycles | 2,112 | 2,112 | bench, workload run | met, met |
 | Throughput | at least 100% | 100% | 100% | bench, workload run | met, met |
