@@ -111,10 +111,10 @@ and the own checks passed, 7 of 7, on each of the three databases. `make views` 
 the twelve views of each database, the hand-off check passed 7 of 7 items on each, and the grade's LEF
 comparison with Release 1.3's passed. `make views-trial` passed on all three sets of views, and
 `signoff run signoff/sarmiento_dpc_144.toml --release` ended SIGNOFF PASS (32 checks, record
-22 of 22). The chip's owner moves from 120 MHz to 144 MHz by swapping the GDS, netlist, SPEF, Liberty,
-SDC and SRAM-current views and keeping the LEF's boundary, pins and power grid (integration notes,
-section 12). runs/r16_grade_builds.rst and runs/r17_grade_closure.rst record how the grade was closed,
-failed builds included.
+22 of 22). The chip's owner moves from 120 MHz to 144 MHz by swapping the views, whose LEF differs from
+Release 1.3's only in the pins' antenna figures, and keeps the floorplan, the pin access and the power
+grid (integration notes, section 12). runs/r16_grade_builds.rst and runs/r17_grade_closure.rst record
+how the grade was closed, failed builds included. Later commits change documents and run records only.
 
 ## Release 1.3
 
