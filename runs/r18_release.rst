@@ -16,7 +16,7 @@ Attempts before the release build
 =================================
 
 **Commit ac421ad, stopped after 14 minutes.** This was the commit that r17's database came from. While
-it built, the ECO's sizing step was run by hand on r17's repaired database with one change: the
+it built, the ECO's sizing step was run alone on r17's repaired database with one change: the
 registers on the net that the step pads join the pad chain when they lead the mean by as much as the
 port registers. That is where the four configuration registers of r17 sat (u_config.packet_aborted and
 u_config.receive_count[2:0], 1.883 ns against a mean of 2.774 ns at slow). The trial gave the same
