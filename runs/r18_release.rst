@@ -15,7 +15,7 @@ are recorded here.
 Attempts before the release build
 =================================
 
-**Commit ac421ad, stopped after 14 minutes.** Its flow scripts are those that built r17's database. While
+**Commit ac421ad, the last commit before this run, stopped after 14 minutes.** While
 it built, the ECO's sizing step was run alone on r17's repaired database with one change: the
 registers on the net that the step pads join the pad chain when they lead the mean by as much as the
 port registers. That is where the four configuration registers of r17 sat (u_config.packet_aborted and
