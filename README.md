@@ -192,7 +192,7 @@ and the own checks on the three databases side by side; it took 88 minutes in r1
 with the internal checks, the lockstep comparison with Release 1.3 (`make grade-lockstep`), `signoff
 run signoff/sarmiento_dpc_144.toml --only lock,design,bench,mutants,coverage`, and the grade's flow
 through global placement with the floorplan check and `signoff run --early`. With the grade's steps
-CI took 22 minutes on a clean clone of commit 3a7a287, over the 20-minute aim; the grade's mutants and
+CI took 17.8 minutes on a clean clone of commit a204805 with an empty HOME (22 minutes on commit 3a7a287 on a busier machine); the grade's mutants and
 coverage take about 4 of them. `make grade-gds`,
 `grade-own-checks`, `grade-views` and `grade-views-trial` run the grade's stages alone; `make views`
 and `make views-trial` include them, and `make grade-views` ends with the drop-in comparison of the
