@@ -20,7 +20,7 @@ export FLOW_OUT   := $(OUT)
 YOSYS        := yosys
 OPENROAD     := openroad -no_init -exit
 PYTHON       := $(PYTHON_EXE)
-TIMED        = /usr/bin/time -f "$(1) %e s" -a -o $(OUT)/stage_times.txt
+TIMED        = /usr/bin/time -f "$(1) %e s %M kB" -a -o $(OUT)/stage_times.txt
 SETTINGS     := flow/kit.tcl $(BLOCK_DIR)/setup.tcl
 
 # A stage reruns only when the content of its inputs changes. Each stage depends on a hash file,
@@ -91,7 +91,7 @@ place: $(OUT)/global.odb
 # Scan chains, repair and legal placement
 # ---------------------------------------------------------------------------
 
-SCAN_INPUTS := $(OUT)/global.odb flow/scan.tcl $(SETTINGS) $(SDC)
+SCAN_INPUTS := $(OUT)/global.odb flow/scan.tcl flow/spares.tcl $(SETTINGS) $(SDC)
 
 $(OUT)/scan.hash: $(OUT)/global.odb FORCE
 	$(call hash,$@,$(SCAN_INPUTS))
@@ -161,7 +161,7 @@ $(OUT)/grt.odb: $(OUT)/grt.hash
 
 grt: $(OUT)/grt.odb
 
-ROUTE_INPUTS := $(OUT)/grt.odb flow/route.tcl $(SETTINGS)
+ROUTE_INPUTS := $(OUT)/grt.odb flow/route.tcl flow/fill_cells.tcl $(SETTINGS)
 
 $(OUT)/route.hash: $(OUT)/grt.odb FORCE
 	$(call hash,$@,$(ROUTE_INPUTS))
@@ -178,7 +178,7 @@ route: $(OUT)/routed.odb
 ECO_PARASITICS ?=
 ECO_SPEF     := $(if $(ECO_PARASITICS),$(or $(wildcard $(ECO_PARASITICS)/slow_*.spef $(ECO_PARASITICS)/fast_*.spef),\
                     $(error ECO_PARASITICS=$(ECO_PARASITICS) holds no slow_*.spef or fast_*.spef)))
-ECO_INPUTS   := $(OUT)/routed.odb $(BLOCK_DIR)/eco.tcl flow/clock_tools.tcl $(SETTINGS) $(SDC) $(ECO_SPEF)
+ECO_INPUTS   := $(OUT)/routed.odb $(BLOCK_DIR)/eco.tcl flow/clock_tools.tcl flow/fill_cells.tcl $(SETTINGS) $(SDC) $(ECO_SPEF)
 
 $(OUT)/eco.hash: $(OUT)/routed.odb FORCE
 	$(call hash,$@,$(ECO_INPUTS))
@@ -201,7 +201,7 @@ eco: $(OUT)/eco.odb
 $(OUT)/fill.json: flow/fill_rules.py
 	$(PYTHON) flow/fill_rules.py $(FLOW_HOME)/platforms/ihp-sg13g2/fill.json $@
 
-FINAL_INPUTS := $(OUT)/eco.odb $(OUT)/fill.json flow/final.tcl $(SETTINGS) $(SDC)
+FINAL_INPUTS := $(OUT)/eco.odb $(OUT)/fill.json flow/final.tcl flow/fill_keepout.tcl $(SETTINGS) $(SDC)
 
 $(OUT)/final.hash: $(OUT)/eco.odb $(OUT)/fill.json FORCE
 	$(call hash,$@,$(FINAL_INPUTS))
@@ -282,8 +282,16 @@ $(VIEWS)/$(TOP)_sram_current.txt: $(OUT)/final.odb $(VIEWS_WORK)/rc.done scripts
 	    || { tail -20 $(OUT)/views_sram.log; exit 1; }
 	$(PYTHON) scripts/sram_current.py $(OUT)/final.odb $(SIGNOFF_OUT) $(VIEW_POWER) $(VIEWS_WORK)/sram_power.tsv $@
 
+# Spare cells for the block owner's ECOs: one row per cell with its place and pins. A level whose
+# settings place spares fails here when the database holds none.
+$(VIEWS)/$(TOP)_spares.txt: $(OUT)/final.odb scripts/spare_list.tcl $(SETTINGS)
+	@mkdir -p $(VIEWS)
+	SPARE_DB=$(OUT)/final.odb SPARE_LIST=$@ $(OPENROAD) scripts/spare_list.tcl > $(OUT)/views_spares.log 2>&1 \
+	    || { tail -20 $(OUT)/views_spares.log; exit 1; }
+	@tail -1 $(OUT)/views_spares.log
+
 block-views: $(VIEW_LIBS) $(VIEWS)/$(TOP).lef $(VIEWS)/final.v $(VIEWS)/final.gds $(VIEWS)/$(TOP)_sram_current.txt \
-       $(foreach mode,$(VIEW_MODES),$(VIEWS_WORK)/sdc_check_$(mode).done) scripts/check_views.py
+       $(VIEWS)/$(TOP)_spares.txt $(foreach mode,$(VIEW_MODES),$(VIEWS_WORK)/sdc_check_$(mode).done) scripts/check_views.py
 	$(PYTHON) scripts/check_views.py $(VIEWS) $(OUTLINE) $(VIEWS_SETUP) | tee $(OUT)/views_check.log
 	ls $(VIEWS)
 
@@ -339,6 +347,7 @@ ci: model-check bench mutants ci-place eco-ci grade-ci
 -include mk/checks.mk
 -include mk/eco.mk
 -include mk/grade.mk
+-include mk/probes.mk
 
 # From a clean build folder, Release 1.2's and the ECO's GDS beside the 144 MHz grade's (8 and 7
 # threads), then the sign-off command on the three configurations, at most two runs at a time, and

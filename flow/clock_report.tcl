@@ -62,9 +62,10 @@ line "%-28s %s ns" "hold total negative slack" [format %.3f [total_negative_slac
 # Insertion delay and port registers
 # ---------------------------------------------------------------------------
 
+# Spare flops have their clock pins tied, so no arrival
 set registers {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $scan_flop_cell} { lappend registers $inst }
+    if {[[$inst getMaster] getName] eq $scan_flop_cell && ![string match spare_* [$inst getName]]} { lappend registers $inst }
 }
 lassign [stats [arrivals $registers]] earliest mean latest
 line "%-28s %.3f ns mean, %.3f to %.3f ns over %d flops" "insertion delay" $mean $earliest $latest [llength $registers]

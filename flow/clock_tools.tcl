@@ -562,3 +562,118 @@ proc remove_loadless_clock_buffers {} {
     }
     return $removed
 }
+
+# Registers on a clock net that also feeds a clock gate sit a gated level above the gate's own
+# registers, so no subtree pad reaches them. Those more than limit_ns ahead of target move behind
+# a chain of pad buffers on their net, long enough to bring the earliest within limit_ns / 2 of
+# the target (at most pad_limit). Returns the count of pad buffers.
+proc pad_registers_beside_gates {arrivals target limit_ns step_ns pad_limit master} {
+    set block [ord::get_db_block]
+    set groups {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set gates 0
+        set early {}
+        foreach iterm [fanout_loads $net] {
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] getName] eq $::gate_cell} {
+                incr gates
+            } elseif {[dict exists $arrivals [$inst getName]] && [dict get $arrivals [$inst getName]] < $target - $limit_ns} {
+                lappend early $iterm
+            }
+        }
+        if {$gates && [llength $early]} { lappend groups $net $early }
+    }
+    set pads 0
+    foreach {net early} $groups {
+        set earliest [tcl::mathfunc::min {*}[lmap iterm $early { dict get $arrivals [[$iterm getInst] getName] }]]
+        set count [expr {min($pad_limit, int(ceil(($target - $limit_ns / 2.0 - $earliest) / $step_ns)))}]
+        lassign [iterm_center [lindex $early 0]] x y
+        set source $net
+        for {set index 0} {$index < $count} {incr index} {
+            set number [incr ::clock_pad_count]
+            set pad [odb::dbInst_create $block [[ord::get_db] findMaster $master] "clock_pad_buffer_$number"]
+            $pad setLocation $x $y
+            $pad setPlacementStatus PLACED
+            set pad_net [odb::dbNet_create $block "clock_pad_$number"]
+            $pad_net setSigType CLOCK
+            [$pad findITerm A] connect $source
+            [$pad findITerm X] connect $pad_net
+            set source $pad_net
+        }
+        foreach iterm $early {
+            $iterm disconnect
+            $iterm connect $source
+        }
+        incr pads $count
+        puts [format "pad_registers_beside_gates: %d registers of %s, earliest %.3f ns against %.3f ns, behind %d pad buffers" \
+            [llength $early] [$net getName] $earliest $target $count]
+    }
+    return $pads
+}
+
+# A coarse gate sits at the clock root, while the registers of its enable are clocked at the
+# tree's full depth, so the enable has the period less the whole insertion delay. Registers that
+# launch an enable path under margin_ns take their clock from an earlier point of their own
+# branch (no gate between, within tap_um, below the fanout limit), by what the path needs but no
+# more than their own input slack less setup_ns. Stream port registers stay, since their arrival is
+# held near the mean for the port budgets. Returns the count moved.
+proc pull_enable_registers {gates margin_ns setup_ns tap_um limit port_registers} {
+    set block [ord::get_db_block]
+    set moved 0
+    foreach gate $gates {
+        set enable [get_pins [$gate getName]/GATE]
+        set registers [dict create]
+        foreach start [get_fanin -to $enable -startpoints_only -flat] {
+            set cell [get_cells -quiet -of_objects $start]
+            if {$cell eq ""} continue
+            set register [sta::sta_to_db_inst $cell]
+            if {[string match sg13g2_sdfrbpq_* [[$register getMaster] getName]]} { dict set registers $register $cell }
+        }
+        dict for {register cell} $registers {
+            set name [$register getName]
+            if {$name in $port_registers} continue
+            set path [find_timing_paths -from $cell -through $enable -path_delay max]
+            if {$path eq ""} continue
+            set need [expr {$margin_ns - [get_property $path slack]}]
+            if {$need <= 0} continue
+            set room [expr {[get_property [get_pins -of_objects $cell -filter "name == D"] slack_max] - $setup_ns}]
+            set pull [expr {min($need, $room)}]
+            if {$pull < 0.05} {
+                puts [format "pull_enable_registers: %s needs %.3f ns for %s, its input has %.3f ns, left" $name $need \
+                    [$gate getName] $room]
+                continue
+            }
+
+            # Taps of the register's own branch: the tree below the nearest gate or root buffer above it
+            set clock [$register findITerm CLK]
+            set net [$clock getNet]
+            while {1} {
+                set driver [lindex [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
+                if {$driver eq "" || ![is_buffer [$driver getInst]] || [[$driver getInst] getName] eq "clock_free_buffer"} break
+                set net [[[$driver getInst] findITerm A] getNet]
+            }
+            if {$driver eq ""} continue
+            lassign [iterm_center $clock] x y
+            set now [clock_arrival_ns [get_full_name [get_pins -of_objects $cell -filter "name == CLK"]]]
+            set best ""
+            foreach tap [clock_drivers $driver] {
+                if {[$tap getNet] eq [$clock getNet] || [llength [fanout_loads [$tap getNet]]] >= $limit} continue
+                lassign [iterm_center $tap] tap_x tap_y
+                set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / 1000.0}]
+                set arrival [clock_arrival_ns [[$tap getInst] getName]/[[$tap getMTerm] getName]]
+                if {$distance > $tap_um || $arrival > $now - 0.05} continue
+                set cost [expr {abs($now - $pull - $arrival - 0.0004 * $distance)}]
+                if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $tap $arrival] }
+            }
+            if {$best eq ""} continue
+            lassign $best cost tap arrival
+            $clock disconnect
+            $clock connect [$tap getNet]
+            incr moved
+            puts [format "pull_enable_registers: %s for %s, %.3f ns wanted, from %.3f to about %.3f ns at %s/%s" $name \
+                [$gate getName] $pull $now $arrival [[$tap getInst] getName] [[$tap getMTerm] getName]]
+        }
+    }
+    return $moved
+}

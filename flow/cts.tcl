@@ -209,6 +209,23 @@ show_branches "balanced" [branch_means $branch_map $arrivals]
 show_branches "balanced, corrected" [corrected_means $branch_map $arrivals]
 
 # ---------------------------------------------------------------------------
+# Registers beside clock gates
+# ---------------------------------------------------------------------------
+
+# On the grade's r18 tree, six registers on one far-load net that also fed a clock gate stayed
+# about 0.9 ns ahead of the mean at slow, and only the ECO's sizing step padded them, after routing
+if {$clock_gate_net_early_ns > 0} {
+    set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+    set count [pad_registers_beside_gates $arrivals $mean $clock_gate_net_early_ns $clock_pad_step_ns $clock_pad_limit \
+        $clock_pad_buffer]
+    puts "cts: $count pad buffers for registers beside clock gates"
+    detailed_placement
+    estimate_parasitics -placement
+    set arrivals [register_arrivals [dict keys $branch_map]]
+    show_branches "beside gates" [branch_means $branch_map $arrivals]
+}
+
+# ---------------------------------------------------------------------------
 # Early SRAM clocks
 # ---------------------------------------------------------------------------
 
@@ -315,11 +332,27 @@ read_constraints $sdc_func
 unset_case_analysis [get_ports {test_mode scan_en}]
 estimate_parasitics -placement
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin -max_wire_length $max_wire_um
+
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 if {$buffer_chain_limit > 0} {
     puts "cts: [remove_buffer_chains rebuffer $buffer_chain_limit] buffers in chains removed"
     repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin -max_wire_length $max_wire_um
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering -verbose
+}
+
+# The coarse gates' enables come from registers at the tree's full depth: in r18 u_repair.arriving
+# to u_gate_b's enable was the grade's thinnest path at sign-off (+0.005 ns at slow). They are
+# judged after setup repair, whose other moves can take from them, and before hold repair, which
+# then sees the earlier launch.
+if {$gate_enable_margin_ns > 0} {
+    set gates [lmap branch [clock_branches] { expr {[lindex $branch 0] ne "free" ? [lindex $branch 1] : [continue]} }]
+    set port_ends [concat [get_fanout -from [get_ports {s_axis_* m_axis_tready}] -endpoints_only -flat] \
+        [get_fanin -to [get_ports -filter "direction == output" m_axis_*] -startpoints_only -flat]]
+    set port_registers [lsort -unique [lmap pin $port_ends { get_full_name [get_cells -quiet -of_objects $pin] }]]
+    set count [pull_enable_registers $gates $gate_enable_margin_ns $clock_pull_setup_ns $sram_tap_um $max_fanout \
+        $port_registers]
+    puts "cts: $count enable registers moved to earlier taps"
+    estimate_parasitics -placement
 }
 repair_timing -hold -hold_margin $hold_margin -verbose
 detailed_placement

@@ -4,13 +4,15 @@
 
 source $::env(FLOW_BLOCK)/setup.tcl
 source flow/kit.tcl
+source flow/fill_cells.tcl
 
 read_kit
 read_db $::env(FLOW_OUT)/grt.odb
 set_routing_layers -signal $signal_layers -clock $signal_layers
 
-# Plain fill only, placed before routing so that the router sees it. Decap cells break M1.b.
-filler_placement $fill_cells
+# Fill and decap cells go in before routing, so that the router sees them: decap cells placed
+# after routing can break M1.b.
+place_fill_cells
 global_connect
 check_placement -verbose
 
@@ -24,7 +26,7 @@ for {set round 1} {[check_antennas] > 0 && $round <= $antenna_rounds} {incr roun
     remove_fillers
     repair_antennas $antenna_cell -iterations 1 -ratio_margin $antenna_margin
     detailed_placement
-    filler_placement $fill_cells
+    place_fill_cells
     global_connect
     check_placement -verbose
     detailed_route -output_drc $::env(FLOW_OUT)/route_drc.rpt -droute_end_iter $route_iterations -verbose 1

@@ -305,6 +305,12 @@ puts "scan: chains of $lengths flops, $lockups lockup latches, $coarse_lockups o
 if {$longest - $shortest > $scan_balance * $longest} { error "scan: chains differ by more than [expr {100 * $scan_balance}]%" }
 
 # ---------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------
+
+if {$spare_reach_um > 0} { source flow/spares.tcl }
+
+# ---------------------------------------------------------------------------
 # Electrical repair and legal placement
 # ---------------------------------------------------------------------------
 

@@ -42,13 +42,19 @@ set block [[$floorplan_db getChip] getBlock]
 set core [$block getCoreArea]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set used 0.0
+set spares 0
 foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        incr spares
+        continue
+    }
     set master [$inst getMaster]
     set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set utilization [expr {$used / $core_area}]
 verdict utilization [expr {abs($utilization - $target_utilization) <= $utilization_band}] \
-    [format "%.4f of the core at the floorplan, target %.2f +- %.2f" $utilization $target_utilization $utilization_band]
+    [format "%.4f of the core at the floorplan, target %.2f +- %.2f, %d spare cells left out" $utilization \
+    $target_utilization $utilization_band $spares]
 set aspect [expr {double([$core dx]) / [$core dy]}]
 verdict aspect [expr {abs($aspect - $target_aspect) < 0.005}] [format "core %.2f x %.2f um, aspect %.4f" \
     [um [$core dx]] [um [$core dy]] $aspect]
@@ -252,12 +258,18 @@ proc driver_net_of {net} {
     }
 }
 
+# Spare flops stay off the chains with their scan pins tied, so they are left out of every count
 set plain {}
 set loose {}
 set flops 0
+set spare_flops 0
 set self 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
+    if {[string match spare_* [$inst getName]]} {
+        if {[string match "sg13g2_*dfrbp*" $master]} { incr spare_flops }
+        continue
+    }
     if {[string match "sg13g2_*dfrbp*" $master] || [string match "sg13g2_dfrbp*" $master]} {
         incr flops
         if {![string match "sg13g2_sdf*" $master]} { lappend plain [$inst getName]; continue }
@@ -271,7 +283,8 @@ foreach inst [$block getInsts] {
         if {$enable eq "NULL" || [driver_net_of $enable] ne $scan_enable_net} { lappend loose [$inst getName] }
     }
 }
-verdict scan_flops [expr {$flops > 0 && ![llength $plain]}] "$flops flops, [llength $plain] without a scan twin [lrange $plain 0 4]"
+verdict scan_flops [expr {$flops > 0 && ![llength $plain]}] \
+    "$flops flops, $spare_flops spare flops left out, [llength $plain] without a scan twin [lrange $plain 0 4]"
 verdict scan_enable [expr {![llength $loose]}] "[llength $loose] scan flops or clock gates not on $scan_enable [lrange $loose 0 4]"
 
 set ports 0

@@ -23,6 +23,7 @@ or unreadable file, no KLayout) fails.
   corners   each Liberty view is of its corner (library name, voltage, temperature) and each SPEF
             carries its corner's capacitance scale, the sign-off command's
   sdc       the SDC views read no other file and name no part of the sign-off installation
+  spares    the spare-cell table has its header line and one well-formed row per spare cell
 """
 
 import os
@@ -46,7 +47,8 @@ def liberty_views():
 
 
 def expected_files():
-    return sorted([f"{BLOCK}.lef", "final.gds", "final.v", f"{BLOCK}_sram_current.txt"] + liberty_views()
+    return sorted([f"{BLOCK}.lef", "final.gds", "final.v", f"{BLOCK}_sram_current.txt", f"{BLOCK}_spares.txt"]
+                  + liberty_views()
                   + [f"{BLOCK}_{corner}.spef" for corner in CORNERS] + [f"{BLOCK}_{mode}.sdc" for mode in MODES])
 
 
@@ -460,6 +462,17 @@ def main():
             raise Failed("; ".join(problems))
         return "the SDC views read no file and name no part of the sign-off installation"
 
+    def spares():
+        lines = (views / f"{BLOCK}_spares.txt").read_text().splitlines()
+        if not lines or not lines[0].startswith("# spare cells of ") or "scripts/spare_list.tcl" not in lines[0]:
+            raise Failed("the first line does not name the database and scripts/spare_list.tcl")
+        for line in lines[1:]:
+            words = line.split()
+            if (len(words) < 7 or not words[0].startswith("spare_") or not re.fullmatch(r"-?\d+\.\d+", words[2])
+                    or not re.fullmatch(r"-?\d+\.\d+", words[3]) or not all("=" in word for word in words[6:])):
+                raise Failed(f"unparsed row: {line}")
+        return f"{len(lines) - 1} spare cells"
+
     item("files", files)
     item("pins", pins)
     item("outline", outline)
@@ -467,6 +480,7 @@ def main():
     item("edges", edges)
     item("corners", corners)
     item("sdc", sdc)
+    item("spares", spares)
     failed = [name for name, passed, _ in results if not passed]
     if failed:
         print(f"CHECK views FAIL {len(failed)} of {len(results)} items: {', '.join(failed)}")

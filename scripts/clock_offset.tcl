@@ -144,10 +144,11 @@ if {![info exists ::env(CHECK_CORNER)]} {
         # Port registers and insertion delay, reported for the integration notes
         foreach corner {slow fast} {
             lassign [lindex [lsearch -all -inline $lines "PORTS $corner *"] 0] - - - spread - deviation
-            lassign [lindex [lsearch -all -inline $lines "INSERTION $corner *"] 0] - - - low - average - high
+            lassign [lindex [lsearch -all -inline $lines "INSERTION $corner *"] 0] - - - low - average - high - spares
             append figure [format "; %s insertion %.3f ns mean (%.3f to %.3f), port registers spread %.3f ns" \
                 $corner $average $low $high $spread]
         }
+        append figure "; $spares spare flip-flops left out of the insertion delay"
 
         # Clock-path slew
         set checked 0
@@ -266,10 +267,19 @@ if {$mode eq "func"} {
     puts [format "PORTS %s spread %.4f deviation %.4f registers %d" $corner \
         [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}] $deviation [llength $arrivals]]
 
-    # Insertion delay at every register
-    set arrivals [lmap pin [all_registers -edge_triggered -clock_pins] { arrival $pin }]
-    puts [format "INSERTION %s min %.4f mean %.4f max %.4f" $corner [tcl::mathfunc::min {*}$arrivals] \
-        [mean $arrivals] [tcl::mathfunc::max {*}$arrivals]]
+    # Insertion delay at every register. Spare flip-flops have their clock pin tied and no arrival.
+    set clock_pins {}
+    set spares 0
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        if {[string match spare_* [get_full_name $pin]]} {
+            incr spares
+        } else {
+            lappend clock_pins $pin
+        }
+    }
+    set arrivals [lmap pin $clock_pins { arrival $pin }]
+    puts [format "INSERTION %s min %.4f mean %.4f max %.4f spares %d" $corner [tcl::mathfunc::min {*}$arrivals] \
+        [mean $arrivals] [tcl::mathfunc::max {*}$arrivals] $spares]
 }
 
 # Slew at every pin of the tree

@@ -12,11 +12,18 @@ if {[catch {
     read_liberty $liberty
     set block [ord::get_db_block]
 
-    # Flip-flops, macros aside
+    # Flip-flops, macros aside. Spare flip-flops have their clock pin tied, so they are counted
+    # apart and left out of the share.
     set flops {}
+    set spares 0
     foreach cell [all_registers -edge_triggered -cells] {
         set inst [sta::sta_to_db_inst $cell]
-        if {![[$inst getMaster] isBlock]} { lappend flops $inst }
+        if {[[$inst getMaster] isBlock]} continue
+        if {[string match spare_* [$inst getName]]} {
+            incr spares
+            continue
+        }
+        lappend flops $inst
     }
     if {![llength $flops]} { error "no flip-flops found" }
 
@@ -56,8 +63,8 @@ if {[catch {
     }
 
     set share [expr {double($gated) / [llength $flops]}]
-    set figure [format "%.1f%% of %d flip-flops behind %d clock gates (at least %.0f%%)" [expr {100 * $share}] \
-        [llength $flops] [dict size $gates_used] [expr {100 * $limit}]]
+    set figure [format "%.1f%% of %d flip-flops behind %d clock gates (at least %.0f%%), %d spare flip-flops left out" \
+        [expr {100 * $share}] [llength $flops] [dict size $gates_used] [expr {100 * $limit}] $spares]
     puts "ungated flip-flops, first 40 of [llength $ungated]:"
     foreach name [lrange [lsort $ungated] 0 39] { puts "  $name" }
 } reason]} {

@@ -14,6 +14,8 @@
 # or a macro. What reaches no unit's register is "rest", as are the reset synchronizer and the
 # scan lockup latches.
 #
+# Spare cells (spare_*) are left out, as in power_phases.
+#
 # Class of a cell: clock buffers and gates (the cells on the clock network from clk), register
 # clock pins (internal power of registers with every pin but the clock held still), hold delay
 # cells (sg13g2_dlygate*), other sequential (the rest of register power) and combinational.
@@ -205,6 +207,7 @@ proc window_power {window} {
     set held {}
     foreach cell [get_cells *] {
         set name [[sta::sta_to_db_inst $cell] getName]
+        if {[string match spare_* $name]} continue
         if {![dict exists $::kind $name]} {
             # fillers, taps and cells without signal pins: leakage only
             set kind logic
@@ -301,6 +304,7 @@ if {[catch {
 
     set net_map [net_units $top_rtl $units]
     puts "BREAKDOWN [dict size $net_map] top-level nets driven by unit outputs"
+    puts "BREAKDOWN [llength [get_cells -quiet spare_*]] spare cells left out of every table"
     build_cells $units $net_map
     set sums [dict create]
     foreach window $windows {

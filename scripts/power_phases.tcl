@@ -55,6 +55,10 @@ if {[catch {
         set parasitics "placement estimate"
     }
 
+    # Spare cells draw leakage only, and it is left out of the cells' power of every window
+    set spares [get_cells -quiet spare_*]
+    set scene [sta::cmd_scene]
+
     # One window at a time. Every pin the netlist shares with the run is annotated again, so
     # nothing is left over from the window before.
     set power [dict create]
@@ -71,16 +75,20 @@ if {[catch {
         puts [format "ANNOTATED %s %d of %d pins (%.1f%%)" $window $annotated $total [expr {100 * $share}]]
         if {$share < $least_annotated} { error "$window: only [format %.1f [expr {100 * $share}]]% of pins have activity" }
 
-        # Standard-cell power is the total without the SRAM macros, clock tree included
+        # Standard-cell power is the total without the SRAM macros and the spare cells, clock tree included
         set groups [group_power]
-        set cells [expr {[dict get $groups Total] - [dict get $groups Macro] - [dict get $groups Pad]}]
+        set spare_power 0.0
+        foreach cell $spares { set spare_power [expr {$spare_power + [lindex [sta::instance_power $cell $scene] 3]}] }
+        set cells [expr {[dict get $groups Total] - [dict get $groups Macro] - [dict get $groups Pad] - $spare_power}]
+        set total [expr {[dict get $groups Total] - $spare_power}]
         dict set power $window cells $cells
         dict set power $window clock [dict get $groups Clock]
         dict set power $window sram [dict get $groups Macro]
-        dict set power $window total [dict get $groups Total]
-        puts [format "WINDOW %-7s cells %8.3f mW  clock %8.3f mW  SRAM %8.3f mW (estimate)  total %8.3f mW (estimate)" \
-            $window [expr {1e3 * $cells}] [expr {1e3 * [dict get $groups Clock]}] \
-            [expr {1e3 * [dict get $groups Macro]}] [expr {1e3 * [dict get $groups Total]}]]
+        dict set power $window total $total
+        dict set power $window spares $spare_power
+        puts [format "WINDOW %-7s cells %8.3f mW  clock %8.3f mW  SRAM %8.3f mW (estimate)  total %8.3f mW (estimate)\
+            spares %8.4f mW" $window [expr {1e3 * $cells}] [expr {1e3 * [dict get $groups Clock]}] \
+            [expr {1e3 * [dict get $groups Macro]}] [expr {1e3 * $total}] [expr {1e3 * $spare_power}]]
     }
 
     set full [dict get $power full cells]
@@ -91,9 +99,10 @@ if {[catch {
     set full_sram [dict get $power full sram]
     set figure [format "idle %.1f%% (at most %.0f%%), partial %.1f%% (at most %.0f%%) of full-load cell power %.2f mW;\
         with SRAMs partial %.1f%% of %.2f mW (estimate); SRAM sweep %.2f mW against full load %.2f mW (estimate);\
-        parasitics %s" [expr {100 * $idle_ratio}] [expr {100 * $idle_limit}] [expr {100 * $partial_ratio}] \
-        [expr {100 * $partial_limit}] [expr {1e3 * $full}] [expr {100 * $partial_total_ratio}] \
-        [expr {1e3 * [dict get $power full total]}] [expr {1e3 * $sweep_sram}] [expr {1e3 * $full_sram}] $parasitics]
+        parasitics %s; %d spare cells left out, %.4f mW at full load" [expr {100 * $idle_ratio}] [expr {100 * $idle_limit}] \
+        [expr {100 * $partial_ratio}] [expr {100 * $partial_limit}] [expr {1e3 * $full}] [expr {100 * $partial_total_ratio}] \
+        [expr {1e3 * [dict get $power full total]}] [expr {1e3 * $sweep_sram}] [expr {1e3 * $full_sram}] $parasitics \
+        [llength $spares] [expr {1e3 * [dict get $power full spares]}]]
 } reason]} {
     puts "CHECK power_phases FAIL cannot run: $reason"
     exit 1

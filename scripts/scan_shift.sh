@@ -42,12 +42,15 @@ for i in "${!lengths[@]}"; do
   (( lengths[i] > 0 )) || result FAIL "cannot run: chain $i of $chain_file is empty or its stages are not consecutive"
 done
 
+# Spare flip-flops have their scan pins tied and stay off the chains
 stitched=$(IFS=+; echo $(( ${lengths[*]} )))
-scan_flops=$(grep -c '^ *sg13g2_sdf[a-z0-9_]* ' "$netlist" || true)
+scan_flops=$(grep '^ *sg13g2_sdf[a-z0-9_]* ' "$netlist" | grep -c -v '^ *sg13g2_sdf[a-z0-9_]* \\\?spare_' || true)
+spare_flops=$(grep -c '^ *sg13g2_sdf[a-z0-9_]* \\\?spare_' "$netlist" || true)
+chained_spares=$(awk '!/^#/ && $3 ~ /^\\?spare_/' "$chain_file" | wc -l)
 longest=$(printf '%s\n' "${lengths[@]}" | sort -n | tail -n 1)
 shortest=$(printf '%s\n' "${lengths[@]}" | sort -n | head -n 1)
 spread_pct=$(awk -v a="$longest" -v b="$shortest" 'BEGIN { printf "%.1f", 100 * (a - b) / a }')
-echo "chain lengths ${lengths[*]}, $stitched stitched of $scan_flops scan flip-flops in $netlist"
+echo "chain lengths ${lengths[*]}, $stitched stitched of $scan_flops scan flip-flops in $netlist, $spare_flops spare flip-flops left out"
 
 # ---------------------------------------------------------------------------
 # Simulation
@@ -77,9 +80,12 @@ broken=$(awk '/^SCAN chain/ && $9 != 0 { printf "%s%s", sep, $3; sep = " " }' "$
 # Verdict
 # ---------------------------------------------------------------------------
 
-figure="lengths ${lengths[*]}, spread ${spread_pct}% (at most ${balance_pct}%), $stitched of $scan_flops flip-flops"
+figure="lengths ${lengths[*]}, spread ${spread_pct}% (at most ${balance_pct}%), $stitched of $scan_flops flip-flops,\
+ $spare_flops spare flip-flops left out"
 if [[ -n $broken ]]; then
   result FAIL "chains $broken do not shift; $figure"
+elif (( chained_spares > 0 )); then
+  result FAIL "$figure: $chained_spares spare cells are on a chain in $chain_file"
 elif (( stitched != scan_flops )); then
   result FAIL "$figure: not every scan flip-flop is on a chain"
 elif awk -v s="$spread_pct" -v b="$balance_pct" 'BEGIN { exit !(s > b) }'; then

@@ -23,8 +23,24 @@ cd "$(dirname "$0")/.."
 make=make
 cores=8
 
+# Peak resident memory of a job, summed over its process group, sampled every 5 s until it ends
+watch_memory() {
+    local group=$1 out=$2 peak=0 total
+    while kill -0 "$group" 2> /dev/null; do
+        total=$(ps -eo pgid=,rss= | awk -v group="$group" '$1 == group { sum += $2 } END { print sum + 0 }')
+        (( total > peak )) && peak=$total
+        sleep 5
+    done
+    echo "$peak kB peak resident, summed over the process group" > "$out"
+}
+
+# Each sign-off run in a process group of its own, with its time and memory beside its log
 run_signoff() {
-    signoff run -j "$cores" "$2" > "build/signoff_$1.log" 2>&1
+    setsid /usr/bin/time -f "%e s, largest process %M kB" -o "build/signoff_$1.time" \
+        signoff run -j "$cores" "$2" > "build/signoff_$1.log" 2>&1 &
+    local job=$!
+    watch_memory "$job" "build/signoff_$1.memory" &
+    wait "$job"
 }
 
 status=0

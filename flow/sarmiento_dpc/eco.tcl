@@ -18,6 +18,7 @@
 source $::env(FLOW_BLOCK)/setup.tcl
 source flow/kit.tcl
 source flow/clock_tools.tcl
+source flow/fill_cells.tcl
 
 set out      $::env(FLOW_OUT)
 set step     [expr {[info exists ::env(FLOW_ECO_STEP)] ? $::env(FLOW_ECO_STEP) : "repair"}]
@@ -74,7 +75,8 @@ proc read_corner_spef {corner spef} {
     if {$failed || [regexp {WARNING|ERROR} $messages]} { error "eco: $spef does not fit routed.odb $reason" }
 }
 
-# A driver whose net has no load carries no wire, so it needs no parasitics
+# A driver whose net has no load carries no wire, so it needs no parasitics, and neither does an
+# output left open (a spare cell's)
 proc unannotated {} {
     sta::redirect_string_begin
     report_parasitic_annotation -report_unannotated
@@ -88,13 +90,13 @@ proc unannotated {} {
         if {![regexp {^\s+(\S+)$} $line -> driver]} continue
         set iterm [[ord::get_db_block] findITerm $driver]
         set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
-        if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] == 1} {
+        if {$iterm ne "NULL" && ($net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] == 1)} {
             incr loadless
             continue
         }
         incr count
     }
-    if {$loadless} { puts "eco: $loadless drivers without a load, and so without wires" }
+    if {$loadless} { puts "eco: $loadless drivers without a load or a net, and so without wires" }
     return $count
 }
 
@@ -207,7 +209,8 @@ proc size_up_worst_paths {rounds margin} {
 
 # Registers on the stream ports whose clock arrives more than limit_ns ahead of the mean over all
 # registers at slow. The grade's fifth tree left six on one net early by 0.85 ns, because the net
-# also fed a clock gate, whose later registers kept the subtree from being padded.
+# also fed a clock gate, whose later registers kept the subtree from being padded. Spare flops have
+# their clock pins tied, and so no arrival.
 proc early_port_registers {limit_ns} {
     set clocks {}
     set ends [concat [get_fanout -from [get_ports {s_axis_* m_axis_tready}] -endpoints_only -flat] \
@@ -219,7 +222,8 @@ proc early_port_registers {limit_ns} {
     }
     set arrivals {}
     foreach pin [get_pins -hierarchical */CLK] {
-        if {[get_property $pin is_register_clock]} { lappend arrivals [clock_arrival_ns [get_full_name $pin]] }
+        if {![get_property $pin is_register_clock] || [string match spare_* [get_full_name $pin]]} continue
+        lappend arrivals [clock_arrival_ns [get_full_name $pin]]
     }
     set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
     set early {}
@@ -305,7 +309,11 @@ if {[dict get $routed wide_clocks] > 0} { lappend misses fanout }
 if {$step eq "size"} {
     set misses [lsearch -all -inline -exact $misses setup]
     set early [expr {$eco_port_skew_ns > 0 ? [early_port_registers $eco_port_skew_ns] : {}}]
-    if {[llength $early]} { lappend misses skew }
+    if {[llength $early]} {
+        lappend misses skew
+    } elseif {$eco_port_skew_ns > 0} {
+        puts "eco: no stream port register leads the mean by more than $eco_port_skew_ns ns, nothing to pad"
+    }
     if {![llength $misses]} {
         puts "eco: nothing to size"
         exit
@@ -449,8 +457,8 @@ foreach {layer adjustment} $route_adjustments {
 # Detailed route as in flow/route.tcl. A pin that the router finds without an access point on a
 # net that keeps its wires (DRT-1231) has that net's wires removed, and the route runs again.
 proc route_round {out} {
-    global fill_cells route_iterations
-    filler_placement $fill_cells
+    global route_iterations
+    place_fill_cells
     global_connect
     check_placement -verbose
     for {set attempt 1} {1} {incr attempt} {

@@ -87,6 +87,9 @@ set scan_out_gate   sg13g2_and2_1
 set lockup_cell     sg13g2_dllrq_1
 set tie_high_cell   sg13g2_tiehi
 
+# Spare-cell clusters (flow/spares.tcl) within spare_reach_um of every register; 0 places none
+set spare_reach_um  0
+
 # The synchronizer's first stage heads chain 0 and feeds only the second stage, in shift too
 set sync_stages     {u_reset_sync.first_stage u_reset_sync.second_stage}
 
@@ -142,6 +145,12 @@ set clock_balance_slack_ns 0.06
 set clock_pull_min_ns      0.15
 set clock_pull_setup_ns    0.30
 set clock_pull_rounds      2
+
+# Registers beside a clock gate on one net that lead the mean by more than clock_gate_net_early_ns
+# get pad buffers, and registers that launch a coarse gate's enable with less than
+# gate_enable_margin_ns of setup take an earlier tap of their branch; 0 turns either off
+set clock_gate_net_early_ns 0
+set gate_enable_margin_ns   0
 
 # Sign-off minus placement-estimated mean arrival of each branch at slow, less the same over all
 # registers, measured on the last routed build and added to each branch's estimated mean when the
@@ -224,6 +233,13 @@ set antenna_cell      sg13g2_antennanp
 set antenna_margin    30
 set antenna_rounds    3
 set fill_cells        {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Activ that decap cells add in place of fill (flow/fill_cells.tcl); 0 places none
+set decap_activ_um2   0
+
+# Metal fill taken away along setup paths under fill_keepout_slack_ns at slow (flow/fill_keepout.tcl);
+# 0 keeps all of it
+set fill_keepout_slack_ns 0
 
 # The ECO repairs a routed database that misses setup, hold, slew, capacitance, antennas or the
 # clock fanout limit, and passes one that misses nothing on unchanged. Its routing round works since

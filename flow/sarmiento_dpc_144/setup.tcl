@@ -17,6 +17,30 @@ set sdc_shift       constraints/sarmiento_dpc_144_shift.sdc
 set abc_period_ps   6944
 
 # ---------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------
+
+# Revision B (specification, section 11.2): one cluster per grid cell of at most the reach, each
+# with its own tie cells, every input tied and every output open
+set spare_reach_um   720
+set spare_mix {
+    sg13g2_sdfrbpq_1     2
+    sg13g2_and2_1        4
+    sg13g2_nand2_1       4
+    sg13g2_nor2_1        4
+    sg13g2_inv_1         4
+    sg13g2_or2_1         2
+    sg13g2_mux2_1        2
+    sg13g2_xor2_1        2
+    sg13g2_a21oi_1       1
+    sg13g2_o21ai_1       1
+    sg13g2_buf_2         2
+    sg13g2_dlygate4sd3_1 1
+}
+set spare_tie_cell   sg13g2_tielo
+set spare_tie_fanout 8
+
+# ---------------------------------------------------------------------------
 # Clock tree and timing repair
 # ---------------------------------------------------------------------------
 
@@ -24,6 +48,11 @@ set abc_period_ps   6944
 set sram_clock_offset_ns 0.90
 
 set buffer_chain_limit   4
+
+# Revision B (specification, sections 11.5 and 11.6): the tree pads registers beside clock gates
+# as the ECO's sizing step did, and the coarse gates' enable registers get earlier clocks
+set clock_gate_net_early_ns 0.3
+set gate_enable_margin_ns   1.0
 
 # Branch corrections of the grade's own tree, measured on run r16's third build (cts.log's
 # balanced means against final_clock_slow.rpt), which was balanced with Release 1.3's corrections
@@ -37,6 +66,21 @@ set sram_tap_um          450
 # ---------------------------------------------------------------------------
 # Routing
 # ---------------------------------------------------------------------------
+
+# Revision B (specification, section 11.3): Activ for a global density of 35.2%, first from every
+# fill_4 and then from fill_8s taken evenly; the gains are the kit cells' Activ inside their outlines
+set decap_activ_um2 74830
+set decap_swaps {
+    sg13g2_fill_4 {sg13g2_decap_4}               1.048
+    sg13g2_fill_8 {sg13g2_decap_8 sg13g2_fill_1} 1.459
+}
+
+# Revision B (specification, section 11.4): fill stays 2 um away from the wires of every setup path
+# under 0.35 ns at slow, on Metal2 to Metal5 and on the layers next to each wire's. With all of its
+# fill grounded, revision A (run r18) lost 0.297 ns of setup at slow, and 0.060 ns with these keep-outs.
+set fill_keepout_slack_ns 0.35
+set fill_keepout_layers   {Metal2 Metal3 Metal4 Metal5 TopMetal1}
+set fill_keepout_um       2.0
 
 # The fourth build's ECO stage stopped with a segmentation fault in repair_timing's buffer removal
 set eco_setup_options {-skip_buffer_removal}
