@@ -934,3 +934,290 @@ phase, the clock tree's included, scales with the clock while leakage does not, 
 phases run with a 6.944 ns clock on the grade's routed netlist. The full-load phase at that clock also
 gives the sign-off power, the window for static IR drop and the per-macro SRAM current of the hand-off.
 Figures that rest on the SRAM models are marked as estimates.
+
+11. Revision B of the 144 MHz grade
+===================================
+
+Revision B rebuilds sarmiento_dpc_144 from the same RTL, speed patch and constraints in the frozen
+outline. It adds clusters of spare cells, so that a later functional change can be made in the metal
+layers alone, and decap cells, so that the block meets the kit's global Activ density without fill
+from the chip. It times the metal fill, and it moves two corrections of the clock tree from the ECO
+into the tree stage, one of which closes the grade's thinnest path. Revision A is the grade of
+Release 1.4 (commit a204805, run r18).
+
+11.1 What changes and what stays
+--------------------------------
+
+Revision B is compared with revision A in the next table. Every target of section 10.1 holds
+unchanged, and the grade keeps its level, sign-off configuration and flow block.
+
+================================  ====================================  ==========================================
+Item                              Revision A (run r18)                  Revision B
+================================  ====================================  ==========================================
+Spare cells                       none (ECO 1 added its cells in free   12 clusters of 29 logic cells and 8 tie
+                                  sites, section 9.1)                   cells (section 11.2)
+Fill cells                        sg13g2_fill_1 to sg13g2_fill_8        every fill_4 and 45,507 fill_8s replaced
+                                                                        by decap cells, Activ at 35.2% of the die
+                                                                        (section 11.3)
+Metal fill                        density fill on Metal1 to Metal5,     the same fill, timed in a probe with the
+                                  left out of the sign-off extraction   fill grounded (section 11.4)
+Registers beside clock gates      padded by the ECO's sizing step       padded by the tree stage (section 11.5)
+                                  after routing (section 10.6)
+Enable registers of coarse gates  clocked at the tree's full depth      earlier taps where the enable's slack is
+                                                                        under 0.6 ns (section 11.6)
+Branch corrections                run r16's third build                 the same, measured again on revision B's
+                                                                        first routed build (section 7.1)
+RTL, constraints and limits       section 10                            unchanged
+Outline, pins, layers, macros     section 9                             unchanged
+Scan chains                       8 chains within 10%                   unchanged, with no spare flop in a chain
+================================  ====================================  ==========================================
+
+11.2 Spare cells
+----------------
+
+A metal-only change rewires existing cells and spare cells and keeps every base layer. The spares
+must therefore carry the changes that the block is likely to need after hand-off. ECO 1 is the
+block's one such change so far. Run r14 made it by adding ten cells in free sites (one sg13g2_buf_2
+and nine sg13g2_and2_1). On spares, the eight count bits become AND functions, and the enable of the
+count's clock gate, NOR(full, not_done), becomes NOR(full AND statistics, not_done), which is exactly
+one AOI21. The changes that the spares are sized for are listed in the next table, with the cells that
+each takes.
+
+==================  =========  ==================================================  ====================================
+Change              Section    Function                                            Cells
+==================  =========  ==================================================  ====================================
+ECO 1, count bits   9.1        each D input of settle_count becomes the            4 sg13g2_and2_1, 4 sg13g2_nand2_1
+                               incremented count AND the line's copy of            and 4 sg13g2_inv_1
+                               statistics
+ECO 1, gate enable  9.1        NOR(full, not_done) becomes NOR(full AND            1 sg13g2_a21oi_1
+                               statistics, not_done)
+ECO 1, buffer       9.1        copy of statistics_enable for the eight bits        1 sg13g2_buf_2
+Shadow bit          3.7, R24   CONTROL.statistics as taken at each accepted line,  1 sg13g2_sdfrbpq_1, 1 sg13g2_mux2_1
+                               held in a bit of its own in place of                for its load and 1 sg13g2_nor2_1
+                               statistics_enable, so that a line of any type with  for the restart term
+                               statistics clear restarts the count (design
+                               review, R24)
+Release time-out    4.6        a line N+1 that arrives exactly T cycles after      1 sg13g2_sdfrbpq_1 and
+                               line N counted the other way, with release_one      1 sg13g2_and2_1
+                               registered once more and cleared by line N+1
+Flag judgement      3.7        one term of the set or clear condition added,       1 sg13g2_o21ai_1 and 1 sg13g2_inv_1,
+                               dropped or taken at another bound (for example      or none for a different shift, whose
+                               MEAN_LIMIT in place of MEAN_LIMIT >> 1)             freed top bit goes to a tie net
+Skid register       10.4       which skid word counts as held, or when the skid    1 sg13g2_nor2_1 and 1 sg13g2_inv_1
+                               register loads (skid_valid AND NOT the reply bit,
+                               as in the fix of design review R25)
+==================  =========  ==================================================  ====================================
+
+ECO 1 takes 14 cells, and 17 with the shadow bit, which lies in the same logic. Every other change
+lies in another unit and takes a cluster near it. A cluster holds the 29 logic cells of the next
+table, enough for ECO 1 with the shadow bit in every type.
+
+======================  =====  ======  ==================================================
+Cell                    Count  Inputs  Use
+======================  =====  ======  ==================================================
+sg13g2_sdfrbpq_1        2      10      state bits, the design's scan flop with reset
+sg13g2_and2_1           4      8       ECO 1's count bits, general logic
+sg13g2_nand2_1          4      8       general logic, an AND with an inverter
+sg13g2_nor2_1           4      8       general logic
+sg13g2_inv_1            4      4       general logic, a constant 1 at an unused output
+sg13g2_or2_1            2      4       general logic
+sg13g2_mux2_1           2      6       load of a state bit, select of a data path
+sg13g2_xor2_1           2      4       compares and counts
+sg13g2_a21oi_1          1      3       enable and condition terms
+sg13g2_o21ai_1          1      3       enable and condition terms
+sg13g2_buf_2            2      2       copy of a loaded net
+sg13g2_dlygate4sd3_1    1      1       hold repair after a change
+Logic cells             29     61
+sg13g2_tielo            8              ties, at most 8 inputs each
+======================  =====  ======  ==================================================
+
+Every input of a cluster is tied low through the cluster's own sg13g2_tielo cells. A tie cell takes
+at most 8 inputs, Liberty's default_max_fanout, so the 61 inputs take 8 tie cells, and the last one
+has 3 loads free for a change that needs a constant 0. Outputs are left open. The flops' D, SCD, SCE,
+CLK and RESET_B are all tied low, so that an unused spare flop is held in reset and its Q is a known 0.
+Logic spares are named spare_cNN_K, for cluster NN and index K (0 to 28, in the order of the table),
+tie cells spare_cNN_tieK and their nets spare_cNN_tieK_net.
+
+A spare is of use only where it can reach the logic of a change within one stage. At slow the stage
+has the period less the setup uncertainty and the skew budget of section 7.2 (a capture register
+clocked up to 0.59 ns earlier than the launching one, against 0.543 ns on revision A's data paths,
+section 10.6), which leaves 6.104 ns. The spare takes half, 3.052 ns. The other half stays with the
+logic that a change keeps, so a path that a change sends through a spare must leave half the stage
+free. The reach D is the largest length L for which a spare placed L um from a launching
+sg13g2_sdfrbpq_1, reached by L um of wire and driving L um of wire back to a capture register beside
+the launching one, fits that half. The half holds the spare's delay, both wires and the capture
+register's setup, with the 5% late derate of the constraints and the flow's placement wire estimate
+(2.07259E-03 kOhm and 1.73072E-04 pF per um). The long wire also slows the launching register, and
+that time is charged to the spare, so the kept half holds only the register's clock-to-output without
+the wire (0.298 ns). Every slew must stay within max_transition (2.507 ns at slow) and every load within its
+pin's max_capacitance. scripts/spare_reach.tcl builds this as a placed design on the kit's slow
+Liberty, for every input of each spare type that drives logic, in steps of 10 um. Its results are given
+in the next table, for the input with the shortest reach of each type.
+
+==================  =====  ======  ==========  ============  ==========
+Spare               Input  L (um)  Cell delay  Spare's part  Worst slew
+==================  =====  ======  ==========  ============  ==========
+sg13g2_nand2_1      A      810     1.521 ns    3.041 ns      1.421 ns
+sg13g2_nor2_1       B      770     1.574 ns    3.046 ns      1.763 ns
+sg13g2_and2_1       B      1090    1.206 ns    3.049 ns      1.263 ns
+sg13g2_mux2_1       S      1060    1.231 ns    3.040 ns      1.245 ns
+sg13g2_xor2_1       A      720     1.622 ns    3.037 ns      1.675 ns
+sg13g2_a21oi_1      B1     760     1.575 ns    3.034 ns      1.757 ns
+sg13g2_inv_1        A      990     1.333 ns    3.049 ns      1.233 ns
+sg13g2_buf_2        A      1340    0.899 ns    3.040 ns      1.580 ns
+==================  =====  ======  ==========  ============  ==========
+
+The share limits every type before slew or capacitance does. The reach is the shortest length, rounded
+down to 10 um, and sg13g2_xor2_1 sets it at D = 720 um.
+
+The clusters stand on a grid over the core whose pitch in x and in y is at most D, so that every point
+of a grid cell lies within D (Manhattan) of the cell's centre. A centre that falls on an SRAM or its
+halo moves to the nearest point of the cell's free rows, and a cell without free rows gets no
+cluster. For a core of width W and height H the counts are
+
+    clusters    = ceil(W / D) x ceil(H / D)
+    spare cells = clusters x (29 + 8)
+
+The core of 2194.08 x 1462.86 um (section 9) gives 4 x 3 = 12 clusters at a pitch of 548.52 x
+487.62 um, with 348 logic cells and 96 tie cells, 444 cells and 5,247 um2 in all. In the die the
+centres lie at x = 284.34, 832.86, 1381.38 and 1929.90 um and at y = 255.15 um (band B), 742.77 and
+1230.39 um (band A), and none falls on an SRAM or its halo. The farthest point of a grid cell is
+518 um from its centre, which leaves about 200 um of the reach for the spread of a cluster's cells
+around the centre.
+Every register must lie within D of a cluster centre, which the project's spare check
+(scripts/check_spares.tcl) checks on the final layout together with each cluster's cells and ties.
+
+The clusters are inserted after global placement and the scan stitching, and before electrical repair,
+detailed placement and the tree (flow/spares.tcl, run from flow/scan.tcl). Every spare cell, tie cell
+and tie net is marked dont_touch, except the flops, because a dont_touch flop stops the tree builder.
+A spare flop's CLK is on a tie net and off every clock net, so the tree takes none of them as a sink.
+No spare joins a scan chain, and the spares are no part of any cell count or size figure of this
+specification.
+
+A metal-only change connects a spare flop to its clock domain by cutting its CLK from the tie net and
+joining it to a leaf net of the branch whose registers it will talk to. The leaf must have fewer than 8
+loads, to keep the fanout limit, and RESET_B moves to the reset net of those registers. The leaf then
+carries one more clock pin (2.7 fF) and its wire, which delays that leaf's registers by about 0.01 ns
+at slow for a spare 50 um from the leaf's driver (placement estimate of a sg13g2_buf_4 with seven
+registers). The change is timed again and the leaf's clock-pin slew checked, because revision A's
+worst was 136 ps of the 150 ps limit at typical. The flop joins no chain, and its SCE and SCD stay
+tied, so scan coverage loses that one flop, which the change lists as an exception. On a gated leaf
+the flop keeps the gating share of section 7, and on the free branch it lowers the share by one flop
+in about 7,050 (98.7% of 7,053 flops in run r18).
+
+11.3 Decap cells
+----------------
+
+The kit requires an Activ density of 35% to 55% over the die (AFil.g and AFil.g1) and of 25% to 65% in
+every window of 800 x 800 um, stepped by 400 um (AFil.g2 and AFil.g3). GatPoly needs at least 15% over
+the die (GFil.g). Revision A's GDS holds 1,083,003 um2 of Activ in the die's 3,289,342 um2, which is
+32.925%, and 24.38% GatPoly (run r18). The block draws no Activ or GatPoly fill, neither in the rows
+nor in the macro channels. It meets the global Activ rule with decap cells in the standard-cell rows,
+which hold more Activ than the fill cells whose sites they take. The Activ inside each cell's abutment
+box, measured on the kit's GDS, is given in the next table.
+
+================  ==========  ===========
+Cell              Width (um)  Activ (um2)
+================  ==========  ===========
+sg13g2_fill_1     0.48        0.285
+sg13g2_fill_4     1.92        1.914
+sg13g2_fill_8     3.84        4.179
+sg13g2_decap_4    1.92        2.962
+sg13g2_decap_8    3.36        5.353
+================  ==========  ===========
+
+A fill_8 replaced by a decap_8 and a fill_1 gains 1.459 um2 of Activ, and a fill_4 replaced by a
+decap_4 gains 1.048 um2. The target is 35.2%, which keeps 0.2 points for the spread between builds.
+Every fill_4 becomes a decap_4, and then fill_8s, taken evenly over the rows, become a decap_8 and a
+fill_1 each until the deficit is met. For a die area A, an Activ density a before the swaps and n4
+fill_4s, the number of fill_8s swapped is
+
+    deficit = (0.352 - a) x A
+    n8      = ceil((deficit - 1.048 n4) / 1.459)
+
+Revision A's density leaves a deficit of 2.275% of the die, about 74,830 um2. Its 8,049 fill_4s give
+8,435 um2, and n8 = 45,507 of its 81,981 fill_8s (56%) give the rest, for 35.20% of Activ. The deficit
+is a fixed figure of the flow's settings, taken from revision A, and the 0.2 points of margin cover
+the difference between revision A's cells and fill and revision B's. The swaps also add about 0.2
+points of GatPoly.
+
+The swaps add Activ only where fill stood, so no window loses Activ, and a window gains about 6 points
+of density on the part of it that fill covers. Release 1.2 passed every window rule without any Activ
+fill (the density probe of run r13), and the density rules, windows included, are run again on
+revision B's GDS. The chip's fill covers what lies outside the macro.
+
+Decap cells leak. Their leakage from the kit's Liberty, the total for revision A's counts and its share
+of the full-load standard-cell power of run r18 (48.97 mW at typical) are given in the next table.
+
+======================  ========  ==========  ==========  ===============
+Corner                  decap_8   decap_4     Added       Of full load
+======================  ========  ==========  ==========  ===============
+typical, 1.20 V, 25 C   791.2 pW  395.6 pW    39.2 uW     0.08%
+slow, 1.08 V, 125 C     197.3 pW  98.6 pW     9.8 uW      0.02%
+fast, 1.32 V, -40 C     2,937 pW  1,469 pW    145.5 uW    0.30%
+======================  ========  ==========  ==========  ===============
+
+The project's power check, whose phases give the ratios of section 10.8, runs at typical. Its
+full-load phase gave 48.97 mW of standard-cell power at 144 MHz in run r18 (61.12 mW at sign-off with
+the SRAMs). Leakage adds to every phase alike, so the idle ratio rises by 0.07 points and the
+partial-load ratio by 0.03 points, from revision A's 7.8% and 61.0% against limits of 15% and 65%.
+
+The decap cells are placed with the fill before detailed routing (flow/route.tcl, and the ECO's routing
+round), so that the router sees them. Decap cells placed after routing can break M1.b. LVS stays clean
+because they are kit cells connected only to VDD and VSS.
+
+11.4 Metal fill in the timing
+-----------------------------
+
+The block's metal fill is drawn by OpenROAD's density_fill on Metal1 to Metal5 with the rules of
+flow/fill_rules.py: shapes 1 to 5 um wide, 0.6 um from other metal. The sign-off extraction leaves the
+floating fill out (run r13), so sign-off times the block without it. A probe bounds what the fill can
+cost. In a copy of the final database every fill shape becomes a grounded shape, a wire of the VSS
+net, which loads a signal wire at least as much as floating fill does. The copy is extracted with the
+flow's rules, its capacitance scaled for each corner as sign-off scales it, and timed at slow, typical
+and fast in both modes, against the same copy without the fill. Setup and hold must stay at least 0 at
+every corner. The rule that keeps them there is the fill's spacing from signal and clock wires, 0.6 um
+in revision A. Keep-outs along the thinnest paths are added only if the probe calls for them.
+
+11.5 Clock tree
+---------------
+
+In revision A the tree left six registers on one far-load net about 0.9 ns ahead of the mean at slow,
+because the net also feeds a clock gate, and the ECO's sizing step padded them after routing
+(section 10.6). In revision B the tree stage balances such a net itself, after the branch balance of
+section 7.1.
+Registers on a clock net that also feeds a clock gate, and that arrive more than 0.3 ns ahead of the
+registers' mean, move behind a chain of pad buffers (sg13g2_buf_2, at most 8) on that net, long enough
+to bring the earliest within 0.15 ns of the mean. Clock gates and buffers on the net stay where they
+are. The tree stage's timing and hold repair then see the padded clocks, and routing takes the pads
+with the rest of the tree. The ECO's sizing step keeps its rule of section 10.6, finds no register to
+pad, and says so in its log.
+
+11.6 The thinnest path
+----------------------
+
+The grade's worst setup path at slow in run r18's sign-off runs from u_repair.arriving to the enable
+(GATE) of u_gate_b, at +0.0045 ns. The path that the ECO's sizing step mended, u_stats.msq_mean[3] to
+u_stats.row_sum[19], follows at +0.038 ns. u_gate_b sits at the clock root, with its clock pin
+at 0.61 ns at slow, while arriving is clocked behind u_gate_b at the tree's full depth (2.88 ns). The
+enable is an OR of seven registers that crosses the die through nine wire buffers, and it has the
+period less 2.27 ns.
+
+Revision B closes the path at the tree stage with useful skew. After the tree's setup repair, whose
+other moves can take from the enable, every register that drives the enable of a coarse gate
+(u_gate_a, u_gate_b or u_gate_upd) with less than 0.6 ns of setup slack takes its clock from an
+earlier point of its own branch. Stream port registers are left out, since their clocks are held near
+the mean for the port budgets. The tap has no
+gate between it and the register's leaf, lies within 450 um and drives fewer than 8 loads. The clock
+moves earlier by what the enable needs to reach 0.6 ns, but by no more than the register's input slack
+less 0.3 ns (the reserve of section 7.1), and a move under 0.05 ns is not made. Hold repair then
+follows with the margins of section 7.3. The first build of revision B, made before this step,
+read the path at +0.245 ns on the tree stage's placement estimate, against revision A's +0.0045 ns at
+sign-off, so a margin of 0.6 ns leaves about 0.35 ns for the difference between the two.
+
+The early clock has a cost. The register's own input paths lose the time that its clock moves, and
+every path that it launches loses as much hold slack, so hold repair can add delay cells on them. The
+enable itself still launches well after the gate's clock edge (2.27 ns less the move at slow), so the
+gate's hold is not at risk. The moved registers then lie up to the move ahead of their branch's mean,
+and where they become the earliest registers, the insertion delay spread of section 10.6 grows by the
+same amount.

@@ -96,7 +96,8 @@ ended::
     SIGNOFF FAIL sarmiento_dpc (not signed off): 30 passed; failed: electrical; not applicable: frozen, rebuilt, levels
 
 A release allows nothing open, so the pending slew row fails it; every other check passed. The release
-goes on with that miss listed in signoff/pending and in the README. It had one attempt, the ECO's
+goes on with that miss listed in signoff/pending and in the README of that commit (now the release
+notes, section 3). It had one attempt, the ECO's
 repair round of r07, not three.
 
 CI (``.ci/run`` with an empty HOME) passed on commit 1901361 in 438 s; the release commit changes the

@@ -75,8 +75,10 @@ tries on build 5:
 - In a session of its own, sizing the slowest stage each round without checking the result took the
   path to -0.592 ns after 16 cells, because each stronger cell loaded its driver more than it gained.
 - Keeping a stronger cell only where it raises the worst slack took the path from -0.034 to +0.040 ns
-  on the session's parasitics with four cells (place12147, place12429, rebuffer18386 and _18396_),
-  and +0.005 ns after routing.
+  on the session's parasitics with four cells (place12147, place12429, rebuffer18386 and _18396_).
+  Sign-off then read it at +0.040 ns (u_stats.msq_mean[3] to u_stats.row_sum[19]), and the worst
+  setup slack at slow, +0.005 ns, on another path: u_repair.arriving to the enable of u_gate_b
+  (runs/excerpts/r17_worst_paths.txt).
 - The stream port registers more than 0.3 ns ahead of the mean are moved behind pad buffers. The first
   run gave the pad buffers and their nets the same names, and the session could not read its own
   SPEF back (STA-1652, pin clock_skew_pad_7:10 not found); with distinct names, pkt_valid and pkt_abort

@@ -90,8 +90,10 @@ slew 136 ps at typical, IR drop 1.27% (15.3 mV), 61.12 mW (clock 18.19 mW), 21,4
 runs/excerpts/r18_worst_paths.txt lists the grade's worst paths. Against r17's, the padded registers
 show in the hold lists: u_config.packet_length[1] to u_config.receive_count[1] at +0.075 ns at fast
 (the block's worst hold stays +0.056 ns, on another path), and host_wdata[48] to u_config.control[0]
-moved from +0.094 to +0.078 ns. The worst setup paths at slow are r17's, u_stats.msq_mean[3] to
-u_stats.row_sum, within 2 ps.
+moved from +0.094 to +0.078 ns. The worst setup paths at slow are r17's within 2 ps. The worst of
+them, whose +0.0045 ns sign-off reads as the grade's setup slack, is u_repair.arriving to
+u_gate_b.u_cell, the enable of band B's clock gate. The path that the sizing step mended,
+u_stats.msq_mean[3] to u_stats.row_sum[19], follows at +0.038 ns.
 
 Own checks
 ==========
@@ -102,7 +104,9 @@ on each. Release 1.2's and the ECO's gave r15's figures to the digit shown.
 ==============  ==================================  ==================================================
 Check           Release 1.2 and the ECO             144 MHz grade
 ==============  ==================================  ==================================================
-reset_xcheck    0 unknown control outputs in the RTL and netlist runs (29,760 cycles each), on each
+reset_xcheck    0 unknown control outputs in the    the same
+                RTL and netlist runs (29,760
+                cycles each)
 power_phases    full load 41.54 mW of cell power,   full load 48.97 mW of cell power at 6.944 ns,
                 partial 61.7%, idle 9.6%; with the  partial 61.0%, idle 7.8%; with the SRAMs partial
                 SRAMs partial 56.4% of 50.90 mW     55.8% of 60.20 mW (estimate)
@@ -111,10 +115,10 @@ gating_share    98.7% of 6,959 flops, 250 gates     98.7% of 7,053 flops, 251 ga
 clock_offset    SRAM clocks 0.689 to 0.733 ns       0.641 to 0.987 ns early at slow (window 0.6 to
                 early at slow, 0.293 to 0.316 ns    1.0), 0.295 to 0.409 ns at fast (window 0.26 to
                 at fast                             0.43)
-no_topmetal2    0 shapes on TopMetal2 or TopVia2, on each
+no_topmetal2    0 shapes on TopMetal2 or TopVia2    the same
 scan_shift      8 chains of 851 to 893 flops        8 chains of 877 to 888 flops (spread 1.2%),
                 (spread 4.7%), 6,959 flushed        7,053 flushed
-final_layout    29 of 29 floorplan verdicts, on each
+final_layout    29 of 29 floorplan verdicts         the same
 ==============  ==================================  ==================================================
 
 The clock_offset check also prints the insertion delay over every edge-triggered clock pin on

@@ -1,0 +1,333 @@
+.. ---------------------------------------------------------------------------
+.. release_notes.rst  Releases of the block and their known weaknesses
+.. ---------------------------------------------------------------------------
+
+=============================
+sarmiento-dpc release notes
+=============================
+
+1. Releases
+===========
+
+sarmiento-dpc is released as one hard macro on IHP SG13G2 in two speed grades with the same function,
+outline and pins: the 120 MHz grade (8.333 ns) and the 144 MHz grade, sarmiento_dpc_144 (6.944 ns).
+Each release is one commit, built by one run in a fresh clone with an empty build folder: ``make
+signoff``, then ``make views``, ``make views-trial`` and a run of the sign-off command with
+``--release`` on the release's own configuration (sarmiento_dpc up to Release 1.2, sarmiento_dpc_eco1
+in Release 1.3 and sarmiento_dpc_144 in Release 1.4). A configuration is signed off only where the
+sign-off command ends SIGNOFF PASS.
+
+The releases are listed in the next table.
+
+=======  ========  ===  ==================================  ============  ================================
+Release  Commit    Run  Configurations                      Clock         Sign-off
+=======  ========  ===  ==================================  ============  ================================
+1.0      109c60d   r08  sarmiento_dpc                       120 MHz       SIGNOFF OPEN, and SIGNOFF FAIL
+                                                                          under ``--release``
+1.1      119e7b5   r10  sarmiento_dpc                       120 MHz       SIGNOFF PASS
+1.2      2b2a10c   r13  sarmiento_dpc                       120 MHz       SIGNOFF PASS
+1.3      5a3423c   r15  sarmiento_dpc, sarmiento_dpc_eco1   120 MHz       SIGNOFF PASS
+1.4      a204805   r18  sarmiento_dpc, sarmiento_dpc_eco1,  120 and       SIGNOFF PASS
+                        sarmiento_dpc_144                   144 MHz
+=======  ========  ===  ==================================  ============  ================================
+
+Release 1.4 holds Release 1.3 as its 120 MHz grade. The 120 MHz grade's figures are those of Release
+1.3's release run r15 (the ECO's database), which r18 rebuilt byte for byte, and Release 1.2's r13
+figures equal them at the precision shown but for size.
+
+2. Known weaknesses
+===================
+
+The weaknesses below were found by the runs, the checks or by reading, and are not closed. No check of
+either grade is open, since tb/pending was empty in r18.
+
+2.1 The 144 MHz grade
+---------------------
+
+- The grade's setup slack at slow is +0.0045 ns at sign-off, on u_repair.arriving to u_gate_b.u_cell,
+  the enable of band B's clock gate, and its hold at fast is +0.056 ns. These are the grade's thinnest
+  margins. The path that the ECO's sizing step took from -0.034 ns with four stronger cells,
+  u_stats.msq_mean[3] to u_stats.row_sum[19], reads +0.038 ns at sign-off in r18
+  (runs/excerpts/r18_worst_paths.txt).
+- The grade's tree leaves six registers on one far-load net 0.9 ns ahead of the mean at slow, because
+  the net also feeds a clock gate and the tree's subtree balance judges a subtree by its latest
+  register. The ECO's sizing step pads them behind eight buffers after routing. The tree itself was not
+  changed.
+- The grade's clock-pin slew at typical is 136 ps of the 150 ps limit (Release 1.3: 72 ps).
+- The grade's SRAM window was first set at 0.8 to 1.0 ns at slow. After review finding R26 it is set by
+  the read alone (0.6 to 1.0 ns). Two macros lead by 0.64 and 0.73 ns at slow and rely on delay cells
+  for A_DIN hold.
+- A mutant of the grade's split flag-level product (level_low never loaded) survives the sign-off bench,
+  whose cases keep the flag factors' low bits at zero. The lockstep comparison's stimulus with odd
+  factors catches it. The locked bench cannot take that case.
+- The grade's ECO repair leaves out buffer removal, because repair_timing stopped there with a
+  segmentation fault (runs/r17_grade_closure.rst).
+
+2.2 ECO 1
+---------
+
+- ECO 1 restarts the settling count only on an open-belt line with statistics off. A time with
+  statistics off that holds only dark, object or misframed lines leaves the count, and the next
+  open-belt line with statistics on is judged at once (design review, R24). The change follows its
+  specification there. Restarting on any line would need the shadow bit of CONTROL.statistics.
+- The ECO's router holds the tapered pin segments of the released clock wires to the clock rules'
+  doubled spacing when it reads them back, so the ECO stage sets the rules' spacing to the layers' own
+  while it routes. The 25 rerouted nets keep the kit's spacing from clock wires, not the doubled one.
+  The clock nets' wires are kept aside and put back, guarded by their count of segments and vias only.
+- The settling count's cases make the defects run about 646,000 cycles long, and its 4.5 MB of case
+  files are written at build time from the patched generator rather than kept. The defects run's
+  SETTLE write went from 6 to 3 so that it judges from the same line as before (design review, R21).
+
+2.3 Function and RTL
+--------------------
+
+- A pixel next to a strong defect (a dead pixel) is flagged at the first judged line, because its
+  statistics were gathered against the defect before the defect was flagged. It clears by hysteresis
+  only after several open-belt lines.
+- The host request from the configuration unit to the coefficient store is combinational, and the
+  repair unit takes the ingress's in_index and in_first across the bands without a register at each
+  end.
+- The configuration unit holds a whole TABLE_READ reply (448 flops).
+- The three coarse clock gates are held open during reset so that gated registers take their reset in a
+  simulation that starts with the reset asserted.
+
+2.4 Timing and clock tree
+-------------------------
+
+- The 120 MHz grade's setup slack at slow is +0.114 ns, on m_axis_tready, which reaches the 1,728 FIFO
+  entry data pins through the tail register's select. It is that grade's thinnest margin and rests on
+  the 4.2 ns input budget of that port.
+- The flow's slew repair keeps 20% inside the limits on its own estimate, and in r08 one SRAM input
+  still ended over its limit at sign-off. The ECO stage sizes such a driver up after routing (r09,
+  r10). The margin itself was not changed.
+- The branch balance rests on per-branch corrections of the placement estimate that are measured on a
+  routed build of the same tree. They held for u_gate_a and u_gate_upd within 0.02 ns, but u_gate_b's
+  and the free branch's moved by up to 0.13 ns when the tree changed (runs/r11_clock_trials.rst), so a
+  change of the tree or the RTL needs one build to measure them again before the branches meet.
+- The platform's layer resistances, with which the flow estimates routed wires, are three to five times
+  the technology LEF's on Metal2 and Metal3, so global route reads long wires slow
+  (runs/r04_trunks_and_antennas.rst).
+- In mode shift the stream ports have no budget in the limits, so the shift SDC bounds them with
+  set_max_delay of one period. In mode func scan_in is bounded the same way, and scan_out, held low by
+  test_mode, carries no path.
+- The timing models keep one arc optimistic at the top, rst_n's setup in both modes (integration notes,
+  section 8).
+
+2.5 Verification
+----------------
+
+- Six mutants survive the default draw, and five survive a second draw, where the score is one under
+  its bar. Each was worked through the RTL by reading and none can change an output, but no tool proved
+  it (runs/r06_tests.rst).
+- The internal checks of tb/tb_internal_checks.sv (SRAM read register, FIFO, statistics fields, reply
+  age) run in ``make bench`` and CI only, because the sign-off bench must not reach inside the design.
+- Two placements that had been reported to give different chain orders could not be reproduced
+  (runs/r06_repeat.rst). r07, r08 and r10 gave identical databases through routing, as did r12 and r13.
+
+2.6 Power, fill and density
+---------------------------
+
+- The power figures come from a zero-delay simulation, so glitch power is left out. The SRAM figures
+  rest on the Liberty's state-dependent tables and are estimates.
+- The grouped trunks and the balance cost 1.14 mW of clock power against Release 1.1 (+2.5% of the
+  block), and the partial-load ratio rose from 60.9% to 61.7% of the 65% limit.
+- The sign-off configuration leaves the kit's density rules out, since two of them cannot pass in a
+  block. Global Activ density reads 32.9% against 35%, because the rows are full of cells and fillers
+  and no active fill is drawn, and TopMetal2's rule belongs to the chip. A probe with the rules on r13's
+  GDS (runs/r13_release.rst) passed every other density rule, Metal1 to Metal5 at 37.5 to 51.9% and
+  every 800 um window. Before the denser fill, r10 read 27.0 to 34.4% (runs/r11_clock_trials.rst).
+- The fill is floating metal 0.6 um from signal wires, and the sign-off extraction leaves it out, so its
+  coupling capacitance is in no timing figure. The denser fill of r13 changed no sign-off figure.
+
+2.7 Build
+---------
+
+- The schedule of ``make signoff`` is sized for the build machine (15 cores, 47 GB), on which two
+  sign-off runs side by side fit and three did not (the second attempt of r18). The memory of one run
+  was not measured, so a smaller machine may need the runs one at a time.
+
+3. Releases 1.0 and 1.1
+=======================
+
+Release 1.0 was commit 109c60d, built by run r08 (runs/r08_release.rst). ``make signoff`` ended SIGNOFF
+OPEN and the run under ``--release`` ended SIGNOFF FAIL, on one SRAM input pin over its slew limit. The
+ECO stage now repairs such a pin by sizing its driver up (r09).
+
+Release 1.1 was commit 119e7b5, built by run r10 (runs/r10_release.rst), with the verdicts of Release
+1.2 (section 4). Its main figures are given in the next table (runs/r10_release.rst gives the rest).
+
+=================================  ==========
+Figure                             r10
+=================================  ==========
+Setup slack at slow                +0.077 ns
+Hold slack at fast                 +0.016 ns
+Port skew                          0.392 ns
+Power at full load                 49.80 mW
+=================================  ==========
+
+4. Release 1.2
+==============
+
+Release 1.2 is commit 2b2a10c, built by run r13 (runs/r13_release.rst) from a clean checkout with an
+empty build folder. Its steps ended as given in the next table.
+
+====================================================  ===================================================
+Step                                                  Result
+====================================================  ===================================================
+``make signoff``                                      SIGNOFF PASS in 57.6 minutes, every own check passed
+``make views`` and its hand-off check                 7 of 7 items passed, 4.6 minutes
+``make views-trial``                                  passed
+``signoff run signoff/sarmiento_dpc.toml --release``  SIGNOFF PASS
+====================================================  ===================================================
+
+Release 1.2 stays the base of Release 1.3 and stays buildable, because the committed RTL and flow are
+its own. ``make signoff`` rebuilds its database before the ECO, and r15 did so with the same figures.
+
+5. Release 1.3
+==============
+
+5.1 ECO 1
+---------
+
+Release 1.3 is Release 1.2 (commit 2b2a10c, run r13) with ECO 1, a functional change made as a
+production block takes one after hand-off. An open-belt line with statistics off now restarts the
+settling count, so that flags are not judged at once on statistics that stood still (specification,
+sections 3.7 and 9.1). The change is held as patches in eco/, which make applies to a copy, and
+eco/eco1.tcl edits Release 1.2's final database. runs/r14_eco1.rst records how the ECO was developed,
+failing runs included, and runs/eco1_region.png shows its region in Release 1.2's layout and in the
+ECO's.
+
+5.2 Build and sign-off
+----------------------
+
+Release 1.3 is commit 5a3423c, built by run r15 (runs/r15_release.rst) from a clean checkout with an
+empty build folder. ``make signoff`` rebuilt Release 1.2's database, applied the patches of eco/ to a
+copy, resynthesised it to find the changed registers (the eight bits of the settling count), ran
+eco/eco1.tcl on Release 1.2's final database, ran the sign-off command on both configurations side by
+side, and ran the own checks on both databases. Its steps ended as given in the next table.
+
+=========================================================  =============================================
+Step                                                       Result
+=========================================================  =============================================
+``make signoff``                                           SIGNOFF PASS on sarmiento_dpc and
+                                                           sarmiento_dpc_eco1, every own check passed on
+                                                           both databases, 72 minutes at 8 threads
+``make views`` and its hand-off check                      twelve views of each database, 7 of 7 items
+                                                           passed on each
+``make views-trial``                                       passed on both
+``signoff run signoff/sarmiento_dpc_eco1.toml --release``  SIGNOFF PASS
+=========================================================  =============================================
+
+The chip's owner swaps the GDS, netlist, SPEF and Liberty views. The LEF, pins, constraints and SRAM
+currents do not change (integration notes, section 11). The commits that followed left Release 1.3's
+databases as they were, and r18 rebuilt them byte for byte from commit a204805.
+
+5.3 Exit criteria
+-----------------
+
+The specification's four exit criteria and the evidence of r15 for each are given in the next table.
+
+=====  =====================================  ===========================================================  =====
+No.    Exit criterion                         Evidence                                                     State
+=====  =====================================  ===========================================================  =====
+1      Idle, partial-load and full-load       Own power_phases check on the routed netlists of r15,        met
+       power from the testbench's three       Release 1.2's and the ECO's alike: full load 41.54 mW of
+       workload phases, marked as estimates   standard-cell power (50.90 mW with the SRAMs, estimate),
+       where they rest on the SRAM models     partial load 61.7% and idle 9.6% of it. Standard-cell
+                                              figures come from a zero-delay simulation of the workload,
+                                              and figures with the SRAMs are estimates from the macro's
+                                              Liberty
+2      Measured latency and the CRC drop      Latency beyond one line period 45 cycles against 48 in the   met
+       path pass in the testbench             workload run (sign-off goal
+                                              bench_latency_beyond_line_cycles, r15, both
+                                              configurations). Packets with a bad CRC are dropped and
+                                              counted in the config run, which passes with the other
+                                              eleven runs in r15's bench checks
+3      Outline, edges and layers unchanged    Own floorplan and layout check on both of r15's databases    met
+       from RTL freeze                        (outline, pin edges, layers, macro places), the sign-off
+                                              goal die_area_um2 at 3,289,342 um2, and nothing on
+                                              TopMetal2 (own GDS check and sign-off's layer check)
+4      GDS, LEF, netlist, Liberty at slow     ``make views`` on r15 wrote them for Release 1.2's           met
+       and fast and a per-macro SRAM          database and for the ECO's, with SPEF and self-contained
+       current for IR delivered               SDC, and its hand-off check passed (7 of 7 items). ``make
+                                              views-trial`` linked the views in a fresh session with a
+                                              small top netlist and timed every port (integration notes,
+                                              sections 9 and 10)
+=====  =====================================  ===========================================================  =====
+
+6. Release 1.4
+==============
+
+6.1 The 144 MHz grade
+---------------------
+
+The 144 MHz grade hardens Release 1.3's function at 6.944 ns (specification, section 10). Its RTL is the
+committed RTL with ECO 1's patch and then a speed patch (grade/grade144_rtl.patch), applied by make to a
+copy, so that Release 1.2's and Release 1.3's databases still rebuild byte for byte (shown in run r16).
+The speed patch holds six changes, each called for by a timing report and none adding a cycle of
+latency:
+
+- a skid register at the output stream, so that m_axis_tready no longer reaches the FIFO's 1,728 entry
+  data pins
+- the statistics' residual terms, formed a cycle early
+- the flag-level products, formed a cycle early
+- a reset stage of the coarse clock gates' own
+- an enable register of the coarse clock gates' own
+- the release time-out's compare, formed from the count's next value
+
+The grade's LEF boundary equals Release 1.3's (the sign-off command's frozen check and the project's
+LEF comparison), so a chip floorplanned for the 120 MHz macro takes the 144 MHz one by swapping views
+(integration notes, section 12). The grade's flow block, flow/sarmiento_dpc_144, sources the released
+scripts and sets what the period changes, and holds its own clock tree settings (branch corrections
+measured on the grade's routed tree, SRAM lead of 0.90 ns). runs/r16_grade_builds.rst and
+runs/r17_grade_closure.rst record how the grade was closed, failed builds included.
+
+6.2 Build and sign-off
+----------------------
+
+Release 1.4 is commit a204805, built by run r18 (runs/r18_release.rst) from a clean checkout with an
+empty build folder. It holds Release 1.3 as the 120 MHz grade and sarmiento_dpc_144 as the 144 MHz
+grade. ``make signoff`` rebuilt Release 1.2's and the ECO's databases equal to r15's byte for byte, and
+built the grade beside them, equal to r17's database through the ECO's repair step. The ECO's sizing
+step now pads the four configuration registers that r17 left early along with the two port registers,
+so the flop insertion spread at slow fell from 1.33 to 0.70 ns. The sign-off runs are scheduled by
+scripts/signoff_all.sh, at most two at a time with 8 cores each, because three side by side ran the
+machine out of memory in the second attempt of r18. The steps ended as given in the next table.
+
+========================================================  ==============================================
+Step                                                      Result
+========================================================  ==============================================
+``make signoff``                                          SIGNOFF PASS on sarmiento_dpc,
+                                                          sarmiento_dpc_eco1 and sarmiento_dpc_144 (31,
+                                                          32 and 32 checks), own checks 7 of 7 on each
+                                                          of the three databases, 88 minutes
+``make views`` and its hand-off check                     twelve views of each database in 13.4
+                                                          minutes, 7 of 7 items passed on each, and the
+                                                          grade's LEF comparison with Release 1.3's
+                                                          passed
+``make views-trial``                                      passed on all three sets of views
+``signoff run signoff/sarmiento_dpc_144.toml --release``  SIGNOFF PASS (32 checks, record 22 of 22)
+========================================================  ==============================================
+
+The chip's owner moves from 120 MHz to 144 MHz by swapping the views, whose LEF differs from Release
+1.3's only in the pins' antenna figures, and keeps the floorplan, the pin access and the power grid
+(integration notes, section 12). Later commits change documents and run records only.
+
+6.3 Exit criteria
+-----------------
+
+For the 144 MHz grade, run r18 gives the same kinds of evidence as r15 gives for Release 1.3 (section
+5.3). They are given in the next table.
+
+=====  =====================================  ===========================================================  =====
+No.    Exit criterion                         Evidence                                                     State
+=====  =====================================  ===========================================================  =====
+1      Power from the three workload phases   Power from the workload's three phases at 6.944 ns: full     met
+                                              load 48.97 mW of standard-cell power (60.20 mW with the
+                                              SRAMs, estimate), idle 7.8% and partial load 61.0%
+2      Latency and the CRC drop path          Latency 45 cycles, and the CRC drop path in the config run   met
+3      Outline, edges and layers              Outline, pins and layers equal to Release 1.3's (frozen      met
+                                              check, LEF comparison, own layout and GDS checks)
+4      Views delivered                        The twelve views, with the hand-off check passing 7 of 7     met
+                                              items
+=====  =====================================  ===========================================================  =====
