@@ -137,8 +137,8 @@ R23    SETTLE in the interface specification and the   low       Both reworded t
        fix of R14 still described Release 1.2's count            statistics set
 R24    A time with statistics off that holds only      low       None: the count follows the change as       Review scratch case, not kept; the
        dark lines does not restart the count, so the             specified, in which dark, object and        limitation stands in specification
-       next open-belt line with statistics set is                misframed lines leave it. Restarting on     3.7 and in the README
-       judged at once                                            any line with statistics clear would need
+       next open-belt line with statistics set is                misframed lines leave it. Restarting on     3.7 and in the release notes,
+       judged at once                                            any line with statistics clear would need   section 2.2
                                                                  the shadow bit in place of
                                                                  statistics_enable
 =====  ==============================================  ========  ==========================================  ===================================
@@ -250,4 +250,171 @@ R31    The report of change 4 names u_gate_a (-0.255   low       Add u_gate_b at
        -0.195 ns. Change 5 alone therefore leaves
        u_gate_b short, and the table does not show
        that change 4 is needed there
+=====  ==============================================  ========  ==========================================  ===================================
+
+6. Revision B of the 144 MHz grade
+==================================
+
+Revision B of the grade (specification, section 11) was reviewed against the requirements, the grade's
+limits and sections 7, 9 and 10, by working cases through its first build (the placed, tree-stage,
+routed and ECO databases) and through a rebuild of revision A whose extraction gives run r18's sign-off
+slacks (+0.004548 ns of setup and +0.056228 ns of hold). The first run of that build stopped at the
+ECO's sizing step (R33), and a second run with the change of R33 reached the final database, whose fill
+is now taken away along the thinnest paths. ECO 1 is already in the grade's RTL, so its rows in section
+11.2 serve as a sizing example. In the final database the settling count bits lie 164 to 287 um from the
+centre of cluster c06, statistics_enable 251 um, the shadow register of CONTROL.statistics 326 um,
+release_one 108 um, the 61 flag judgement registers 212 to 481 um from their nearest centre and
+skid_valid 448 um from that of c03, and the spare check passes with the worst register at 514.3 um.
+Every listed change fits a cluster's cell types by count, a spare sg13g2_inv_1 on a tie net gives a
+constant 1 (ECO 1 alone would use all four), and the last tie cell of each cluster has 3 loads free. The
+decap leakage of section 11.3 agrees with the kit's Liberty at all three corners, and static IR drop
+sees the decap cells only as 39.2 uW more leakage at typical, 0.06% of the sign-off power, because their
+capacitance acts only on dynamic drop. The density probe gave 32.92% of Activ on revision A's GDS and
+35.22% on revision B's, with windows of 33.64 to 37.17% and 24.55% of GatPoly. Between the two, Metal1
+fell from 44.89% to 37.94% and Metal2 from 37.29% to 36.40%, 1.4 points above its bound. Grounding the
+fill bounds the capacitance that sign-off's timing uses, which has no crosstalk, and floating fill
+between two signal wires also couples them, which neither the probe nor sign-off sees. The scan chains
+hold 877 to 888 flops with no spare, the gating check gives 98.7% of 7,053 flops with 24 spare flops
+left out on the routed database, and sign-off's early run on the placed database passed its constraint
+checks with the spares present. The tree stage brought the six registers beside a clock gate to 0.022 ns
+ahead of the mean, and the two moved enable registers keep 0.159 and 0.244 ns of hold on its estimate,
+with no stream port register on their new nets, so the ECO's sizing step cannot pad them back. Of
+sign-off only the grid check and the early run were made. Its equivalence, gate-level simulation, size,
+structure, crossing, placement, LVS, DRC, IR and power checks, the scan shift simulation of revision B
+and an ECO made on the spares were not run. The findings are listed in the next table.
+
+=====  ==============================================  ========  ==========================================  ===================================
+Case   Failing case                                    Severity  Fix                                         Covered by
+=====  ==============================================  ========  ==========================================  ===================================
+R32    Every spare but the flops is marked             high      flow/spares.tcl connects each cluster's     Sign-off's grid and LVS checks
+       dont_touch, and global_connect skips a                    supply pins (global_connect before the      (grid run alone here on both
+       dont_touch instance (ODB-0383, 840 warnings in            cells are marked dont_touch), and the       databases, FAIL), and the spare
+       the scan stage and again at each later                    spare check requires every supply pin of a  check once it checks supply pins
+       global_connect). The 420 such spares therefore            spare on VDD or VSS
+       have VDD and VSS on no net in revision B's
+       placed and final databases, and final_pg.v
+       gives them no supply. Sign-off's grid check,
+       run alone on both databases, fails with 840
+       supply pins on no net of their kind, while the
+       spare check passes the same final database
+R33    A spare flop's CLK is on a tie net and has no   high      flow/clock_report.tcl and                   The grade's build (eco_size failed
+       clock arrival, and two flow scripts ask for               early_port_registers in                     in the first run and passed in the
+       one. flow/clock_report.tcl takes every                    flow/sarmiento_dpc/eco.tcl now leave the    second) and make clock-reports
+       sg13g2_sdfrbpq_1 and stops on revision B's                spare flops out, as                         (tree-stage report run here,
+       tree-stage database with "clock_arrival_ns: no            scripts/clock_offset.tcl does. The          stopped before the change and
+       arrival at spare_c00_1/CLK", so make                      tree-stage report then runs on revision     finished after it)
+       clock-reports, which the grade's build runs               B's database, and the build's second run
+       and from which section 11.1 measures the                  passed the sizing step, which found
+       branch corrections again, cannot finish. The              nothing to pad
+       ECO's sizing step, which section 11.5 expects
+       to find nothing to pad, reads every register
+       clock pin in early_port_registers and stopped
+       the first run of revision B's build with the
+       same error
+R34    Section 11.6 closes u_gate_b's enable at the    high      Section 11.6 is restated, because the       The grade's sign-off slack check
+       tree stage with 0.6 ns of margin, about 0.35              estimate missed these paths by 0.7 to 1.9   and the ECO's log of routed setup,
+       ns of it for the estimate. On revision B's                ns. The flow judges the coarse gates'       and make grade-fill-probe (R35)
+       first build the step moved u_repair.arriving              enables again on global-route parasitics
+       and u_egress.window_active by 0.14 and 0.13               after the tree stage's hold repair, and
+       ns, and the stage then ended with +0.391 ns               closes a start that must not move (a
+       from arriving, 0.24 ns less than the step                 stream port register) at the gate, by
+       left, after hold repair and detailed                      placing the enable's last gates beside the
+       placement. Routed (flow extraction at slow,               coarse gate or by a later gate clock.
+       sign-off's capacitance scale), every start of             pull_enable_registers also keeps each move
+       the enable was negative: in_valid -0.593,                 within the register's input slack less 0.3
+       u_reset_sync.gate_stage -0.487, window_active             ns, which it does not check now
+       -0.388 and arriving -0.315 ns, and gate_stage
+       to u_gate_a -0.048 ns. Revision A reads
+       +0.192, +0.352, +0.038, +0.005 and +0.142 ns,
+       and the tree stage estimated +0.902, +1.429,
+       +0.498, +0.391 and +1.387 ns. The wire from
+       the enable's last gate to u_gate_b took 0.98
+       ns at the tree stage and 2.24 ns routed, with
+       six more repeaters. in_valid is a stream port
+       register, which the step leaves out, and
+       gate_stage was above the margin on the
+       estimate. The ECO's setup repair brought the
+       block to +0.025 ns by sizing
+R35    Section 11.4 requires setup and hold of at      medium    Section 11.4 gives the keep-out that the    make grade-fill-probe (run here on
+       least 0 with the fill grounded. On revision               probe calls for (slack bound, layers and    both final databases, FAIL)
+       A's final database the probe reads -0.293 ns              distance), and the probe passes on
+       at slow in mode func, with 11 endpoints under             revision B's final database after the
+       0: u_gate_b's enable from window_active                   ECO's sizing step
+       (+0.038 ns bare), u_gate_a's from gate_stage
+       (-0.090 ns), five recovery checks of gain
+       registers from u_reset_sync.second_stage
+       (-0.075 to -0.001 ns), u_stats.row_sum[19] and
+       [17] (-0.050 and -0.018 ns) and
+       m_axis_tdata[3] and [0] (-0.022 and -0.004
+       ns). Typical and fast setup and every hold
+       stay above 0. Revision B's final database,
+       whose fill is taken away on Metal2 to Metal5
+       within 2 um of the wires of the 292 endpoints
+       under 0.35 ns, still reads -0.007 ns
+       (window_active to u_gate_b, +0.025 ns bare).
+       Section 11.4 gives no keep-out, although the
+       grade's settings now apply one
+R36    The probe's two extractions do not bound hold.  low       The probe adds a hold variant with the      Worked case in this review (merged
+       Fill beside a capture clock delays it, fill               fill on the clock nets only, and section    extractions timed with
+       beside the data path adds delay, and grounding            11.4 says that grounding bounds setup, not  scripts/fill_probe.tcl), no kept
+       both lets the second offset the first. With               hold                                        test
+       the fill's capacitance on the clock nets alone
+       (each clock net taken from the grounded
+       extraction, every other net bare), fast hold
+       in mode func reads +0.0498 ns on revision A's
+       final database against +0.0515 grounded and
+       +0.0562 bare, and +0.0641 ns on revision B's
+       against +0.0777 and +0.0685. For setup the
+       grounded case stays the worst (data grounded
+       with bare clocks gives -0.139 ns against
+       -0.293 ns on revision A)
+R37    The shadow-bit row of section 11.2 says that a  medium    The row names the existing bit and a        Worked case in this review (netlist
+       line of any type with statistics clear                    restart term in the count's gate enable     trace on revision B's placed
+       restarts the count. settle_count and every                for dark and open-belt lines, and says      database), no kept test
+       other u_stats register sit behind u_gate_upd,             that object lines would need u_gate_upd's
+       whose enable is in_first of a line other than             enable changed, which the spares do not
+       an object line, or busy, so at the end of an              cover
+       object line neither the count nor a spare flop
+       on a u_gate_upd leaf takes an edge. A restart
+       on object lines needs a term in u_gate_upd's
+       enable, which is the cone of section 11.6. The
+       bit itself exists already:
+       u_stats.control_statistics (shadow_control[2])
+       holds CONTROL.statistics as taken at each
+       accepted line, on a free-branch gate that
+       in_first opens, and still holds it at the
+       count edge, so the row's spare flop and mux2
+       serve no purpose
+R38    The skid register row includes a change of      medium    Section 11.2 limits a change in a stream    Worked case in this review (reach
+       when the skid register loads, which lies in               port's cone to spares within about 200 um   model at 10 to 450 um, revision A's
+       m_axis_tready's cone. skid_valid is 448 um                (1.16 ns in the same model), so either a    final database), no kept test
+       from the nearest cluster centre (c03, with c02            cluster is placed beside the egress
+       and c07 further). In revision A's final                   registers or the load change leaves the
+       database m_axis_tready reaches the skid                   table
+       register's clock gate with +1.351 ns at slow
+       and skid_valid's D with +1.569 ns. The reach
+       model of scripts/spare_reach.tcl, run here at
+       fixed lengths, gives a sg13g2_nor2_1 450 um
+       away 1.97 ns of the stage against 0.46 ns at
+       10 um, so the detour costs about 1.5 ns before
+       the inverter. The reach D holds for
+       register-to-register stages with half the
+       stage free, while a port path has 3.194 ns in
+       all
+R39    Section 11.2 times a spare flop's clock from a  low       Section 11.2 gives the measured leaf        Worked case in this review (edit of
+       leaf 50 um away and moves its RESET_B to the              distance and delay, and says that RESET_B   a copy of the tree-stage database),
+       reset net of its registers. In revision B's               joins a reset net with fewer than 8 loads   no kept test
+       tree-stage database the nearest leaves with               (one lies within 20 um of the flops of
+       fewer than 8 loads under the gates that the               c03, c05 and c06)
+       changes use lie 104 to 207 um from the c06
+       flops (the release count's gate 104 um, the
+       shadow registers' gate 183 um, settle_count's
+       gate 189 um). Joining spare_c06_0 to the leaf
+       189 um away delayed that leaf's clock pins by
+       0.015 to 0.022 ns at slow and raised their
+       slew from 0.030 to 0.045 ns at typical, which
+       is harmless. The reset nets of settle_count
+       (net13839 and net13827) already carry 8 loads,
+       as do 557 of the 1,391 reset nets, so the rule
+       as written puts a ninth load on them
 =====  ==============================================  ========  ==========================================  ===================================

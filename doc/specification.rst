@@ -992,25 +992,29 @@ ECO 1, count bits   9.1        each D input of settle_count becomes the         
 ECO 1, gate enable  9.1        NOR(full, not_done) becomes NOR(full AND            1 sg13g2_a21oi_1
                                statistics, not_done)
 ECO 1, buffer       9.1        copy of statistics_enable for the eight bits        1 sg13g2_buf_2
-Shadow bit          3.7, R24   CONTROL.statistics as taken at each accepted line,  1 sg13g2_sdfrbpq_1, 1 sg13g2_mux2_1
-                               held in a bit of its own in place of                for its load and 1 sg13g2_nor2_1
-                               statistics_enable, so that a line of any type with  for the restart term
-                               statistics clear restarts the count (design
-                               review, R24)
+Shadow bit          3.7, R24   the count restarts on a dark or open-belt line      1 sg13g2_nor2_1 and 1 sg13g2_inv_1
+                               with statistics clear, from the bit that already    for the restart term
+                               holds CONTROL.statistics as taken at each
+                               accepted line (u_stats.control_statistics, design
+                               review R37); object lines would need u_gate_upd's
+                               enable changed, which the spares do not cover
 Release time-out    4.6        a line N+1 that arrives exactly T cycles after      1 sg13g2_sdfrbpq_1 and
                                line N counted the other way, with release_one      1 sg13g2_and2_1
                                registered once more and cleared by line N+1
 Flag judgement      3.7        one term of the set or clear condition added,       1 sg13g2_o21ai_1 and 1 sg13g2_inv_1,
                                dropped or taken at another bound (for example      or none for a different shift, whose
                                MEAN_LIMIT in place of MEAN_LIMIT >> 1)             freed top bit goes to a tie net
-Skid register       10.4       which skid word counts as held, or when the skid    1 sg13g2_nor2_1 and 1 sg13g2_inv_1
-                               register loads (skid_valid AND NOT the reply bit,
-                               as in the fix of design review R25)
+Skid register       10.4       which skid word counts as held (skid_valid AND NOT  1 sg13g2_nor2_1 and 1 sg13g2_inv_1
+                               the reply bit, as in the fix of design review
+                               R25); a change of when the skid register loads lies
+                               in m_axis_tready's cone, 448 um from the nearest
+                               cluster, and is not covered (design review R38)
 ==================  =========  ==================================================  ====================================
 
-ECO 1 takes 14 cells, and 17 with the shadow bit, which lies in the same logic. Every other change
-lies in another unit and takes a cluster near it. A cluster holds the 29 logic cells of the next
-table, enough for ECO 1 with the shadow bit in every type.
+ECO 1 takes 14 cells, and 16 with the shadow bit's restart term, which lies in the same logic. Every
+other change lies in another unit and takes a cluster near it. A cluster holds the 29 logic cells of the
+next table, enough for ECO 1 with the restart term in every type. A path from a stream port has 3.194 ns
+in all, not half a stage, so a change in a port's cone can use only spares within about 200 um of it.
 
 ======================  =====  ======  ==================================================
 Cell                    Count  Inputs  Use
@@ -1096,10 +1100,11 @@ specification.
 
 A metal-only change connects a spare flop to its clock domain by cutting its CLK from the tie net and
 joining it to a leaf net of the branch whose registers it will talk to. The leaf must have fewer than 8
-loads, to keep the fanout limit, and RESET_B moves to the reset net of those registers. The leaf then
-carries one more clock pin (2.7 fF) and its wire, which delays that leaf's registers by about 0.01 ns
-at slow for a spare 50 um from the leaf's driver (placement estimate of a sg13g2_buf_4 with seven
-registers). The change is timed again and the leaf's clock-pin slew checked, because revision A's
+loads, to keep the fanout limit, and RESET_B joins a reset net of the same domain with fewer than 8
+loads (one lies within 20 um of the flops of clusters c03, c05 and c06). The nearest such leaves of the
+gates that the listed changes use lie 104 to 207 um from cluster c06's flops. Joining one to a leaf
+189 um away delayed that leaf's registers by 0.015 to 0.022 ns at slow and raised their clock-pin slew
+from 0.030 to 0.045 ns at typical (design review R39). The change is timed again and the leaf's clock-pin slew checked, because revision A's
 worst was 136 ps of the 150 ps limit at typical. The flop joins no chain, and its SCE and SCD stay
 tied, so scan coverage loses that one flop, which the change lists as an exception. On a gated leaf
 the flop keeps the gating share of section 7, and on the free branch it lowers the share by one flop

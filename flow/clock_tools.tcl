@@ -640,8 +640,8 @@ proc pull_enable_registers {gates margin_ns setup_ns tap_um limit port_registers
             set room [expr {[get_property [get_pins -of_objects $cell -filter "name == D"] slack_max] - $setup_ns}]
             set pull [expr {min($need, $room)}]
             if {$pull < 0.05} {
-                puts [format "pull_enable_registers: %s needs %.3f ns for %s, its input has %.3f ns, left" $name $need \
-                    [$gate getName] $room]
+                puts [format "pull_enable_registers: %s left, %.3f ns wanted for %s with %.3f ns of input slack to give" \
+                    $name $need [$gate getName] $room]
                 continue
             }
 

@@ -178,6 +178,21 @@ verdict spare_inputs [expr {$input_count > 0 && ![llength $loose_inputs]}] \
 verdict spare_outputs [expr {$output_count > 0 && ![llength $driving]}] \
     "[expr {$output_count - [llength $driving]}] of $output_count outputs open [first $driving]"
 
+# Supply pins of every spare and tie cell on a supply net of their kind
+set supply_count 0
+set unpowered {}
+foreach inst $spare_cells {
+    foreach iterm [$inst getITerms] {
+        set kind [[$iterm getMTerm] getSigType]
+        if {$kind ni {POWER GROUND}} continue
+        incr supply_count
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne $kind} { lappend unpowered [$iterm getName] }
+    }
+}
+verdict spare_supply [expr {$supply_count > 0 && ![llength $unpowered]}] \
+    "[expr {$supply_count - [llength $unpowered]}] of $supply_count supply pins on VDD or VSS [first $unpowered]"
+
 # Nets reached from a start net. Each link is a cell pattern, an input pin and the output that it drives.
 proc reach_nets {start links} {
     set seen [dict create]
