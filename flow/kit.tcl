@@ -46,7 +46,8 @@ proc read_constraints {sdc} {
     source $platform/setRC.tcl
 }
 
-# check_setup in full, where a port or endpoint that only set_max_delay bounds counts as constrained
+# check_setup in full, where a port or endpoint that only set_max_delay bounds counts as constrained.
+# A spare flop's clock pin is tied low until an ECO uses the flop, so it is no finding.
 proc bounded {name} {
     set object [get_ports -quiet $name]
     if {$object eq ""} { set object [get_pins -quiet $name] }
@@ -93,7 +94,7 @@ proc remove_buffer_chains {prefix limit} {
 proc check_constrained {} {
     set clean 1
     foreach finding [sta::check_timing_cmd 1 1 1 1 1 1 1] {
-        set loose [lmap name [lrange $finding 1 end] { expr {[bounded $name] ? [continue] : $name} }]
+        set loose [lmap name [lrange $finding 1 end] { expr {[string match spare_* $name] || [bounded $name] ? [continue] : $name} }]
         if {![llength $loose]} continue
         set clean 0
         puts "[lindex $finding 0]"
