@@ -26,7 +26,7 @@ set signoff  [expr {[info exists ::env(FLOW_ECO_PARASITICS)] ? $::env(FLOW_ECO_P
 
 # The sizing step is a second session on the repaired database and its own extraction, where the
 # level asks for it
-if {$step eq "size" && !$eco_size_up_rounds && $eco_port_skew_ns == 0} {
+if {$step eq "size" && !$eco_size_up_rounds && $eco_port_skew_ns == 0 && $eco_sram_offset_ns == 0} {
     puts "eco: no sizing step"
     exit
 }
@@ -295,6 +295,42 @@ proc pad_early_port_registers {early limit_ns step_ns master} {
     return $pads
 }
 
+# SRAM clocks that lead the mean of their registers by more than max_ns, as {SRAM offset} pairs
+proc early_sram_clocks {max_ns} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne $::sram} continue
+        set arrivals [lmap register [sram_registers $inst] { clock_arrival_ns [$register getName]/CLK }]
+        set offset [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - [clock_arrival_ns [$inst getName]/A_CLK]}]
+        puts [format "eco: %s clock %.3f ns ahead of its %d registers" [$inst getName] $offset [llength $arrivals]]
+        if {$offset > $max_ns} { lappend found [list $inst $offset] }
+    }
+    return $found
+}
+
+# One pad buffer in front of each such SRAM's clock buffer, about clock_pad_step_ns at slow
+proc pad_sram_clocks {late master} {
+    set block [ord::get_db_block]
+    set pads 0
+    foreach entry $late {
+        lassign $entry sram offset
+        set buffer [$block findInst "[$sram getName]_clock_buffer"]
+        set input [$buffer findITerm A]
+        set pad [odb::dbInst_create $block [[ord::get_db] findMaster $master] "sram_clock_pad_buffer_$pads"]
+        $pad setLocation {*}[$buffer getLocation]
+        $pad setPlacementStatus PLACED
+        set net [odb::dbNet_create $block "sram_clock_pad_$pads"]
+        $net setSigType CLOCK
+        [$pad findITerm A] connect [$input getNet]
+        [$pad findITerm X] connect $net
+        $input disconnect
+        $input connect $net
+        puts [format "eco: %s clock %.3f ns ahead, one pad buffer in front of %s" [$sram getName] $offset [$buffer getName]]
+        incr pads
+    }
+    return $pads
+}
+
 puts "eco: parasitics from $source"
 set routed [judge routed]
 set misses {}
@@ -314,6 +350,8 @@ if {$step eq "size"} {
     } elseif {$eco_port_skew_ns > 0} {
         puts "eco: no stream port register leads the mean by more than $eco_port_skew_ns ns, nothing to pad"
     }
+    set late_srams [expr {$eco_sram_offset_ns > 0 ? [early_sram_clocks $eco_sram_offset_ns] : {}}]
+    if {[llength $late_srams]} { lappend misses sram }
     if {![llength $misses]} {
         puts "eco: nothing to size"
         exit
@@ -528,6 +566,10 @@ if {[llength [lsearch -all -inline -not -exact $misses antenna]]} {
     if {"electrical" in $misses} { puts "eco: [size_up_slow_drivers] drivers sized up" }
     if {"skew" in $misses} {
         puts "eco: [pad_early_port_registers $early $eco_port_skew_ns $clock_pad_step_ns $clock_pad_buffer] pad buffers for early registers"
+        if {[sta::worst_slack_cmd min] < 0} { repair_timing -hold -hold_margin $hold_margin }
+    }
+    if {"sram" in $misses} {
+        puts "eco: [pad_sram_clocks $late_srams $clock_pad_buffer] pad buffers for early SRAM clocks"
         if {[sta::worst_slack_cmd min] < 0} { repair_timing -hold -hold_margin $hold_margin }
     }
     if {$step eq "size" && [sta::worst_slack_cmd max] * 1e9 < $setup_margin} {

@@ -256,6 +256,10 @@ set eco_setup_options {}
 # in the ECO's sizing step; 0 leaves them
 set eco_port_skew_ns     0
 
+# The sizing step delays an SRAM clock that leads its registers by more than eco_sram_offset_ns at
+# slow; 0 leaves them
+set eco_sram_offset_ns   0
+
 # Rounds of size_up_worst_paths in the ECO's sizing step, a session of its own after the repair on
 # the repaired database's extraction; 0 leaves the step out
 set eco_size_up_rounds 0

@@ -91,3 +91,7 @@ set eco_size_up_rounds 30
 # The fifth build's tree left six stream port registers 0.85 ns ahead of the mean at slow, against
 # sign-off's 0.5 ns
 set eco_port_skew_ns     0.3
+
+# Revision B's third build left u_line_buf1's clock 1.009 ns ahead of its registers at slow on the
+# sign-off extraction, over the window's 1.0 ns, where the tree stage's estimate had given 0.93 ns
+set eco_sram_offset_ns   0.97
