@@ -311,19 +311,19 @@ R33    A spare flop's CLK is on a tie net and has no   high      flow/clock_repo
        clock pin in early_port_registers and stopped
        the first run of revision B's build with the
        same error
-R34    Section 11.6 closes u_gate_b's enable at the    high      Section 11.6 is restated, because the       The grade's sign-off slack check
-       tree stage with 0.6 ns of margin, about 0.35              estimate missed these paths by 0.7 to 1.9   and the ECO's log of routed setup,
-       ns of it for the estimate. On revision B's                ns. The flow judges the coarse gates'       and make grade-fill-probe (R35)
-       first build the step moved u_repair.arriving              enables again on global-route parasitics
-       and u_egress.window_active by 0.14 and 0.13               after the tree stage's hold repair, and
-       ns, and the stage then ended with +0.391 ns               closes a start that must not move (a
-       from arriving, 0.24 ns less than the step                 stream port register) at the gate, by
-       left, after hold repair and detailed                      placing the enable's last gates beside the
-       placement. Routed (flow extraction at slow,               coarse gate or by a later gate clock.
-       sign-off's capacitance scale), every start of             pull_enable_registers also keeps each move
-       the enable was negative: in_valid -0.593,                 within the register's input slack less 0.3
-       u_reset_sync.gate_stage -0.487, window_active             ns, which it does not check now
-       -0.388 and arriving -0.315 ns, and gate_stage
+R34    Section 11.6 closes u_gate_b's enable at the    high      Section 11.6 is restated with the           The grade's sign-off slack check
+       tree stage with 0.6 ns of margin, about 0.35              estimate's error. The margin is 1.0 ns,     (r20) and make grade-fill-probe
+       ns of it for the estimate. On revision B's                and in the third build window_active and    (r19 and r20)
+       first build the step moved u_repair.arriving              arriving moved 0.55 and 0.51 ns earlier.
+       and u_egress.window_active by 0.14 and 0.13               The routed enables of u_gate_b still
+       ns, and the stage then ended with +0.391 ns               missed before the ECO, whose setup repair
+       from arriving, 0.24 ns less than the step                 closed them, and in_valid and gate_stage
+       left, after hold repair and detailed                      are left to that repair. The step takes
+       placement. Routed (flow extraction at slow,               the tap nearest the wanted arrival, which
+       sign-off's capacitance scale), every start of             can move a register beyond its input slack
+       the enable was negative: in_valid -0.593,                 less 0.3 ns (window_active 0.63 ns for
+       u_reset_sync.gate_stage -0.487, window_active             0.551 wanted), so the tree stage's setup
+       -0.388 and arriving -0.315 ns, and gate_stage             repair meets that register's input path
        to u_gate_a -0.048 ns. Revision A reads
        +0.192, +0.352, +0.038, +0.005 and +0.142 ns,
        and the tree stage estimated +0.902, +1.429,
@@ -335,13 +335,13 @@ R34    Section 11.6 closes u_gate_b's enable at the    high      Section 11.6 is
        gate_stage was above the margin on the
        estimate. The ECO's setup repair brought the
        block to +0.025 ns by sizing
-R35    Section 11.4 requires setup and hold of at      medium    Section 11.4 gives the keep-out that the    make grade-fill-probe (run here on
-       least 0 with the fill grounded. On revision               probe calls for (slack bound, layers and    both final databases, FAIL)
-       A's final database the probe reads -0.293 ns              distance), and the probe passes on
-       at slow in mode func, with 11 endpoints under             revision B's final database after the
-       0: u_gate_b's enable from window_active                   ECO's sizing step
-       (+0.038 ns bare), u_gate_a's from gate_stage
-       (-0.090 ns), five recovery checks of gain
+R35    Section 11.4 requires setup and hold of at      medium    Section 11.4 gives the keep-out: fill       make grade-fill-probe (r19, builds
+       least 0 with the fill grounded. On revision               within 2 um of the wires of the setup       3 and 4, and r20)
+       A's final database the probe reads -0.293 ns              paths under 0.35 ns at slow, on Metal2 to
+       at slow in mode func, with 11 endpoints under             TopMetal1 and on the layers next to each
+       0: u_gate_b's enable from window_active                   wire's (flow/fill_keepout.tcl). The probe
+       (+0.038 ns bare), u_gate_a's from gate_stage              passes on revision B's third build and
+       (-0.090 ns), five recovery checks of gain                 after the ECO step for the SRAM clocks
        registers from u_reset_sync.second_stage
        (-0.075 to -0.001 ns), u_stats.row_sum[19] and
        [17] (-0.050 and -0.018 ns) and
@@ -354,10 +354,10 @@ R35    Section 11.4 requires setup and hold of at      medium    Section 11.4 gi
        (window_active to u_gate_b, +0.025 ns bare).
        Section 11.4 gives no keep-out, although the
        grade's settings now apply one
-R36    The probe's two extractions do not bound hold.  low       The probe adds a hold variant with the      Worked case in this review (merged
-       Fill beside a capture clock delays it, fill               fill on the clock nets only, and section    extractions timed with
-       beside the data path adds delay, and grounding            11.4 says that grounding bounds setup, not  scripts/fill_probe.tcl), no kept
-       both lets the second offset the first. With               hold                                        test
+R36    The probe's two extractions do not bound hold.  low       Section 11.4 says that grounding bounds     Worked case in this review (merged
+       Fill beside a capture clock delays it, fill               setup and not hold, and gives this case.    extractions timed with
+       beside the data path adds delay, and grounding            The probe itself has no hold variant        scripts/fill_probe.tcl), no kept
+       both lets the second offset the first. With                                                           test
        the fill's capacitance on the clock nets alone
        (each clock net taken from the grounded
        extraction, every other net bare), fast hold

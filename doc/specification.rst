@@ -583,7 +583,7 @@ Commit   Change                                                Report that calle
 fde3a36  SRAM read data registers loaded at the edge after a   Own power_phases check at r05: partial
          read only (gated by a registered copy of the read     load 66.8% of full load, limit 65%
          request)
-9ce4a78  FIFO tail word in a register, written into its       Own power_phases check at r05
+9ce4a78  FIFO tail word in a register, written into its        Own power_phases check at r05
          entry only when it is displaced unread, read
          address held while the head is the tail
 e403290  Statistics fields of the coefficient word held on     Own power_phases check at r05
@@ -956,17 +956,19 @@ Item                              Revision A (run r18)                  Revision
 ================================  ====================================  ==========================================
 Spare cells                       none (ECO 1 added its cells in free   12 clusters of 29 logic cells and 8 tie
                                   sites, section 9.1)                   cells (section 11.2)
-Fill cells                        sg13g2_fill_1 to sg13g2_fill_8        every fill_4 and 45,507 fill_8s replaced
-                                                                        by decap cells, Activ at 35.2% of the die
-                                                                        (section 11.3)
-Metal fill                        density fill on Metal1 to Metal5,     the same fill, timed in a probe with the
-                                  left out of the sign-off extraction   fill grounded (section 11.4)
+Fill cells                        sg13g2_fill_1 to sg13g2_fill_8        every fill_4 and about 45,500 fill_8s
+                                                                        replaced by decap cells, Activ at 35.2% of
+                                                                        the die (section 11.3)
+Metal fill                        density fill on Metal1 to Metal5,     the same fill less what lies within 2 um
+                                  left out of the sign-off extraction   of the thinnest paths' wires, timed in a
+                                                                        probe with the fill grounded (section 11.4)
 Registers beside clock gates      padded by the ECO's sizing step       padded by the tree stage (section 11.5)
                                   after routing (section 10.6)
 Enable registers of coarse gates  clocked at the tree's full depth      earlier taps where the enable's slack is
-                                                                        under 0.6 ns (section 11.6)
-Branch corrections                run r16's third build                 the same, measured again on revision B's
-                                                                        first routed build (section 7.1)
+                                                                        under 1.0 ns (section 11.6)
+SRAM clocks                       set by the tree stage alone           the ECO's sizing step delays a clock that
+                                                                        leads by over 0.97 ns (section 11.5)
+Branch corrections                run r16's third build                 the same, not measured again
 RTL, constraints and limits       section 10                            unchanged
 Outline, pins, layers, macros     section 9                             unchanged
 Scan chains                       8 chains within 10%                   unchanged, with no spare flop in a chain
@@ -1006,9 +1008,10 @@ Flag judgement      3.7        one term of the set or clear condition added,    
                                MEAN_LIMIT in place of MEAN_LIMIT >> 1)             freed top bit goes to a tie net
 Skid register       10.4       which skid word counts as held (skid_valid AND NOT  1 sg13g2_nor2_1 and 1 sg13g2_inv_1
                                the reply bit, as in the fix of design review
-                               R25); a change of when the skid register loads lies
-                               in m_axis_tready's cone, 448 um from the nearest
-                               cluster, and is not covered (design review R38)
+                               R25); a change of when the skid register loads
+                               lies in m_axis_tready's cone, 448 um from the
+                               nearest cluster, and is not covered (design
+                               review R38)
 ==================  =========  ==================================================  ====================================
 
 ECO 1 takes 14 cells, and 16 with the shadow bit's restart term, which lies in the same logic. Every
@@ -1177,12 +1180,29 @@ because they are kit cells connected only to VDD and VSS.
 The block's metal fill is drawn by OpenROAD's density_fill on Metal1 to Metal5 with the rules of
 flow/fill_rules.py: shapes 1 to 5 um wide, 0.6 um from other metal. The sign-off extraction leaves the
 floating fill out (run r13), so sign-off times the block without it. A probe bounds what the fill can
-cost. In a copy of the final database every fill shape becomes a grounded shape, a wire of the VSS
-net, which loads a signal wire at least as much as floating fill does. The copy is extracted with the
-flow's rules, its capacitance scaled for each corner as sign-off scales it, and timed at slow, typical
-and fast in both modes, against the same copy without the fill. Setup and hold must stay at least 0 at
-every corner. The rule that keeps them there is the fill's spacing from signal and clock wires, 0.6 um
-in revision A. Keep-outs along the thinnest paths are added only if the probe calls for them.
+cost in setup. In a copy of the final database every fill shape becomes a grounded shape, a wire of the
+VSS net, which loads a signal wire at least as much as floating fill does. The copy is extracted with
+the flow's rules, its capacitance scaled for each corner as sign-off scales it, and timed at slow,
+typical and fast in both modes, against the same copy without the fill (``make grade-fill-probe``).
+Setup and hold must stay at least 0 at every corner.
+
+On revision A the probe lost 0.297 ns of setup at slow, to -0.293 ns on 11 endpoints, all of them long
+paths: the coarse gates' enables, recovery checks of the reset tree, u_stats.row_sum and two output
+ports. A larger spacing from all other metal cannot pay for that, because at 1.2 um Metal1 and Metal2
+fall under the kit's 35% global density. Revision B therefore keeps the fill's 0.6 um and takes fill
+away along the thinnest paths only. After the ECO, the nets of every setup path under 0.35 ns at slow
+on the ECO's extraction (about 500 endpoints and 1,000 nets) are collected, and every fill shape on
+Metal2 to TopMetal1 that lies within 2 um of one of their wires, on the wire's layer or on the layers
+above and below it, is removed (flow/fill_keepout.tcl). The bound of 0.35 ns is the loss on revision A
+with some margin, and the layers above and below count, since fill over a wire loads it as much as
+fill beside it. The probe then passed on revision B at every corner (run r19).
+
+Grounding the fill bounds setup but not hold. Fill beside a capture clock delays it, fill beside the
+data path adds delay, and grounding both lets the second offset the first. With the fill's capacitance
+on the clock nets alone, fast hold read +0.064 ns on revision B's second build against +0.078 ns with
+all of it grounded and +0.069 ns bare (design review R36), so the hold margin of section 7.3 covers it
+there, but no kept test repeats that case. Floating fill between two signal wires also couples them,
+which neither the probe nor sign-off sees.
 
 11.5 Clock tree
 ---------------
@@ -1198,31 +1218,44 @@ are. The tree stage's timing and hold repair then see the padded clocks, and rou
 with the rest of the tree. The ECO's sizing step keeps its rule of section 10.6, finds no register to
 pad, and says so in its log.
 
+The SRAM clocks aim at 0.90 ns of lead on the tree stage's estimate (section 10.2), and routing moved
+them by up to 0.08 ns in revision B's third build, where u_line_buf1 led its registers by 1.009 ns at
+slow on the sign-off extraction, over the window's 1.0 ns. The ECO's sizing step therefore measures
+each SRAM's lead on its own extraction at slow, and an SRAM that leads by more than 0.97 ns gets one
+pad buffer (sg13g2_buf_2, about 0.10 ns at slow and 0.04 ns at fast) in front of its clock buffer. Hold
+is repaired again if that leaves any path under 0, and the worst setup paths are then sized up.
+
 11.6 The thinnest path
 ----------------------
 
 The grade's worst setup path at slow in run r18's sign-off runs from u_repair.arriving to the enable
 (GATE) of u_gate_b, at +0.0045 ns. The path that the ECO's sizing step mended, u_stats.msq_mean[3] to
-u_stats.row_sum[19], follows at +0.038 ns. u_gate_b sits at the clock root, with its clock pin
-at 0.61 ns at slow, while arriving is clocked behind u_gate_b at the tree's full depth (2.88 ns). The
+u_stats.row_sum[19], follows at +0.038 ns. u_gate_b sits at the clock root, with its clock pin at
+0.61 ns at slow, while arriving is clocked behind u_gate_b at the tree's full depth (2.88 ns). The
 enable is an OR of seven registers that crosses the die through nine wire buffers, and it has the
 period less 2.27 ns.
 
-Revision B closes the path at the tree stage with useful skew. After the tree's setup repair, whose
-other moves can take from the enable, every register that drives the enable of a coarse gate
-(u_gate_a, u_gate_b or u_gate_upd) with less than 0.6 ns of setup slack takes its clock from an
-earlier point of its own branch. Stream port registers are left out, since their clocks are held near
-the mean for the port budgets. The tap has no
-gate between it and the register's leaf, lies within 450 um and drives fewer than 8 loads. The clock
-moves earlier by what the enable needs to reach 0.6 ns, but by no more than the register's input slack
-less 0.3 ns (the reserve of section 7.1), and a move under 0.05 ns is not made. Hold repair then
-follows with the margins of section 7.3. The first build of revision B, made before this step,
-read the path at +0.245 ns on the tree stage's placement estimate, against revision A's +0.0045 ns at
-sign-off, so a margin of 0.6 ns leaves about 0.35 ns for the difference between the two.
+Revision B gives these paths useful skew at the tree stage. After the tree's setup repair, whose other
+moves can take from the enable, every register that drives the enable of a coarse gate (u_gate_a,
+u_gate_b or u_gate_upd) with less than 1.0 ns of setup slack takes its clock from an earlier point of
+its own branch. The tap has no gate between it and the register's leaf, lies within 450 um and drives
+fewer than 8 loads. The clock moves earlier by what the enable needs to reach 1.0 ns, but by no more
+than the register's input slack less 0.3 ns (the reserve of section 7.1), and a move under 0.05 ns is
+not made. Stream port registers are left out, since their clocks are held near the mean for the port
+budgets. Hold repair then follows with the margins of section 7.3.
+
+The margin is large because the tree stage's estimate misjudges these paths. On revision B's second
+build, with a margin of 0.6 ns, the estimate missed the routed enables by 0.7 to 1.9 ns, and the wire
+from the enable's last gate to u_gate_b took 0.98 ns at the tree stage and 2.24 ns routed (design review
+R34). The routed enables of u_gate_b were still negative in every build, from in_valid (a stream port
+register, which the step leaves out) and u_reset_sync.gate_stage as well, and the ECO's setup repair
+closed them. The useful skew matters to the fill: with the 1.0 ns margin, window_active and arriving
+moved 0.55 and 0.51 ns earlier, and the one endpoint that the grounded fill left under 0 in the second
+build, window_active to u_gate_b, passed the probe in the third (run r19).
 
 The early clock has a cost. The register's own input paths lose the time that its clock moves, and
 every path that it launches loses as much hold slack, so hold repair can add delay cells on them. The
-enable itself still launches well after the gate's clock edge (2.27 ns less the move at slow), so the
-gate's hold is not at risk. The moved registers then lie up to the move ahead of their branch's mean,
-and where they become the earliest registers, the insertion delay spread of section 10.6 grows by the
-same amount.
+enable itself still launches well after the gate's clock edge, so the gate's hold is not at risk. The
+moved registers then lie up to the move ahead of their branch's mean, and as the earliest registers
+they widen the insertion delay spread of section 10.6 by as much.
+
