@@ -434,3 +434,32 @@ The mean arrival is 2.64 ns at slow against Release 1.3's 2.61 ns, so a chip tre
 front end must deliver each input stream beat within 2.75 ns of the reference edge, 0.55 ns sooner than
 for the 120 MHz macro, and each output beat is valid 3.444 ns after the reference edge (4.133 ns at
 120 MHz), which leaves the link serializer 3.5 ns of the cycle.
+
+12.3 Revision B
+---------------
+
+Release 1.5 carries revision B of the grade (specification, section 11), a new layout of the same RTL
+in the same outline with the same pins. For the chip's owner it changes the following against revision
+A of Release 1.4:
+
+* **Spare cells.** Twelve clusters of 29 logic cells and 8 tie cells each lie in the block's rows,
+  every input tied low and every output open. ``make views`` writes them to
+  sarmiento_dpc_spares.txt (instance, cell, place, orientation, cluster and the net of each pin), the
+  block owner's view for a metal-only change. Such a change keeps every base layer, so the chip's
+  masks below Metal1 stay as they are.
+* **Decap cells.** About 53,500 sg13g2_decap_4 and sg13g2_decap_8 cells stand where fill cells stood,
+  and the block meets the kit's global Activ density on its own (35.2%). The chip's fill is still
+  needed outside the macro only.
+* **Metal fill.** The block keeps its own fill on Metal1 to TopMetal1, less the shapes within 2 um of
+  its thinnest paths' wires. The chip must not add fill inside the macro's outline.
+* **Views.** Every view of section 12.1 is new, with the same file names, and the LEF boundary still
+  equals Release 1.3's. The hand-off check has one more item, the spare-cell view.
+* **Power.** The decap cells add about 39 uW of leakage at typical.
+
+The chip's owner swaps the views again and reruns timing, clock tree balancing and drop analysis, as
+for revision A. The port budgets of section 12.2 are unchanged. The LEF comparison of run r20 found the
+outline, the 66 pins' names, layers, shapes and positions and the obstructions equal to Release 1.3's,
+and the antenna figures different on 60 of 66 pins. The integration trial of section 10 passed on
+revision B's views in r20: worst func setup through the model +0.410 ns at slow and +2.181 ns at fast,
+hold +0.533 and +0.171 ns, against the block's own +0.079 and +2.183 ns setup and +0.175 and +0.043 ns
+hold.

@@ -1259,3 +1259,38 @@ enable itself still launches well after the gate's clock edge, so the gate's hol
 moved registers then lie up to the move ahead of their branch's mean, and as the earliest registers
 they widen the insertion delay spread of section 10.6 by as much.
 
+
+11.7 Results
+------------
+
+Revision B's release build (run r20, commit dd2c16b) is set against revision A's (run r18, commit
+a204805) in the next table. The fill probe ran on build 4 of run r19, whose final database r20 rebuilt
+byte for byte.
+
+========================================  ========================  ========================  ====================
+Figure                                    Revision A (r18)          Revision B (r20)          Source
+========================================  ========================  ========================  ====================
+Setup at slow, typical, fast (ns)         +0.0045, +1.484, +2.153   +0.079, +1.536, +2.183    sign-off
+Hold at slow, typical, fast (ns)          +0.231, +0.146, +0.056    +0.175, +0.101, +0.043    sign-off
+Worst setup and hold with the fill        -0.293 at slow (11        +0.078 at slow, hold      fill probe (r19)
+grounded (ns)                             endpoints), hold +0.051   +0.043
+Activ density, worst 800 um window        32.92%, 30.56%            35.22%, 33.64%            density probe
+Spare clusters and cells, farthest        none                      12 and 444, 514 um        own layout check
+register
+Decap cells                               none                      8,029 decap_4 and 45,522  route log
+                                                                    decap_8
+Cells, synthesized and placed             21,465 and 33,901         21,465 and 34,368 (444    sign-off
+                                                                    spares)
+Power at full load                        61.12 mW                  61.15 mW                  sign-off
+Static IR drop                            1.27%                     1.04%                     sign-off
+Clock-pin slew, port skew                 136 ps, 0.374 ns          131 ps, 0.373 ns          sign-off
+Flop insertion at slow                    2.465 to 3.161 ns         2.247 to 3.155 ns         flow's clock report
+SRAM clock lead at slow and fast          0.641 to 0.987 ns, 0.295  0.647 to 0.917 ns, 0.296  own clock check
+                                          to 0.409 ns               to 0.395 ns
+Idle and partial-load power               7.8%, 61.0%               7.9%, 61.0%               own power check
+========================================  ========================  ========================  ====================
+
+Every target of section 10 holds for revision B. The insertion delay spreads over 0.908 ns at slow,
+against revision A's 0.696 ns and Release 1.3's 1.002 ns, so the aim of section 10.6 is still met. The
+registers that section 11.6 moved up to 0.68 ns earlier widen it. The ECO's sizing step found no port
+register to pad.

@@ -14,8 +14,9 @@ layout_routed.png are the placed and routed design of r13 (its placement is r10'
 scripts/layout_picture.py. eco1_region.png shows ECO 1's region in r15, Release 1.2's layout on the
 left and the ECO's on the right with the new cells outlined, written by eco/eco1_picture.py. r14 and
 r15 give the ECO's figures; Release 1.2's are those of r13. r16 to r18 are the 144 MHz grade, timed at
-6.944 ns; runs/signoff.csv holds its figures under sarmiento_dpc_144, from r17, which r18 reproduced.
-layout_routed_144.png is the grade's routed layout of r18, Release 1.4.
+6.944 ns. r19 and r20 are its revision B; runs/signoff.csv holds its figures under
+sarmiento_dpc_144 from r19's second build, against which r20's release run compared.
+layout_routed_144.png is the grade's routed layout of r20, Release 1.5.
 
 =====  =====================  ===================  =========  ========  ==========  ========  =====  ===========================
 Run    RTL / flow commit      Stage reached        WNS (ns)   TNS (ns)  Hold (ns)   Overflow  DRC    Area (mm2, core / cells)
@@ -31,10 +32,10 @@ r02b   3c17330 / c0cf6d2      GDS, make signoff    not timed  not       not time
 r03    3c17330 / 41bd591      GDS, whole           -0.582     -11.62    +0.025      0         0      3.210 / 0.816
                               sign-off run                              (shift,
                                                                         fast)
-r04    3c17330 / 0d06561      GDS, whole           -0.009     -0.009    -0.028      0         not    3.210 / 0.810
-                              sign-off run                              (shift,             judged
-                              (stale GDS)                               fast)               (stale
-                                                                                            GDS)
+r04    3c17330 / 0d06561      GDS, whole           -0.009     -0.009    -0.028      0         stale  3.210 / 0.810
+                              sign-off run                              (shift,               GDS,
+                              (stale GDS)                               fast)                 not
+                                                                                              read
 r05    3c17330 / 30aff40      GDS, make signoff    +0.132     0         +0.064      0         0      3.210 / 0.834
                               from a clean                              (fast)
                               checkout
@@ -57,8 +58,8 @@ r09    17a3996 / 4bbc82c      ECO on r08's routed  +0.077     0         +0.016  
 r10    17a3996 / 119e7b5      GDS, make signoff    +0.077     0         +0.016      0         0      3.210 / 0.781
                               from a clean                              (fast)
                               checkout, views,
-                              release run: SIGNOFF
-                              PASS
+                              release run:
+                              SIGNOFF PASS
 r11a   17a3996 / trial        GDS from r08's       +0.054     0         +0.032      0         not    3.210 / not read
                               placement, 4                              (fast)                run
                               threads; port skew
@@ -73,14 +74,16 @@ r12    17a3996 / 1af5fde      GDS, make signoff    +0.114     0         +0.076  
 r13    17a3996 / 2b2a10c      GDS, make signoff    +0.114     0         +0.076      0         0      3.210 / 0.785
                               from a clean                              (fast)
                               checkout, views,
-                              release run: SIGNOFF
-                              PASS (denser fill)
+                              release run:
+                              SIGNOFF PASS
+                              (denser fill)
 r14    eco/ on 17a3996 /      ECO 1 on r13's       +0.114     0         +0.076      0         0      3.210 / 0.785
        15699f7                final database:                           (fast)
                               SIGNOFF PASS of
                               sarmiento_dpc_eco1
 r15    eco/ on 17a3996 /      make signoff from a  +0.114     0         +0.076      0         0      3.210 / 0.785
-       5a3423c                clean checkout, both                      (fast)
+       5a3423c                clean checkout,                           (fast)
+                              both
                               configurations,
                               views, release run
                               (Release 1.3)
@@ -88,15 +91,26 @@ r16    grade/ on 17a3996 /    144 MHz grade,       +0.005     0         +0.080  
        28f91d2                build 3: GDS, whole                       (fast)
                               sign-off run on a
                               copy (its RTL then
-                              failed the lockstep)
+                              failed the
+                              lockstep)
 r17    grade/ on 17a3996 /    144 MHz grade,       +0.005     0         +0.056      0         0      3.210 / 0.794
        c569b46, 60e919a       build 5: GDS, ECO                         (fast)
                               sizing step, whole
                               sign-off run
                               (--record), views
-r18    grade/ on a204805 /    Release 1.4 from a     +0.005     0         +0.056      0         0      3.210 / 0.794
-       a204805                clean checkout: both                      (fast)
-                              grades, three
+r18    grade/ on a204805 /    Release 1.4 from a   +0.005     0         +0.056      0         0      3.210 / 0.794
+       a204805                clean checkout:                           (fast)
+                              both grades, three
+                              sign-off runs,
+                              views, --release
+r19    grade/ on acbdc12 /    144 MHz revision B,  +0.079     0         +0.043      0         0      3.210 / 0.800
+       dd2c16b                builds 1 to 4: GDS,                       (fast)
+                              sign-off runs,
+                              fill and density
+                              probes
+r20    grade/ on dd2c16b /    Release 1.5 from a   +0.079     0         +0.043      0         0      3.210 / 0.800
+       dd2c16b                clean checkout:                           (fast)
+                              both grades, three
                               sign-off runs,
                               views, --release
 =====  =====================  ===================  =========  ========  ==========  ========  =====  ===========================

@@ -9,9 +9,9 @@ after. Lines of 2,078 samples leave on a 16-bit AXI4-Stream with start, repaired
 bits. Seven 512 x 64 SRAMs hold the coefficients (four banks) and two corrected lines plus the arriving
 one (three buffers).
 
-<img src="runs/layout_routed_144.png" width="360" alt="Routed layout of the 144 MHz grade, run r18">
+<img src="runs/layout_routed_144.png" width="360" alt="Routed layout of the 144 MHz grade, revision B, run r20">
 
-The picture is the 144 MHz grade's routed layout from run r18. The specification, the interface
+The picture is the 144 MHz grade's routed layout (revision B) from run r20. The specification, the interface
 specification (ports, registers, packets and every latency that a test needs), the design review with
 the test of each finding, the integration notes and the [release notes](doc/release_notes.rst) are in
 doc/. The release notes describe how each release was built and every open weakness in full.
@@ -19,104 +19,74 @@ doc/. The release notes describe how each release was built and every open weakn
 ## Status
 
 The block comes in two speed grades with the same function, outline and pins, released together as
-Release 1.4 (commit a204805, run r18). Both grades are signed off, as the next table gives.
+Release 1.5 (commit dd2c16b, run r20). The state of each is given in the next table.
 
 | Grade | Configurations | Period | Release | State |
 |---|---|---|---|---|
-| 120 MHz | sarmiento_dpc (Release 1.2's database), sarmiento_dpc_eco1 (with ECO 1) | 8.333 ns | Release 1.3, commit 5a3423c, run r15; r18 rebuilt its databases byte for byte | **signed off** |
-| 144 MHz | sarmiento_dpc_144 | 6.944 ns | Release 1.4, commit a204805, run r18 | **signed off** |
+| 120 MHz | sarmiento_dpc (Release 1.2's database), sarmiento_dpc_eco1 (with ECO 1) | 8.333 ns | Release 1.3 (commit 5a3423c, run r15), rebuilt byte for byte in r18 and r20 | **signed off** |
+| 144 MHz | sarmiento_dpc_144, revision B | 6.944 ns | Release 1.5 (commit dd2c16b, run r20) | **signed off** under `--release` at commit c8af4bb on r20's databases |
 
-From a clean checkout of commit a204805 with an empty build folder, `make signoff` ended SIGNOFF PASS on
-the three configurations with every own check passing, and `make views` with its hand-off check, `make
-views-trial` and `signoff run signoff/sarmiento_dpc_144.toml --release` passed (runs/r18_release.rst).
-Release 1.3 is Release 1.2 with ECO 1, in which an open-belt line with statistics off restarts the
-settling count (specification, sections 3.7 and 9.1). The 144 MHz grade adds six speed changes to
-Release 1.3's RTL, none adding a cycle of latency (grade/grade144_rtl.patch), and keeps Release 1.3's
-LEF boundary, so a chip floorplanned for the 120 MHz macro takes it by swapping views (integration
-notes, section 12).
+From a clean checkout of commit dd2c16b with an empty build folder, `make signoff` ended SIGNOFF PASS on
+sarmiento_dpc and sarmiento_dpc_eco1, and every own check passed on all three databases. The grade's
+run failed its record check alone: the recorded figures at that commit came from an earlier build of
+revision B, which counted 14,204 endpoints under exceptions against this build's 14,202. Its other 31
+checks passed. The grade's figures were recorded again from the release build (commit c8af4bb), and
+`signoff run signoff/sarmiento_dpc_144.toml --release` on the same databases at that commit ended SIGNOFF PASS (32 checks, record 22 of 22).
+`make views` with its hand-off check and `make views-trial` passed on all three (runs/r20_release.rst).
+One `make signoff` from a clean checkout that ends SIGNOFF PASS on all three configurations at once is
+still to be run for revision B.
+
+Revision B of the 144 MHz grade (specification, section 11) adds twelve clusters of spare cells for
+metal-only changes, decap cells that bring the block's Activ density to the kit's 35%, metal fill kept
+off the thinnest paths so that setup and hold hold with the fill grounded, and two clock-tree
+corrections. Revision A, the grade of Release 1.4 (commit a204805, run r18), is built by `make
+signoff` in a checkout of that commit.
 
 ## Targets and results
 
 The next table gives both grades against their targets: the 120 MHz grade from Release 1.3's release
-run (the ECO's database, run r15, commit 5a3423c), and the 144 MHz grade from Release 1.4's release run
-(run r18, commit a204805). Run r18 rebuilt the 120 MHz grade's databases byte for byte, and Release
-1.2's r13 figures equal r15's at the precision shown but for size. Where the grades' targets differ, the
-specification column gives both.
+run (the ECO's database, run r15, commit 5a3423c), and the 144 MHz grade, revision B, from Release 1.5's
+release run (run r20, commit dd2c16b). Where the grades' targets differ, the specification column gives
+both. Revision A's figures are in the release notes (section 6) and set against revision B's in the
+specification (section 11.7).
 
-| Target | Specification | 120 MHz grade, Release 1.3 (r15) | 144 MHz grade, Release 1.4 (r18) | Source | State |
+| Target | Specification | 120 MHz grade (r15) | 144 MHz grade, revision B (r20) | Source | State |
 |---|---|---|---|---|---|
-| Setup at slow, 5% OCV, 250 ps uncertainty | slack at least 0 at 8.333 ns and at 6.944 ns | +0.114 ns (typical +1.578, fast +2.414) | +0.0045 ns (typical +1.484, fast +2.153) | sign-off | met |
-| Hold at slow, typical and fast | slack at least 0 | +0.224, +0.136, +0.076 ns (both modes) | +0.231, +0.146, +0.056 ns (both modes) | sign-off | met |
-| Line period of the full-load phase | at most 2,112 cycles | 2,112 | 2,112 | bench, workload run | met |
-| Throughput | at least 100% | 100% | 100% | bench, workload run | met |
-| Latency beyond one line period | at most 48 cycles | 45 | 45 | bench, workload run | met |
-| Scan | 8 chains within 10% | 851 to 893 flops (4.7%), 244 lockup latches | 877 to 888 flops (1.2%), 246 lockup latches | own scan shift check | met |
-| Static IR drop | at most 3% per rail | 1.65% (19.8 mV) | 1.27% (15.3 mV) | sign-off | met |
-| Idle power | at most 15% of full load at the grade's clock | 9.6% | 7.8% | own power check | met |
-| Partial-load power | at most 65% of full load at the grade's clock | 61.7% (56.4% with the SRAMs, estimate) | 61.0% (55.8% with the SRAMs, estimate) | own power check | met |
-| Flops behind clock gates | at least 90% | 98.7% of 6,959 flops behind 250 gates | 98.7% of 7,053 flops behind 251 gates | own gating check | met |
-| SRAM clock offset | 0.6 to 0.8 ns early at slow (120 MHz); 0.6 to 1.0 ns at slow and 0.26 to 0.43 ns at fast (144 MHz) | 0.689 to 0.733 ns (fast 0.293 to 0.316 ns) | 0.641 to 0.987 ns (fast 0.295 to 0.409 ns) | own clock check | met |
-| Flop insertion delay at slow (specification, section 10.6) | spreads less than Release 1.3's (144 MHz) | 2.357 to 3.359 ns | 2.465 to 3.161 ns | flow's final clock report | met |
-| Utilization at the start, outline aspect | 52%, 1.5:1 | 52.0%, 1.4999 | same floorplan | floorplan check | met |
-| Outline | frozen at RTL freeze | 2,214.24 x 1,485.54 um (3,289,342 um2) | equal; ports, pins, pin order and outline equal to Release 1.3's | sign-off goal die_area_um2 and frozen check, own layout check | met |
-| Layers | Metal1 to TopMetal1 | nothing on TopMetal2 | nothing on TopMetal2 | sign-off and own GDS check | met |
-| DRC and LVS | clean | 0 markers, LVS passes | 0 markers, LVS passes | sign-off | met |
-| Antenna | no violation | none | none | sign-off | met |
-| Clock-pin slew and port skew | 150 ps at typical, 0.5 ns | 72 ps, 0.250 ns | 136 ps, 0.374 ns | sign-off | met |
-| Slew and capacitance | Liberty limits | no pin over its limit | no pin over its limit | sign-off | met |
-| Four-state reset simulation | no unknown control output | none in the RTL and netlist runs | none in the RTL and netlist runs | own check | met |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | sign-off | met |
-| Coverage | 90% of lines and branches | 100% and 99.8% | 100% and 99.7% | sign-off | met |
-| Size | 42,000 cells at most | 21,371 synthesized cells at FIFO_DEPTH 96, 33,512 placed | 21,465 synthesized, 33,901 placed | sign-off | met |
-| Power at full load | figure only | 51.04 mW (clock 16.11 mW) | 61.12 mW (clock 18.19 mW) | sign-off | recorded |
-| Drop-in LEF | boundary equal to Release 1.3's | not applicable | outline, 66 pins, layers, shapes and positions equal; antenna areas differ on 58 pins | own LEF comparison, views hand-off check 7 of 7 | met |
-| ECO goals (own, set before the first ECO run) | 10 cells added at most, none removed, resized or moved, 40 nets rerouted at most | 10, 0, 0, 0, 25 | not applicable | sign-off goals | met |
+| Setup at slow, 5% OCV, 250 ps uncertainty | slack at least 0 at 8.333 ns and at 6.944 ns | +0.114 ns (typical +1.578, fast +2.414) | +0.079 ns (typical +1.536, fast +2.183) | sign-off | met |
+| Hold at slow, typical and fast | slack at least 0 | +0.224, +0.136, +0.076 ns | +0.175, +0.101, +0.043 ns | sign-off | met |
+| Setup and hold with the metal fill grounded (144 MHz, specification 11.4) | at least 0 at every corner | not measured | setup +0.078 ns at slow, hold +0.043 ns at fast (r19, on the database that r20 rebuilt byte for byte) | own fill probe | met |
+| Line period, throughput, latency beyond one line | 2,112 cycles, 100%, 48 cycles | 2,112, 100%, 45 | 2,112, 100%, 45 | bench, workload run | met |
+| Scan | 8 chains within 10% | 851 to 893 flops (4.7%) | 877 to 888 flops (1.2%), no spare in a chain | own scan shift check | met |
+| Static IR drop | at most 3% per rail | 1.65% (19.8 mV) | 1.04% (12.4 mV) | sign-off | met |
+| Idle and partial-load power | at most 15% and 65% of full load at the grade's clock | 9.6% and 61.7% | 7.9% and 61.0% | own power check | met |
+| Flops behind clock gates | at least 90% | 98.7% of 6,959 flops | 98.7% of 7,053 flops, 24 spare flops left out | own gating check | met |
+| SRAM clock offset | 0.6 to 0.8 ns early at slow (120 MHz); 0.6 to 1.0 ns at slow and 0.26 to 0.43 ns at fast (144 MHz) | 0.689 to 0.733 ns (fast 0.293 to 0.316) | 0.647 to 0.917 ns (fast 0.296 to 0.395) | own clock check | met |
+| Clock-pin slew and port skew | 150 ps at typical, 0.5 ns | 72 ps, 0.250 ns | 131 ps, 0.373 ns | sign-off | met |
+| Outline, pins, layers | frozen at RTL freeze; Metal1 to TopMetal1 | 2,214.24 x 1,485.54 um, nothing on TopMetal2 | equal to Release 1.3's (frozen check, LEF comparison), nothing on TopMetal2 | sign-off, own checks | met |
+| DRC, LVS, antenna | clean | clean | clean | sign-off | met |
+| Kit's density rules (144 MHz, specification 11.3) | every rule but TopMetal2's, which the chip owns | Activ 32.9% against 35% (r13's probe) | every rule passes, Activ 35.22% (800 um windows 33.64 to 37.16%) | own density probe | met |
+| Spare cells (144 MHz, specification 11.2) | every register within 720 um of a cluster | none | 12 clusters of 37 cells; farthest register 514 um | own layout check | met |
+| Mutants, coverage | 26 of 30 and 14 of 20; 90% of lines and branches | 27 of 30, 17 of 20; 100% and 99.8% | 27 of 30, 17 of 20; 100% and 99.7% | sign-off | met |
+| Size | 42,000 cells at most | 21,371 synthesized, 33,512 placed | 21,465 synthesized, 34,368 placed (444 of them spares) | sign-off | met |
+| Power at full load | figure only | 51.04 mW | 61.15 mW (clock 18.13 mW) | sign-off | recorded |
 
 ## Closed and open
 
-Both grades meet every target above that applies to them, and no check is open (tb/pending is empty). The
-specification's four exit criteria are closed, as the next table sums up (release notes, sections 5.3
-and 6.3).
+Both grades meet every target above that applies to them, and no check is open (tb/pending is empty).
+A clean `make signoff` at one commit with all three configurations passing is still to be run for
+revision B (release notes, section 7.2). The specification's four exit criteria are closed (release
+notes, sections 5.3 and 6.3, and section 7.2 for revision B). The weaknesses that stay open are
+described in the release notes, section 2. The main ones are:
 
-| Exit criterion | Evidence in r15 and r18 | State |
-|---|---|---|
-| 1. Power from the workload's three phases, estimates marked | own power check (idle and partial-load rows above) | met |
-| 2. Measured latency and the CRC drop path pass in the testbench | workload run (latency row above) and config run | met |
-| 3. Outline, edges and layers unchanged from RTL freeze | outline, utilization and layer rows above | met |
-| 4. GDS, LEF, netlist, Liberty and SRAM currents delivered | `make views` with its hand-off check (7 of 7), `make views-trial` | met |
-
-The weaknesses that stay open are listed in the next table, one line each. The release notes describe
-each one in the section given.
-
-| Known weakness | Release notes |
-|---|---|
-| 144 MHz setup +0.0045 ns at slow (u_repair.arriving to u_gate_b.u_cell), hold +0.056 ns at fast | 2.1 |
-| Six registers of one far-load net lead by 0.9 ns and are padded after routing | 2.1 |
-| 144 MHz clock-pin slew 136 ps of 150 ps at typical | 2.1 |
-| Two 144 MHz SRAMs lead by 0.64 and 0.73 ns, with A_DIN hold on delay cells | 2.1 |
-| A flag-level product mutant is caught only by the lockstep comparison | 2.1 |
-| The 144 MHz ECO repair leaves out buffer removal (segmentation fault) | 2.1 |
-| ECO 1 restarts the settling count only on an open-belt line with statistics off (R24) | 2.2 |
-| ECO-rerouted nets keep the kit's spacing from clock wires, not the doubled one | 2.2 |
-| The ECO's defects run is about 646,000 cycles, its 4.5 MB of cases written at build time | 2.2 |
-| A pixel next to a dead pixel is flagged at first and clears only by hysteresis | 2.3 |
-| Combinational host request, unregistered in_index and in_first across the bands | 2.3 |
-| The configuration unit holds a whole TABLE_READ reply (448 flops) | 2.3 |
-| The three coarse clock gates are held open during reset | 2.3 |
-| 120 MHz setup +0.114 ns at slow on m_axis_tready, on its 4.2 ns input budget | 2.4 |
-| The flow's slew repair keeps a 20% margin, and the ECO stage sizes up what misses | 2.4 |
-| Branch corrections need one build to measure them again after a change | 2.4 |
-| Platform Metal2 and Metal3 resistances three to five times the technology LEF's | 2.4 |
-| Shift-mode stream ports and func-mode scan_in bounded by one period only | 2.4 |
-| The timing models keep rst_n's setup arc optimistic | 2.4 |
-| Six mutants survive the default draw, five a second draw, shown harmless by reading only | 2.5 |
-| The internal checks run in `make bench` and CI only | 2.5 |
-| Two placements reported to give different chain orders could not be reproduced | 2.5 |
-| Zero-delay power, SRAM figures estimates | 2.6 |
-| Grouped trunks and balance cost 1.14 mW of clock power | 2.6 |
-| The kit's density rules are left out of sign-off | 2.6 |
-| The floating fill's coupling capacitance is in no timing figure | 2.6 |
-| `make signoff`'s schedule is sized for 15 cores and 47 GB | 2.7 |
+- the 144 MHz grade's thinnest margins, setup +0.079 ns at slow (shadow_mean_limit[7] to
+  u_stats.row_sum[19]) and hold +0.043 ns at fast, and the tree stage's estimate of the coarse gates'
+  enables, which missed the routed slack by up to 1.9 ns (design review R34);
+- the fill probe bounds setup but not hold, and no figure includes crosstalk from floating fill;
+- the spares cover the changes of specification 11.2 but not a change of the skid register's load, nor
+  a statistics restart on object lines (design review R37 and R38);
+- the flow's repair margins, branch corrections and SRAM clock aim rest on measured differences between
+  estimates and sign-off, and each new tree needs one build to measure them again;
+- zero-delay power with SRAM figures that are estimates.
 
 ## Tools
 
@@ -131,28 +101,23 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the model self-test and the case-file check, `make bench`, `signoff run
-signoff/sarmiento_dpc.toml --only lock,design,bench,mutants,coverage`, the flow through global
-placement with its checks, `signoff run --early` on the placed database and the floorplan check, and
-the same for the ECO's patched copy (`make eco-ci`: its model self-test and case check, its bench with
-the internal checks, and `signoff run signoff/sarmiento_dpc_eco1.toml --only
-lock,design,bench,mutants,coverage`). CI also runs `make grade-ci`: the grade's model self-test and case
-check, its bench with the internal checks, the lockstep comparison with Release 1.3 (`make
-grade-lockstep`), `signoff run signoff/sarmiento_dpc_144.toml --only lock,design,bench,mutants,coverage`,
-and the grade's flow through global placement with the floorplan check and `signoff run --early`. With
-the grade's steps CI took 17.8 minutes on a clean clone of commit a204805 with an empty HOME (22 minutes
-on commit 3a7a287 on a busier machine). The grade's mutants and coverage take about 4 of them.
+It runs the model self-test and case check, `make bench`, `signoff run signoff/sarmiento_dpc.toml
+--only lock,design,bench,mutants,coverage`, the flow through the scan stage with the mode and floorplan
+checks and `signoff run --early` on the placed database, and the same for the ECO's patched copy (`make
+eco-ci`) and for the 144 MHz grade (`make grade-ci`, with the lockstep comparison against Release 1.3).
+CI passed in 22.0 minutes on a clean clone of commit dd2c16b with an empty HOME, while a sign-off run and `make views` shared the machine, and in 17.8 minutes on commit a204805 alone. The 20-minute aim was not measured on an idle machine for dd2c16b.
 
 The other commands are listed in the next table.
 
 | Command | What it does |
 |---|---|
-| `make signoff` | Rebuilds Release 1.2's database from a clean checkout to GDS, applies ECO 1 and builds the 144 MHz grade beside them (8 and 7 threads), runs the sign-off command on the three configurations, at most two at a time with 8 cores each (scripts/signoff_all.sh), then the own checks on the three databases, and fails when any fails. It took 72 minutes at 8 threads in r15, before the grade, and 88 minutes in r18 |
-| `make views` | After `make signoff`, writes the hand-off views of every final database (integration notes, sections 1, 11 and 12) and ends each set with the hand-off check. `make grade-views` ends with the drop-in comparison of the grade's LEF with Release 1.3's (scripts/lef_compare.py) |
+| `make signoff` | From an empty build folder, builds Release 1.2's database, applies ECO 1 and builds the 144 MHz grade beside them (8 and 7 threads), runs the sign-off command on the three configurations, at most two at a time with 8 cores each (scripts/signoff_all.sh), then the own checks on the three databases, and fails when any fails. It took 72 minutes in r15, 88 in r18 and 116 in r20, where other work shared the machine. In r20 each sign-off run peaked at 7.2 to 8.4 GB resident and the heaviest flow stage at 4.5 GB, so two runs beside two builds need about 26 GB; the schedule is set for 15 cores and 32 GB or more |
+| `make views` | After `make signoff`, writes the hand-off views of every final database and ends each set with the hand-off check; for the grade also the spare-cell view and the comparison of its LEF with Release 1.3's (integration notes, sections 1, 11 and 12) |
 | `make views-trial` | Reads each set of views into a fresh OpenROAD session with a small top netlist and times the block's ports |
-| `make bench` | Runs the twelve testbench runs alone, with the internal checks of tb/tb_internal_checks.sv, which the sign-off bench leaves out because they reach inside the design |
-| `make eco1` | Runs the ECO stage alone on an existing Release 1.2 database |
+| `make grade-fill-probe`, `make grade-density-probe` | Time the grade's final database with its metal fill grounded at every corner, and run the kit's density rules on its GDS (specification, sections 11.3 and 11.4) |
+| `make bench` | Runs the twelve testbench runs alone, with the internal checks of tb/tb_internal_checks.sv |
 | `make grade-gds`, `grade-own-checks`, `grade-views`, `grade-views-trial` | Run the grade's stages alone; `make views` and `make views-trial` include them |
+| `git checkout a204805 && make signoff` | Rebuilds Release 1.4, with revision A of the 144 MHz grade |
 
 ## Layout of the repository
 
