@@ -341,7 +341,15 @@ ci-place: check-modes check-floorplan report early
 # Continuous integration and sign-off
 # ---------------------------------------------------------------------------
 
-ci: model-check bench mutants ci-place eco-ci grade-ci
+# CI runs its parts CI_JOBS at a time, in one make, so that the patched trees that two parts read (the
+# ECO's and the grade's) are made once. The three mutant runs and the grade's flow come first, since
+# they take longest; output is kept together for each part.
+CI_JOBS  ?= 3
+CI_PARTS := mutants grade-place eco-mutants grade-mutants ci-place model-check bench eco-model-check \
+            eco-bench grade-model-check grade-bench grade-lockstep
+
+ci:
+	$(MAKE) --no-print-directory -j$(CI_JOBS) --output-sync=target $(CI_PARTS)
 
 -include mk/bench.mk
 -include mk/checks.mk
