@@ -105,7 +105,10 @@ It runs the model self-test and case check, `make bench`, `signoff run signoff/s
 --only lock,design,bench,mutants,coverage`, the flow through the scan stage with the mode and floorplan
 checks and `signoff run --early` on the placed database, and the same for the ECO's patched copy (`make
 eco-ci`) and for the 144 MHz grade (`make grade-ci`, with the lockstep comparison against Release 1.3).
-CI passed in 22.0 minutes on a clean clone of commit dd2c16b with an empty HOME, while a sign-off run and `make views` shared the machine, and in 17.8 minutes on commit a204805 alone. The 20-minute aim was not measured on an idle machine for dd2c16b.
+Its twelve parts run three at a time in one make (`CI_JOBS`), the three mutant runs and the grade's flow
+first, and a failing part fails it. CI passed in 9.9 minutes on a clean clone of commit d9d18a4 with commit 46ed2f0's Makefile and an
+empty HOME, at low priority while `make signoff` ran on the same machine; one part after another, it had
+taken 21.5 minutes on commit d9d18a4.
 
 The other commands are listed in the next table.
 
