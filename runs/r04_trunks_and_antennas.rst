@@ -22,14 +22,14 @@ The r03 databases were read again with the flow's settings and both corners, and
 clock arrival (the slow corner's) was printed at a few tree pins: on the tree database with placement
 parasitics, then after a global route of it, and on the final database with its extracted SPEF.
 
-==========================================  ============  ============  ============
-Pin                                         Placement     Global route  Extracted
-==========================================  ============  ============  ============
-u_gate_a.u_cell_clock_buffer/X              0.745 ns      0.856 ns      0.891 ns
+===========================================  ============  ============  ============
+Pin                                          Placement     Global route  Extracted
+===========================================  ============  ============  ============
+u_gate_a.u_cell_clock_buffer/X               0.745 ns      0.856 ns      0.891 ns
 clkbuf_0_clk_a/X (end of the 1,127 um wire)  1.319 ns      2.216 ns      1.343 ns
-clkbuf_leaf_1_clk_a/X                       1.683 ns      2.607 ns      1.698 ns
-clkbuf_leaf_32_clock_free/X                 1.941 ns      2.124 ns      1.964 ns
-==========================================  ============  ============  ============
+clkbuf_leaf_1_clk_a/X                        1.683 ns      2.607 ns      1.698 ns
+clkbuf_leaf_32_clock_free/X                  1.941 ns      2.124 ns      1.964 ns
+===========================================  ============  ============  ============
 
 Global route put the wire from the band A gate to its tree at 1.36 ns (0.446 pF), where extraction
 found 0.45 ns (0.287 pF): the platform's layer resistances, with which the flow estimates routed wires,

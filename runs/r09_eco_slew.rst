@@ -2,9 +2,9 @@
 .. r09_eco_slew.rst  ECO sizing of the driver over its slew limit
 .. ---------------------------------------------------------------------------
 
-==============================================
+===============================================
 r09  ECO sizing of a driver over its slew limit
-==============================================
+===============================================
 
 r07 and the release run r08 left one SRAM input over its slew limit at slow
 (u_line_store.u_line_buf1.u_macro/A_DIN[52], 0.626 against 0.595 ns), and the ECO's repair_design

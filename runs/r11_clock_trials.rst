@@ -21,14 +21,14 @@ final_clock_slow.rpt: u_gate_a -0.141, u_gate_b +0.053, u_gate_upd +0.157, free 
 -0.072, -0.036, +0.171, -0.035 before) and removed clock buffers that the balance leaves without a load
 (10 here). Its results:
 
-==========================================  ====================  ====================
-Figure                                      r10                   r11a
-==========================================  ====================  ====================
-Branch means apart, slow (clock report)     0.228 ns              0.062 ns
-Setup, hold at sign-off                     +0.077, +0.016 ns     +0.054, +0.032 ns
+====================================================  ====================  ====================
+Figure                                                r10                   r11a
+====================================================  ====================  ====================
+Branch means apart, slow (clock report)               0.228 ns              0.062 ns
+Setup, hold at sign-off                               +0.077, +0.016 ns     +0.054, +0.032 ns
 Hold delay cells (tree stage, global route) 642, 450              658, 397
-Port skew at sign-off                       0.392 ns              0.557 ns, FAIL
-==========================================  ====================  ====================
+Port skew at sign-off                                 0.392 ns              0.557 ns, FAIL
+====================================================  ====================  ====================
 
 The clocks check failed on port skew::
 
@@ -53,16 +53,16 @@ branch now get one chain for each of their two far loads, and many leaf nets one
 group. The corrections were r11a's. Its results, with the sign-off command's clocks, slack, electrical
 and power checks (all four passed):
 
-==========================================  ====================  ====================
-Figure                                      r10                   r11b
-==========================================  ====================  ====================
-Setup, hold at sign-off                     +0.077, +0.016 ns     +0.139, +0.017 ns
-Port skew, clock-pin slew at typical        0.392 ns, 112 ps      0.304 ns, 79 ps
-Power, clock power                          49.80, 14.97 mW       50.98, 16.06 mW
-Pad buffers of the balance                  429                   534
+====================================================  ====================  ====================
+Figure                                                r10                   r11b
+====================================================  ====================  ====================
+Setup, hold at sign-off                               +0.077, +0.016 ns     +0.139, +0.017 ns
+Port skew, clock-pin slew at typical                  0.392 ns, 112 ps      0.304 ns, 79 ps
+Power, clock power                                    49.80, 14.97 mW       50.98, 16.06 mW
+Pad buffers of the balance                            429                   534
 Hold delay cells (tree stage, global route) 642, 450              648, 484
-Branch means apart, slow (clock report)     0.228 ns              0.205 ns
-==========================================  ====================  ====================
+Branch means apart, slow (clock report)               0.228 ns              0.205 ns
+====================================================  ====================  ====================
 
 The new trunks changed the tree, and with it the estimate's error on two branches: measured on r11b,
 the corrections are u_gate_a -0.121, u_gate_b -0.076, u_gate_upd +0.156 and free +0.011 ns. u_gate_a's

@@ -49,16 +49,16 @@ Placed cells, cell area, utilization        33,224, 0.781 mm2,    33,502, 0.785 
 Wire length, vias                           2.455 m, 267,251      2.468 m, 268,398
 ==========================================  ====================  ====================
 
-==========================================  ====================  ====================
-Clock tree and own checks                   r10                   r12
-==========================================  ====================  ====================
-Branch means apart, slow (clock report)     0.228 ns              0.047 ns
-Trunk repeaters, balance pad buffers        57, 429               111, 538
+====================================================  ====================  ====================
+Clock tree and own checks                             r10                   r12
+====================================================  ====================  ====================
+Branch means apart, slow (clock report)               0.228 ns              0.047 ns
+Trunk repeaters, balance pad buffers                  57, 429               111, 538
 Hold delay cells (tree stage, global route) 642, 450              674, 184
-SRAM clock offset, slow                     0.646 to 0.734 ns     0.689 to 0.733 ns
-Partial-load, idle power (own check)        60.9%, 8.8%           61.7%, 9.6%
-Scan chains, lockup latches                 851 to 893, 244       851 to 893, 244
-==========================================  ====================  ====================
+SRAM clock offset, slow                               0.646 to 0.734 ns     0.689 to 0.733 ns
+Partial-load, idle power (own check)                  60.9%, 8.8%           61.7%, 9.6%
+Scan chains, lockup latches                           851 to 893, 244       851 to 893, 244
+====================================================  ====================  ====================
 
 The corrections measured on r11b held: the branch means, 0.205 ns apart in r11b, came out 0.047 ns
 apart, and global route's hold repair added 184 delay cells where r10's added 450. Hold at fast rose

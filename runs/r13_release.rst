@@ -33,25 +33,25 @@ with signoff/pending empty. DRC took 1,478 s (0 markers, with the fill; the comm
 was not checked), LVS 10 of 10 items; the record check found all 22 figures within 2% of
 runs/signoff.csv (r12's). The figures are r12's (runs/r12_grouped_trunks.rst):
 
-==========================================  ====================  ====================
-Sign-off figure                             r10 (Release 1.1)     r13 (Release 1.2)
-==========================================  ====================  ====================
-Setup slack, slow, typical, fast            +0.077, +1.550,       +0.114, +1.578,
-                                            +2.390 ns             +2.414 ns
-Hold, slow, typical, fast                   +0.229, +0.115,       +0.224, +0.136,
-                                            +0.016 ns             +0.076 ns
-Port skew, clock-pin slew at typical        0.392 ns, 112 ps      0.250 ns, 72 ps
-Clock latency, slow, typical, fast          2.536, 1.596,         2.608, 1.641,
-                                            1.076 ns              1.107 ns
-Power, clock power                          49.80, 14.97 mW       51.04, 16.11 mW
-IR drop                                     1.67% (20.0 mV)       1.65% (19.8 mV)
-Placed cells, cell area, utilization        33,224, 0.781 mm2,    33,502, 0.785 mm2,
-                                            57.1%                 57.2%
-Wire length, vias                           2.455 m, 267,251      2.468 m, 268,398
-Branch means apart, slow (clock report)     0.228 ns              0.047 ns
+====================================================  ====================  ====================
+Sign-off figure                                       r10 (Release 1.1)     r13 (Release 1.2)
+====================================================  ====================  ====================
+Setup slack, slow, typical, fast                      +0.077, +1.550,       +0.114, +1.578,
+                                                      +2.390 ns             +2.414 ns
+Hold, slow, typical, fast                             +0.229, +0.115,       +0.224, +0.136,
+                                                      +0.016 ns             +0.076 ns
+Port skew, clock-pin slew at typical                  0.392 ns, 112 ps      0.250 ns, 72 ps
+Clock latency, slow, typical, fast                    2.536, 1.596,         2.608, 1.641,
+                                                      1.076 ns              1.107 ns
+Power, clock power                                    49.80, 14.97 mW       51.04, 16.11 mW
+IR drop                                               1.67% (20.0 mV)       1.65% (19.8 mV)
+Placed cells, cell area, utilization                  33,224, 0.781 mm2,    33,502, 0.785 mm2,
+                                                      57.1%                 57.2%
+Wire length, vias                                     2.455 m, 267,251      2.468 m, 268,398
+Branch means apart, slow (clock report)               0.228 ns              0.047 ns
 Hold delay cells (tree stage, global route) 642, 450              674, 184
-Mutants, control mutants                    27 of 30, 17 of 20    27 of 30, 17 of 20
-==========================================  ====================  ====================
+Mutants, control mutants                              27 of 30, 17 of 20    27 of 30, 17 of 20
+====================================================  ====================  ====================
 
 The worst setup path at slow is m_axis_tready to the FIFO entry u_egress.entries[905] (+0.114 ns); the
 worst hold at fast is timeout[11] to u_repair.release_count[11] (+0.076 ns). runs/excerpts/

@@ -130,26 +130,26 @@ and both faults failed the bench as they must: the bank assertion planted in the
 figures of r13 to the digit shown (runs/r13_release.rst), the reset simulation running the patched RTL.
 The figures against Release 1.2's database (r13) are given in the next table.
 
-==========================================  ====================  ====================
-Figure                                      r13 (Release 1.2)     r14 (ECO 1)
-==========================================  ====================  ====================
-Cells added, removed, resized, moved        not applicable        10, 0, 0, 0
-Nets rerouted                               not applicable        25: the edit's 20 and
-                                                                  neighbours that the
-                                                                  router moved
-Setup slack, slow, typical, fast            +0.114145, +1.577674, +0.114118, +1.577676,
-                                            +2.413985 ns          +2.413959 ns
-Hold, slow, typical, fast                   +0.223944, +0.13574,  equal,
-                                            +0.075869 ns          +0.075878 ns at fast
-Port skew                                   0.24966 ns            0.24963 ns
-Clock-pin slew at typical                   72.3 ps               72.3 ps
-Power, clock power                          51.0404, 16.1115 mW   51.0406, 16.1116 mW
-IR drop                                     1.65% (19.8 mV)       1.65% (19.8 mV)
-DRC markers, LVS                            0, pass               0, pass
-Synthesised cells, placed cells             21,138, 33,502        21,371, 33,512
-Cell area, utilization                      784,652 um2, 57.18%   784,743 um2, 57.19%
-Wire length, vias                           2.4677 m, 268,398     2.4680 m, 268,443
-==========================================  ====================  ====================
+==========================================  =====================  ====================
+Figure                                      r13 (Release 1.2)      r14 (ECO 1)
+==========================================  =====================  ====================
+Cells added, removed, resized, moved        not applicable         10, 0, 0, 0
+Nets rerouted                               not applicable         25: the edit's 20 and
+                                                                   neighbours that the
+                                                                   router moved
+Setup slack, slow, typical, fast            +0.114145, +1.577674,  +0.114118, +1.577676,
+                                            +2.413985 ns           +2.413959 ns
+Hold, slow, typical, fast                   +0.223944, +0.13574,   equal,
+                                            +0.075869 ns           +0.075878 ns at fast
+Port skew                                   0.24966 ns             0.24963 ns
+Clock-pin slew at typical                   72.3 ps                72.3 ps
+Power, clock power                          51.0404, 16.1115 mW    51.0406, 16.1116 mW
+IR drop                                     1.65% (19.8 mV)        1.65% (19.8 mV)
+DRC markers, LVS                            0, pass                0, pass
+Synthesised cells, placed cells             21,138, 33,502         21,371, 33,512
+Cell area, utilization                      784,652 um2, 57.18%    784,743 um2, 57.19%
+Wire length, vias                           2.4677 m, 268,398      2.4680 m, 268,443
+==========================================  =====================  ====================
 
 The worst paths are those of r13 (runs/excerpts/r13_worst_paths.txt): the edit's paths, from the
 settling count and statistics_enable to the count's D pins and its clock gate's enable, are short and

@@ -39,25 +39,25 @@ each, and the record check found all 22 figures of each configuration within 2% 
 The ECO's goals held: 10 cells added, none removed, resized or moved, 25 nets rerouted. The figures
 are given in the next table.
 
-==========================================  ====================  ====================
-Sign-off figure                             Release 1.2           Release 1.3 (ECO 1)
-==========================================  ====================  ====================
-Cells added, removed, resized, moved        not applicable        10, 0, 0, 0
-Nets rerouted                               not applicable        25
-Setup slack, slow, typical, fast            +0.114145, +1.577674, +0.114118, +1.577676,
-                                            +2.413985 ns          +2.413959 ns
-Hold, slow, typical, fast (func)            +0.223944, +0.135740, +0.223944, +0.135740,
-                                            +0.075869 ns          +0.075878 ns
-Port skew, clock-pin slew at typical        0.24966 ns, 72.3 ps   0.24963 ns, 72.3 ps
-Power, clock power                          51.0404, 16.1115 mW   51.0406, 16.1116 mW
-IR drop                                     1.651% (19.8 mV)      1.651% (19.8 mV)
-DRC markers, LVS                            0, pass               0, pass
-Synthesised cells, placed cells             21,138, 33,502        21,371, 33,512
-Cell area, utilization                      784,652 um2, 57.18%   784,743 um2, 57.19%
-Wire length, vias                           2.4677 m, 268,398     2.4680 m, 268,443
-Mutants, control mutants                    27 of 30, 17 of 20    27 of 30, 17 of 20
-Coverage, lines and branches                100%, 99.82%          100%, 99.82%
-==========================================  ====================  ====================
+==========================================  =====================  ====================
+Sign-off figure                             Release 1.2            Release 1.3 (ECO 1)
+==========================================  =====================  ====================
+Cells added, removed, resized, moved        not applicable         10, 0, 0, 0
+Nets rerouted                               not applicable         25
+Setup slack, slow, typical, fast            +0.114145, +1.577674,  +0.114118, +1.577676,
+                                            +2.413985 ns           +2.413959 ns
+Hold, slow, typical, fast (func)            +0.223944, +0.135740,  +0.223944, +0.135740,
+                                            +0.075869 ns           +0.075878 ns
+Port skew, clock-pin slew at typical        0.24966 ns, 72.3 ps    0.24963 ns, 72.3 ps
+Power, clock power                          51.0404, 16.1115 mW    51.0406, 16.1116 mW
+IR drop                                     1.651% (19.8 mV)       1.651% (19.8 mV)
+DRC markers, LVS                            0, pass                0, pass
+Synthesised cells, placed cells             21,138, 33,502         21,371, 33,512
+Cell area, utilization                      784,652 um2, 57.18%    784,743 um2, 57.19%
+Wire length, vias                           2.4677 m, 268,398      2.4680 m, 268,443
+Mutants, control mutants                    27 of 30, 17 of 20     27 of 30, 17 of 20
+Coverage, lines and branches                100%, 99.82%           100%, 99.82%
+==========================================  =====================  ====================
 
 The Release 1.2 column equals r13's (runs/r13_release.rst). The worst setup path at slow stays
 m_axis_tready to the FIFO entry u_egress.entries[905], and the worst hold at fast
