@@ -462,4 +462,4 @@ outline, the 66 pins' names, layers, shapes and positions and the obstructions e
 and the antenna figures different on 60 of 66 pins. The integration trial of section 10 passed on
 revision B's views in r20: worst func setup through the model +0.410 ns at slow and +2.181 ns at fast,
 hold +0.533 and +0.171 ns, against the block's own +0.079 and +2.183 ns setup and +0.175 and +0.043 ns
-hold.
+hold. Release 1.5's build, run r21, gave the same comparison and trial figures on its views.

@@ -29,26 +29,25 @@ Release  Commit    Run  Configurations                      Clock         Sign-o
 1.3      5a3423c   r15  sarmiento_dpc, sarmiento_dpc_eco1   120 MHz       SIGNOFF PASS
 1.4      a204805   r18  sarmiento_dpc, sarmiento_dpc_eco1,  120 and       SIGNOFF PASS
                         sarmiento_dpc_144                   144 MHz
-1.5      dd2c16b   r20  sarmiento_dpc, sarmiento_dpc_eco1,  120 and       SIGNOFF PASS, the grade
-                                                                          under ``--release`` at c8af4bb
-                        sarmiento_dpc_144 (revision B)      144 MHz
+1.5      d9d18a4   r21  sarmiento_dpc, sarmiento_dpc_eco1,  120 and       SIGNOFF PASS, and the grade
+                        sarmiento_dpc_144 (revision B)      144 MHz       under ``--release``
 =======  ========  ===  ==================================  ============  ================================
 
 Releases 1.4 and 1.5 hold Release 1.3 as their 120 MHz grade, and Release 1.5 holds revision B of the
 144 MHz grade (section 7). The 120 MHz grade's figures are those of Release
-1.3's release run r15 (the ECO's database), which r18 rebuilt byte for byte, and Release 1.2's r13
+1.3's release run r15 (the ECO's database), which r18, r20 and r21 rebuilt byte for byte, and Release 1.2's r13
 figures equal them at the precision shown but for size.
 
 2. Known weaknesses
 ===================
 
 The weaknesses below were found by the runs, the checks or by reading, and are not closed. No check of
-either grade is open, since tb/pending was empty in r20.
+either grade is open, since tb/pending was empty in r21.
 
 2.1 The 144 MHz grade
 ---------------------
 
-- Revision B's setup slack at slow is +0.079 ns at sign-off (run r20), on shadow_mean_limit[7] to
+- Revision B's setup slack at slow is +0.079 ns at sign-off (runs r20 and r21), on shadow_mean_limit[7] to
   u_stats.row_sum[19], with recovery checks of the reset tree next at +0.084 ns, and its hold at fast
   +0.043 ns (runs/excerpts/r20_worst_paths.txt). In revision A (r18) they were +0.0045 ns, on u_repair.arriving to the enable of
   u_gate_b, and +0.056 ns.
@@ -168,12 +167,15 @@ either grade is open, since tb/pending was empty in r20.
 
 - ``make signoff`` runs at most two sign-off runs side by side, each with 8 cores. In r20 each run's
   process group peaked at 7.2 to 8.4 GB resident (sampled every 5 s, largest single process 7.6 to 8.7
-  GB), and the heaviest flow stages, the grade's ECO and route, at 4.5 and 3.8 GB. Two runs and two
+  GB), and the heaviest flow stages, the grade's ECO and route, at 4.5 and 3.8 GB; r21 gave 7.3 to 8.2
+  GB (largest process 7.8 to 8.7 GB), 4.5 and 3.9 GB. Two runs and two
   builds side by side therefore need about 26 GB; the build machine has 15 cores and 47 GB, on which
   three runs side by side ran out of memory in r18. The 5 s sampling can miss short peaks.
-- CI took 22.0 minutes on a clean clone of commit dd2c16b with an empty HOME, while a sign-off run and
-  ``make views`` shared the machine, over the 20-minute aim. It took 17.8 minutes on a204805 alone, and
-  dd2c16b was not timed on an idle machine.
+- CI ran its parts one after another until commit 46ed2f0 and took 21.5 minutes on commit d9d18a4,
+  over the 20-minute aim. Since 46ed2f0 ``make ci`` runs them three at a time in one make; a clean clone
+  of d9d18a4 with that Makefile and an empty HOME passed in 9.9 minutes at low priority while ``make
+  signoff`` ran beside it, and a clean clone of commit 0eab897 in
+  9.8 minutes on the idle machine.
 
 3. Releases 1.0 and 1.1
 =======================
@@ -364,9 +366,10 @@ No.    Exit criterion                         Evidence                          
 7. Release 1.5
 ==============
 
-Release 1.5 is commit dd2c16b, built by run r20 from a clean clone with an empty build folder. It holds
-Release 1.3 as the 120 MHz grade, rebuilt byte for byte, and revision B of the 144 MHz grade
-(specification, section 11).
+Release 1.5 is commit d9d18a4, built by run r21 from a clean clone with an empty build folder, with
+every step of the release in that clone at that commit. It holds Release 1.3 as the 120 MHz grade,
+rebuilt byte for byte, and revision B of the 144 MHz grade (specification, section 11). Run r20 had
+built the same databases from commit dd2c16b (runs/r20_release.rst).
 
 7.1 Revision B of the 144 MHz grade
 -----------------------------------
@@ -385,38 +388,35 @@ are recorded in runs/r19_revision_b.rst, and the figures against revision A in s
 7.2 Build and sign-off
 ----------------------
 
-The evidence of r20 (runs/r20_release.rst) is given in the next table.
+The evidence of r21 (runs/r21_release.rst) is given in the next table. Every step ran in one clone of
+commit d9d18a4 with an empty build folder.
 
 ========================================================  ==============================================
 Step                                                      Result
 ========================================================  ==============================================
-``make signoff`` from an empty build folder               116 minutes; SIGNOFF PASS on sarmiento_dpc (31
-                                                          checks) and sarmiento_dpc_eco1 (32); SIGNOFF
-                                                          FAIL on sarmiento_dpc_144 on the record check
-                                                          alone (14,202 endpoints under exceptions
-                                                          against 14,204 recorded from an earlier build),
-                                                          31 checks passing; own checks 7 of 7 on each
-                                                          database; Release 1.3 equal to r15 byte for
-                                                          byte
-``signoff run ... --record`` on the grade's databases     SIGNOFF PASS (31 checks; the record check
-                                                          writes and does not compare), and its rows
-                                                          committed as c8af4bb
-``signoff run signoff/sarmiento_dpc_144.toml --release``  SIGNOFF PASS at c8af4bb on r20's databases
-                                                          (32 checks, record 22 of 22, 938 s)
-``make views`` and its hand-off check                     13.8 minutes; 13 views of each database with
-                                                          the hand-off check passing 8 of 8 items on each
+``make signoff`` from an empty build folder               128.6 minutes, exit 0; SIGNOFF PASS on
+                                                          sarmiento_dpc (31 checks), sarmiento_dpc_eco1
+                                                          (32) and sarmiento_dpc_144 (32, record 22 of
+                                                          22); own checks 7 of 7 on each database;
+                                                          synth.v and final.odb of Release 1.3 equal to
+                                                          r15's, and of the grade equal to r20's, byte
+                                                          for byte
+``make views`` and its hand-off check                     886 s; 13 views of each database with the
+                                                          hand-off check passing 8 of 8 items on each
                                                           (the grade's spare-cell view lists 444 cells),
                                                           and the grade's LEF comparison with Release
                                                           1.3's passed (antenna figures differ on 60 of
                                                           66 pins)
-``make views-trial``                                      passed on all three sets of views (5.4
-                                                          minutes)
-Density and fill probes                                   every density rule passes but TopMetal2's;
-                                                          setup and hold at least 0 at every corner with
-                                                          the fill grounded
+``make views-trial``                                      passed on all three sets of views (309 s)
+``signoff run signoff/sarmiento_dpc_144.toml --release``  SIGNOFF PASS (32 checks, record 22 of 22, 942 s)
+Density and fill probes                                   not run again: every density rule passes but
+                                                          TopMetal2's on r20's GDS, which differs from
+                                                          r21's only in date stamps, and setup and hold
+                                                          stay at least 0 at every corner with the fill
+                                                          grounded on r19's build 4, whose final.odb
+                                                          equals r21's
 ========================================================  ==============================================
 
-A ``make signoff`` from a clean checkout of one commit that ends SIGNOFF PASS on all three
-configurations at once has not been run for revision B. The commit that renewed the grade's recorded
-figures changes runs/signoff.csv and documents only, so the databases that it would build are those of
-r20.
+In r20, from commit dd2c16b, the grade's run had failed its record check alone, because the recorded
+figures then came from an earlier build (14,204 endpoints under exceptions against 14,202). Commit
+c8af4bb recorded them again from r20's databases, and r21 compared against those rows.

@@ -105,7 +105,7 @@ When CONTROL.gain_update is set, an open-belt line replaces the gain by
     g' = clamp(g + rnd(g (t - y), 15 + k_g), 0, 65535)
 
 where t is the TARGET register (32,768 after reset), y the corrected sample of this line and k_g is
-SHIFTS.gain. The product is formed from |t - y| (16 bits) and g (16 bits) with the sign applied
+SHIFTS.gain. The product is formed from ``|t - y|`` (16 bits) and g (16 bits) with the sign applied
 afterwards.
 
 3.6 Residual statistics (open-belt lines)
@@ -114,7 +114,7 @@ afterwards.
 When CONTROL.statistics is set, every sample of an open-belt line updates mean, msq and flag.
 The neighbours of sample s are s - 1 (when p > 0) and s + 1 (when p < 63), so a module row is never
 crossed. A neighbour counts when its flag, as read for this line, is 0. With y_l and y_r the
-corrected values of the counted neighbours:
+corrected values of the counted neighbours::
 
     ref = (y_l + y_r + 1) >> 1     two neighbours count
     ref = y_l or y_r               one neighbour counts
@@ -126,7 +126,7 @@ corrected values of the counted neighbours:
     msq'  = msq + rnd(sq - msq, k_s)
 
 where k_s is SHIFTS.statistics. The new mean and msq lie between their old values and r and sq, so
-they stay in range without a clamp. The square is formed from |r| (at most 2,048) on both operands of a
+they stay in range without a clamp. The square is formed from ``|r|`` (at most 2,048) on both operands of a
 12 x 12 multiplier.
 
 3.7 Flag judgement
@@ -159,7 +159,7 @@ Only an open-belt line restarts it: a time with statistics off that holds only d
 misframed lines leaves the count, and the next open-belt line with statistics set is judged at once.
 
 Each of the 32 module rows (e, m) has a module average a(e, m), the mean msq of that module row on
-the previous open-belt line with CONTROL.statistics set. With the FLAG_ON, FLAG_OFF, FLAG_FLOOR and MEAN_LIMIT registers:
+the previous open-belt line with CONTROL.statistics set. With the FLAG_ON, FLAG_OFF, FLAG_FLOOR and MEAN_LIMIT registers::
 
     on_level  = max((a FLAG_ON) >> 4, FLAG_FLOOR)
     off_level = max((a FLAG_OFF) >> 4, FLAG_FLOOR >> 1)
@@ -1265,7 +1265,8 @@ they widen the insertion delay spread of section 10.6 by as much.
 
 Revision B's release build (run r20, commit dd2c16b) is set against revision A's (run r18, commit
 a204805) in the next table. The fill probe ran on build 4 of run r19, whose final database r20 rebuilt
-byte for byte.
+byte for byte. Release 1.5's build, run r21 from commit d9d18a4, rebuilt r20's netlist and final
+database byte for byte, so its figures are those of the table.
 
 ========================================  ========================  ========================  ====================
 Figure                                    Revision A (r18)          Revision B (r20)          Source

@@ -14,9 +14,10 @@ layout_routed.png are the placed and routed design of r13 (its placement is r10'
 scripts/layout_picture.py. eco1_region.png shows ECO 1's region in r15, Release 1.2's layout on the
 left and the ECO's on the right with the new cells outlined, written by eco/eco1_picture.py. r14 and
 r15 give the ECO's figures; Release 1.2's are those of r13. r16 to r18 are the 144 MHz grade, timed at
-6.944 ns. r19 and r20 are its revision B; runs/signoff.csv holds its figures under
-sarmiento_dpc_144 from r19's second build, against which r20's release run compared.
-layout_routed_144.png is the grade's routed layout of r20, Release 1.5.
+6.944 ns. r19 to r21 are its revision B; runs/signoff.csv holds its figures under
+sarmiento_dpc_144 from r20's build, against which r20's release run and r21's runs compared.
+layout_routed_144.png is the grade's routed layout of r20, whose final database r21, Release 1.5,
+rebuilt byte for byte.
 
 =====  =====================  ===================  =========  ========  ==========  ========  =====  ===========================
 Run    RTL / flow commit      Stage reached        WNS (ns)   TNS (ns)  Hold (ns)   Overflow  DRC    Area (mm2, core / cells)
@@ -110,6 +111,11 @@ r19    grade/ on acbdc12 /    144 MHz revision B,  +0.079     0         +0.043  
                               probes
 r20    grade/ on dd2c16b /    Release 1.5 from a   +0.079     0         +0.043      0         0      3.210 / 0.800
        dd2c16b                clean checkout:                           (fast)
+                              both grades, three
+                              sign-off runs,
+                              views, --release
+r21    grade/ on d9d18a4 /    Release 1.5 from     +0.079     0         +0.043      0         0      3.210 / 0.800
+       d9d18a4                one clean checkout:                       (fast)
                               both grades, three
                               sign-off runs,
                               views, --release

@@ -9,9 +9,10 @@ after. Lines of 2,078 samples leave on a 16-bit AXI4-Stream with start, repaired
 bits. Seven 512 x 64 SRAMs hold the coefficients (four banks) and two corrected lines plus the arriving
 one (three buffers).
 
-<img src="runs/layout_routed_144.png" width="360" alt="Routed layout of the 144 MHz grade, revision B, run r20">
+<img src="runs/layout_routed_144.png" width="360" alt="Routed layout of the 144 MHz grade, revision B, run r20 (database equal to r21's)">
 
-The picture is the 144 MHz grade's routed layout (revision B) from run r20. The specification, the interface
+The picture is the 144 MHz grade's routed layout (revision B) from run r20, whose final database r21
+rebuilt byte for byte. The specification, the interface
 specification (ports, registers, packets and every latency that a test needs), the design review with
 the test of each finding, the integration notes and the [release notes](doc/release_notes.rst) are in
 doc/. The release notes describe how each release was built and every open weakness in full.
@@ -19,22 +20,19 @@ doc/. The release notes describe how each release was built and every open weakn
 ## Status
 
 The block comes in two speed grades with the same function, outline and pins, released together as
-Release 1.5 (commit dd2c16b, run r20). The state of each is given in the next table.
+Release 1.5 (commit d9d18a4, run r21). The state of each is given in the next table.
 
 | Grade | Configurations | Period | Release | State |
 |---|---|---|---|---|
-| 120 MHz | sarmiento_dpc (Release 1.2's database), sarmiento_dpc_eco1 (with ECO 1) | 8.333 ns | Release 1.3 (commit 5a3423c, run r15), rebuilt byte for byte in r18 and r20 | **signed off** |
-| 144 MHz | sarmiento_dpc_144, revision B | 6.944 ns | Release 1.5 (commit dd2c16b, run r20) | **signed off** under `--release` at commit c8af4bb on r20's databases |
+| 120 MHz | sarmiento_dpc (Release 1.2's database), sarmiento_dpc_eco1 (with ECO 1) | 8.333 ns | Release 1.3 (commit 5a3423c, run r15), rebuilt byte for byte in r18, r20 and r21 | **signed off** |
+| 144 MHz | sarmiento_dpc_144, revision B | 6.944 ns | Release 1.5 (commit d9d18a4, run r21) | **signed off**, also under `--release` |
 
-From a clean checkout of commit dd2c16b with an empty build folder, `make signoff` ended SIGNOFF PASS on
-sarmiento_dpc and sarmiento_dpc_eco1, and every own check passed on all three databases. The grade's
-run failed its record check alone: the recorded figures at that commit came from an earlier build of
-revision B, which counted 14,204 endpoints under exceptions against this build's 14,202. Its other 31
-checks passed. The grade's figures were recorded again from the release build (commit c8af4bb), and
-`signoff run signoff/sarmiento_dpc_144.toml --release` on the same databases at that commit ended SIGNOFF PASS (32 checks, record 22 of 22).
-`make views` with its hand-off check and `make views-trial` passed on all three (runs/r20_release.rst).
-One `make signoff` from a clean checkout that ends SIGNOFF PASS on all three configurations at once is
-still to be run for revision B.
+From a clean checkout of commit d9d18a4 with an empty build folder, `make signoff` ended SIGNOFF PASS on
+sarmiento_dpc (31 checks), sarmiento_dpc_eco1 (32) and sarmiento_dpc_144 (32, record 22 of 22), and
+every own check passed on all three databases. In the same clone, `make views` with its hand-off check
+and LEF comparison, `make views-trial` and `signoff run signoff/sarmiento_dpc_144.toml --release`
+passed (runs/r21_release.rst). Every synthesized netlist and final database equals r20's byte for byte
+(Release 1.3's also r15's), and the GDS files differ from r20's only in their date stamps.
 
 Revision B of the 144 MHz grade (specification, section 11) adds twelve clusters of spare cells for
 metal-only changes, decap cells that bring the block's Activ density to the kit's 35%, metal fill kept
@@ -46,15 +44,15 @@ signoff` in a checkout of that commit.
 
 The next table gives both grades against their targets: the 120 MHz grade from Release 1.3's release
 run (the ECO's database, run r15, commit 5a3423c), and the 144 MHz grade, revision B, from Release 1.5's
-release run (run r20, commit dd2c16b). Where the grades' targets differ, the specification column gives
+release run (run r21, commit d9d18a4, whose final databases equal r20's). Where the grades' targets differ, the specification column gives
 both. Revision A's figures are in the release notes (section 6) and set against revision B's in the
 specification (section 11.7).
 
-| Target | Specification | 120 MHz grade (r15) | 144 MHz grade, revision B (r20) | Source | State |
+| Target | Specification | 120 MHz grade (r15) | 144 MHz grade, revision B (r21) | Source | State |
 |---|---|---|---|---|---|
 | Setup at slow, 5% OCV, 250 ps uncertainty | slack at least 0 at 8.333 ns and at 6.944 ns | +0.114 ns (typical +1.578, fast +2.414) | +0.079 ns (typical +1.536, fast +2.183) | sign-off | met |
 | Hold at slow, typical and fast | slack at least 0 | +0.224, +0.136, +0.076 ns | +0.175, +0.101, +0.043 ns | sign-off | met |
-| Setup and hold with the metal fill grounded (144 MHz, specification 11.4) | at least 0 at every corner | not measured | setup +0.078 ns at slow, hold +0.043 ns at fast (r19, on the database that r20 rebuilt byte for byte) | own fill probe | met |
+| Setup and hold with the metal fill grounded (144 MHz, specification 11.4) | at least 0 at every corner | not measured | setup +0.078 ns at slow, hold +0.043 ns at fast (r19, on the database that r20 and r21 rebuilt byte for byte) | own fill probe | met |
 | Line period, throughput, latency beyond one line | 2,112 cycles, 100%, 48 cycles | 2,112, 100%, 45 | 2,112, 100%, 45 | bench, workload run | met |
 | Scan | 8 chains within 10% | 851 to 893 flops (4.7%) | 877 to 888 flops (1.2%), no spare in a chain | own scan shift check | met |
 | Static IR drop | at most 3% per rail | 1.65% (19.8 mV) | 1.04% (12.4 mV) | sign-off | met |
@@ -64,7 +62,7 @@ specification (section 11.7).
 | Clock-pin slew and port skew | 150 ps at typical, 0.5 ns | 72 ps, 0.250 ns | 131 ps, 0.373 ns | sign-off | met |
 | Outline, pins, layers | frozen at RTL freeze; Metal1 to TopMetal1 | 2,214.24 x 1,485.54 um, nothing on TopMetal2 | equal to Release 1.3's (frozen check, LEF comparison), nothing on TopMetal2 | sign-off, own checks | met |
 | DRC, LVS, antenna | clean | clean | clean | sign-off | met |
-| Kit's density rules (144 MHz, specification 11.3) | every rule but TopMetal2's, which the chip owns | Activ 32.9% against 35% (r13's probe) | every rule passes, Activ 35.22% (800 um windows 33.64 to 37.16%) | own density probe | met |
+| Kit's density rules (144 MHz, specification 11.3) | every rule but TopMetal2's, which the chip owns | Activ 32.9% against 35% (r13's probe) | every rule passes, Activ 35.22% (800 um windows 33.64 to 37.16%; r20) | own density probe | met |
 | Spare cells (144 MHz, specification 11.2) | every register within 720 um of a cluster | none | 12 clusters of 37 cells; farthest register 514 um | own layout check | met |
 | Mutants, coverage | 26 of 30 and 14 of 20; 90% of lines and branches | 27 of 30, 17 of 20; 100% and 99.8% | 27 of 30, 17 of 20; 100% and 99.7% | sign-off | met |
 | Size | 42,000 cells at most | 21,371 synthesized, 33,512 placed | 21,465 synthesized, 34,368 placed (444 of them spares) | sign-off | met |
@@ -73,9 +71,8 @@ specification (section 11.7).
 ## Closed and open
 
 Both grades meet every target above that applies to them, and no check is open (tb/pending is empty).
-A clean `make signoff` at one commit with all three configurations passing is still to be run for
-revision B (release notes, section 7.2). The specification's four exit criteria are closed (release
-notes, sections 5.3 and 6.3, and section 7.2 for revision B). The weaknesses that stay open are
+The specification's four exit criteria are closed (release notes, sections 5.3 and 6.3, and section
+7.2 for revision B). The weaknesses that stay open are
 described in the release notes, section 2. The main ones are:
 
 - the 144 MHz grade's thinnest margins, setup +0.079 ns at slow (shadow_mean_limit[7] to
@@ -106,15 +103,15 @@ It runs the model self-test and case check, `make bench`, `signoff run signoff/s
 checks and `signoff run --early` on the placed database, and the same for the ECO's patched copy (`make
 eco-ci`) and for the 144 MHz grade (`make grade-ci`, with the lockstep comparison against Release 1.3).
 Its twelve parts run three at a time in one make (`CI_JOBS`), the three mutant runs and the grade's flow
-first, and a failing part fails it. CI passed in 9.9 minutes on a clean clone of commit d9d18a4 with commit 46ed2f0's Makefile and an
-empty HOME, at low priority while `make signoff` ran on the same machine; one part after another, it had
-taken 21.5 minutes on commit d9d18a4.
+first, and a failing part fails it. CI passed in 9.8 minutes on a clean clone of commit 0eab897 with an empty HOME on the idle machine, and
+in 9.9 minutes at low priority beside `make signoff`; one part after another, it had taken 21.5 minutes
+on commit d9d18a4.
 
 The other commands are listed in the next table.
 
 | Command | What it does |
 |---|---|
-| `make signoff` | From an empty build folder, builds Release 1.2's database, applies ECO 1 and builds the 144 MHz grade beside them (8 and 7 threads), runs the sign-off command on the three configurations, at most two at a time with 8 cores each (scripts/signoff_all.sh), then the own checks on the three databases, and fails when any fails. It took 72 minutes in r15, 88 in r18 and 116 in r20, where other work shared the machine. In r20 each sign-off run peaked at 7.2 to 8.4 GB resident and the heaviest flow stage at 4.5 GB, so two runs beside two builds need about 26 GB; the schedule is set for 15 cores and 32 GB or more |
+| `make signoff` | From an empty build folder, builds Release 1.2's database, applies ECO 1 and builds the 144 MHz grade beside them (8 and 7 threads), runs the sign-off command on the three configurations, at most two at a time with 8 cores each (scripts/signoff_all.sh), then the own checks on the three databases, and fails when any fails. It took 72 minutes in r15, 88 in r18, 116 in r20, where other work shared the machine, and 129 in r21. In r21 each sign-off run peaked at 7.3 to 8.2 GB resident (largest process 8.7 GB) and the heaviest flow stage at 4.5 GB, so two runs beside two builds need about 26 GB; the schedule is set for 15 cores and 32 GB or more |
 | `make views` | After `make signoff`, writes the hand-off views of every final database and ends each set with the hand-off check; for the grade also the spare-cell view and the comparison of its LEF with Release 1.3's (integration notes, sections 1, 11 and 12) |
 | `make views-trial` | Reads each set of views into a fresh OpenROAD session with a small top netlist and times the block's ports |
 | `make grade-fill-probe`, `make grade-density-probe` | Time the grade's final database with its metal fill grounded at every corner, and run the kit's density rules on its GDS (specification, sections 11.3 and 11.4) |
