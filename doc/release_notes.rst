@@ -160,7 +160,13 @@ either grade is open, since tb/pending was empty in r21.
   the 144 MHz grade, revision B keeps fill 2 um away from the thinnest paths, and the fill probe
   grounds every fill shape and times every corner (``make grade-fill-probe``). Grounding bounds setup
   but not hold, and no figure includes the coupling that floating fill adds between two signal wires
-  (design review R36). The 120 MHz grade's fill was never probed.
+  (design review R36).
+- The 120 MHz grade (Release 1.3) keeps its fill as drawn, with no keep-outs. Probed in r21 with every
+  fill shape grounded, its setup at slow fell from +0.114 to -0.034 ns on one endpoint, the enable of
+  the coarse gate u_gate_b from rp_valid, and hold at fast from +0.076 to +0.065 ns; every other corner
+  and mode stayed at least 0 (runs/r21_release.rst, runs/excerpts/r21_fill_probe_120.txt). Grounded
+  fill is the upper bound on its delay, and no target of that grade covers fill; revision B's keep-outs
+  would close it, at the cost of a new GDS for the 120 MHz grade.
 
 2.7 Build
 ---------

@@ -98,10 +98,37 @@ clone at the same commit, on the same databases::
 
 It took 942 s.
 
+Fill probe of Release 1.3
+=========================
+
+Release 1.3's fill had never been probed. After the release run, ``scripts/fill_probe.sh`` (the probe of
+``make grade-fill-probe``, with FLOW_BLOCK=flow/sarmiento_dpc) timed r21's ECO database, Release 1.3's
+120 MHz grade, with its 692,333 fill shapes as grounded metal at every corner and mode. It took 146 s
+and failed. Its summary and the failing path are in runs/excerpts/r21_fill_probe_120.txt::
+
+    Corner   Mode   Check         Bare    Grounded  Difference Ends < 0
+    slow     func   setup    +0.114118   -0.034326   -0.148444        1
+    slow     func   hold     +0.223944   +0.254760   +0.030816        0
+    fast     func   hold     +0.075878   +0.064979   -0.010899        0
+    FAIL fill_probe: negative slack with the fill grounded, slow func setup -0.034326 ns
+
+The one endpoint under 0 is the enable of u_gate_b, a coarse clock gate near the root, from rp_valid, a
+register at the tree's full depth (3.01 ns of insertion at slow). This is the kind of path that revision A
+of the 144 MHz grade missed by 0.293 ns in r19's probe, and revision B closed with fill keep-outs and an
+earlier clock. The probe's bare figures equal sign-off's at all 12 corners and modes. Every other corner
+and mode stayed at least 0 with the fill grounded; hold at fast fell by 0.011 ns to +0.065 ns.
+
+Grounded fill bounds the delay from above: the fill is drawn floating, and its real coupling is smaller.
+The requirements set no fill target, and specification section 11.4 sets one for revision B only. So
+Release 1.3 stays signed off, and the figure is listed as a weakness of the 120 MHz grade (release
+notes, section 2.6). Closing it would need the 120 MHz grade's fill drawn with revision B's keep-outs,
+which changes its GDS and final database.
+
 What was not done
 =================
 
-- The density and fill probes were not run again. The fill probe read r19's build 4, whose final.odb
-  equals r21's, and the density probe read r20's GDS, which differs from r21's only in date stamps.
+- The grade's density and fill probes were not run again. The fill probe read r19's build 4, whose
+  final.odb equals r21's, and the density probe read r20's GDS, which differs from r21's only in date
+  stamps.
 - No timing excerpt was written again, since the databases equal r20's:
   runs/excerpts/r20_worst_paths.txt and runs/layout_routed_144.png stand for r21 too.

@@ -52,7 +52,7 @@ specification (section 11.7).
 |---|---|---|---|---|---|
 | Setup at slow, 5% OCV, 250 ps uncertainty | slack at least 0 at 8.333 ns and at 6.944 ns | +0.114 ns (typical +1.578, fast +2.414) | +0.079 ns (typical +1.536, fast +2.183) | sign-off | met |
 | Hold at slow, typical and fast | slack at least 0 | +0.224, +0.136, +0.076 ns | +0.175, +0.101, +0.043 ns | sign-off | met |
-| Setup and hold with the metal fill grounded (144 MHz, specification 11.4) | at least 0 at every corner | not measured | setup +0.078 ns at slow, hold +0.043 ns at fast (r19, on the database that r20 and r21 rebuilt byte for byte) | own fill probe | met |
+| Setup and hold with the metal fill grounded (144 MHz, specification 11.4) | at least 0 at every corner | no target; probed in r21: setup -0.034 ns at slow on one endpoint, hold +0.065 ns at fast | setup +0.078 ns at slow, hold +0.043 ns at fast (r19, on the database that r20 and r21 rebuilt byte for byte) | own fill probe | met (144 MHz) |
 | Line period, throughput, latency beyond one line | 2,112 cycles, 100%, 48 cycles | 2,112, 100%, 45 | 2,112, 100%, 45 | bench, workload run | met |
 | Scan | 8 chains within 10% | 851 to 893 flops (4.7%) | 877 to 888 flops (1.2%), no spare in a chain | own scan shift check | met |
 | Static IR drop | at most 3% per rail | 1.65% (19.8 mV) | 1.04% (12.4 mV) | sign-off | met |
@@ -79,6 +79,8 @@ described in the release notes, section 2. The main ones are:
   u_stats.row_sum[19]) and hold +0.043 ns at fast, and the tree stage's estimate of the coarse gates'
   enables, which missed the routed slack by up to 1.9 ns (design review R34);
 - the fill probe bounds setup but not hold, and no figure includes crosstalk from floating fill;
+- the 120 MHz grade's fill has no keep-outs: with every fill shape grounded, one coarse gate's enable
+  misses setup at slow by 0.034 ns (run r21); it has no fill target, and the bound is a worst case;
 - the spares cover the changes of specification 11.2 but not a change of the skid register's load, nor
   a statistics restart on object lines (design review R37 and R38);
 - the flow's repair margins, branch corrections and SRAM clock aim rest on measured differences between
