@@ -165,8 +165,10 @@ either grade is open, since tb/pending was empty in r21.
   fill shape grounded, its setup at slow fell from +0.114 to -0.034 ns on one endpoint, the enable of
   the coarse gate u_gate_b from rp_valid, and hold at fast from +0.076 to +0.065 ns; every other corner
   and mode stayed at least 0 (runs/r21_release.rst, runs/excerpts/r21_fill_probe_120.txt). Grounded
-  fill is the upper bound on its delay, and no target of that grade covers fill; revision B's keep-outs
-  would close it, at the cost of a new GDS for the 120 MHz grade.
+  fill is the upper bound on its delay, and no target of that grade covers fill. On a copy of the
+  database, revision B's keep-out rule removed 26,123 fill shapes and the probe then passed (setup
+  +0.141 ns at slow, hold +0.071 ns at fast), but that copy has no sign-off run, DRC or density
+  figure, and the released GDS keeps its fill as drawn.
 
 2.7 Build
 ---------

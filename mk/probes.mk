@@ -1,8 +1,8 @@
 # ---------------------------------------------------------------------------
-# probes.mk  Metal fill timing and density probes of the grade
+# probes.mk  Metal fill timing and density probes
 # ---------------------------------------------------------------------------
 
-.PHONY: grade-fill-probe grade-density-probe
+.PHONY: grade-fill-probe grade-density-probe eco-fill-probe eco-keepout-trial
 
 # Timing at slow, typical and fast in both modes, without the metal fill and with it as grounded
 # metal. Sign-off's report of the grade, where there is one, gives the probe's own error, so it
@@ -20,3 +20,20 @@ DENSITY_PROBE_OUT  ?= $(GRADE_OUT)/density_probe
 
 grade-density-probe:
 	scripts/density_probe.sh $(DENSITY_PROBE_GDS) $(TOP) $(DENSITY_PROBE_OUT)
+
+# Release 1.3's fill (the ECO's final database, fill as drawn), and a trial of the grade's keep-out rule
+# on a copy of it, each timed by the fill probe (runs/r21_release.rst). The copy is no release.
+ECO_FILL_PROBE_SIGNOFF ?= $(wildcard build/signoff/$(ECO1)/report.json)
+KEEPOUT_TRIAL_OUT      ?= $(ECO1_OUT)/keepout_trial
+
+eco-fill-probe:
+	FLOW_BLOCK=flow/$(BLOCK) scripts/fill_probe.sh $(ECO1_OUT)/final.odb $(ECO1_OUT)/fill_probe $(ECO_FILL_PROBE_SIGNOFF)
+
+eco-keepout-trial:
+	mkdir -p $(KEEPOUT_TRIAL_OUT)
+	FLOW_BLOCK=flow/$(BLOCK) KEEPOUT_DB=$(ECO1_OUT)/final.odb KEEPOUT_OUT=$(KEEPOUT_TRIAL_OUT) \
+	    KEEPOUT_SPEF=build/signoff/$(ECO1)/parasitics/slow_1p08V_125C.spef \
+	    $(OPENROAD) scripts/keepout_trial.tcl > $(KEEPOUT_TRIAL_OUT)/trial.log 2>&1 \
+	    || { tail -20 $(KEEPOUT_TRIAL_OUT)/trial.log; exit 1; }
+	@grep "^keepout_trial\|^fill:" $(KEEPOUT_TRIAL_OUT)/trial.log
+	FLOW_BLOCK=flow/$(BLOCK) scripts/fill_probe.sh $(KEEPOUT_TRIAL_OUT)/final.odb $(KEEPOUT_TRIAL_OUT)/probe $(ECO_FILL_PROBE_SIGNOFF)

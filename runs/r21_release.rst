@@ -101,10 +101,11 @@ It took 942 s.
 Fill probe of Release 1.3
 =========================
 
-Release 1.3's fill had never been probed. After the release run, ``scripts/fill_probe.sh`` (the probe of
-``make grade-fill-probe``, with FLOW_BLOCK=flow/sarmiento_dpc) timed r21's ECO database, Release 1.3's
-120 MHz grade, with its 692,333 fill shapes as grounded metal at every corner and mode. It took 146 s
-and failed. Its summary and the failing path are in runs/excerpts/r21_fill_probe_120.txt::
+Release 1.3's fill had never been probed. After the release run, ``make eco-fill-probe`` (the probe of
+``make grade-fill-probe``, scripts/fill_probe.sh, on the ECO's database) timed r21's ECO database,
+Release 1.3's 120 MHz grade, with its 692,333 fill shapes as grounded metal at every corner and mode.
+It took 146 s and failed, so the target exits 2. Its summary and the failing path are in
+runs/excerpts/r21_fill_probe_120.txt::
 
     Corner   Mode   Check         Bare    Grounded  Difference Ends < 0
     slow     func   setup    +0.114118   -0.034326   -0.148444        1
@@ -119,10 +120,23 @@ earlier clock. The probe's bare figures equal sign-off's at all 12 corners and m
 and mode stayed at least 0 with the fill grounded; hold at fast fell by 0.011 ns to +0.065 ns.
 
 Grounded fill bounds the delay from above: the fill is drawn floating, and its real coupling is smaller.
-The requirements set no fill target, and specification section 11.4 sets one for revision B only. So
-Release 1.3 stays signed off, and the figure is listed as a weakness of the 120 MHz grade (release
-notes, section 2.6). Closing it would need the 120 MHz grade's fill drawn with revision B's keep-outs,
-which changes its GDS and final database.
+No target of the 120 MHz grade covers the fill, since specification section 11.4 sets one for revision
+B only. So Release 1.3 stays signed off, and the figure is listed as a weakness of the 120 MHz grade (release
+notes, section 2.6).
+
+A trial, ``make eco-keepout-trial`` (scripts/keepout_trial.tcl, then the probe), then applied revision
+B's keep-out rule (flow/fill_keepout.tcl: fill within 2 um of the wires of setup paths under 0.35 ns at
+slow, on Metal2 to TopMetal1 and their neighbouring levels) to a copy of the same database, with the paths timed on sign-off's slow SPEF. It removed 26,123 of the 692,333 fill
+shapes (273 endpoints, 278 nets), changed nothing else, and the probe on the copy passed::
+
+    slow     func   setup    +0.114118   +0.140560   +0.026442        0
+    fast     func   hold     +0.075878   +0.070891   -0.004987        0
+    PASS fill_probe: every slack with the fill grounded is at least 0
+
+Both were first run by hand with the same commands and settings, and then through the two make
+targets, with equal figures. The trial's copy is no release: no sign-off run, DRC, density probe or
+GDS was made of it. It shows that a change of the 120 MHz grade's fill alone would close the probe's
+miss, with no routing change.
 
 What was not done
 =================

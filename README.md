@@ -117,6 +117,7 @@ The other commands are listed in the next table.
 | `make views` | After `make signoff`, writes the hand-off views of every final database and ends each set with the hand-off check; for the grade also the spare-cell view and the comparison of its LEF with Release 1.3's (integration notes, sections 1, 11 and 12) |
 | `make views-trial` | Reads each set of views into a fresh OpenROAD session with a small top netlist and times the block's ports |
 | `make grade-fill-probe`, `make grade-density-probe` | Time the grade's final database with its metal fill grounded at every corner, and run the kit's density rules on its GDS (specification, sections 11.3 and 11.4) |
+| `make eco-fill-probe`, `make eco-keepout-trial` | The fill probe on Release 1.3's ECO database, which fails at slow setup (-0.034 ns, run r21, listed under weaknesses), and the grade's keep-out rule tried on a copy of it, whose probe passes (no release) |
 | `make bench` | Runs the twelve testbench runs alone, with the internal checks of tb/tb_internal_checks.sv |
 | `make grade-gds`, `grade-own-checks`, `grade-views`, `grade-views-trial` | Run the grade's stages alone; `make views` and `make views-trial` include them |
 | `git checkout a204805 && make signoff` | Rebuilds Release 1.4, with revision A of the 144 MHz grade |
