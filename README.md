@@ -32,7 +32,9 @@ sarmiento_dpc (31 checks), sarmiento_dpc_eco1 (32) and sarmiento_dpc_144 (32, re
 every own check passed on all three databases. In the same clone, `make views` with its hand-off check
 and LEF comparison, `make views-trial` and `signoff run signoff/sarmiento_dpc_144.toml --release`
 passed (runs/r21_release.rst). Every synthesized netlist and final database equals r20's byte for byte
-(Release 1.3's also r15's), and the GDS files differ from r20's only in their date stamps.
+(Release 1.3's also r15's), and the GDS files differ from r20's only in their date stamps. The commits
+after d9d18a4 change `make ci`'s schedule, documents and probe targets, and no input of the flow or the
+sign-off configurations.
 
 Revision B of the 144 MHz grade (specification, section 11) adds twelve clusters of spare cells for
 metal-only changes, decap cells that bring the block's Activ density to the kit's 35%, metal fill kept
