@@ -40,8 +40,7 @@ PACKET_DELAY     = 2       # BAD_PACKETS and BUSY_PACKETS count two edges after 
 SETTLE_DELAY     = 10      # the settling count moves at E(2047) + 10 of an open-belt line
 WINDOW_BLOCK     = (2, WINDOW_TO_FIFO + LINE_POSITIONS - 1)    # B + 2 to B + 2090 hold replies back
 FETCH_BLOCK      = (3, 2087)                                   # B + 3 to B + 2087 hold table accesses back
-RELEASE_FLAGS    = 2       # table writes granted up to B + 2 of a released line reach its stored flags
-RELEASE_ACTIVE   = 2088    # a line starting up to B + 2088 of a released line makes no flag decisions
+FLAG_CAPTURE     = 2       # stored flags are taken after B + 2 of a released line, E(j) + 2 of a misframe
 
 DARK, OPEN, OBJECT, PACKET = 0, 1, 2, 3
 
@@ -228,7 +227,6 @@ class Line:
         self.flags = None
         self.truncated = False
         self.lost = False
-        self.no_flag_decisions = False
         self.output = None
 
     @property
@@ -370,6 +368,7 @@ class Model:
         self.out_valid = False
         self.out_beat = None
         self.reply_queue = deque()
+        self.reply_turn = None
         self.pending = None
 
     def _reset(self, edge):
@@ -467,9 +466,6 @@ class Model:
         shadow = dict(self.datapath)
         timeout = max(shadow["TIMEOUT"], MIN_PERIOD)
         line = Line(edge, kind, self.epoch, shadow, timeout, self.settle_count, self.last_accepted)
-        previous = self.last_accepted
-        if previous is not None and previous.released:
-            line.no_flag_decisions = edge <= previous.base + RELEASE_ACTIVE
         self.shadow_settle.append((edge + 1, shadow["SETTLE"], line))
         if self.waiting is not None:
             self._start_output(self.waiting, edge, line)
@@ -533,8 +529,11 @@ class Model:
         line.status = "complete"
         self._write_back(line, LINE_SAMPLES)
         if line.kind == OPEN:
-            self.settle_count = min(self.settle_count + 1, 255)
-            self.settle_edges.append(edge + SETTLE_DELAY)
+            if line.shadow["CONTROL"] & 4:
+                self.settle_count = min(self.settle_count + 1, 255)
+            else:
+                self.settle_count = 0
+            self.settle_edges.append((edge + SETTLE_DELAY, self.settle_count))
         self.band_a_busy_until = edge + BAND_A_TAIL
         self.receiving = None
         self.ingress_state = "idle"
@@ -555,6 +554,7 @@ class Model:
             self.shadow_settle = [entry for entry in self.shadow_settle if entry[2] is not line]
         before = line.previous
         if before is not None and before.next is line:
+            self.flag_captures.append((edge + FLAG_CAPTURE, before, index))
             self.fetch_blocks.append((edge + FETCH_BLOCK[0], before.base + FETCH_BLOCK[1]))
 
     def _write_back(self, line, cut):
@@ -570,7 +570,7 @@ class Model:
         if line.kind != OPEN:
             return
         if control & 4:
-            judge = line.settle >= shadow["SETTLE"] and not line.no_flag_decisions
+            judge = line.settle >= shadow["SETTLE"]
             self._statistics(line, cut, judge)
         if control & 2:
             shift = (shifts >> 4) & 15
@@ -630,6 +630,9 @@ class Model:
     # Output timeline
     # -----------------------------------------------------------------------
 
+    # The flags of line N are those read for line N+1, taken before N+1 writes anything back. Columns
+    # that N+1 does not deliver are fetched from the table instead, and the fetch stays ahead of any
+    # later line's write-backs, so a snapshot at the capture edge stands for the whole fetch.
     def _start_output(self, line, edge, following):
         line.base = edge
         line.next = following
@@ -637,7 +640,7 @@ class Model:
         line.flags = list(self.flag)
         self.timeline.append(line)
         if line.released:
-            self.flag_captures.append((edge + RELEASE_FLAGS, line))
+            self.flag_captures.append((edge + FLAG_CAPTURE, line, 0))
             self.fetch_blocks.append((edge + FETCH_BLOCK[0], edge + FETCH_BLOCK[1]))
 
     def _timeline(self, edge):
@@ -665,15 +668,18 @@ class Model:
             pending = self.pending
             if self.reply_queue:
                 self._load_reply(edge)
+            elif self.reply_turn is not None:
+                if not register_held:
+                    self._start_reply(edge, self.reply_turn)
             elif held > 0:
-                self.out_beat = fifo.popleft()
+                beat = fifo.popleft()
+                self.out_beat = beat
                 self.out_valid = True
-            elif (pending is not None and pending.reply is not None and pending.started is None
-                  and edge >= pending.ready and not register_held
+                if (beat[2] == LINE_POSITIONS - 1 or beat[3]) and self._reply_ready(pending, edge):
+                    self.reply_turn = pending
+            elif (self._reply_ready(pending, edge) and not register_held
                   and self._reply_clear(edge, head, len(pending.reply))):
-                pending.started = edge
-                self.reply_queue.extend(pending.reply)
-                self._load_reply(edge)
+                self._start_reply(edge, pending)
         if head is not None and head.base + WINDOW_TO_FIFO <= edge <= head.base + WINDOW_SPAN:
             position = edge - head.base - WINDOW_TO_FIFO
             if position == 0 and held >= self.fifo_depth:
@@ -692,6 +698,19 @@ class Model:
                     self._count("OVERFLOWS", edge)
             if position == LINE_POSITIONS - 1:
                 self.timeline.popleft()
+
+    def _reply_ready(self, pending, edge):
+        return (pending is not None and pending.reply is not None and pending.started is None
+                and edge >= pending.ready)
+
+    # A reply that is ready when a line's last beat is loaded takes its turn: the FIFO is not read
+    # from the next edge on, and the reply starts once the output register has been empty for an
+    # edge. This keeps a receiver that is seldom idle from holding a reply back indefinitely.
+    def _start_reply(self, edge, pending):
+        pending.started = edge
+        self.reply_turn = None
+        self.reply_queue.extend(pending.reply)
+        self._load_reply(edge)
 
     # A reply of n words is loaded at edge X only with the output path empty after X - 1, no window
     # or output select stage busy, and the waiting line at most 2125 - n edges old after X - 1.
@@ -808,7 +827,10 @@ class Model:
             for loaded, value, _ in self.shadow_settle:
                 if loaded <= after:
                     settle = value
-            count = min(255, sum(1 for moved in self.settle_edges if moved <= after))
+            count = 0
+            for moved, value in self.settle_edges:
+                if moved <= after:
+                    count = value
             judged = count >= settle
             return int(busy) | (synchronized << 1) | (int(judged) << 2)
         return 0
@@ -818,9 +840,9 @@ class Model:
         if pending is not None and pending.sample_edge == edge:
             words = pending.words
             pending.reply = with_crc([words[0], self._register_read(edge, words[0] & 0xFF)])
-        for capture, line in self.flag_captures:
+        for capture, line, first in self.flag_captures:
             if capture == edge:
-                line.flags = list(self.flag)
+                line.flags[first:] = self.flag[first:]
 
     # Each table entry is granted at its own edge, from the state after the edge before, so a
     # TABLE_READ can be split by a line that starts between two of its entries.
@@ -1011,7 +1033,51 @@ def cycle_checks():
     return [("REG_READ ID reply after the sweep", [hex(beat) for beat in model.reply_beats],
              [hex(beat) for beat in reply]),
             ("flat dark line released alone", (len(model.line_beats), values, repaired),
-             (LINE_POSITIONS, [100], 30))]
+             (LINE_POSITIONS, [100], 30)),
+            turn_check(),
+            release_check()]
+
+
+def line_words(kind, raw):
+    return [stimulus_word(tvalid=1, tlast=int(s == LINE_SAMPLES - 1), tuser=(kind << 1) | (s >> 10),
+                          tdata=raw[s]) for s in range(LINE_SAMPLES)]
+
+
+def packet_words(words):
+    return [stimulus_word(tvalid=1, tlast=int(index == len(words) - 1), tuser=PACKET << 1, tdata=word)
+            for index, word in enumerate(words)]
+
+
+# Line 1 starts at E(0) = 4312, so line 0's last beat is loaded at B + 2091. A stall of 40 edges moves
+# it to L = B + 2131, past the age test, and the STATUS read ready at 6369 takes its turn: the beat
+# leaves at L + 1 and the reply's first beat is loaded at L + 2 and leaves at B + 2134.
+def turn_check():
+    second = 2200 + MIN_PERIOD
+    words = [stimulus_word(rst_n=0)] * 2 + [stimulus_word()] * 2198
+    words += line_words(OBJECT, [1000] * LINE_SAMPLES) + [stimulus_word()] * (MIN_PERIOD - LINE_SAMPLES)
+    words += line_words(OBJECT, [1000] * LINE_SAMPLES) + [stimulus_word()] * 2
+    words += packet_words(with_crc([(REG_READ << 12) | STATUS_ADDRESS]))
+    words += [stimulus_word()] * 4400
+    for edge in range(second + 1000, second + 1040):
+        words[edge] &= ~(1 << 22)
+    model = Model().run(words).finish()
+    return ("reply turn behind a stalled line end", [edge - second for edge in model.reply_edges()], [2134])
+
+
+# SETTLE = 1 and lines 2,177 edges apart: line 1 starts at B + 1 of the released line 0 and is judged,
+# so the dead pixel and both its neighbours are flagged. Line 0 keeps the flags stored at B + 2.
+def release_check():
+    raw = [20000] * LINE_SAMPLES
+    raw[100] = 0
+    words = [stimulus_word(rst_n=0)] * 2 + [stimulus_word()] * 2100
+    words += packet_words(with_crc([(REG_WRITE << 12) | REGISTER_ADDRESS["SETTLE"], 1]))
+    words += [stimulus_word()] * (2300 - len(words))
+    words += line_words(OPEN, raw) + [stimulus_word()] * (2177 - LINE_SAMPLES)
+    words += line_words(OPEN, raw) + [stimulus_word()] * 6000
+    model = Model().run(words).finish()
+    repaired = [sum((beat >> 17) & 1 for beat in model.line_beats[line:line + LINE_POSITIONS])
+                for line in (0, LINE_POSITIONS)]
+    return ("line judged at B + 1 of a release", repaired, [30, 33])
 
 
 def main():

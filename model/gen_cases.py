@@ -378,7 +378,9 @@ def run_defects():
             stim.packet(register_write("CONTROL", 0x0007), at=line_start + dpc.LINE_SAMPLES)
         if index == 7:
             stim.packet(table_read(74, 7), at=line_start + dpc.LINE_SAMPLES)
-    stim.packet(register_write("SETTLE", 6), at=line_start + dpc.LINE_SAMPLES)
+    # The three open-belt lines with statistics clear leave a count of 2 here, so SETTLE 3 judges
+    # from the second line below, where the count without the restart reached 6.
+    stim.packet(register_write("SETTLE", 3), at=line_start + dpc.LINE_SAMPLES)
     start = line_start + PERIOD
     reads = {1: (74, 7), 2: (444, 7), 3: (647, 7), 4: (1287, 7), 5: (337, 7), 6: (1637, 7),
              7: (1997, 7)}
@@ -658,6 +660,151 @@ def readback_latencies(stim, detector, noise):
     stim.idle(4400)
 
 
+# ---------------------------------------------------------------------------
+# Replies behind a receiver that is seldom idle
+# ---------------------------------------------------------------------------
+
+# Object lines at the minimum period with m_axis_tready low at one edge in every few. The FIFO then
+# empties only a few edges before the next line's first beat, too late for the age test, so each
+# reply goes out by its turn at a line end.
+class Backlog:
+    def __init__(self, stim, stride, count):
+        self.stim = stim
+        self.stride = stride
+        release = stim.reset(2)
+        self.starts = [release + dpc.ACCEPT_DELAY + 100 + index * PERIOD for index in range(count)]
+        self.low = release + self.stride - 1
+
+    # ready low at one edge in every stride, written up to the stimulus so far
+    def ready_pattern(self):
+        while self.stride and self.low < self.stim.now:
+            self.stim.hold_ready_low(self.low, self.low)
+            self.low += self.stride
+
+    def finish(self):
+        last = self.starts[-1] + PERIOD + dpc.LINE_POSITIONS + 400
+        self.stim.idle_until(last)
+        self.ready_pattern()
+        self.stim.packet(register_read("OVERFLOWS"), at=last + 100)
+        self.stim.idle(200)
+
+
+def backlog_train(stim, detector, noise, stride, packets):
+    train = Backlog(stim, stride, 24)
+    edges = []
+    for index, line_start in enumerate(train.starts):
+        stim.line(dpc.OBJECT, detector.object_line(noise, index), at=line_start)
+        if index in packets:
+            edges.append(stim.packet(packets[index], at=line_start + dpc.LINE_SAMPLES + 3))
+    train.finish()
+    return edges
+
+
+# The receiver stalls for 110 edges just after a reply has taken its turn, so the next line's beats
+# fill the held-back FIFO and the line is truncated. Later it stalls over the last 120 beats of a
+# line, and a reply that is ready by then takes its turn at that line's closing beat.
+def backlog_overflow(stim, detector, noise, stride):
+    train = Backlog(stim, stride, 12)
+    edges = []
+    for index, line_start in enumerate(train.starts):
+        stim.line(dpc.OBJECT, detector.object_line(noise, index), at=line_start)
+        after_last = line_start + dpc.LINE_SAMPLES + 3
+        if index == 2:
+            edges.append(stim.packet(table_read(600, 7), at=after_last))
+        if index == 3:
+            train.ready_pattern()
+            first = reply_start(stim, edges[-1])
+            stim.hold_ready_low(first, first + 109)
+        if index == 5:
+            departure = train.starts[6] + 15
+            stim.hold_ready_low(departure + dpc.LINE_POSITIONS - 120, departure + dpc.LINE_POSITIONS + 10)
+        if index == 6:
+            edges.append(stim.packet(register_read("FRAMING"), at=after_last))
+        train.ready_pattern()
+    train.finish()
+    return edges
+
+
+# Line k - 1 is output from B = E(0) of line k, and a stall of 24 edges in it puts its last beat at
+# L = B + 2115, which is E(0) + 3 of line k + 1. A REG_READ ready at L takes its turn and is loaded at
+# L + 2. One ready at L + 1 misses the turn, finds line k in the output window and waits for line k's
+# last beat at E(0) + 2091 of line k + 1, without a stall.
+def backlog_boundary(stim, detector, noise):
+    train = Backlog(stim, 0, 8)
+    exact = {}
+    for index, line_start in enumerate(train.starts):
+        stim.line(dpc.OBJECT, detector.object_line(noise, index), at=line_start)
+        if index in (1, 4):
+            stim.hold_ready_low(train.starts[index + 1] + 1000, train.starts[index + 1] + 1023)
+        if index in (2, 5):
+            last = train.starts[index + 1] + 3
+            late = index == 5
+            edge = stim.packet(register_read("ID"), at=last - dpc.REGISTER_REPLY + int(late) - 1)
+            exact[edge] = train.starts[index + 1] + dpc.WINDOW_SPAN + 3 if late else last + 2
+    train.finish()
+    return exact
+
+
+# The turns are read from the model. Every listed reply must take its turn and leave within two line
+# periods of being ready. Of the turns, one must find beats of the next line in the FIFO and one an
+# empty FIFO, and one must come at a closing beat. Only the last train may truncate lines, and it must
+# do so at least once while a reply holds the FIFO back.
+def check_backlog(stim, edges, exact):
+    model = dpc.Model(strict=True)
+    turns = {}
+    held_back = []
+    egress = model._egress
+    count = model._count
+
+    def watched_egress(edge, tready):
+        before = model.reply_turn
+        egress(edge, tready)
+        if before is None and model.reply_turn is not None:
+            turns[model.reply_turn.edge] = (len(model.fifo), model.out_beat[3])
+
+    def watched_count(name, edge):
+        if name == "OVERFLOWS":
+            held_back.append(model.reply_turn is not None or bool(model.reply_queue))
+        count(name, edge)
+
+    model._egress = watched_egress
+    model._count = watched_count
+    model.run(stim.encode()[:-1]).finish()
+    for edge in edges:
+        pending = next(p for p in model.replies if p.edge == edge)
+        if edge in exact and pending.started != exact[edge]:
+            raise RuntimeError("the reply to the packet at edge %d is loaded at edge %d, not %d"
+                               % (edge, pending.started, exact[edge]))
+        if edge not in turns or pending.started - pending.ready > 2 * PERIOD:
+            raise RuntimeError("the reply to the packet at edge %d waits %d edges, turn %s"
+                               % (edge, pending.started - pending.ready, turns.get(edge)))
+    found = [turns[edge] for edge in edges]
+    if not any(beats for beats, _ in found) or all(beats for beats, _ in found) \
+            or not any(closing for _, closing in found):
+        raise RuntimeError("the turns find the FIFO and output register as %s" % found)
+    overflows = [p.reply[1] for p in model.replies if p.words[0] == register_read("OVERFLOWS")[0]]
+    if overflows[:-1] != [0] * (len(overflows) - 1) or not overflows[-1] or not any(held_back):
+        raise RuntimeError("OVERFLOWS reads %s, %d while a reply holds the FIFO"
+                           % (overflows, sum(held_back)))
+
+
+# A STATUS read a few edges after the third line's TLAST with ready low at one edge in 69, and a
+# TABLE_READ of 30 reply words at the same place with ready low at one edge in 100. The first reply
+# delays the next line, so the packet after it finds that line's successor in the FIFO at its turn.
+# Then replies ready at a line end and one edge after it, and last the train that truncates lines.
+def run_reply_backlog():
+    stim = Stimulus()
+    detector = Detector(1414)
+    noise = Random(14)
+    edges = backlog_train(stim, detector, noise, 69, {2: register_read("STATUS")})
+    edges += backlog_train(stim, detector, noise, 100, {2: table_read(1500, 7), 3: register_read("TARGET")})
+    exact = backlog_boundary(stim, detector, noise)
+    edges += list(exact)
+    edges += backlog_overflow(stim, detector, noise, 100)
+    check_backlog(stim, edges, exact)
+    return stim, None, False
+
+
 def run_framing():
     stim = Stimulus()
     detector = Detector(606, {1200: "dead"})
@@ -772,7 +919,7 @@ def run_release():
     third = second + timeout
     stim.line(dpc.OPEN, detector.open_line(noise), at=third)
 
-    # one edge late: released, and the late line makes no flag decisions
+    # one edge late: released, and the late line starts while it is output
     fourth = third + timeout + 1
     stim.line(dpc.OPEN, detector.open_line(noise), at=fourth)
     stim.packet(table_read(1397, 7), at=fourth + dpc.LINE_SAMPLES + 20)
@@ -790,8 +937,9 @@ def run_release():
     return stim, None, False
 
 
-# Around a released line's output: flag decisions of a line starting at B + 2088 and B + 2089, and
-# table writes granted at B + 2, which reach the stored flags, and at B + 3, which wait.
+# Around a released line's output: lines starting at B + 2088 and B + 2089, both judged, after table writes
+# that clear three flags, and table writes granted at B + 2, which reach the stored flags, and at B + 3,
+# which wait.
 def release_latencies(stim, detector, noise, timeout):
     at = stim.now + 300
     for late in (2088, 2089):
@@ -835,6 +983,78 @@ def release_replies(stim, detector, noise):
                                                                            released + dpc.MIN_PERIOD + 1))
         at = released + dpc.MIN_PERIOD + 2300
     stim.idle(4600)
+
+
+# ---------------------------------------------------------------------------
+# Lines just past the time-out
+# ---------------------------------------------------------------------------
+
+# Every line of a train slower than T is released, and the next one starts while it is output. Flat
+# lines at 20,000 with eight dead pixels, registers at reset apart from SETTLE, so the dead pixels
+# and their neighbours are flagged by the first judged line.
+BAND_TIMEOUT = 0x0880
+BAND_LEVEL = 20000
+BAND_DEAD = [64 * row + pixel for row, pixel in ((0, 5), (3, 40), (7, 61), (12, 2), (16, 33), (20, 17),
+                                                 (27, 50), (31, 58))]
+BAND_SETTLE = 2
+
+
+def band_line(noise):
+    raw = [noise.integer(BAND_LEVEL - 10, BAND_LEVEL + 10) for _ in range(dpc.LINE_SAMPLES)]
+    for s in BAND_DEAD:
+        raw[s] = 0
+    return raw
+
+
+def band_train(stim, noise, period, count, status_after):
+    release = stim.reset(2)
+    stim.packet(register_write("SETTLE", BAND_SETTLE), at=release + dpc.ACCEPT_DELAY)
+    starts = [stim.now + 100 + index * period for index in range(count)]
+    for index, line_start in enumerate(starts):
+        stim.line(dpc.OPEN, band_line(noise), at=line_start)
+        if index in status_after:
+            stim.packet(register_read("STATUS"), at=line_start + dpc.LINE_SAMPLES + 20)
+    stim.idle(BAND_TIMEOUT + dpc.LINE_POSITIONS + 400)
+    return starts
+
+
+# Lines before the first judged one keep the dead pixels at 0, and every line from it on repairs them.
+# A line whose output took up a flag written back by the following line would break this.
+def check_band(stim, trains):
+    model = dpc.run_stimulus(stim.encode())
+    lines = {line.start: line for line in model.output_lines}
+    positions = [dpc.POSITION_COLUMN.index(s) for s in BAND_DEAD]
+    for starts in trains:
+        for index, line_start in enumerate(starts):
+            line = lines.get(line_start)
+            if line is None or not line.released or line.truncated:
+                raise RuntimeError("the line at edge %d is not output whole after a release" % line_start)
+            values, repaired = line.repair()
+            live = [y for s, y in enumerate(line.corrected) if s not in BAND_DEAD]
+            for o in positions:
+                if index < BAND_SETTLE:
+                    good = values[o] == 0 and not repaired[o]
+                else:
+                    good = min(live) <= values[o] <= max(live) and repaired[o]
+                if not good:
+                    raise RuntimeError("line %d at edge %d gives %d, repaired %d, at position %d"
+                                       % (index, line_start, values[o], repaired[o], o))
+    replies = [pending.reply[1] for pending in model.replies if pending.reply[0] >> 12 == dpc.REG_READ]
+    if not replies or any(not (word >> 2) & 1 for word in replies):
+        raise RuntimeError("STATUS does not read the flags as judged: %s" % [hex(w) for w in replies])
+
+
+# Sixteen lines 2,200 edges apart start at B + 24 of the released line before them. Then short trains at
+# T + 1, T + 5 and T + 14, where the judged line writes back column c from B + 12 + c on, while the
+# released line ahead of it is still fetching its stored flags.
+def run_release_band():
+    stim = Stimulus()
+    noise = Random(13)
+    trains = [band_train(stim, noise, 2200, 16, (2, 15))]
+    for late in (1, 5, 14):
+        trains.append(band_train(stim, noise, BAND_TIMEOUT + late, 4, (3,)))
+    check_band(stim, trains)
+    return stim, None, False
 
 
 def run_reset_input():
@@ -976,6 +1196,215 @@ def resume(stim, detector, noise, release):
     stim.idle(2300)
 
 
+# ---------------------------------------------------------------------------
+# Settling count
+# ---------------------------------------------------------------------------
+
+# Lines start at the time-out apart, which leaves 128 cycles of blanking and still counts as line N+1.
+# A reply can start only from about E(2047) + 44, after the previous line's output, to E(2047) + 76,
+# so a write that lands just before a line start has its reply in the next blanking.
+SETTLE_GAP = 0x0880
+DEAD_PIXEL = 700
+STATISTICS_ON = 0x0007
+STATISTICS_OFF = 0x0003
+
+
+# The last word lands at earliest, and after the reply to the packet that ended at previous.
+def packet_after(stim, words, previous=None, earliest=0, latest=None):
+    last = max(earliest, stim.now + len(words) - 1)
+    if previous is not None:
+        last = max(last, reply_end(stim, previous) + 1)
+    if latest is not None and last > latest:
+        raise RuntimeError("packet would end at edge %d, after %d" % (last, latest))
+    return stim.packet(words, at=last - len(words) + 1)
+
+
+# STATUS read with P + 4 at E(2047) + offset
+def status_at(stim, line_start, offset):
+    last = line_start + dpc.LINE_SAMPLES - 1 + offset - dpc.REGISTER_SAMPLE
+    return packet_after(stim, register_read("STATUS"), None, last, last)
+
+
+# STATUS[2] and the flag of the first word read are compared with what the run is written for, so
+# that a model change which moves the count cannot leave the run testing nothing.
+def check_replies(stim, expected):
+    model = probe(stim)
+    for edge, field, value in expected:
+        pending = next((p for p in model.replies if p.edge == edge), None)
+        if pending is None or pending.finished is None:
+            raise RuntimeError("the packet at edge %d gets no reply" % edge)
+        word = pending.reply[1]
+        got = (word >> 2) & 1 if field == "judged" else word >> 15
+        if got != value:
+            raise RuntimeError("%s is %d after the packet at edge %d, not %d" % (field, got, edge, value))
+
+
+def run_settle_restart():
+    stim = Stimulus()
+    detector = Detector(1111, {DEAD_PIXEL: "dead"})
+    noise = Random(11)
+    expected = []
+    release = stim.reset(4)
+
+    # With k_s = 0 the dead pixel's mean is -2048 from its first update, the only value past a
+    # MEAN_LIMIT of 2047, and the floor keeps msq from flagging. The pixel is flagged exactly when a
+    # line is judged.
+    at = release + dpc.ACCEPT_DELAY + 8
+    for name, value in (("SHIFTS", 0x0000), ("FLAG_FLOOR", 0x7FFF), ("MEAN_LIMIT", 0x07FF), ("SETTLE", 2)):
+        stim.packet(register_write(name, value), at=at)
+        at = stim.now + 40
+    starts = [at + 200 + index * SETTLE_GAP for index in range(13)]
+    ends = [line_start + dpc.LINE_SAMPLES - 1 for line_start in starts]
+
+    # count 0 to 2, and CONTROL.statistics cleared after the last sample of the second line
+    stim.line(dpc.OPEN, detector.open_line(noise), at=starts[0])
+    stim.line(dpc.OPEN, detector.open_line(noise), at=starts[1])
+    edge = packet_after(stim, register_write("CONTROL", STATISTICS_OFF), None, ends[1] + 3)
+    edge = packet_after(stim, register_read("STATUS"), edge)
+    expected.append((edge, "judged", 1))
+
+    # off at count = SETTLE, then set again after the last sample, and cleared 3 edges before the
+    # next line, which keeps statistics on
+    stim.line(dpc.OPEN, detector.open_line(noise), at=starts[2])
+    edge = packet_after(stim, register_write("CONTROL", STATISTICS_ON), None, ends[2] + 3)
+    edge = packet_after(stim, register_read("STATUS"), edge)
+    expected.append((edge, "judged", 0))
+    edge = packet_after(stim, register_write("SETTLE", 1), edge, latest=starts[3] - 4)
+    last = starts[3] - 3
+    edge = packet_after(stim, register_write("CONTROL", STATISTICS_OFF), edge, last, last)
+
+    # counted from 0 and not judged, so the dead pixel keeps flag 0
+    stim.line(dpc.OPEN, detector.open_line(noise), at=starts[3])
+    edge = packet_after(stim, table_read(DEAD_PIXEL, 1), edge)
+    expected.append((edge, "flag", 0))
+    edge = packet_after(stim, register_read("STATUS"), edge)
+    expected.append((edge, "judged", 1))
+
+    # off at count = SETTLE - 1, with the count at 0 from E(2047) + 10
+    stim.line(dpc.OPEN, detector.open_line(noise), at=starts[4])
+    edge = status_at(stim, starts[4], 10)
+    expected.append((edge, "judged", 0))
+    edge = packet_after(stim, register_write("SETTLE", 2), edge, latest=starts[5] - 4)
+    last = starts[5] - 4
+    edge = packet_after(stim, register_write("CONTROL", STATISTICS_ON), edge, last, last)
+
+    # two lines counted without judgement, the count still 1 at E(2047) + 9 of the second
+    stim.line(dpc.OPEN, detector.open_line(noise), at=starts[5])
+    edge = packet_after(stim, table_read(DEAD_PIXEL, 1), edge)
+    expected.append((edge, "flag", 0))
+    edge = packet_after(stim, register_read("STATUS"), edge)
+    expected.append((edge, "judged", 0))
+    stim.line(dpc.OPEN, detector.open_line(noise), at=starts[6])
+    edge = status_at(stim, starts[6], 9)
+    expected.append((edge, "judged", 0))
+    edge = packet_after(stim, table_read(DEAD_PIXEL, 1), edge)
+    expected.append((edge, "flag", 0))
+
+    # judged at count = SETTLE
+    stim.line(dpc.OPEN, detector.open_line(noise), at=starts[7])
+    edge = status_at(stim, starts[7], 10)
+    expected.append((edge, "judged", 1))
+    edge = packet_after(stim, table_read(DEAD_PIXEL, 1), edge)
+    expected.append((edge, "flag", 1))
+    edge = packet_after(stim, register_write("CONTROL", STATISTICS_OFF), edge, latest=starts[8] - 4)
+    edge = packet_after(stim, register_write("SETTLE", 3), edge, latest=starts[8] - 4)
+
+    # dark, object and misframed open-belt lines with statistics off keep the count at 3
+    stim.line(dpc.DARK, detector.dark_line(noise), at=starts[8])
+    edge = packet_after(stim, register_read("STATUS"), edge)
+    expected.append((edge, "judged", 1))
+    stim.line(dpc.OBJECT, detector.object_line(noise, 8), at=starts[9])
+    edge = packet_after(stim, register_read("STATUS"), edge)
+    expected.append((edge, "judged", 1))
+
+    # The ingress is out of step after a missing TLAST until an idle edge, so the read waits for it.
+    stim.line(dpc.OPEN, detector.open_line(noise), at=starts[10], fault="no_last")
+    edge = packet_after(stim, register_read("STATUS"), edge, ends[10] + 8)
+    expected.append((edge, "judged", 1))
+    edge = packet_after(stim, register_write("CONTROL", STATISTICS_ON), edge, latest=starts[11] - 4)
+    edge = packet_after(stim, register_write("SETTLE", 4), edge, latest=starts[11] - 4)
+
+    # a misframed line with statistics on does not count either
+    stim.line(dpc.OPEN, detector.open_line(noise), at=starts[11], fault="early_last", where=2046)
+    edge = packet_after(stim, register_read("STATUS"), edge)
+    expected.append((edge, "judged", 0))
+
+    # a reset in the middle of a line clears the count, which then moves from 0 at E(2047) + 10
+    stim.line(dpc.OPEN, detector.open_line(noise), at=starts[12])
+    release = stim.reset_at(starts[12] + 1000)
+    edge = stim.packet(register_write("SETTLE", 1), at=release + dpc.ACCEPT_DELAY + 8)
+    first = stim.line(dpc.OPEN, detector.open_line(noise), at=stim.now + 200)
+    edge = status_at(stim, first, 9)
+    expected.append((edge, "judged", 0))
+    second = first + SETTLE_GAP
+    edge = packet_after(stim, register_write("SETTLE", 2), edge, latest=second - 4)
+    stim.line(dpc.OPEN, detector.open_line(noise), at=second)
+    edge = status_at(stim, second, 10)
+    expected.append((edge, "judged", 1))
+    stim.idle(4400)
+    check_replies(stim, expected)
+    return stim, None, False
+
+
+# 255 counted lines take about 540,000 cycles. The receiver holds tready low over most of them, so
+# that nearly all are lost whole to FIFO overflow and the expected output fits the testbench.
+def run_settle_saturate():
+    stim = Stimulus()
+    detector = Detector(1212)
+    noise = Random(12)
+    expected = []
+    release = stim.reset(4)
+    stim.packet(register_write("SETTLE", 255), at=release + dpc.ACCEPT_DELAY + 8)
+    starts = [stim.now + 200 + index * PERIOD for index in range(259)]
+    stim.hold_ready_low(starts[0], starts[246] - 1000)
+    for line_start in starts[:254]:
+        stim.line(dpc.OPEN, detector.open_line(noise), at=line_start)
+
+    # 254 lines, 255, and 255 again
+    edge = status_at(stim, starts[253], 10)
+    expected.append((edge, "judged", 0))
+    for line_start in starts[254:256]:
+        stim.line(dpc.OPEN, detector.open_line(noise), at=line_start)
+        edge = status_at(stim, line_start, 10)
+        expected.append((edge, "judged", 1))
+    edge = packet_after(stim, register_write("CONTROL", STATISTICS_OFF), edge, latest=starts[256] - 4)
+
+    # one line with statistics off, then counting from 0
+    stim.line(dpc.OPEN, detector.open_line(noise), at=starts[256])
+    edge = status_at(stim, starts[256], 10)
+    expected.append((edge, "judged", 0))
+    edge = packet_after(stim, register_write("CONTROL", STATISTICS_ON), edge, latest=starts[257] - 4)
+    edge = packet_after(stim, register_write("SETTLE", 1), edge, latest=starts[257] - 4)
+    stim.line(dpc.OPEN, detector.open_line(noise), at=starts[257])
+    edge = status_at(stim, starts[257], 9)
+    expected.append((edge, "judged", 0))
+    edge = packet_after(stim, register_write("SETTLE", 2), edge, latest=starts[258] - 4)
+    stim.line(dpc.OPEN, detector.open_line(noise), at=starts[258])
+    edge = status_at(stim, starts[258], 10)
+    expected.append((edge, "judged", 1))
+    stim.idle(4400)
+    check_replies(stim, expected)
+    return stim, None, False
+
+
+# Runs joined end to end. Each begins with its own reset, and the replies of each part must be
+# those that it gives alone, so that no state crosses the reset.
+def joined(*parts):
+    stim = Stimulus()
+    alone = []
+    for part, phases, workload in parts:
+        if phases or workload:
+            raise ValueError("a run with power phases cannot be joined")
+        offset = stim.now
+        stim.words.extend(part.words)
+        stim.ready_low.update(edge + offset for edge in part.ready_low)
+        alone += [(pending.edge + offset, pending.reply) for pending in probe(part).replies]
+    together = [(pending.edge, pending.reply) for pending in probe(stim).replies]
+    if together != alone:
+        raise RuntimeError("the joined runs reply differently from the runs alone")
+    return stim, None, False
+
+
 def run_random(seed):
     for attempt in range(40):
         stim = random_stimulus(seed * 1000 + attempt)
@@ -1057,18 +1486,26 @@ def random_stimulus(seed):
     return stim
 
 
+# The bench takes at most twelve runs, so later parts join the run of their subject.
 RUNS = [("workload", run_workload),
         ("calibration", run_calibration),
         ("defects", run_defects),
         ("config", run_config),
-        ("readback", run_readback),
+        ("readback", lambda: joined(run_readback(), run_reply_backlog())),
         ("framing", run_framing),
         ("backpressure", run_backpressure),
-        ("release", run_release),
+        ("release", lambda: joined(run_release(), run_release_band())),
         ("reset_input", run_reset_input),
         ("reset_output", run_reset_output),
         ("random_1", lambda: run_random(1)),
         ("random_2", lambda: run_random(2))]
+
+# The settling count is what decides when flags are judged, so its runs follow the defects run in
+# one case: the testbench allows twelve runs. Its 4 MB of case files are too large to keep, so
+# they are written before the testbench runs, and --check leaves them out.
+RUNS[RUNS.index(("defects", run_defects))] = \
+    ("defects", lambda: joined(run_defects(), run_settle_restart(), run_settle_saturate()))
+GENERATED = {"defects"}
 
 # ---------------------------------------------------------------------------
 # Case files
@@ -1135,10 +1572,12 @@ def write_run(folder, name, stim, phases, workload):
     return model
 
 
-def generate(folder, quiet=False):
+def generate(folder, quiet=False, names=None):
     os.makedirs(folder, exist_ok=True)
     rows = []
     for name, build in RUNS:
+        if names is not None and name not in names:
+            continue
         stim, phases, workload = build()
         model = write_run(folder, name, stim, phases, workload)
         summary = model.summary()
@@ -1152,18 +1591,36 @@ def generate(folder, quiet=False):
     return rows
 
 
+def case_name(file_name):
+    return file_name.rsplit(".", 1)[0]
+
+
 def main():
     parser = argparse.ArgumentParser(description="write tests/cases from the reference model")
     parser.add_argument("--check", action="store_true",
                         help="regenerate into a temporary folder and compare with tests/cases")
+    parser.add_argument("--only", action="append", metavar="NAME",
+                        help="write only this run (repeatable)")
     arguments = parser.parse_args()
+    known = [name for name, _ in RUNS]
+    if arguments.only:
+        unknown = [name for name in arguments.only if name not in known]
+        if unknown:
+            parser.error("no run named %s" % ", ".join(unknown))
+        if arguments.check:
+            parser.error("--only and --check do not combine")
     if not arguments.check:
-        generate(CASES)
+        generate(CASES, names=arguments.only)
         return 0
+
+    kept = [name for name in known if name not in GENERATED]
+    for name in sorted(GENERATED):
+        print("left out: %s (written at build time, not kept in tests/cases)" % name)
     with tempfile.TemporaryDirectory() as folder:
-        generate(folder, quiet=True)
+        generate(folder, quiet=True, names=kept)
         fresh = sorted(os.listdir(folder))
-        committed = sorted(f for f in os.listdir(CASES) if not f.startswith(".")) \
+        committed = sorted(f for f in os.listdir(CASES)
+                           if not f.startswith(".") and case_name(f) not in GENERATED) \
             if os.path.isdir(CASES) else []
         differ = [f for f in fresh if f not in committed
                   or not filecmp.cmp(os.path.join(folder, f), os.path.join(CASES, f), shallow=False)]

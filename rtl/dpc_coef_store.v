@@ -40,7 +40,7 @@ module dpc_coef_store (
 
     // unity gain, zero offset, statistics and flag
     localparam [63:0] INITIAL_WORD = 64'h0000_0000_0000_4000;
-    localparam [3:0]  FETCH_DEPTH  = 4'd8;
+    localparam [6:0]  FETCH_DEPTH  = 7'd64;
     localparam [1:0]  TYPE_OBJECT  = 2'd2;
 
     // -----------------------------------------------------------------------
@@ -351,14 +351,16 @@ module dpc_coef_store (
 
     // Columns are read in order in bank slots that the line schedule and parking leave free.
     // A flag reaches the queue three edges after its request, so a request is made only while
-    // the queue has room for every flag in flight.
+    // the queue has room for every flag in flight. The queue lets the fetch run up to 64 columns
+    // ahead of the window, which takes column c as late as B + 41 + c, so every column is read
+    // before a line that starts after B writes it back (from B + 12 + c on).
     reg         fetch_issued;
     reg  [2:0]  fetch_stage_valid;
     reg  [5:0]  fetch_stage_bank;
-    reg  [7:0]  fetch_queue;
-    reg  [2:0]  fetch_write_pointer;
-    reg  [2:0]  fetch_read_pointer;
-    reg  [3:0]  fetch_count;
+    reg  [63:0] fetch_queue;
+    reg  [5:0]  fetch_write_pointer;
+    reg  [5:0]  fetch_read_pointer;
+    reg  [6:0]  fetch_count;
 
     wire [1:0]  fetch_data_bank  = fetch_stage_bank[5:4];
     wire        fetch_data       = (fetch_data_bank == 2'd0) ? bank_data0[63]
@@ -367,13 +369,13 @@ module dpc_coef_store (
                                  : bank_data3[63];
 
     wire        fetch_push       = fetch_stage_valid[2];
-    wire        fetch_pop        = (fetch_count != 4'd0) & fetch_ready;
-    wire [3:0]  fetch_load       = fetch_count + {3'd0, fetch_stage_valid[0]}
-                                               + {3'd0, fetch_stage_valid[1]}
-                                               + {3'd0, fetch_stage_valid[2]};
-    wire [3:0]  fetch_count_next = fetch_count + {3'd0, fetch_push} - {3'd0, fetch_pop};
+    wire        fetch_pop        = (fetch_count != 7'd0) & fetch_ready;
+    wire [6:0]  fetch_load       = fetch_count + {6'd0, fetch_stage_valid[0]}
+                                               + {6'd0, fetch_stage_valid[1]}
+                                               + {6'd0, fetch_stage_valid[2]};
+    wire [6:0]  fetch_count_next = fetch_count + {6'd0, fetch_push} - {6'd0, fetch_pop};
     wire        fetch_done       = fetch_running & fetch_issued & (fetch_stage_valid == 3'd0)
-                                 & (fetch_count_next == 4'd0);
+                                 & (fetch_count_next == 7'd0);
 
     assign fetch_issue = fetch_running & ~fetch_issued & (fetch_load < FETCH_DEPTH)
                        & ~bank_busy[fetch_next[1:0]];
@@ -385,23 +387,23 @@ module dpc_coef_store (
             fetch_issued        <= 1'b0;
             fetch_stage_valid   <= 3'd0;
             fetch_stage_bank    <= 6'd0;
-            fetch_write_pointer <= 3'd0;
-            fetch_read_pointer  <= 3'd0;
-            fetch_count         <= 4'd0;
+            fetch_write_pointer <= 6'd0;
+            fetch_read_pointer  <= 6'd0;
+            fetch_count         <= 7'd0;
         end else if (fetch_start) begin
             fetch_running       <= 1'b1;
             fetch_next          <= fetch_column;
             fetch_issued        <= 1'b0;
             fetch_stage_valid   <= 3'd0;
-            fetch_write_pointer <= 3'd0;
-            fetch_read_pointer  <= 3'd0;
-            fetch_count         <= 4'd0;
+            fetch_write_pointer <= 6'd0;
+            fetch_read_pointer  <= 6'd0;
+            fetch_count         <= 7'd0;
         end else if (fetch_stop | fetch_done) begin
             fetch_running       <= 1'b0;
             fetch_stage_valid   <= 3'd0;
-            fetch_write_pointer <= 3'd0;
-            fetch_read_pointer  <= 3'd0;
-            fetch_count         <= 4'd0;
+            fetch_write_pointer <= 6'd0;
+            fetch_read_pointer  <= 6'd0;
+            fetch_count         <= 7'd0;
         end else if (fetch_running) begin
             if (fetch_issue) begin
                 fetch_next   <= fetch_next + 11'd1;
@@ -409,21 +411,26 @@ module dpc_coef_store (
             end
             fetch_stage_valid   <= {fetch_stage_valid[1:0], fetch_issue};
             fetch_stage_bank    <= {fetch_stage_bank[3:0], fetch_next[1:0]};
-            fetch_write_pointer <= fetch_write_pointer + {2'd0, fetch_push};
-            fetch_read_pointer  <= fetch_read_pointer + {2'd0, fetch_pop};
+            fetch_write_pointer <= fetch_write_pointer + {5'd0, fetch_push};
+            fetch_read_pointer  <= fetch_read_pointer + {5'd0, fetch_pop};
             fetch_count         <= fetch_count_next;
+
+            // A line write-back must not reach a column that the fetch has yet to read.
+            if (wb_valid & ~fetch_issued) begin
+                assert (wb_index < fetch_next);
+            end
         end
     end
 
     always @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
-            fetch_queue <= 8'd0;
+            fetch_queue <= 64'd0;
         end else if (fetch_running & fetch_push) begin
             fetch_queue[fetch_write_pointer] <= fetch_data;
         end
     end
 
-    assign fetch_valid  = (fetch_count != 4'd0);
+    assign fetch_valid  = (fetch_count != 7'd0);
     assign fetch_flag   = fetch_queue[fetch_read_pointer];
     assign fetch_active = fetch_running;
 

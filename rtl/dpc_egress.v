@@ -169,8 +169,14 @@ module dpc_egress #(
     // loads the output register 2126 cycles after that line's first sample. The age test is
     // registered from the waiting line's state after the edge, so the reply handshake starts at a
     // register. reply_length changes only at a packet's acceptance, while no reply is valid.
+    //
+    // A receiver that leaves a backlog at every line end would keep the FIFO from emptying, so a
+    // reply that is waiting when a line's last beat is loaded takes its turn: the next line's
+    // beats stay in the FIFO until the reply has left. With a receiver that is always ready the
+    // turn admits a reply at the same edge as the age test.
     reg         reply_age_ok;
     reg         reply_active;
+    reg         reply_turn;
     reg  [16:0] reply_buffer0;
     reg  [16:0] reply_buffer1;
     reg         buffer_write_pointer;
@@ -181,8 +187,8 @@ module dpc_egress #(
     wire        buffer_full     = (buffer_count == 2'd2);
     wire [11:0] age_limit       = REPLY_LIMIT - {6'd0, reply_length};
     wire        line_clear      = ~window_active & ~rp_valid & fifo_empty & ~m_axis_tvalid;
-    wire        reply_admit     = reply_valid & ~reply_active & buffer_empty & table_ready & line_clear
-                                & reply_age_ok;
+    wire        reply_admit     = reply_valid & ~reply_active & buffer_empty & table_ready
+                                & ((line_clear & reply_age_ok) | (reply_turn & ~m_axis_tvalid));
     wire        reply_take      = reply_valid & (reply_admit | (reply_active & ~buffer_full));
 
     assign reply_ready = reply_take;
@@ -207,7 +213,8 @@ module dpc_egress #(
     wire        output_load     = ~m_axis_tvalid | m_axis_tready;
     wire        take_buffer     = output_load & ~buffer_empty;
     wire        take_reply      = output_load & buffer_empty & reply_take;
-    assign      take_fifo       = output_load & buffer_empty & ~reply_take & ~reply_active & ~fifo_empty;
+    assign      take_fifo       = output_load & buffer_empty & ~reply_take & ~reply_active & ~fifo_empty
+                                & ~(reply_turn & (beat_count == 12'd0));
     wire        buffer_push     = reply_take & ~take_reply;
     wire [16:0] buffer_head     = buffer_read_pointer ? reply_buffer1 : reply_buffer0;
     wire        head_last       = head_close | (beat_count == LINE_END);
@@ -261,6 +268,17 @@ module dpc_egress #(
             end
 
             beat_count <= head_last ? 12'd0 : beat_count + 12'd1;
+        end
+    end
+
+    // reply turn at a line end
+    always @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            reply_turn <= 1'b0;
+        end else if (reply_admit) begin
+            reply_turn <= 1'b0;
+        end else if (take_fifo & head_last & reply_valid) begin
+            reply_turn <= 1'b1;
         end
     end
 

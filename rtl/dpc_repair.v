@@ -53,7 +53,6 @@ module dpc_repair (
     output reg         window_active,
     output wire        line_waiting_next,
     output wire [11:0] line_waiting_age_next,
-    output reg         release_active,
     output wire        gate_b_enable
 );
 
@@ -239,7 +238,6 @@ module dpc_repair (
             window_go             <= 1'b0;
             window_lead           <= 3'd0;
             window_active         <= 1'b0;
-            release_active        <= 1'b0;
             next_live             <= 1'b0;
             next_cut              <= 1'b0;
             next_type_match       <= 1'b0;
@@ -263,7 +261,6 @@ module dpc_repair (
 
             if (window_start) begin
                 window_active         <= 1'b1;
-                release_active        <= release_now;
                 next_live             <= start_clean;
                 next_cut              <= ~start_clean;
                 fetch_column          <= 11'd0;
@@ -273,7 +270,6 @@ module dpc_repair (
                 store_previous_buffer <= older_buffer;
             end else if (window_end) begin
                 window_active         <= 1'b0;
-                release_active        <= 1'b0;
                 next_live             <= 1'b0;
             end else if (in_error & next_live) begin
                 next_cut              <= 1'b1;

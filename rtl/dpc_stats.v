@@ -9,7 +9,6 @@ module dpc_stats (
     input  wire        in_first,
     input  wire [1:0]  in_type,
     input  wire        in_error,
-    input  wire        release_active,
     input  wire [11:0] coef_mean,
     input  wire [14:0] coef_msq,
     input  wire        coef_flag,
@@ -52,7 +51,6 @@ module dpc_stats (
 
     reg        line_dark;
     reg        line_open;
-    reg        line_release;
     reg        busy;
     reg        cut;
     reg        wb_pending;
@@ -64,11 +62,9 @@ module dpc_stats (
         if (!reset_n) begin
             line_dark    <= 1'b0;
             line_open    <= 1'b0;
-            line_release <= 1'b0;
         end else if (in_first) begin
             line_dark    <= (in_type == TYPE_DARK);
             line_open    <= (in_type == TYPE_OPEN);
-            line_release <= release_active;
         end
     end
 
@@ -116,17 +112,23 @@ module dpc_stats (
                 statistics_enable <= line_open & control_statistics;
                 write_enable      <= (line_dark & control_offset)
                                    | (line_open & (control_gain | control_statistics));
-                judge_enable      <= line_open & control_statistics & flags_judged & ~line_release;
+                judge_enable      <= line_open & control_statistics & flags_judged;
             end
         end
     end
 
-    // Open-belt lines completed without a framing error
+    // Open-belt lines completed without a framing error. One whose copy of CONTROL.statistics was
+    // clear restarts the count, because its statistics were not updated. statistics_enable still
+    // holds that copy at E(2047) + 10, since the next line cannot start before E(2047) + 65.
     always @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
             settle_count <= 8'd0;
-        end else if (wb_end & wb_last & line_open & (settle_count != 8'd255)) begin
-            settle_count <= settle_count + 8'd1;
+        end else if (wb_end & wb_last & line_open) begin
+            if (!statistics_enable) begin
+                settle_count <= 8'd0;
+            end else if (settle_count != 8'd255) begin
+                settle_count <= settle_count + 8'd1;
+            end
         end
     end
 

@@ -142,7 +142,6 @@ module sarmiento_dpc #(
     wire        window_active;
     wire        line_waiting_next;
     wire [11:0] line_waiting_age_next;
-    wire        release_active;
 
     // -----------------------------------------------------------------------
     // Reset and clock gates
@@ -337,7 +336,6 @@ module sarmiento_dpc #(
         .in_first           (in_first),
         .in_type            (in_type),
         .in_error           (in_error),
-        .release_active     (release_active),
         .coef_mean          (coef_word[47:36]),
         .coef_msq           (coef_word[62:48]),
         .coef_flag          (coef_word[63]),
@@ -433,7 +431,6 @@ module sarmiento_dpc #(
         .window_active         (window_active),
         .line_waiting_next     (line_waiting_next),
         .line_waiting_age_next (line_waiting_age_next),
-        .release_active        (release_active),
         .gate_b_enable         (gate_b_enable)
     );
 
