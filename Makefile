@@ -301,10 +301,10 @@ block-views: $(VIEW_LIBS) $(VIEWS)/$(TOP).lef $(VIEWS)/final.v $(VIEWS)/final.gd
 block-views-trial: block-views scripts/views_trial.sh scripts/views_trial.tcl scripts/views_compare.py
 	scripts/views_trial.sh $(OUT)/views_trial | tee $(OUT)/views_trial.log
 
-# Release 1.2's database, the ECO's (mk/eco.mk) and the 144 MHz grade's (mk/grade.mk)
-views: block-views eco-views grade-views
+# The 120 MHz grade's database and the 144 MHz grade's (mk/grade.mk)
+views: block-views grade-views
 
-views-trial: block-views-trial eco-views-trial grade-views-trial
+views-trial: block-views-trial grade-views-trial
 
 $(OUT)/final_clock_%.rpt: $(OUT)/final.odb flow/clock_report.tcl flow/clock_tools.tcl
 	$(call CLOCK_REPORT,$<,$(OUT)/final.spef,$*,$@)
@@ -341,30 +341,28 @@ ci-place: check-modes check-floorplan report early
 # Continuous integration and sign-off
 # ---------------------------------------------------------------------------
 
-# CI runs its parts CI_JOBS at a time, in one make, so that the patched trees that two parts read (the
-# ECO's and the grade's) are made once. The three mutant runs and the grade's flow come first, since
-# they take longest; output is kept together for each part.
+# CI runs its parts CI_JOBS at a time, in one make, so that the grade's patched tree, which four parts
+# read, is made once. The two mutant runs and the grade's flow come first, since they take longest;
+# output is kept together for each part.
 CI_JOBS  ?= 3
-CI_PARTS := mutants grade-place eco-mutants grade-mutants ci-place model-check bench eco-model-check \
-            eco-bench grade-model-check grade-bench grade-lockstep
+CI_PARTS := mutants grade-place grade-mutants ci-place model-check bench grade-model-check grade-bench \
+            grade-lockstep
 
 ci:
 	$(MAKE) --no-print-directory -j$(CI_JOBS) --output-sync=target $(CI_PARTS)
 
 -include mk/bench.mk
 -include mk/checks.mk
--include mk/eco.mk
 -include mk/grade.mk
 -include mk/probes.mk
 
-# From a clean build folder, Release 1.2's and the ECO's GDS beside the 144 MHz grade's (8 and 7
-# threads), then the sign-off command on the three configurations, at most two runs at a time, and
-# the project's own checks on the three databases side by side (scripts/signoff_all.sh)
+# From a clean build folder, the 120 MHz grade's GDS beside the 144 MHz grade's (8 and 7 threads),
+# then the sign-off command on both configurations side by side, and the project's own checks on
+# both databases side by side (scripts/signoff_all.sh)
 signoff:
-	rm -rf $(OUT) $(ECO1_OUT) $(GRADE_OUT)
+	rm -rf $(OUT) $(GRADE_OUT)
 	mkdir -p build
-	BLOCK=$(BLOCK) CONFIG=$(CONFIG) ECO1=$(ECO1) ECO1_CONFIG=$(ECO1_CONFIG) \
-	    GRADE=$(GRADE) GRADE_CONFIG=$(GRADE_CONFIG) scripts/signoff_all.sh
+	BLOCK=$(BLOCK) CONFIG=$(CONFIG) GRADE=$(GRADE) GRADE_CONFIG=$(GRADE_CONFIG) scripts/signoff_all.sh
 
 clean-flow:
 	rm -rf $(OUT)

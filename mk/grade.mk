@@ -10,7 +10,7 @@ GRADE_OUT      := build/$(GRADE)
 GRADE_TREE     := $(GRADE_OUT)/tree
 GRADE_CONFIG   := signoff/$(GRADE).toml
 GRADE_CHECKS   := build/checks_144
-GRADE_PATCHES  := eco/eco1_rtl.patch eco/eco1_model.patch eco/eco1_cases.patch grade/grade144_rtl.patch
+GRADE_PATCHES  := grade/grade144_rtl.patch
 GRADE_SOURCES  := $(sort $(wildcard rtl/*.v model/*.py tb/*.sv tests/cases/*)) design.json
 GRADE_RTL      := $(addprefix $(GRADE_TREE)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 
@@ -29,7 +29,7 @@ GRADE_MAKE     := $(MAKE) --no-print-directory BLOCK=$(GRADE) RTL="$(GRADE_RTL)"
                   VIEWS_SETUP=flow/$(TOP)/setup.tcl SETTINGS="$(GRADE_SETTINGS)"
 
 # ---------------------------------------------------------------------------
-# Patched copy: Release 1.3's function, ECO 1 and the speed changes
+# Patched copy: the block's function with the speed changes
 # ---------------------------------------------------------------------------
 
 $(GRADE_OUT)/tree.hash: FORCE
@@ -41,7 +41,6 @@ $(GRADE_OUT)/design.json: $(GRADE_OUT)/tree.hash
 	mkdir -p $(GRADE_TREE)
 	cp -a rtl model tb tests design.json $(GRADE_TREE)/
 	for patch in $(GRADE_PATCHES); do patch -s -p1 -d $(GRADE_TREE) -i $(CURDIR)/$$patch; done
-	cd $(GRADE_TREE) && python3 model/gen_cases.py --only defects > /dev/null
 	python3 grade/tree_design.py $(GRADE_TREE) $@
 
 grade-tree: $(GRADE_OUT)/design.json
@@ -58,9 +57,9 @@ grade-bench: $(GRADE_OUT)/design.json
 	    $(GRADE_OUT)/design.json $(GRADE_TREE)/tb/tb_internal_checks.sv > $(GRADE_BENCH)/design.json
 	scripts/run_bench.sh -d $(GRADE_BENCH)/design.json -o $(GRADE_BENCH) -p +cases=$(GRADE_TREE)/tests/cases
 
-# The grade's RTL against Release 1.3's, edge by edge, on every case with three ready patterns
-grade-lockstep: $(GRADE_OUT)/design.json $(ECO1_OUT)/design.json
-	scripts/lockstep.sh $(GRADE_TREE) $(ECO1_TREE) build/lockstep_144
+# The grade's RTL against the block's, edge by edge, on every case with three ready patterns
+grade-lockstep: $(GRADE_OUT)/design.json
+	scripts/lockstep.sh $(GRADE_TREE) . build/lockstep_144
 
 grade-mutants: $(GRADE_OUT)/design.json
 	signoff run $(GRADE_CONFIG) --only lock,design,bench,mutants,coverage -j $(BENCH_JOBS) --out build/mutants_144
@@ -93,7 +92,7 @@ grade-own-checks: $(GRADE_OUT)/design.json
 
 grade-views: $(GRADE_OUT)/design.json
 	$(GRADE_MAKE) block-views VIEW_POWER=$(GRADE_CHECKS)/power
-	$(PYTHON) scripts/lef_compare.py $(ECO1_OUT)/views/$(TOP).lef $(GRADE_OUT)/views/$(TOP).lef \
+	$(PYTHON) scripts/lef_compare.py $(OUT)/views/$(TOP).lef $(GRADE_OUT)/views/$(TOP).lef \
 	    | tee $(GRADE_OUT)/lef_compare.log
 
 grade-views-trial: $(GRADE_OUT)/design.json

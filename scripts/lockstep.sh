@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ---------------------------------------------------------------------------
-# lockstep.sh  The grade's RTL against Release 1.3's on every case
+# lockstep.sh  The grade's RTL against the 120 MHz grade's on every case
 # ---------------------------------------------------------------------------
 
 set -euo pipefail
@@ -30,7 +30,7 @@ mkdir -p "$out/released" "$out/logs"
 # Build
 # ---------------------------------------------------------------------------
 
-# Release 1.3's modules get a prefix, so that both designs stand in one simulation
+# The 120 MHz grade's modules get a prefix, so that both designs stand in one simulation
 mapfile -t files < <(python3 -c "import json, sys; print('\n'.join(json.load(open(sys.argv[1]))['files']))" "$released/design.json")
 modules=$(sed -n 's/^ *module \([a-z_0-9]*\).*/\1/p' "${files[@]/#/$released/}" | sort -u)
 renamed=()
@@ -93,5 +93,5 @@ for run in "${runs[@]}"; do
     echo "${line:-$case ready=$mode: no result, see $log}"
   fi
 done
-(( failed == 0 )) || result FAIL "$failed of ${#runs[@]} runs differ from Release 1.3 or broke the stream rules"
-result PASS "${#runs[@]} runs equal to Release 1.3 at every edge"
+(( failed == 0 )) || result FAIL "$failed of ${#runs[@]} runs differ from the 120 MHz grade or broke the stream rules"
+result PASS "${#runs[@]} runs equal to the 120 MHz grade at every edge"

@@ -162,6 +162,11 @@ sources.VSS = [
 patch = "tests/faults/sram_read_write.patch"
 fails = "bench"
 
+# Open-belt lines with statistics clear must restart the settling count, or the defects run fails.
+[[fault]]
+patch = "tests/faults/settling_count_kept.patch"
+fails = "bench"
+
 # ---------------------------------------------------------------------------
 # Coverage
 # ---------------------------------------------------------------------------

@@ -5,7 +5,7 @@
 include = "signoff/sarmiento_dpc_144.limits.toml"
 design  = "build/sarmiento_dpc_144/design.json"
 
-# The grade's copy of the RTL (Release 1.3's function with the speed changes) and its layout
+# The grade's copy of the RTL (the block's function with the speed changes) and its layout
 [files]
 synth = "build/sarmiento_dpc_144/synth.v"
 odb   = "build/sarmiento_dpc_144/final.odb"
@@ -15,12 +15,12 @@ gds   = "build/sarmiento_dpc_144/final.gds"
 # Drop-in for the 120 MHz macro
 # ---------------------------------------------------------------------------
 
-# Release 1.3's final database as make signoff rebuilds it. The grade is a new layout, so only
-# the boundary is held: ports, pin shapes and order, and the outline.
+# The 120 MHz grade's final database as make signoff builds it. The grade is a layout of its
+# own, so only the boundary is held: ports, pin shapes and order, and the outline.
 [frozen]
-start  = "build/sarmiento_dpc_eco1/final.odb"
+start  = "build/sarmiento_dpc/final.odb"
 keep   = ["ports", "pins", "pin_order", "outline"]
-reason = "the grade replaces the 120 MHz macro in a chip floorplanned for it, so its boundary must be Release 1.3's"
+reason = "the grade replaces the 120 MHz macro in a chip floorplanned for it, so its boundary must be the 120 MHz grade's"
 
 # The platform's copy of this Liberty gives A_DOUT a maximum capacitance of 6.4e-14 pF, which no
 # register meets, so the kit's own views are named here.
@@ -180,15 +180,16 @@ build = "sed -i 's/(bank_read\\[0\\]),/(bank_read[0] | bank_write[0]),/' build/s
 needs = ["build/sarmiento_dpc_144/tree/tests/cases/defects.stim", "build/sarmiento_dpc_144/tree/tests/cases/backpressure.stim"]
 fails = "bench"
 
-# Release 1.2's settling count, put back into the grade's copy, must fail the bench.
+# A settling count that lines with statistics clear do not restart, put into the grade's copy,
+# must fail the bench.
 [[fault]]
-name  = "release_settling_count"
-build = "patch -R -s -p1 -d build/sarmiento_dpc_144/tree < eco/eco1_rtl.patch"
+name  = "settling_count_kept"
+build = "patch -s -p1 -d build/sarmiento_dpc_144/tree < tests/faults/settling_count_kept.patch"
 needs = ["build/sarmiento_dpc_144/tree/tests/cases/defects.stim", "build/sarmiento_dpc_144/tree/tests/cases/backpressure.stim"]
 fails = "bench"
 
 # A reply word in the skid register counted as a held line word truncates a line one sample early,
-# which the bench does not reach; the lockstep comparison with Release 1.3 must fail.
+# which the bench does not reach; the lockstep comparison with the 120 MHz grade must fail.
 [[fault]]
 name    = "skid_reply_counted"
 build   = "sed -i 's/skid_valid & ~skid_user\\[2\\]}/skid_valid}/' build/sarmiento_dpc_144/tree/rtl/dpc_egress.v"

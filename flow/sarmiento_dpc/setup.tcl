@@ -204,10 +204,11 @@ set port_hold_skip       {clk}
 
 set setup_margin         0.05
 
-# Setup repair can string buffers in series on one net, up to 26 on a path of the 144 MHz grade's
-# first build. Chains of buffer_chain_limit or more are removed and setup is repaired again
-# without buffering; 0 keeps them.
-set buffer_chain_limit   0
+# Setup repair can string buffers in series on one net: up to 26 on a path of the 144 MHz grade's
+# first build, and 40 on u_stats.residual[5] in the first build of the RTL with the released-line
+# and reply-turn changes at 120 MHz (-1.285 ns at global route). Chains of buffer_chain_limit or
+# more are removed and setup is repaired again without buffering; 0 keeps them.
+set buffer_chain_limit   4
 set hold_margin          0.12
 
 # Global route repairs setup with more margin: the slow corner's maximum RC costs long paths

@@ -47,8 +47,6 @@ set spare_tie_fanout 8
 # SRAM clocks aim at 0.90 ns of lead, inside the grade's window of 0.6 to 1.0 ns at slow
 set sram_clock_offset_ns 0.90
 
-set buffer_chain_limit   4
-
 # Revision B (specification, sections 11.5 and 11.6): the tree pads registers beside clock gates
 # as the ECO's sizing step did, and the coarse gates' enable registers get earlier clocks
 set clock_gate_net_early_ns 0.3
