@@ -418,3 +418,56 @@ R39    Section 11.2 times a spare flop's clock from a  low       Section 11.2 gi
        as do 557 of the 1,391 reset nets, so the rule
        as written puts a ninth load on them
 =====  ==============================================  ========  ==========================================  ===================================
+
+7. Released lines and reply turns
+=================================
+
+Two faults at legal input were found after Release 1.5, and their changes (specification, sections
+4.5, 5.5 and 9.1) were reviewed against the requirements and the interface specification by working
+cases through the RTL in a testbench of the review's own, which is not kept: fetch and
+write-back edges of a released line with the next line at B + 1 to B + 40, misframed lines N+1 at 17
+samples from 0 to 2047, 68 reply packets ready from 10 edges before to 6 edges after a line end, and 24
+runs with m_axis_tready low 2 to 60% of the time. In the fetch runs 130,853 fetched flags equalled the
+stored flags after F + 3, the smallest lead of a fetch read over the next line's write-back of the
+same column was 7 edges (x = 1 and 2, column 8) and the queue held at most 37 flags. The findings are
+listed in the next table.
+
+=====  ==============================================  ========  ==========================================  ===================================
+Case   Failing case                                    Severity  Fix                                         Covered by
+=====  ==============================================  ========  ==========================================  ===================================
+R40    Open-belt lines at a period from T + 1 to       high      Such a line is judged as usual. The         release (its release_band part,
+       T + 2,088 each start inside the previous                  released line's flag fetch holds 64 flags,  periods 2,200, T + 1, T + 5 and
+       line's release window, so none makes flag                 so it reads every column before the next    T + 14); the RTL's assertion at
+       decisions and dead pixels are never flagged.              line writes it back (section 4.5)           every write-back, which fires with
+       With judging alone restored, the new line's                                                           the old depth of 8
+       write-backs overtake the 8-flag fetch at
+       periods of T + 1 to T + 14
+R41    With m_axis_tready low at one edge in 69 and    high      A reply that is ready when a line's last    readback (its reply_backlog part:
+       lines at 2,112 cycles, every line end leaves              beat is loaded into the output register     periods 2,112, low one edge in 69
+       samples in the FIFO, so a REG_READ reply                  takes the next turn, ahead of the next      and in 100, REG_READ and a 30-word
+       waits until the lines stop, and every packet              line's samples (section 5.5)                TABLE_READ, a reply ready at and
+       sent meanwhile is dropped as busy                                                                     one edge after L)
+R42    The grade set the turn when the line's last     medium    The grade takes the turn when the output    readback (the skid case of its
+       beat entered the skid register in a stalled               register loads the line's last beat, from   reply_backlog part); lockstep
+       cycle. With the reply ready one edge later,               the skid register or the head selection
+       the output register loaded that beat at L
+       with no turn, the age test failed, and the
+       reply left 2,364 edges later than at 120 MHz
+R43    A reply that takes its turn adds its n words    low       The reply follows a late line's last beat   readback (its overflowing part:
+       to the FIFO's fill, and n + 1 when the                    without an idle cycle (section 5.5), so it  a 110-edge stall right after a
+       previous line's last beat waited in the                   takes n cycles of the stall tolerance of    turn truncates the next line, as
+       FIFO, because the turn waited one idle                    93 (integration notes, section 5)           the model gives)
+       cycle for the output register to empty: 63
+       stall cycles and a 30-word reply truncate a
+       line that 92 stall cycles alone would not
+R44    The idle cycle before a turn's reply let the    medium    When the port has held a beat since the     readback (its reply_backlog part,
+       output look empty while samples waited in the             output was last idle, the reply's first     every train), under the bench's
+       FIFO. The next line's samples then left 61                beat is loaded at the edge that transfers   own latency check
+       cycles beyond the line period, over 48 and the            the line's last beat (section 5.5)
+       12 cycles held since that idle cycle, so the
+       delay that the receiver caused was charged
+       to the reply
+R45    Interface sections 3 and 7 and specification    low       Reworded to the turn                        Documents only
+       5.5 still said that a reply never delays a
+       line
+=====  ==============================================  ========  ==========================================  ===================================

@@ -125,11 +125,16 @@ cells wherever hold at fast had less than 0.21 ns of slack on placement parasiti
 5. Reset and the output stream
 ==============================
 
-A reset of the block cuts an output line short without a TLAST. The serializer must be reset with the
-block, or resynchronize on a beat with the start bit set and the reply bit clear. The block's input has
-no ready, and lines that start during the 2,060 cycles after reset are dropped and counted.
-m_axis_tready may stay low for up to 96 samples without loss. Longer stalls truncate the line with a
-closing beat and count it in OVERFLOWS.
+A reset of the block cuts an output line short without a TLAST. The serializer's end of the stream
+must be held in reset whenever rst_n is low, because the stream outputs clear asynchronously when rst_n
+falls. The block's input has no ready. Lines that start in the 2,060 cycles after reset are lost, and
+those from R + 3 on are counted in DROPPED.
+
+m_axis_tready may be low for up to 93 cycles in all (FIFO_DEPTH - 3) while one line is output, when the
+FIFO is empty at the line's start. A reply of n words that goes out while the line's samples wait in
+the FIFO (interface specification, section 10.3) takes n of those cycles. Longer stalls truncate the
+line with a closing beat and count it in OVERFLOWS. A receiver that withholds ready cycles at every
+line delays replies by up to one line, because a reply takes its turn at the next line end.
 
 6. Test
 =======
@@ -363,11 +368,11 @@ power, as the record of its release gives (runs/r15_release.rst).
 12. The 144 MHz grade
 =====================
 
-The 144 MHz grade (specification, section 10) is a new layout of Release 1.3's function in the same
-outline with the same pins. ``make views`` writes its twelve views from the grade's final database into
-build/sarmiento_dpc_144/views/ under the same file names as Release 1.3's, runs the hand-off check on
-them, and compares the grade's LEF with Release 1.3's (scripts/lef_compare.py); ``make views-trial``
-runs the integration trial of section 10 on them. The figures of this section come from run r18, the
+The 144 MHz grade (specification, section 10) is a layout of the block's function of its own in the
+same outline with the same pins. ``make views`` writes its twelve views from the grade's final database
+into build/sarmiento_dpc_144/views/ under the same file names as the 120 MHz grade's, runs the hand-off
+check on them, and compares the grade's LEF with the 120 MHz grade's (scripts/lef_compare.py); ``make
+views-trial`` runs the integration trial of section 10 on them. The figures of this section come from run r18, the
 release build of Release 1.4 from a clean checkout.
 
 12.1 Views to swap

@@ -45,8 +45,9 @@ s_axis_tuser[0] equal to bit 10 of the sample index and s_axis_tlast on the last
 s_axis_tuser[0] is ignored in packets.
 
 The ingress is synchronized after every edge that had s_axis_tvalid low or transferred a word with
-s_axis_tlast, including a word at which an error is found. Only a synchronized ingress starts a line or a packet, and it loses synchronization at
-reset and at every framing error (section 6). After a reset the ingress therefore discards input until
+s_axis_tlast, also one with a framing error or one that breaks a packet. A word without s_axis_tlast at
+which an error is found leaves the ingress unsynchronized. Only a synchronized ingress starts a line or
+a packet, and it loses synchronization at reset and at every framing error (section 6). After a reset the ingress therefore discards input until
 it has seen an idle cycle or a TLAST, and never starts counting in the middle of a line.
 
 A line is accepted when its first sample starts it in a synchronized ingress, the initialization sweep
@@ -75,8 +76,9 @@ Bit   Name       Meaning
 A receiver resynchronizes after a reset on a beat with start set and reply clear. Every output line and
 every reply ends with m_axis_tlast, also when the line is truncated. Replies and lines never
 interleave. Output lines leave in the order their input lines arrived. Replies leave in the order of
-their packets. The order of replies relative to lines is free, within the rule of the specification
-(section 5.5) that a reply never delays a line.
+their packets. A reply goes out between two lines, at the edges of section 10.3. With m_axis_tready
+always high a reply never delays a line, and behind a receiver that leaves samples in the FIFO it can
+delay the next line by its length.
 
 4. Registers
 ============
@@ -112,9 +114,9 @@ The counters (type CW) are 16 bits, hold at 0xFFFF, and are cleared by a registe
 their address. Reads do not clear them. STATUS[0] is set until the first edge at which a line can be
 accepted, and STATUS[2] is set while the settling count has reached SETTLE as copied at the latest line
 start. TARGET, FLAG_ON, FLAG_OFF, FLAG_FLOOR, MEAN_LIMIT, SETTLE, SHIFTS and CONTROL are
-datapath registers. TIMEOUT takes effect for lines that start after the write. A write to a read-only
-address or to an address not in the table is acknowledged and changes nothing, and a read of such an
-address returns 0.
+datapath registers. TIMEOUT takes effect for lines whose first sample arrives at P + 4 or later. A
+write to a read-only address or to an address not in the table is acknowledged and changes nothing, and
+a read of such an address returns 0.
 
 5. Configuration packets and replies
 ====================================
@@ -143,7 +145,7 @@ high byte first. A packet is good when its CRC word equals that value, its lengt
 its header and arguments are valid. Other packets are dropped and counted in BAD_PACKETS, and get no
 reply. A packet also ends as bad when it is longer than 6 words, when a cycle without s_axis_tvalid
 interrupts it, or when a word of another type arrives before its TLAST (which also loses
-synchronization).
+synchronization, unless that word carries s_axis_tlast).
 
 5.2 Replies
 -----------
@@ -219,8 +221,9 @@ Packet during the initialization sweep        It is checked at once; register ac
 Line during the sweep and parking             Dropped and counted in DROPPED
 Register write and a line start               Seen by lines that start 4 or more cycles after the
                                               packet's last word
-Reply and line output                         A reply starts only when it cannot delay a line; otherwise
-                                              it waits for the next idle output (section 10.3)
+Reply and line output                         A reply starts when it cannot delay a line, or at its
+                                              turn after a line's last beat, ahead of the next line's
+                                              samples (section 10.3)
 Second packet while one is pending            Dropped and counted in BUSY_PACKETS
 FIFO overflow                                 The line is truncated (section 8)
 Framing error                                 Section 6
@@ -237,7 +240,8 @@ splits the read. Grant edges are given in section 10.
 Line samples pass through a FIFO of FIFO_DEPTH entries (96) ahead of the output register. At each edge
 the output register first hands over its beat if m_axis_tready is high, and loads the FIFO head when it
 is then empty. There is no bypass, so a sample written at one edge can leave at the second edge after. Replies bypass
-the FIFO into the output register. The input cannot be stopped, so a receiver that holds m_axis_tready
+the FIFO into the output register, and line samples wait in the FIFO while a reply goes out (section
+10.3). The input cannot be stopped, so a receiver that holds m_axis_tready
 low for long can overflow the FIFO. One entry is kept for a closing beat: a line sample that arrives
 when FIFO_DEPTH - 1 entries are held (counted before that edge's read), and is not the last of its line,
 is written as a closing beat with m_axis_tlast and truncated set. The closing beat carries that
@@ -259,8 +263,8 @@ logic behind it is in reset: input is ignored and m_axis_tvalid is low. After re
 sweep writes every coefficient word (2,048 cycles) and the parked words are read, and then the first
 line can be accepted.
 
-A reset cuts an output line short without a TLAST, so the serializer must be reset with the block or
-resynchronize on a beat with start set and reply clear.
+A reset cuts an output line short without a TLAST. The serializer's end of the stream must be held in
+reset whenever rst_n is low, because the stream outputs clear asynchronously when rst_n falls.
 
 10. Latencies
 =============
@@ -299,9 +303,10 @@ Bit   Value after edge P + 4
 0     1 while P + 4 is before R + 2059, so a read with P up to R + 2054 shows the sweep busy
 1     1 when the edge P + 4 had s_axis_tvalid low or transferred a word with s_axis_tlast
 2     1 when the settling count is at least SETTLE as copied at E(0) + 1 of the latest line that
-      was accepted with a good first sample. An open-belt line completed without a framing error
-      sets the count at its E(2047) + 10: to count + 1, held at 255, when its copy of
-      CONTROL.statistics is set, and to 0 when it is clear (specification, section 3.7)
+      was accepted with a good first sample. Before the first such line after a reset, the copy is
+      64. An open-belt line completed without a framing error sets the count at its E(2047) + 10:
+      to count + 1, held at 255, when its copy of CONTROL.statistics is set, and to 0 when it is
+      clear (specification, section 3.7)
 ====  ==============================================================================================
 
 10.2 Table accesses
@@ -330,19 +335,32 @@ of the following hold:
 
 * X is at or after R + 2060
 * the output register and the FIFO held no beat after edge X - 1
-* X lies outside B + 2 to B + 2090 of the line being output
+* X lies outside B + 2 to B + 2090 of the line being output, also when overflow truncates that line
+  or loses it whole
 * when a line is waiting after edge X - 1, X - E(0) of that line is at most 2126 - n
 
 A line is waiting after edge X - 1 when it was accepted with a good first sample at or before X - 2 and,
-by X - 2, has not been misframed, released or followed by another line. The beats of a reply are
-loaded at consecutive edges while m_axis_tready is high. The testbench checks the edge of the first beat
-of every reply.
+by X - 2, has not been misframed, released or followed by another line.
+
+A reply that is ready at an edge L at which a line's last beat (its TLAST beat, or the closing beat of a
+truncated line) is loaded into the output register takes the next turn. The FIFO is then not read
+after L until the reply's last beat is loaded. Let H be the edge that transfers that last beat. When
+some edge from the last edge after which the output register held no beat, up to H - 1, had
+m_axis_tvalid high and m_axis_tready low, the reply's first beat is loaded at H. Otherwise it is loaded
+at the first edge X after L at which the output register held no beat after X - 1. A receiver that
+leaves line beats in the FIFO at every line end therefore delays a reply by at most the rest of the
+line being output. With m_axis_tready always high, the turn and the list above give the same edge.
+
+The beats of a reply are loaded at consecutive edges while m_axis_tready is high, and line beats
+follow it. The testbench checks the edge of the first beat of every reply.
 
 10.4 Released lines
 -------------------
 
-A line whose first sample arrives from B + 1 to B + 2088 of a released line makes no flag decisions
-(specification, section 3.7). A line that starts at B + 2089 or later is judged as usual.
+A released line is repaired with the flags stored after edge B + 2 (specification, section 4.5). A
+table write granted up to B + 2 reaches them, and later table writes wait (section 10.2). A line that
+starts while the released line is output is judged as usual, and its write-backs do not reach those
+flags.
 
 10.5 Reset
 ----------

@@ -99,7 +99,10 @@ either grade is open, since tb/pending was empty in r21.
 
 - A pixel next to a strong defect (a dead pixel) is flagged at the first judged line, because its
   statistics were gathered against the defect before the defect was flagged. It clears by hysteresis
-  only after several open-belt lines.
+  only after several open-belt lines. A pixel with no other neighbour never clears: a row-end pixel
+  beside a flagged pixel (p = 0 beside p = 1, p = 63 beside p = 62) or a pixel between two flagged
+  pixels has no counted neighbour once flagged, so specification section 3.6 skips it and it keeps its
+  flag. It is then output as a repair until a reset or a TABLE_WRITE clears the flag.
 - The host request from the configuration unit to the coefficient store is combinational, and the
   repair unit takes the ingress's in_index and in_first across the bands without a register at each
   end.

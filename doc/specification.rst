@@ -133,9 +133,8 @@ they stay in range without a clamp. The square is formed from ``|r|`` (at most 2
 ------------------
 
 Flags are judged on open-belt lines with CONTROL.statistics set, for samples that were not skipped,
-once the settling count has reached SETTLE, and never on a line that started while a released line
-(section 4.6) was being output. A line is judged when the count at its first sample has reached that
-line's copy of SETTLE. Before that, flags keep their value, because the running statistics and the
+once the settling count has reached SETTLE. A line is judged when the count at its first sample has
+reached that line's copy of SETTLE. Before that, flags keep their value, because the running statistics and the
 module averages start from zero after reset, or stood still while statistics was off, and would
 flag pixels on stale figures.
 
@@ -151,12 +150,11 @@ Open-belt, no framing error, statistics clear        0
 Open-belt with a framing error, dark, object         unchanged
 ===================================================  ==========================================
 
-Release 1.2 counted open-belt lines with statistics clear as well. After a time with statistics off
-(a belt at rest while the housing warms and dark current drifts), a line with statistics set was then
-judged at once on running statistics that had not followed the drift. ECO 1 (section 9.1) makes such
-a line restart the count, so that SETTLE lines with statistics set pass before flags are judged again.
-Only an open-belt line restarts it: a time with statistics off that holds only dark, object or
-misframed lines leaves the count, and the next open-belt line with statistics set is judged at once.
+An open-belt line with statistics clear restarts the count. After a time with statistics off (a belt
+at rest while the housing warms and dark current drifts) the running statistics have not followed the
+drift, so SETTLE lines with statistics set must pass before flags are judged again. Only an open-belt
+line restarts it: a time with statistics off that holds only dark, object or misframed lines leaves
+the count, and the next open-belt line with statistics set is judged at once.
 
 Each of the 32 module rows (e, m) has a module average a(e, m), the mean msq of that module row on
 the previous open-belt line with CONTROL.statistics set. With the FLAG_ON, FLAG_OFF, FLAG_FLOOR and MEAN_LIMIT registers::
@@ -247,10 +245,15 @@ time-out. Line N-1 is present when its tag is set. Line N is always present, bec
 line that was not misframed is output.
 
 The flag of a column comes from the coefficient word read for line N+1's sample of that column. For a
-column that line N+1 did not deliver, it is the flag stored in the coefficient word at the time of
-output. No line changes a stored flag while line N is output from stored flags: a misframed line writes
-back nothing from its error on, a line that starts during a released line's output makes no flag
-decisions, and host table accesses wait (interface specification, section 7).
+column that line N+1 did not deliver, it is the flag stored after edge F + 2, where F is the release
+edge B of a released line, or E(j) of line N+1 when it is misframed at sample j. These flags are read
+by a fetch that starts at F, takes the bank slots that the line schedule leaves free (section 5.2) and
+holds up to 64 flags ahead of the window. The window lags the fetch by up to 40 columns (the 30 gap
+positions of a line and the pipeline), so the fetch never waits for room and reads every column before
+a line that starts after F writes it back. Such a line is judged as usual. A misframed line writes
+back nothing from its error on, and host table accesses wait while the fetch runs (interface
+specification, section 10.2). The testbench asserts at every write-back that the fetch has read the
+column.
 
 4.6 Release time-out
 --------------------
@@ -357,8 +360,23 @@ latency limit.
 A reply of n words is started only when no line sample is in the window, the FIFO or the output
 register, and either no accepted line is waiting for its output, or the waiting line's first sample
 arrived at most 2125 - n cycles before. The next output line cannot start its handshakes earlier than
-2127 cycles after the waiting line's first sample, so a reply never delays a line. At the minimum line
+2127 cycles after the waiting line's first sample, so a reply admitted this way never delays a line. At the minimum line
 period the output is idle for 34 cycles between lines, and a reply of 32 words fits.
+
+A receiver that withholds ready cycles leaves line samples in the FIFO at a line's end, which eat into
+those idle cycles. Every line end therefore also gives a waiting reply its turn: a reply that is ready
+when a line's last beat is loaded into the output register goes out right after that beat, and the
+next line's samples wait in the FIFO until the reply has left. A reply then waits at most for the rest
+of the line being output. When the receiver has held a beat since the output was last idle, the reply's
+first beat follows the line's last beat at the next handshake edge, with no idle cycle, because that
+line is late already and the delay that the reply adds is bounded by those held cycles: the last beat
+leaves at most h cycles after B + 2092 for h held cycles, the next line's first beat is due at B + 2126
+at the earliest, so a reply of n words delays it by at most h + n - 34 cycles, and its samples leave
+within 48 + h cycles beyond the line period for every n up to 37. Otherwise the reply waits for the
+output register to empty. With a receiver that is always ready that is the edge of the rule above,
+because the last beat of a line is loaded at B + 2091 and n is at most 30, so the turn never delays a
+line that leaves with the FIFO empty. A reply that takes its turn while line samples wait adds its n
+words to the FIFO's fill, which the stall tolerance of the integration notes (section 5) accounts for.
 
 6. Memories
 ===========
@@ -592,72 +610,56 @@ e403290  Statistics fields of the coefficient word held on     Own power_phases 
          waiting line's state after the edge                   of the reply register gate, +0.132 ns
 =======  ====================================================  ==========================================
 
-9.1 ECO 1: settling count restart
----------------------------------
+9.1 Functional changes after Release 1.2
+----------------------------------------
 
-Release 1.2 (commit 2b2a10c, run r13) takes one functional change as an ECO. The committed RTL, model,
-testbench and cases stay those of Release 1.2, so that make rebuilds its database. The change is held
-as patches in eco/, which make applies to a copy of the RTL, model and cases, and a script edits
-Release 1.2's final database. The change and the case that called for it are given in the next table.
+Three functional changes followed Release 1.2. Each came from a case that failed on the RTL before it,
+and each case is now part of the testbench. They are listed in the next table.
 
 ========================================================  ==========================================
-Change                                                    Failing case on Release 1.2's RTL
+Change                                                    Failing case before the change
 ========================================================  ==========================================
-The settling count counts only open-belt lines whose      settle_restart: a STATUS read after an
-copy of CONTROL.statistics is set, and an open-belt       open-belt line with statistics clear at a
-line completed with that copy clear sets it to 0          count equal to SETTLE returns 0x0006
-(section 3.7)                                             (flags judged) where 0x0002 is specified
+The settling count counts only open-belt lines whose      A STATUS read after an open-belt line with
+copy of CONTROL.statistics is set, and an open-belt       statistics clear at a count equal to
+line completed with that copy clear sets it to 0          SETTLE returns 0x0006 (flags judged) where
+(section 3.7)                                             0x0002 is specified (defects run)
+A line that starts while a released line is output is     Open-belt lines at a period from T + 1 to
+judged as usual, and the flag fetch of the released       T + 2,088 are never judged, so dead pixels
+line holds 64 flags, so that it reads every column        are never flagged (release_band run)
+before that line writes it back (section 4.5)
+A reply that is ready when a line's last beat is loaded   With m_axis_tready low at one edge in 69,
+takes its turn after that beat (section 5.5)              a REG_READ reply waits until the lines
+                                                          stop (reply_backlog run)
 ========================================================  ==========================================
 
-No register is added. statistics_enable is loaded at E(0) + 2 with line_open AND the line's copy of
-CONTROL.statistics, and holds it until E(0) + 2 of the next accepted line, which is E(2047) + 67 at
-the earliest. It therefore still holds the copy at the count edge E(2047) + 10. The clock tree, the
-scan chains and the branch corrections measured on that tree (section 7.1) stay those of Release 1.2.
-
-A metal-only change is not possible, because the block has no spare cells. The edit adds the cells
-in the next table in free sites next to their loads, and every cell of Release 1.2 keeps its place.
-
-=========================  ===============  ==================================================================
-Cells                      Type             Function
-=========================  ===============  ==================================================================
-eco1_settle_next_0 to 7    sg13g2_and2_1    D of settle_count[i]: the incremented count AND the line's copy
-eco1_settle_full           sg13g2_and2_1    Count of 255 AND the line's copy, into the enable NOR of the
-                                            count's clock gate, so that the gate opens at 255 after a line
-                                            with statistics clear
-eco1_statistics_buffer     sg13g2_buf_2     Copy of statistics_enable for the eight AND gates, whose own net
-                                            has 7 of its 8 loads
-=========================  ===============  ==================================================================
-
-The testbench is unchanged. The cases of the change (settle_restart and settle_saturate) are joined
-to the defects run, because the sign-off bench allows twelve runs. The defects run writes SETTLE 3 in
-place of 6, so that after the restart it judges from the same line as before (design review, R21).
+The first change was made as ECO 1 on Release 1.2's database, whose patches, database edit and
+sign-off configuration are kept in eco/ and run at commit d9d18a4 (Release 1.5). From Release 1.6 on
+the three changes are in the committed RTL, and both grades are laid out from it.
 
 10. The 144 MHz grade
 =====================
 
-sarmiento_dpc_144 is a speed grade of the block. It hardens Release 1.3's function (Release 1.2 with
-ECO 1) at 144 MHz, the rate of 32 front-end converters at 4.5 MS/s, in the frozen outline of section 9
-with the same pins, so that a chip floorplanned for the 120 MHz macro takes it by swapping views. The
-grade's RTL is built by make in a copy from the committed RTL, ECO 1's patch and then the grade's speed
-patch in grade/, and Release 1.2 and Release 1.3 keep rebuilding byte for byte.
+sarmiento_dpc_144 is a speed grade of the block. It hardens the block's function at 144 MHz, the rate
+of 32 front-end converters at 4.5 MS/s, in the frozen outline of section 9 with the same pins, so that
+a chip floorplanned for the 120 MHz macro takes it by swapping views. The grade's RTL is built by make
+in a copy of the committed RTL with the grade's speed patch in grade/ applied.
 
 10.1 What changes and what stays
 --------------------------------
 
-The grade is compared with Release 1.3 in the next table. Every target that the table does not name
-holds unchanged.
+The grade is compared with the 120 MHz grade in the next table. Every target that the table does not
+name holds unchanged.
 
 ==================================  ===============================  ====================================
-Item                                Release 1.3                      144 MHz grade
+Item                                120 MHz grade                    144 MHz grade
 ==================================  ===============================  ====================================
-Level and sign-off configuration    sarmiento_dpc_eco1               sarmiento_dpc_144
+Level and sign-off configuration    sarmiento_dpc                    sarmiento_dpc_144
 Clock in mode func                  8.333 ns (120 MHz)               6.944 ns (144 MHz)
 s_axis_* input delay                3.3 ns                           2.75 ns (section 10.3)
 m_axis_* input and output delay     4.2 ns                           3.5 ns (section 10.3)
 SRAM clock offset                   window of section 7              window of section 10.2
 Output stage                        output register                  skid register added (section 10.4)
-RTL                                 committed RTL and ECO 1's        the same, then the speed patch
-                                    patch
+RTL                                 committed RTL                    the same, then the speed patch
 Flow settings                       flow/sarmiento_dpc               flow/sarmiento_dpc_144, which sources
                                                                      them and overrides what the period
                                                                      changes
@@ -828,8 +830,8 @@ Design        Registers reached by m_axis_tready
 Release 1.3   Output register, FIFO read pointer, reply buffer pointers, array_index
               and, through the tail register's select, the data inputs of the FIFO
               entries (1,728 pins)
-Grade         Output register (22 flops), skid register (21 flops), skid_valid and
-              the reply-done flag, through their load enables
+Grade         Output register (22 flops), skid register (21 flops), skid_valid,
+              port_held and the reply-done flag, through their load enables
 ============  ======================================================================
 
 The FIFO keeps its FIFO_DEPTH entries, and the truncation rule of the interface specification
@@ -837,10 +839,11 @@ The FIFO keeps its FIFO_DEPTH entries, and the truncation rule of the interface 
 and closing-beat decisions see the entries plus the skid word. Between the repair output and the port
 the grade therefore holds as many words before a line is truncated as Release 1.3, and the port sees
 exactly the truncation that Release 1.3 gives. A reply word in the skid register does not count, because
-in Release 1.3 it would have waited in the reply buffer. A reply waits while a line word is in the skid register,
-as it waits while one is in the FIFO or the output register (section 5.5). With m_axis_tready high the
-skid register stays empty and the head selection loads the output register at the same edge as in
-Release 1.3.
+in Release 1.3 it would have waited in the reply buffer. A reply waits while a line word is in the skid
+register, as it waits while one is in the FIFO or the output register (section 5.5), and its turn is
+taken when the output register, not the skid register, loads a line's last beat. With m_axis_tready
+high the skid register stays empty and the head selection loads the output register at the same edge
+as in Release 1.3.
 
 10.5 Stage budgets and placement
 --------------------------------

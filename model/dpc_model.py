@@ -369,6 +369,7 @@ class Model:
         self.out_beat = None
         self.reply_queue = deque()
         self.reply_turn = None
+        self.port_held = False
         self.pending = None
 
     def _reset(self, edge):
@@ -657,6 +658,13 @@ class Model:
         fifo = self.fifo
         held = len(fifo)
         register_held = self.out_valid
+
+        # beat held at the port since the output was last idle
+        if not register_held:
+            self.port_held = False
+        elif not tready:
+            self.port_held = True
+
         if self.out_valid and tready:
             self._depart(edge, self.out_beat)
             self.out_valid = False
@@ -669,7 +677,7 @@ class Model:
             if self.reply_queue:
                 self._load_reply(edge)
             elif self.reply_turn is not None:
-                if not register_held:
+                if not register_held or self.port_held:
                     self._start_reply(edge, self.reply_turn)
             elif held > 0:
                 beat = fifo.popleft()
@@ -704,8 +712,11 @@ class Model:
                 and edge >= pending.ready)
 
     # A reply that is ready when a line's last beat is loaded takes its turn: the FIFO is not read
-    # from the next edge on, and the reply starts once the output register has been empty for an
-    # edge. This keeps a receiver that is seldom idle from holding a reply back indefinitely.
+    # from the next edge on. This keeps a receiver that is seldom idle from holding a reply back
+    # indefinitely. When the port has held a beat since the output was last idle, the reply's first
+    # beat is loaded at the edge that hands over the line's last beat, because an idle cycle there
+    # would add to a line that is already late. Otherwise it waits for an edge after which the
+    # output register was empty.
     def _start_reply(self, edge, pending):
         pending.started = edge
         self.reply_turn = None
@@ -1049,8 +1060,9 @@ def packet_words(words):
 
 
 # Line 1 starts at E(0) = 4312, so line 0's last beat is loaded at B + 2091. A stall of 40 edges moves
-# it to L = B + 2131, past the age test, and the STATUS read ready at 6369 takes its turn: the beat
-# leaves at L + 1 and the reply's first beat is loaded at L + 2 and leaves at B + 2134.
+# it to L = B + 2131, past the age test, and the STATUS read ready at 6369 takes its turn. The stall
+# held the port after the output was last idle, so the reply's first beat is loaded at L + 1, where
+# the line's last beat leaves, and leaves at B + 2133.
 def turn_check():
     second = 2200 + MIN_PERIOD
     words = [stimulus_word(rst_n=0)] * 2 + [stimulus_word()] * 2198
@@ -1061,7 +1073,7 @@ def turn_check():
     for edge in range(second + 1000, second + 1040):
         words[edge] &= ~(1 << 22)
     model = Model().run(words).finish()
-    return ("reply turn behind a stalled line end", [edge - second for edge in model.reply_edges()], [2134])
+    return ("reply turn behind a stalled line end", [edge - second for edge in model.reply_edges()], [2133])
 
 
 # SETTLE = 1 and lines 2,177 edges apart: line 1 starts at B + 1 of the released line 0 and is judged,

@@ -726,9 +726,10 @@ def backlog_overflow(stim, detector, noise, stride):
 
 
 # Line k - 1 is output from B = E(0) of line k, and a stall of 24 edges in it puts its last beat at
-# L = B + 2115, which is E(0) + 3 of line k + 1. A REG_READ ready at L takes its turn and is loaded at
-# L + 2. One ready at L + 1 misses the turn, finds line k in the output window and waits for line k's
-# last beat at E(0) + 2091 of line k + 1, without a stall.
+# L = B + 2115, which is E(0) + 3 of line k + 1. A REG_READ ready at L takes its turn, and as the stall
+# held the port, it is loaded at L + 1, where that beat leaves. One ready at L + 1 misses the turn,
+# finds line k in the output window and takes the turn at line k's last beat at E(0) + 2091 of line
+# k + 1. Line k follows an idle output and has no stall, so that reply is loaded at E(0) + 2093.
 def backlog_boundary(stim, detector, noise):
     train = Backlog(stim, 0, 8)
     exact = {}
@@ -740,27 +741,99 @@ def backlog_boundary(stim, detector, noise):
             last = train.starts[index + 1] + 3
             late = index == 5
             edge = stim.packet(register_read("ID"), at=last - dpc.REGISTER_REPLY + int(late) - 1)
-            exact[edge] = train.starts[index + 1] + dpc.WINDOW_SPAN + 3 if late else last + 2
+            exact[edge] = train.starts[index + 1] + dpc.WINDOW_SPAN + 3 if late else last + 1
     train.finish()
     return exact
 
 
+# Line k - 1 is output from B = E(0) of line k, and a TABLE_READ whose last word comes at B + 2088 is
+# ready at R = B + 2119. A stall of 20 edges in line k - 1 moves its last beat to B + 2111 = R - 8, and
+# the receiver stalls again from that edge to R + 7, so the output register loads the beat at
+# L = R + 8. The reply takes its turn and, as the port held beats, is loaded at L + 1, where the last
+# beat leaves. Line k is past the age test at L + 2, so without the turn the reply would wait for line
+# k's output. The 144 MHz grade's skid register takes the beat at the stall's first edge, before the
+# reply is ready, and a turn taken there instead of at L would be missed. The second line end stalls
+# at R - 1 alone and loads the beat at R. Each pair gives the stall's first edge before R and the load
+# edge after R. Lines 2150 edges apart are not released, and line k still waits at L + 2.
+STALLED_ENDS = [(8, 8), (1, 0)]
+
+
+def backlog_stalled_ends(stim, detector, noise):
+    release = stim.reset(2)
+    gap = 2150
+    starts = [release + dpc.ACCEPT_DELAY + 100 + index * gap for index in range(len(STALLED_ENDS) + 1)]
+    stim.line(dpc.OBJECT, detector.object_line(noise, 0), at=starts[0])
+    edges = []
+    for index, (lead, lag) in enumerate(STALLED_ENDS):
+        line_start = starts[index + 1]
+        stim.line(dpc.OBJECT, detector.object_line(noise, index + 1), at=line_start)
+        edges.append(stim.packet(table_read(300 * (index + 1), 7), at=line_start + 2086))
+
+        # stalls placed against the last beat and the ready edge as they are without them
+        model = probe(stim)
+        loaded = next(edge for edge, beat in model.departures if beat[0] == "line"
+                      and beat[1].start == starts[index] and beat[2] == dpc.LINE_POSITIONS - 1) - 1
+        ready = next(p for p in model.replies if p.edge == edges[-1]).ready
+        stim.hold_ready_low(line_start + 1000, line_start + 999 + ready - lead - loaded)
+        stim.hold_ready_low(ready - lead, ready + lag - 1)
+    stim.idle_until(starts[-1] + PERIOD + dpc.LINE_POSITIONS + 400)
+    return edges
+
+
+# Line 0 is output without a stall from B = E(0) of line 1, and a REG_READ is ready at the edge L at
+# which its last beat is loaded. The receiver then holds that beat from L + 1 to L + HELD_LAST. The
+# hold at L + 1 is the first since the output was last idle, and it admits the reply while the port
+# still holds the beat. The reply's first word is loaded at H = L + HELD_LAST + 1, where the last beat
+# leaves. Three edges let the first two reply words wait before H, which fills the 120 MHz grade's
+# reply buffer.
+HELD_LAST = 3
+
+
+def backlog_held_last(stim, detector, noise):
+    release = stim.reset(2)
+    starts = [release + dpc.ACCEPT_DELAY + 100 + index * 2150 for index in range(2)]
+    for index, line_start in enumerate(starts):
+        stim.line(dpc.OBJECT, detector.object_line(noise, index), at=line_start)
+    model = probe(stim)
+    loaded = next(edge for edge, beat in model.departures if beat[0] == "line"
+                  and beat[1].start == starts[0] and beat[2] == dpc.LINE_POSITIONS - 1) - 1
+    words = register_read("SHIFTS")
+    edge = stim.packet(words, at=loaded - dpc.REGISTER_REPLY - len(words) + 1)
+    stim.hold_ready_low(loaded + 1, loaded + HELD_LAST)
+    stim.idle_until(starts[-1] + dpc.MIN_PERIOD + dpc.LINE_POSITIONS + 400)
+    return edge
+
+
 # The turns are read from the model. Every listed reply must take its turn and leave within two line
 # periods of being ready. Of the turns, one must find beats of the next line in the FIFO and one an
-# empty FIFO, and one must come at a closing beat. Only the last train may truncate lines, and it must
-# do so at least once while a reply holds the FIFO back.
-def check_backlog(stim, edges, exact):
+# empty FIFO, and one must come at a closing beat. Only the overflow train may truncate lines, and it
+# must do so at least once while a reply holds the FIFO back. The exact edges of backlog_boundary
+# give one reply loaded where the last beat leaves and one loaded an edge later.
+def check_backlog(stim, edges, exact, stalled, held_last):
     model = dpc.Model(strict=True)
     turns = {}
+    turn_edges = {}
+    turn_held = {}
     held_back = []
+    last_loads = {}
+    stalled_heads = {}
     egress = model._egress
     count = model._count
 
     def watched_egress(edge, tready):
         before = model.reply_turn
+        head = model.fifo[0] if model.fifo else None
+        held = model.out_valid
         egress(edge, tready)
+        if head is not None and (head[2] == dpc.LINE_POSITIONS - 1 or head[3]):
+            if model.out_valid and model.out_beat is head:
+                last_loads[edge] = head
+            if held and not tready:
+                stalled_heads[edge] = head
         if before is None and model.reply_turn is not None:
             turns[model.reply_turn.edge] = (len(model.fifo), model.out_beat[3])
+            turn_edges[model.reply_turn.edge] = edge
+            turn_held[model.reply_turn.edge] = model.port_held
 
     def watched_count(name, edge):
         if name == "OVERFLOWS":
@@ -786,12 +859,55 @@ def check_backlog(stim, edges, exact):
     if overflows[:-1] != [0] * (len(overflows) - 1) or not overflows[-1] or not any(held_back):
         raise RuntimeError("OVERFLOWS reads %s, %d while a reply holds the FIFO"
                            % (overflows, sum(held_back)))
+    check_stalled_ends(stim, model, stalled, last_loads, stalled_heads, turn_edges)
+    check_held_last(model, held_last, last_loads, turn_edges, turn_held)
+
+
+# Each reply of the stalled line ends must be loaded at L + 1 by its turn, where L is the edge at
+# which the output register loads a line's last beat after a stall, and L + 1 the edge that hands
+# that beat over. The beat must be the FIFO head at the stall's first edge, before the reply is
+# ready, and the waiting line must fail the age test at L + 2, the first edge at which the reply
+# could start without the turn.
+def check_stalled_ends(stim, model, stalled, last_loads, stalled_heads, turn_edges):
+    for edge in stalled:
+        pending = next(p for p in model.replies if p.edge == edge)
+        loaded = pending.started - 1
+        first = loaded
+        while first - 1 in stim.ready_low:
+            first -= 1
+        beat = last_loads.get(loaded)
+        waiting = model.waiting_history.get(loaded + 1)
+        aged = waiting is not None and loaded + 1 - waiting > dpc.REPLY_LIMIT - len(pending.reply)
+        if beat is None or stalled_heads.get(first) is not beat or turn_edges.get(edge) != loaded \
+                or not first < pending.ready <= loaded or not aged:
+            raise RuntimeError("the reply to the packet at edge %d, ready at %d, is loaded at %d: the last "
+                               "beat %s at %d after a stall from %d, turn at %s, waiting line from %s"
+                               % (edge, pending.ready, pending.started, "loaded" if beat else "not loaded",
+                                  loaded, first, turn_edges.get(edge), waiting))
+
+
+# The reply of the held last beat must take its turn at the edge L that loads a line's last beat,
+# with no beat held at the port since the output was last idle, and be loaded at
+# L + HELD_LAST + 1, the edge that hands that beat over.
+def check_held_last(model, edge, last_loads, turn_edges, turn_held):
+    pending = next(p for p in model.replies if p.edge == edge)
+    loaded = turn_edges.get(edge)
+    beat = last_loads.get(loaded)
+    handed = next((departure for departure, departed in model.departures if departed is beat), None)
+    if beat is None or turn_held.get(edge) or pending.ready != loaded \
+            or not pending.started == handed == loaded + HELD_LAST + 1:
+        raise RuntimeError("the reply to the packet at edge %d, ready at %d, is loaded at %d: turn at %s, "
+                           "the last beat %s and handed over at %s, port held %s"
+                           % (edge, pending.ready, pending.started, loaded,
+                              "loaded" if beat else "not loaded", handed, turn_held.get(edge)))
 
 
 # A STATUS read a few edges after the third line's TLAST with ready low at one edge in 69, and a
 # TABLE_READ of 30 reply words at the same place with ready low at one edge in 100. The first reply
 # delays the next line, so the packet after it finds that line's successor in the FIFO at its turn.
-# Then replies ready at a line end and one edge after it, and last the train that truncates lines.
+# Then replies ready at a line end and one edge after it, the train that truncates lines, the replies
+# that become ready while a stalled line end waits to be loaded, and last a reply at a line end whose
+# last beat the receiver holds.
 def run_reply_backlog():
     stim = Stimulus()
     detector = Detector(1414)
@@ -801,7 +917,9 @@ def run_reply_backlog():
     exact = backlog_boundary(stim, detector, noise)
     edges += list(exact)
     edges += backlog_overflow(stim, detector, noise, 100)
-    check_backlog(stim, edges, exact)
+    stalled = backlog_stalled_ends(stim, detector, noise)
+    held_last = backlog_held_last(stim, detector, noise)
+    check_backlog(stim, edges + stalled + [held_last], exact, stalled, held_last)
     return stim, None, False
 
 

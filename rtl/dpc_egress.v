@@ -172,13 +172,17 @@ module dpc_egress #(
     //
     // A receiver that leaves a backlog at every line end would keep the FIFO from emptying, so a
     // reply that is waiting when a line's last beat is loaded takes its turn: the next line's
-    // beats stay in the FIFO until the reply has left. With a receiver that is always ready the
-    // turn admits a reply at the same edge as the age test.
+    // beats stay in the FIFO until the reply has left. When the port has held a beat since it was
+    // last idle, the reply follows the last beat without an idle cycle, since that line is late
+    // already; otherwise it waits for the output register to empty, which with a receiver that is
+    // always ready is the edge that the age test gives. A reply let in while the port holds that
+    // beat waits in the reply buffer, which therefore keeps the start bit.
     reg         reply_age_ok;
     reg         reply_active;
     reg         reply_turn;
-    reg  [16:0] reply_buffer0;
-    reg  [16:0] reply_buffer1;
+    reg         port_held;
+    reg  [17:0] reply_buffer0;
+    reg  [17:0] reply_buffer1;
     reg         buffer_write_pointer;
     reg         buffer_read_pointer;
     reg  [1:0]  buffer_count;
@@ -188,7 +192,7 @@ module dpc_egress #(
     wire [11:0] age_limit       = REPLY_LIMIT - {6'd0, reply_length};
     wire        line_clear      = ~window_active & ~rp_valid & fifo_empty & ~m_axis_tvalid;
     wire        reply_admit     = reply_valid & ~reply_active & buffer_empty & table_ready
-                                & ((line_clear & reply_age_ok) | (reply_turn & ~m_axis_tvalid));
+                                & ((line_clear & reply_age_ok) | (reply_turn & (~m_axis_tvalid | port_held)));
     wire        reply_take      = reply_valid & (reply_admit | (reply_active & ~buffer_full));
 
     assign reply_ready = reply_take;
@@ -216,7 +220,7 @@ module dpc_egress #(
     assign      take_fifo       = output_load & buffer_empty & ~reply_take & ~reply_active & ~fifo_empty
                                 & ~(reply_turn & (beat_count == 12'd0));
     wire        buffer_push     = reply_take & ~take_reply;
-    wire [16:0] buffer_head     = buffer_read_pointer ? reply_buffer1 : reply_buffer0;
+    wire [17:0] buffer_head     = buffer_read_pointer ? reply_buffer1 : reply_buffer0;
     wire        head_last       = head_close | (beat_count == LINE_END);
 
     always @(posedge clk or negedge reset_n) begin
@@ -230,7 +234,7 @@ module dpc_egress #(
 
             if (take_buffer) begin
                 m_axis_tdata <= buffer_head[15:0];
-                m_axis_tuser <= 4'b0100;
+                m_axis_tuser <= {2'b01, 1'b0, buffer_head[17]};
                 m_axis_tlast <= buffer_head[16];
             end else if (take_reply) begin
                 m_axis_tdata <= reply_data;
@@ -268,6 +272,17 @@ module dpc_egress #(
             end
 
             beat_count <= head_last ? 12'd0 : beat_count + 12'd1;
+        end
+    end
+
+    // a beat held at the port since the output was last idle
+    always @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            port_held <= 1'b0;
+        end else if (~m_axis_tvalid) begin
+            port_held <= 1'b0;
+        end else if (~m_axis_tready) begin
+            port_held <= 1'b1;
         end
     end
 
@@ -310,17 +325,17 @@ module dpc_egress #(
 
     always @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
-            reply_buffer0 <= 17'd0;
+            reply_buffer0 <= 18'd0;
         end else if (buffer_push & ~buffer_write_pointer) begin
-            reply_buffer0 <= {reply_last, reply_data};
+            reply_buffer0 <= {reply_admit, reply_last, reply_data};
         end
     end
 
     always @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
-            reply_buffer1 <= 17'd0;
+            reply_buffer1 <= 18'd0;
         end else if (buffer_push & buffer_write_pointer) begin
-            reply_buffer1 <= {reply_last, reply_data};
+            reply_buffer1 <= {reply_admit, reply_last, reply_data};
         end
     end
 

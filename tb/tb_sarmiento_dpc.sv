@@ -102,8 +102,6 @@ module tb_sarmiento_dpc;
   bit     reset_seen           = 1'b0;
   longint sweep_end_edge       = -1;
   longint held_cycles          = 0;
-  longint held_before_idle     = 0;
-  int     idle_cycles          = 0;
   longint workload_held_cycles = 0;
   bit     held_valid           = 1'b0;
   logic [20:0] held_beat       = 21'h0;
@@ -505,24 +503,12 @@ module tb_sarmiento_dpc;
       held_valid = rst_n && m_axis_tvalid && !m_axis_tready;
       held_beat  = beat;
 
-      // Beats. A reply that takes its turn at a line end starts after a single idle cycle while the FIFO
-      // still holds the held-back samples, so that cycle does not clear the held count.
-      if (!rst_n) begin
+      // Beats
+      if (!rst_n || !m_axis_tvalid)
         held_cycles = 0;
-        idle_cycles = 0;
-      end else if (!m_axis_tvalid) begin
-        if (idle_cycles == 0)
-          held_before_idle = held_cycles;
-        held_cycles = 0;
-        idle_cycles++;
-      end else begin
-        if (idle_cycles == 1 && beat[16] && beat[18])
-          held_cycles = held_before_idle;
-        idle_cycles = 0;
-        if (!m_axis_tready) begin
-          held_cycles++;
-          workload_held_cycles++;
-        end
+      else if (!m_axis_tready) begin
+        held_cycles++;
+        workload_held_cycles++;
       end
       if (rst_n && m_axis_tvalid && m_axis_tready) begin
         if (beat[18])
