@@ -1619,11 +1619,9 @@ RUNS = [("workload", run_workload),
         ("random_2", lambda: run_random(2))]
 
 # The settling count is what decides when flags are judged, so its runs follow the defects run in
-# one case: the testbench allows twelve runs. Its 4 MB of case files are too large to keep, so
-# they are written before the testbench runs, and --check leaves them out.
+# one case: the testbench allows twelve runs.
 RUNS[RUNS.index(("defects", run_defects))] = \
     ("defects", lambda: joined(run_defects(), run_settle_restart(), run_settle_saturate()))
-GENERATED = {"defects"}
 
 # ---------------------------------------------------------------------------
 # Case files
@@ -1709,10 +1707,6 @@ def generate(folder, quiet=False, names=None):
     return rows
 
 
-def case_name(file_name):
-    return file_name.rsplit(".", 1)[0]
-
-
 def main():
     parser = argparse.ArgumentParser(description="write tests/cases from the reference model")
     parser.add_argument("--check", action="store_true",
@@ -1731,14 +1725,10 @@ def main():
         generate(CASES, names=arguments.only)
         return 0
 
-    kept = [name for name in known if name not in GENERATED]
-    for name in sorted(GENERATED):
-        print("left out: %s (written at build time, not kept in tests/cases)" % name)
     with tempfile.TemporaryDirectory() as folder:
-        generate(folder, quiet=True, names=kept)
+        generate(folder, quiet=True, names=known)
         fresh = sorted(os.listdir(folder))
-        committed = sorted(f for f in os.listdir(CASES)
-                           if not f.startswith(".") and case_name(f) not in GENERATED) \
+        committed = sorted(f for f in os.listdir(CASES) if not f.startswith(".")) \
             if os.path.isdir(CASES) else []
         differ = [f for f in fresh if f not in committed
                   or not filecmp.cmp(os.path.join(folder, f), os.path.join(CASES, f), shallow=False)]
