@@ -249,9 +249,11 @@ set fill_keepout_slack_ns 0
 # setup, and in r09 sizing one driver up closed the same miss (runs/r09_eco_slew.rst).
 set eco_repair        1
 
-# Options of the ECO's setup repair. The grade's first routed repair stopped with a segmentation
-# fault in the move that removes buffers (UnbufferMove), so the grade leaves that move out.
-set eco_setup_options {}
+# Options of the ECO's setup repair. The move that removes buffers (UnbufferMove) is left out: in the
+# 144 MHz grade's first routed repair it stopped with a segmentation fault, and in the 120 MHz grade's
+# first routed repair of the RTL with reply turns with RSZ-0074 (no route tree for net11220, a buffer
+# on the residual path).
+set eco_setup_options {-skip_buffer_removal}
 
 # Stream port registers whose clock leads the registers' mean by more than this at slow are padded
 # in the ECO's sizing step; 0 leaves them

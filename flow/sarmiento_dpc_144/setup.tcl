@@ -80,9 +80,6 @@ set fill_keepout_slack_ns 0.35
 set fill_keepout_layers   {Metal2 Metal3 Metal4 Metal5 TopMetal1}
 set fill_keepout_um       2.0
 
-# The fourth build's ECO stage stopped with a segmentation fault in repair_timing's buffer removal
-set eco_setup_options {-skip_buffer_removal}
-
 # The fifth build's repair left one path at -0.034 ns, through NAND gates of the smallest drive
 set eco_size_up_rounds 30
 
