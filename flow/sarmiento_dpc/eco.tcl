@@ -561,13 +561,14 @@ if {[llength [lsearch -all -inline -not -exact $misses antenna]]} {
     set before_insts [snapshot_instances $block]
     set before_nets  [snapshot_nets $block]
     remove_fillers
-
-    # The resizer builds each net's tree from the global routes, which a routed database holds only
-    # as guides. Some guides reach too few pins (RSZ-0074 on net11220 in the 120 MHz grade and on
-    # _04183_ in the 144 MHz grade, the first repairs of the RTL with reply turns), so every net is
-    # routed globally again before the repair. Nets that the repair leaves keep their wires.
-    global_route -congestion_iterations 100
     global_route -start_incremental
+
+    # The resizer estimates the nets that it changes from their global routes, which a routed
+    # database holds only as guides, and stops with RSZ-0074 where they reach too few pins
+    # (net11220 at 120 MHz and _04183_ at 144 MHz in the first repairs of the RTL with reply turns,
+    # also after a fresh global route). Changed nets are estimated from their Steiner trees
+    # instead, and every other net keeps its extracted parasitics.
+    est::set_parasitics_src placement
     if {"fanout" in $misses}     { split_clock_fanout $max_fanout $cts_split_buffer }
     if {"electrical" in $misses} { puts "eco: [size_up_slow_drivers] drivers sized up" }
     if {"skew" in $misses} {

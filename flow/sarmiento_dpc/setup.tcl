@@ -264,8 +264,10 @@ set eco_port_skew_ns     0
 set eco_sram_offset_ns   0
 
 # Rounds of size_up_worst_paths in the ECO's sizing step, a session of its own after the repair on
-# the repaired database's extraction; 0 leaves the step out
-set eco_size_up_rounds 0
+# the repaired database's extraction; 0 leaves the step out. The repair left one path at -0.034 ns
+# through NAND gates of the smallest drive in the 144 MHz grade's fifth build, and two endpoints of
+# u_stats.residual at -0.012 ns in the 120 MHz grade's first build of the RTL with reply turns.
+set eco_size_up_rounds 30
 
 # Sign-off extracts with the flow's rules and scales capacitance for its corners, maximum RC at
 # slow and minimum at fast: its SPEFs of r05 are the flow's with C_UNIT 1.12 and 0.88 PF, and

@@ -80,9 +80,6 @@ set fill_keepout_slack_ns 0.35
 set fill_keepout_layers   {Metal2 Metal3 Metal4 Metal5 TopMetal1}
 set fill_keepout_um       2.0
 
-# The fifth build's repair left one path at -0.034 ns, through NAND gates of the smallest drive
-set eco_size_up_rounds 30
-
 # The fifth build's tree left six stream port registers 0.85 ns ahead of the mean at slow, against
 # sign-off's 0.5 ns
 set eco_port_skew_ns     0.3
