@@ -158,14 +158,18 @@ proc judge {label} {
 }
 
 # While the worst setup slack is under margin, the stages of the worst path whose cells have a
-# stronger cell of their family are tried slowest first, and the first that raises the worst slack
-# keeps its stronger cell; the others are put back. It mends the last few picoseconds that
-# repair_timing leaves (the grade's fifth build: -0.034 ns on one path through weak gates), up to
-# rounds times. Without the check, a stronger cell slowed its driver more than itself (-0.592 ns).
+# stronger cell of their family are tried slowest first, and the first that raises the worst slack,
+# or keeps it and raises the total negative slack, keeps its stronger cell; the others are put back.
+# It mends the last few picoseconds that repair_timing leaves (the grade's fifth build: -0.034 ns on
+# one path through weak gates), up to rounds times. Without the check, a stronger cell slowed its
+# driver more than itself (-0.592 ns). The total counts because parallel endpoints share the worst
+# slack: the eleven residual bits of the RTL with reply turns kept the grade's worst slack where it
+# was when the cell that they share was sized up.
 proc size_up_worst_paths {rounds margin} {
     set sized 0
     for {set round 0} {$round < $rounds} {incr round} {
         set worst [sta::worst_slack_cmd max]
+        set total [sta::total_negative_slack_cmd max]
         if {$worst * 1e9 >= $margin} break
         set end [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0]
         set stages {}
@@ -193,7 +197,8 @@ proc size_up_worst_paths {rounds margin} {
             lassign $stage delay inst master stronger
             replace_cell $inst $stronger
             set after [sta::worst_slack_cmd max]
-            if {$after > $worst} {
+            set after_total [sta::total_negative_slack_cmd max]
+            if {$after > $worst || ($after == $worst && $after_total > $total)} {
                 puts [format "eco: %s %s to %s, worst slack %.3f to %.3f ns" [get_full_name $inst] $master $stronger \
                     [expr {$worst * 1e9}] [expr {$after * 1e9}]]
                 incr sized
@@ -562,13 +567,6 @@ if {[llength [lsearch -all -inline -not -exact $misses antenna]]} {
     set before_nets  [snapshot_nets $block]
     remove_fillers
     global_route -start_incremental
-
-    # The resizer estimates the nets that it changes from their global routes, which a routed
-    # database holds only as guides, and stops with RSZ-0074 where they reach too few pins
-    # (net11220 at 120 MHz and _04183_ at 144 MHz in the first repairs of the RTL with reply turns,
-    # also after a fresh global route). Changed nets are estimated from their Steiner trees
-    # instead, and every other net keeps its extracted parasitics.
-    est::set_parasitics_src placement
     if {"fanout" in $misses}     { split_clock_fanout $max_fanout $cts_split_buffer }
     if {"electrical" in $misses} { puts "eco: [size_up_slow_drivers] drivers sized up" }
     if {"skew" in $misses} {

@@ -163,8 +163,12 @@ set gate_enable_margin_ns   0
 # Grouped trunk repeaters (clock_tools.tcl) change the tree, and a trial of them with those
 # corrections came out 0.205 ns apart; these are that trial's measurement (cts.log's balanced means
 # against final_clock_slow.rpt). u_gate_a's and u_gate_upd's corrections held within 0.02 ns over
-# the builds of this RTL, u_gate_b's and the free branch's moved by up to 0.13 ns with the tree.
-set clock_branch_correction_ns {u_gate_a -0.121 u_gate_b -0.076 u_gate_upd 0.156 free 0.011}
+# the builds of this RTL, u_gate_b's and the free branch's moved by up to 0.13 ns with the tree. The
+# RTL with reply turns moved them again: built with those corrections, u_gate_upd came out 0.147 ns
+# ahead of the mean at slow, and the residual path from u_correct.product (free) to u_stats.residual
+# (u_gate_upd) missed setup by 0.018 ns after the ECO. These are that build's measurement (balanced
+# means 2.736, 2.688, 2.470 and 2.590 ns against 2.795, 2.685, 2.519 and 2.674 ns).
+set clock_branch_correction_ns {u_gate_a 0.005 u_gate_b -0.057 u_gate_upd -0.005 free 0.030}
 
 # SRAM clocks run ahead of their pin registers, so that the SRAM input hold is met at slow
 set sram_clock_buffer    sg13g2_buf_4
@@ -249,11 +253,13 @@ set fill_keepout_slack_ns 0
 # setup, and in r09 sizing one driver up closed the same miss (runs/r09_eco_slew.rst).
 set eco_repair        1
 
-# Options of the ECO's setup repair. The move that removes buffers (UnbufferMove) is left out: in the
-# 144 MHz grade's first routed repair it stopped with a segmentation fault, and in the 120 MHz grade's
-# first routed repair of the RTL with reply turns with RSZ-0074 (no route tree for net11220, a buffer
-# on the residual path).
-set eco_setup_options {-skip_buffer_removal}
+# Options of the ECO's setup repair. Buffer removal (UnbufferMove) stopped the 144 MHz grade's first
+# routed repair with a segmentation fault. Rebuffering builds a net's tree from its global route,
+# which a routed database holds only as guides, and stopped both grades' first repairs of the RTL with
+# reply turns with RSZ-0074 where a guide reaches too few pins (net11220 at 120 MHz, _04183_ at 144
+# MHz), also after a fresh global route and with Steiner estimates set. The repair therefore sizes,
+# swaps pins and clones only, and the sizing step follows it.
+set eco_setup_options {-skip_buffer_removal -skip_buffering}
 
 # Stream port registers whose clock leads the registers' mean by more than this at slow are padded
 # in the ECO's sizing step; 0 leaves them
