@@ -139,10 +139,20 @@ line delays replies by up to one line, because a reply takes its turn at the nex
 6. Test
 =======
 
-Scan uses eight chains of 865 or 866 flops from scan_in[7:0] to scan_out[7:0], shifted at 25 MHz with
-test_mode and scan_en high. test_mode passes the raw rst_n to every flop, and scan_en opens every clock
-gate. In functional use both are held low. Each scan_out pin is its chain's last flop ANDed with
-test_mode, so it stays low while test_mode is low, as the RTL's tie-off does.
+Scan uses eight chains from scan_in[7:0] to scan_out[7:0], shifted at 25 MHz with test_mode and
+scan_en high. The number of flops on each chain, from the final databases of run r22, is given in the
+next table (the 144 MHz grade's database of Release 1.5 has 877 to 888).
+
+=====  =======  =======  =======  =======  =======  =======  =======  =======
+Grade  chain 0  chain 1  chain 2  chain 3  chain 4  chain 5  chain 6  chain 7
+=====  =======  =======  =======  =======  =======  =======  =======  =======
+120    904      852      860      871      905      876      886      872
+144    878      856      928      890      901      888      888      889
+=====  =======  =======  =======  =======  =======  =======  =======  =======
+
+test_mode passes the raw rst_n to every flop, and scan_en opens every clock gate. In functional use
+both are held low. Each scan_out pin is its chain's last flop ANDed with test_mode, so it stays low
+while test_mode is low, as the RTL's tie-off does.
 
 7. Constraints
 ==============

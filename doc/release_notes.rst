@@ -34,15 +34,20 @@ Release  Commit    Run  Configurations                      Clock         Sign-o
 =======  ========  ===  ==================================  ============  ================================
 
 Releases 1.4 and 1.5 hold Release 1.3 as their 120 MHz grade, and Release 1.5 holds revision B of the
-144 MHz grade (section 7). The 120 MHz grade's figures are those of Release
-1.3's release run r15 (the ECO's database), which r18, r20 and r21 rebuilt byte for byte, and Release 1.2's r13
-figures equal them at the precision shown but for size.
+144 MHz grade (section 7). The 120 MHz grade's figures are those of Release 1.3's release run r15 (the
+ECO's database), which r18, r20 and r21 rebuilt byte for byte, and Release 1.2's r13 figures equal
+them at the precision shown but for size.
+
+The RTL after Release 1.5 holds three functional changes, and both grades were laid out again from it
+in run r22 (section 8). No release has been cut from it: the 120 MHz grade's layout is signed off in a
+working build folder, and the 144 MHz grade's misses setup at slow. Release 1.5 is the latest release.
 
 2. Known weaknesses
 ===================
 
-The weaknesses below were found by the runs, the checks or by reading, and are not closed. No check of
-either grade is open, since tb/pending was empty in r21.
+The weaknesses below were found by the runs, the checks or by reading, and are not closed. They are
+those of Release 1.5's databases, and no check of either grade was open in r21. Section 8.4 gives
+those of the layouts of run r22.
 
 2.1 The 144 MHz grade
 ---------------------
@@ -431,3 +436,70 @@ Density and fill probes                                   not run again: every d
 In r20, from commit dd2c16b, the grade's run had failed its record check alone, because the recorded
 figures then came from an earlier build (14,204 endpoints under exceptions against 14,202). Commit
 c8af4bb recorded them again from r20's databases, and r21 compared against those rows.
+
+8. After Release 1.5
+====================
+
+8.1 Functional changes
+----------------------
+
+The RTL after Release 1.5 holds three functional changes, each called for by a case that failed on
+the RTL before it (specification, section 9.1):
+
+- ECO 1's settling count restart, which Release 1.3 held as a patch and a database edit, is now in the
+  committed RTL, model and cases. ECO 1's material in eco/ runs at commit d9d18a4.
+- A line that starts while a released line is output is judged as usual. Before, every line at a
+  period from T + 1 to T + 2,088 started inside its predecessor's release window and made no flag
+  decisions, so dead pixels were never flagged. The released line's flag fetch holds 64 flags (was 8),
+  so that it reads every column before the next line writes it back, and an assertion checks this at
+  every write-back (the release run's release_band part).
+- A reply that is ready when a line's last beat is loaded into the output register takes its turn
+  after that beat. Before, a receiver that left samples in the FIFO at every line end starved every
+  reply for as long as lines came (the readback run's reply_backlog part). With m_axis_tready always
+  high, every reply leaves at the edge it left at before.
+
+The testbench is the locked one, unchanged. Both new parts fail on Release 1.5's RTL and pass on the
+current RTL of both grades, and the lockstep comparison of the grades passes on 39 runs.
+
+8.2 Layouts of run r22
+----------------------
+
+Both grades were laid out again from the current RTL in run r22 (runs/r22_turns_and_flags.rst), in a
+working build folder; no clean-checkout run was made. The flow changed on the way: buffer chains of
+four or more are removed in both grades, the ECO's timing repair runs without buffer removal and
+rebuffering (both stopped the tool), its sizing step holds for both grades and also keeps a cell that
+raises the total negative slack, and the 120 MHz grade's branch corrections were measured again. The
+results are given in the next table.
+
+==============================  =====================================  =====================================
+Item                            120 MHz grade                          144 MHz grade
+==============================  =====================================  =====================================
+Sign-off                        SIGNOFF PASS (30 checks, run with      SIGNOFF FAIL, and OPEN with
+                                ``--record``)                          tb/pending: slack and record
+Setup at slow, hold at fast     +0.011 ns, +0.0015 ns                  -0.319 ns (11 endpoints of
+                                                                       u_stats.residual), +0.0056 ns
+Own checks                      @@OWN120@@                             7 of 7 passed
+Views and hand-off check        @@VIEWS120@@                           @@VIEWS144@@
+==============================  =====================================  =====================================
+
+8.3 Not done
+------------
+
+- No release was cut. The 120 MHz grade's layout is signed off only in the working build of r22, and
+  the 144 MHz grade's layout misses setup.
+- No fill or density probe was run on the r22 layouts.
+
+8.4 Weaknesses of the r22 layouts
+---------------------------------
+
+- The 144 MHz grade's residual path, from the corrector's product through the saturation and one
+  subtraction to u_stats.residual, misses setup by 0.319 ns: 6.0 ns of logic, and a capture clock
+  0.29 ns ahead of the launch clock. The ECO's repair without rebuffering and its sizing step
+  recovered about 0.02 ns.
+- The 120 MHz grade closes with +0.011 ns of setup at slow and +0.0015 ns of hold at fast.
+- The ECO's timing repair sizes, swaps pins and clones only. Rebuffering stopped with RSZ-0074 where a
+  net's global route reached too few pins (net11220, _04183_), which a fresh global route did not
+  mend.
+- The 120 MHz grade's branch corrections rest on one build of this RTL, as before.
+- Weaknesses of section 2 that concern the RTL, the verification, power and the build still hold.
+  Those that quote a database's figures (sections 2.1, 2.4 and 2.6) are Release 1.5's.

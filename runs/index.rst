@@ -8,16 +8,17 @@ Runs
 
 Each run below has a record in this folder. Slack figures are at the slow corner (1.08 V, 125 C) with 5%
 derates and 250 ps of setup uncertainty, and hold at the worst corner. Area is the core area and the
-standard-cell area. runs/signoff.csv holds the figures that ``signoff run --record`` wrote for r12, which
-r13 reproduced, and under sarmiento_dpc_eco1 those of r14, and runs/excerpts/ the worst paths (scripts/worst_paths.py). layout_placed.png and
-layout_routed.png are the placed and routed design of r13 (its placement is r10's), both written by
+standard-cell area. runs/signoff.csv holds the figures that ``signoff run --record`` wrote, and
+runs/excerpts/ the worst paths (scripts/worst_paths.py). The layout pictures are written by
 scripts/layout_picture.py. eco1_region.png shows ECO 1's region in r15, Release 1.2's layout on the
 left and the ECO's on the right with the new cells outlined, written by eco/eco1_picture.py. r14 and
 r15 give the ECO's figures; Release 1.2's are those of r13. r16 to r18 are the 144 MHz grade, timed at
 6.944 ns. r19 to r21 are its revision B; runs/signoff.csv holds its figures under
 sarmiento_dpc_144 from r20's build, against which r20's release run and r21's runs compared.
 layout_routed_144.png is the grade's routed layout of r20, whose final database r21, Release 1.5,
-rebuilt byte for byte.
+rebuilt byte for byte. r22 laid out both grades from the RTL with reply turns; layout_placed.png and
+layout_routed.png are now its 120 MHz grade, and runs/signoff.csv holds that grade's figures under
+sarmiento_dpc from r22.
 
 =====  =====================  ===================  =========  ========  ==========  ========  =====  ===========================
 Run    RTL / flow commit      Stage reached        WNS (ns)   TNS (ns)  Hold (ns)   Overflow  DRC    Area (mm2, core / cells)
@@ -119,6 +120,15 @@ r21    grade/ on d9d18a4 /    Release 1.5 from     +0.079     0         +0.043  
                               both grades, three
                               sign-off runs,
                               views, --release
+r22    d693bd5 / d693bd5      120 MHz grade of     +0.011     0         +0.0015     0         0      3.210 / 0.789
+                              the RTL with reply                        (fast)
+                              turns: GDS,
+                              SIGNOFF PASS
+                              (working build)
+r22    grade/ on d693bd5 /    144 MHz grade of     -0.319     -2.493    +0.0056     0         0      3.210 / 0.804
+       d693bd5                the same RTL: GDS,                        (fast)
+                              SIGNOFF FAIL on
+                              slack and record
 =====  =====================  ===================  =========  ========  ==========  ========  =====  ===========================
 
 The first routing attempt of r02 is described in its record: its ECO stage failed and its first sign-off

@@ -64,8 +64,8 @@ Mutants, control mutants                    27 of 30, 17 of 20    27 of 30, 17 o
 
 The worst setup path at slow is m_axis_tready to the FIFO entry u_egress.entries[942] (+0.077 ns); the
 worst hold at fast is coef_word[30] to u_update.offset_early[14] (+0.016 ns). runs/excerpts/
-r10_worst_paths.txt has five paths of each check, mode and corner. layout_placed.png and
-layout_routed.png are r10's.
+r10_worst_paths.txt has five paths of each check, mode and corner. The layout pictures of r10 were
+later replaced by those of r13 and then of r22.
 
 Own checks
 ==========

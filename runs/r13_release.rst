@@ -55,8 +55,8 @@ Mutants, control mutants                              27 of 30, 17 of 20    27 o
 
 The worst setup path at slow is m_axis_tready to the FIFO entry u_egress.entries[905] (+0.114 ns); the
 worst hold at fast is timeout[11] to u_repair.release_count[11] (+0.076 ns). runs/excerpts/
-r13_worst_paths.txt has five paths of each check, mode and corner; layout_routed.png is r13's
-(layout_placed.png is unchanged, as the placement is).
+r13_worst_paths.txt has five paths of each check, mode and corner. The layout pictures of r13 were
+later replaced by those of r22.
 
 Own checks
 ==========

@@ -6,19 +6,19 @@ sarmiento_dpc,bench_latency_beyond_line_cycles,45
 sarmiento_dpc,bench_line_period_cycles,2112
 sarmiento_dpc,bench_partial_load_end_ns,229370
 sarmiento_dpc,bench_throughput_pct,100
-sarmiento_dpc,cell_area_um2,784652
+sarmiento_dpc,cell_area_um2,789108
 sarmiento_dpc,core_area_um2,3.20963e+06
 sarmiento_dpc,die_area_um2,3.28934e+06
-sarmiento_dpc,excepted_endpoints,15780
+sarmiento_dpc,excepted_endpoints,15916
 sarmiento_dpc,exceptions,11
-sarmiento_dpc,hold_slack_ns,0.075869
+sarmiento_dpc,hold_slack_ns,0.001509
 sarmiento_dpc,max_delays_ns,48.333
 sarmiento_dpc,period_ns,8.333
-sarmiento_dpc,power_mw,51.0404
-sarmiento_dpc,setup_slack_ns,0.114145
-sarmiento_dpc,synth_cells,21138
-sarmiento_dpc,timed_endpoints,43852
-sarmiento_dpc,wire_length_um,2.46766e+06
+sarmiento_dpc,power_mw,50.9236
+sarmiento_dpc,setup_slack_ns,0.010997
+sarmiento_dpc,synth_cells,21561
+sarmiento_dpc,timed_endpoints,44255
+sarmiento_dpc,wire_length_um,2.44924e+06
 sarmiento_dpc_144,bench_full_load_end_ns,117940
 sarmiento_dpc_144,bench_full_load_start_ns,29946
 sarmiento_dpc_144,bench_idle_end_ns,247488
@@ -39,23 +39,3 @@ sarmiento_dpc_144,setup_slack_ns,0.079137
 sarmiento_dpc_144,synth_cells,21465
 sarmiento_dpc_144,timed_endpoints,44421
 sarmiento_dpc_144,wire_length_um,2.44874e+06
-sarmiento_dpc_eco1,bench_full_load_end_ns,141532
-sarmiento_dpc_eco1,bench_full_load_start_ns,35936.1
-sarmiento_dpc_eco1,bench_idle_end_ns,296992
-sarmiento_dpc_eco1,bench_latency_beyond_line_cycles,45
-sarmiento_dpc_eco1,bench_line_period_cycles,2112
-sarmiento_dpc_eco1,bench_partial_load_end_ns,229370
-sarmiento_dpc_eco1,bench_throughput_pct,100
-sarmiento_dpc_eco1,cell_area_um2,784743
-sarmiento_dpc_eco1,core_area_um2,3.20963e+06
-sarmiento_dpc_eco1,die_area_um2,3.28934e+06
-sarmiento_dpc_eco1,excepted_endpoints,15780
-sarmiento_dpc_eco1,exceptions,11
-sarmiento_dpc_eco1,hold_slack_ns,0.075878
-sarmiento_dpc_eco1,max_delays_ns,48.333
-sarmiento_dpc_eco1,period_ns,8.333
-sarmiento_dpc_eco1,power_mw,51.0406
-sarmiento_dpc_eco1,setup_slack_ns,0.114118
-sarmiento_dpc_eco1,synth_cells,21371
-sarmiento_dpc_eco1,timed_endpoints,43852
-sarmiento_dpc_eco1,wire_length_um,2.46798e+06
