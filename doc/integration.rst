@@ -478,3 +478,22 @@ and the antenna figures different on 60 of 66 pins. The integration trial of sec
 revision B's views in r20: worst func setup through the model +0.410 ns at slow and +2.181 ns at fast,
 hold +0.533 and +0.171 ns, against the block's own +0.079 and +2.183 ns setup and +0.175 and +0.043 ns
 hold. Release 1.5's build, run r21, gave the same comparison and trial figures on its views.
+
+13. The current RTL
+===================
+
+The committed RTL holds three functional changes after Release 1.5 (specification, section 9.1), and
+both grades were laid out again from it in run r22. They keep the outline, the pins and every
+constraint of sections 2 to 8, and the interface changes only where section 5 says: replies take a
+turn at line ends behind a receiver that withholds ready cycles, and a reply that goes out while line
+samples wait takes its words from the stall tolerance. For the chip's owner the state is as follows:
+
+* **120 MHz grade.** A new layout, signed off in r22 in a working build folder, not yet released.
+  ``make views`` writes all of section 1's views from it; every view differs from Release 1.3's, so
+  the chip's owner swaps all of them and reruns timing, clock tree balancing and drop analysis. Its
+  thinnest margins are setup +0.011 ns at slow and hold +0.0015 ns at fast.
+* **144 MHz grade.** A new layout that misses setup by 0.319 ns at slow (release notes, section 8), so
+  revision B of Release 1.5 stays the grade to integrate, without the three changes.
+* **Views.** ``make views`` wrote the views of both r22 databases, and the hand-off check passed 8 of
+  8 items on each. The grade's LEF boundary equals the 120 MHz grade's: outline, the 66 pins' names,
+  layers, shapes and positions, and the obstructions; the antenna figures differ on 64 of 66 pins.

@@ -478,8 +478,10 @@ Sign-off                        SIGNOFF PASS (30 checks, run with      SIGNOFF F
                                 ``--record``)                          tb/pending: slack and record
 Setup at slow, hold at fast     +0.011 ns, +0.0015 ns                  -0.319 ns (11 endpoints of
                                                                        u_stats.residual), +0.0056 ns
-Own checks                      @@OWN120@@                             7 of 7 passed
-Views and hand-off check        @@VIEWS120@@                           @@VIEWS144@@
+Own checks                      7 of 7 passed                          7 of 7 passed
+Views and hand-off check        13 views, 8 of 8 items passed          13 views, 8 of 8 items passed (444
+                                                                       spares); LEF equal to the 120 MHz
+                                                                       grade's but antenna figures
 ==============================  =====================================  =====================================
 
 8.3 Not done
@@ -488,6 +490,8 @@ Views and hand-off check        @@VIEWS120@@                           @@VIEWS14
 - No release was cut. The 120 MHz grade's layout is signed off only in the working build of r22, and
   the 144 MHz grade's layout misses setup.
 - No fill or density probe was run on the r22 layouts.
+- ``make views-trial`` passed on both sets of views, but the 144 MHz grade's views come from a database
+  that misses setup.
 
 8.4 Weaknesses of the r22 layouts
 ---------------------------------

@@ -116,7 +116,32 @@ without rebuffering, could not.
 Own checks and views
 ====================
 
-@@OWN@@
+Every own check passed on both databases, 7 of 7 each. The 120 MHz grade's lines were::
+
+    CHECK power_phases PASS idle 9.5% (at most 15%), partial 62.6% (at most 65%) of full-load cell power 41.42 mW
+    CHECK clock_offset PASS SRAM clock early by 0.680 to 0.742 ns at slow, 0.289 to 0.319 ns at fast
+    CHECK scan_shift PASS lengths 904 852 860 871 905 876 886 872, spread 5.9% (at most 10%)
+
+and the 144 MHz grade's::
+
+    CHECK power_phases PASS idle 8.2% (at most 15%), partial 61.0% (at most 65%) of full-load cell power 49.07 mW
+    CHECK clock_offset PASS SRAM clock early by 0.809 to 0.967 ns at slow, 0.334 to 0.403 ns at fast
+    CHECK scan_shift PASS lengths 878 856 928 890 901 888 888 889, spread 7.8% (at most 10%)
+    CHECK final_layout PASS 29 of 29 floorplan and 9 of 9 spare verdicts hold; worst register 515.5 um from a cluster centre
+
+``make views`` wrote 13 views of each database, and the hand-off check passed 8 of 8 items on each
+(the grade's spare-cell view lists 444 cells). Its first run stopped at the 120 MHz grade's SRAM
+current view, because it was started beside the own checks, whose power simulation writes the
+activity that the view reads; the second, after the own checks, passed. The grade's LEF comparison
+with the 120 MHz grade's passed::
+
+    lef_compare: antenna figures differ on 64 of 66 pins, for example clk
+    lef_compare: obstructions equal
+    CHECK lef_compare PASS outline, 66 pin names, layers, shapes and positions equal
+
+``make views-trial`` passed on both sets of views: every port was timed through the models in a fresh
+session with a small top netlist. Worst func setup through the model at slow was +0.276 ns on the
+120 MHz views and +0.869 ns on the 144 MHz views, against the blocks' own +0.011 and -0.319 ns.
 
 Not run
 =======
