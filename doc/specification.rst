@@ -625,16 +625,16 @@ line completed with that copy clear sets it to 0          SETTLE returns 0x0006 
 (section 3.7)                                             0x0002 is specified (defects run)
 A line that starts while a released line is output is     Open-belt lines at a period from T + 1 to
 judged as usual, and the flag fetch of the released       T + 2,088 are never judged, so dead pixels
-line holds 64 flags, so that it reads every column        are never flagged (release_band run)
+line holds 64 flags, so that it reads every column        are never flagged (release run)
 before that line writes it back (section 4.5)
 A reply that is ready when a line's last beat is loaded   With m_axis_tready low at one edge in 69,
 takes its turn after that beat (section 5.5)              a REG_READ reply waits until the lines
-                                                          stop (reply_backlog run)
+                                                          stop (readback run)
 ========================================================  ==========================================
 
 The first change was made as ECO 1 on Release 1.2's database, whose patches, database edit and
-sign-off configuration are kept in eco/ and run at commit d9d18a4 (Release 1.5). From Release 1.6 on
-the three changes are in the committed RTL, and both grades are laid out from it.
+sign-off configuration are kept in eco/ and run at commit d9d18a4 (Release 1.5). After Release 1.5
+the three changes are in the committed RTL, and both grades are laid out from it (run r22).
 
 10. The 144 MHz grade
 =====================
