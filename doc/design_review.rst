@@ -122,9 +122,9 @@ listed in the next table.
 =====  ==============================================  ========  ==========================================  ===================================
 Case   Failing case                                    Severity  Fix                                         Covered by
 =====  ==============================================  ========  ==========================================  ===================================
-R20    The ECO's bench target ran no test: the case    medium    The target passes the case folder as an     make eco-bench in CI
-       folder added to every run's plusargs put a                extra plusarg, and the runs keep their
-       slash into each log's name                                names
+R20    The ECO's bench target ran no test: the case    medium    The target passes the case folder as an     make eco-bench in CI up to commit
+       folder added to every run's plusargs put a                extra plusarg, and the runs keep their      d9d18a4; make grade-bench, which
+       slash into each log's name                                names                                       passes its folder the same way
 R21    The regenerated defects run lost its flag       medium    The run writes SETTLE 3 in place of 6, so   defects (its table reads equal
        reads: the count now restarts after its three             that it judges from the same line as        Release 1.2's, the SETTLE read
        open-belt lines with statistics clear, and                before                                      aside)
