@@ -346,9 +346,10 @@ unconstrained only the ports that the block's constraints bound by set_max_delay
 =========
 
 ECO 1 (specification, section 9.1) changes the settling count of Release 1.2 without moving a pin, the
-outline, a released cell or the clock tree. ``make views`` writes its views from the ECO's final
-database into build/sarmiento_dpc_eco1/views/, beside Release 1.2's, by the same scripts, and runs the
-hand-off check on them; ``make views-trial`` runs the integration trial on both. The views that the
+outline, a released cell or the clock tree; Release 1.5 holds its database as the 120 MHz grade. At
+commit d9d18a4, ``make views`` writes its views from the ECO's final database into
+build/sarmiento_dpc_eco1/views/, beside Release 1.2's, by the same scripts, and runs the hand-off check
+on them; ``make views-trial`` runs the integration trial on both. The views that the
 chip's owner swaps are given in the next table, against Release 1.2's views of the same build.
 
 =================================  ============  ====================================================
