@@ -360,8 +360,9 @@ latency limit.
 A reply of n words is started only when no line sample is in the window, the FIFO or the output
 register, and either no accepted line is waiting for its output, or the waiting line's first sample
 arrived at most 2125 - n cycles before. The next output line cannot start its handshakes earlier than
-2127 cycles after the waiting line's first sample, so a reply admitted this way never delays a line. At the minimum line
-period the output is idle for 34 cycles between lines, and a reply of 32 words fits.
+2127 cycles after the waiting line's first sample, so a reply admitted this way never delays a line.
+At the minimum line period the output is idle for 34 cycles between lines, and a reply of 32 words
+fits.
 
 A receiver that withholds ready cycles leaves line samples in the FIFO at a line's end, which eat into
 those idle cycles. Every line end therefore also gives a waiting reply its turn: a reply that is ready
