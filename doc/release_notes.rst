@@ -474,8 +474,8 @@ results are given in the next table.
 ==============================  =====================================  =====================================
 Item                            120 MHz grade                          144 MHz grade
 ==============================  =====================================  =====================================
-Sign-off                        SIGNOFF PASS (30 checks, run with      SIGNOFF FAIL, and OPEN with
-                                ``--record``)                          tb/pending: slack and record
+Sign-off                        SIGNOFF PASS (30 checks, run with      SIGNOFF OPEN with tb/pending (30
+                                ``--record``)                          passed; open: slack and record)
 Setup at slow, hold at fast     +0.011 ns, +0.0015 ns                  -0.319 ns (11 endpoints of
                                                                        u_stats.residual), +0.0056 ns
 Own checks                      7 of 7 passed                          7 of 7 passed

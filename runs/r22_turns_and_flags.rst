@@ -86,8 +86,10 @@ figures. The 144 MHz run failed its slack check alone among the timing checks::
     fail setup/func/slow_1p08V_125C: -0.31865 ns (at least 0), u_correct.product[36]$_DFF_PN0_/Q to
     u_stats.residual[2]$_DFF_PN0_/D; 11 of 15263 endpoints miss, by 2.493 ns in all
 
-and its record check, whose rows are still revision B's of r20. Both stand in tb/pending, so the
-grade's verdict is now SIGNOFF OPEN. The worst paths of each mode and corner are in
+and its record check, whose rows are still revision B's of r20. Both now stand in tb/pending, and a
+second run of the grade with them listed ended::
+
+    SIGNOFF OPEN sarmiento_dpc_144 (not signed off): 30 passed; open: slack, record; not applicable: rebuilt, levels The worst paths of each mode and corner are in
 runs/excerpts/r22_worst_paths_120.txt and r22_worst_paths_144.txt. The main figures are given in the
 next table.
 

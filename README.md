@@ -29,7 +29,7 @@ grade is given in the next table.
 | Grade | Configuration | Period | Layout of the current RTL (r22) | Last release |
 |---|---|---|---|---|
 | 120 MHz | sarmiento_dpc | 8.333 ns | **signed off**: SIGNOFF PASS (30 checks) and every own check | Release 1.3's database in Release 1.5 (d9d18a4, r21), without the three changes |
-| 144 MHz | sarmiento_dpc_144 | 6.944 ns | **not signed off**: SIGNOFF FAIL on slack (setup -0.319 ns at slow on the residual path) and record, both now listed in tb/pending | revision B in Release 1.5 (d9d18a4, r21), without the three changes |
+| 144 MHz | sarmiento_dpc_144 | 6.944 ns | **not signed off**: SIGNOFF OPEN, open items slack (setup -0.319 ns at slow on the residual path) and record, listed in tb/pending | revision B in Release 1.5 (d9d18a4, r21), without the three changes |
 
 No release has been cut from this RTL: the r22 layouts were built and signed off in a working build
 folder, not by one run in a clean checkout, and the 144 MHz grade's layout is open. Release 1.5 stays
