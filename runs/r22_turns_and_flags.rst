@@ -89,8 +89,9 @@ figures. The 144 MHz run failed its slack check alone among the timing checks::
 and its record check, whose rows are still revision B's of r20. Both now stand in tb/pending, and a
 second run of the grade with them listed ended::
 
-    SIGNOFF OPEN sarmiento_dpc_144 (not signed off): 30 passed; open: slack, record; not applicable: rebuilt, levels The worst paths of each mode and corner are in
-runs/excerpts/r22_worst_paths_120.txt and r22_worst_paths_144.txt. The main figures are given in the
+    SIGNOFF OPEN sarmiento_dpc_144 (not signed off): 30 passed; open: slack, record; not applicable: rebuilt, levels
+
+The worst paths of each mode and corner are in runs/excerpts/r22_worst_paths_120.txt and r22_worst_paths_144.txt. The main figures are given in the
 next table.
 
 =============================  ======================  ======================
