@@ -798,6 +798,11 @@ No.  Change                          Report that called for it                  
      count's compare with 1 formed   endpoints at -0.082 ns, routed (fourth build)
      from its next value
      (dpc_repair)
+7    Residual terms formed and       u_correct.product to u_stats.residual: 11         0
+     clamped for both values of      endpoints at -0.319 ns at sign-off, slow (run
+     y(s+1), the product's           r22, the RTL with reply turns)
+     saturation selecting last
+     (dpc_correct, dpc_stats)
 ===  ==============================  ================================================  ======
 
 Change 2 keeps the residual of section 3.6. Two registers of the corrector hold 2 y(s) - y(s-1) and
@@ -816,6 +821,13 @@ u_gate_a is open at that edge in Release 1.3 too, for the initialization sweep. 
 only where the gate is open already, because window_active falls at the edge that sets rp_valid, so
 u_gate_b opens at Release 1.3's edges otherwise. Change 6 fires the release time-out at the same edge
 as before.
+
+Change 7 keeps the residual of change 2. The corrector gives the statistics unit the rounded product's
+16 bits and its saturation bit apart, in place of the saturated value y(s+1). The residual stage forms
+each of its three terms (pair, left and right) for y(s+1) equal to those 16 bits and for y(s+1) equal
+to 0xFFFF, clamps each to 12 bits, and the saturation bit selects between the two results last. The
+saturation's decode and its fan-out to 16 bits then no longer lie ahead of the subtraction and its
+clamp; the terms with 0xFFFF depend on registers only.
 
 In Release 1.3 the m_axis_tready cone used all but 0.114 ns of what its budget left at 8.333 ns, and
 the budget shrinks at 6.944 ns as section 10.3 gives. The grade puts a skid register of one beat

@@ -52,10 +52,15 @@ set sram_clock_offset_ns 0.90
 set clock_gate_net_early_ns 0.3
 set gate_enable_margin_ns   1.0
 
-# Branch corrections of the grade's own tree, measured on run r16's third build (cts.log's
-# balanced means against final_clock_slow.rpt), which was balanced with Release 1.3's corrections
-# and came out 0.259 ns apart, u_gate_upd early and u_gate_b late
-set clock_branch_correction_ns {u_gate_a -0.058 u_gate_b 0.010 u_gate_upd -0.002 free 0.017}
+# Branch corrections of the grade's own tree (cts.log's balanced means against
+# final_clock_slow.rpt, less the same over all registers). Run r16's third build, balanced with
+# Release 1.3's corrections, came out 0.259 ns apart, u_gate_upd early and u_gate_b late; its
+# measurement (a -0.058, b +0.010, upd -0.002, free +0.017) served r16 to r22. Built with it, the
+# RTL with reply turns (r22) came out with u_gate_a 0.081 ns behind the mean and u_gate_upd 0.029 ns
+# ahead at slow, and the residual path from u_correct.product (u_gate_a) to u_stats.residual
+# (u_gate_upd) missed setup. These are r22's measurement (balanced means 2.772, 2.750, 2.662 and
+# 2.696 ns against 2.837, 2.744, 2.726 and 2.743 ns).
+set clock_branch_correction_ns {u_gate_a 0.023 u_gate_b -0.048 u_gate_upd 0.022 free 0.005}
 
 # The third build reached 0.80 to 0.88 ns of SRAM lead on its estimate with taps up to 300 um
 # away, short of the 0.90 ns aimed at for two macros; further taps give the tree more choice
