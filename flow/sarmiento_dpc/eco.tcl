@@ -212,6 +212,56 @@ proc size_up_worst_paths {rounds margin} {
     return $sized
 }
 
+# Clock pins of registers, clock gates, lockup latches and SRAMs whose slew exceeds limit_ns at
+# slow, as {pin slew} pairs
+proc slow_clock_pins {limit_ns} {
+    set found {}
+    foreach pattern {*/CLK */GATE_N */A_CLK} {
+        foreach pin [get_pins -quiet -hierarchical $pattern] {
+            set slew [get_property $pin slew_max]
+            if {$slew eq ""} { error "eco: no slew at [get_full_name $pin]" }
+            if {$slew > $limit_ns} { lappend found [list $pin $slew] }
+        }
+    }
+    return $found
+}
+
+# The driver of each such pin's net takes the next stronger cell of its family. A driver without
+# one is named and left, so that sign-off's clock check shows the pin.
+proc size_up_clock_drivers {pins} {
+    set drivers [dict create]
+    foreach entry $pins {
+        lassign $entry pin slew
+        foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+            set inst [get_cells -of_objects $driver]
+            set name [get_full_name $inst]
+            if {![dict exists $drivers $name]} { dict set drivers $name [list $inst [get_full_name $pin] $slew] }
+        }
+    }
+    set sized 0
+    dict for {name entry} $drivers {
+        lassign $entry inst pin_name slew
+        set master [get_property $inst ref_name]
+        set stronger ""
+        if {[regexp {^(sg13g2_[a-z0-9]+)_(\d+)$} $master -> family drive]} {
+            foreach size {2 4 8 16} {
+                if {$size > $drive && [get_lib_cells -quiet */${family}_$size] ne ""} {
+                    set stronger ${family}_$size
+                    break
+                }
+            }
+        }
+        if {$stronger eq ""} {
+            puts [format "eco: %s (%s) drives %s at %.3f ns of slew and has no stronger cell" $name $master $pin_name $slew]
+            continue
+        }
+        replace_cell $inst $stronger
+        puts [format "eco: %s %s to %s for %s at %.3f ns of slew" $name $master $stronger $pin_name $slew]
+        incr sized
+    }
+    return $sized
+}
+
 # Registers on the stream ports whose clock arrives more than limit_ns ahead of the mean over all
 # registers at slow. The grade's fifth tree left six on one net early by 0.85 ns, because the net
 # also fed a clock gate, whose later registers kept the subtree from being padded. Spare flops have
@@ -344,6 +394,13 @@ if {[dict get $routed hold] < 0}        { lappend misses hold }
 if {[dict get $routed electrical] > 0}  { lappend misses electrical }
 if {[dict get $routed antennas] > 0}    { lappend misses antenna }
 if {[dict get $routed wide_clocks] > 0} { lappend misses fanout }
+
+# Clock pin slew, in the repair session
+if {$step ne "size" && $eco_clock_slew_ns > 0} {
+    set slow_clocks [slow_clock_pins $eco_clock_slew_ns]
+    puts [format "eco: %d clock pins over %.3f ns of slew at slow" [llength $slow_clocks] $eco_clock_slew_ns]
+    if {[llength $slow_clocks]} { lappend misses clock_slew }
+}
 
 # In the sizing step only setup and the stream ports' clock skew are repaired, and a database that
 # misses neither stays as it is
@@ -569,6 +626,10 @@ if {[llength [lsearch -all -inline -not -exact $misses antenna]]} {
     global_route -start_incremental
     if {"fanout" in $misses}     { split_clock_fanout $max_fanout $cts_split_buffer }
     if {"electrical" in $misses} { puts "eco: [size_up_slow_drivers] drivers sized up" }
+    if {"clock_slew" in $misses} {
+        puts "eco: [size_up_clock_drivers $slow_clocks] clock drivers sized up"
+        if {[sta::worst_slack_cmd min] < 0} { repair_timing -hold -hold_margin $hold_margin }
+    }
     if {"skew" in $misses} {
         puts "eco: [pad_early_port_registers $early $eco_port_skew_ns $clock_pad_step_ns $clock_pad_buffer] pad buffers for early registers"
         if {[sta::worst_slack_cmd min] < 0} { repair_timing -hold -hold_margin $hold_margin }
@@ -608,3 +669,7 @@ extract_corners $out eco
 read_corner_spef slow $out/eco_slow.spef
 read_corner_spef fast $out/eco_fast.spef
 judge "after repair, flow extraction:"
+if {$eco_clock_slew_ns > 0} {
+    puts [format "eco: after repair, %d clock pins over %.3f ns of slew at slow" \
+        [llength [slow_clock_pins $eco_clock_slew_ns]] $eco_clock_slew_ns]
+}

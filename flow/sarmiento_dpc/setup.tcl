@@ -269,6 +269,14 @@ set eco_port_skew_ns     0
 # slow; 0 leaves them
 set eco_sram_offset_ns   0
 
+# Clock pins (registers, clock gates, lockup latches and SRAMs) whose slew at slow exceeds
+# eco_clock_slew_ns have their net's driver sized up in the ECO's repair; 0 leaves them to the tree.
+# Sign-off's limit is 150 ps at typical. The 144 MHz grade's first tree of the RTL with the residual
+# change left two leaf nets that also reach a trunk repeater about 410 um away (0.32 pF), and the
+# registers near the driver read 177 ps at typical. The slowest clock pins of that build read 1.47
+# to 1.69 times their typical slew at slow, so 0.19 ns at slow stands for 112 to 129 ps at typical.
+set eco_clock_slew_ns  0.19
+
 # Rounds of size_up_worst_paths in the ECO's sizing step, a session of its own after the repair on
 # the repaired database's extraction; 0 leaves the step out. The repair left one path at -0.034 ns
 # through NAND gates of the smallest drive in the 144 MHz grade's fifth build, and two endpoints of
