@@ -26,16 +26,16 @@ sarmiento_dpc_144,bench_latency_beyond_line_cycles,45
 sarmiento_dpc_144,bench_line_period_cycles,2112
 sarmiento_dpc_144,bench_partial_load_end_ns,191137
 sarmiento_dpc_144,bench_throughput_pct,100
-sarmiento_dpc_144,cell_area_um2,799731
+sarmiento_dpc_144,cell_area_um2,808938
 sarmiento_dpc_144,core_area_um2,3.20963e+06
 sarmiento_dpc_144,die_area_um2,3.28934e+06
-sarmiento_dpc_144,excepted_endpoints,14202
+sarmiento_dpc_144,excepted_endpoints,14336
 sarmiento_dpc_144,exceptions,11
-sarmiento_dpc_144,hold_slack_ns,0.043242
+sarmiento_dpc_144,hold_slack_ns,0.04771
 sarmiento_dpc_144,max_delays_ns,46.944
 sarmiento_dpc_144,period_ns,6.944
-sarmiento_dpc_144,power_mw,61.1453
-sarmiento_dpc_144,setup_slack_ns,0.079137
-sarmiento_dpc_144,synth_cells,21465
-sarmiento_dpc_144,timed_endpoints,44421
-sarmiento_dpc_144,wire_length_um,2.44874e+06
+sarmiento_dpc_144,power_mw,61.8591
+sarmiento_dpc_144,setup_slack_ns,0.045434
+sarmiento_dpc_144,synth_cells,21929
+sarmiento_dpc_144,timed_endpoints,44812
+sarmiento_dpc_144,wire_length_um,2.48557e+06
