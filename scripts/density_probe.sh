@@ -24,6 +24,8 @@ fail() {
 [[ -f $deck ]] || fail "no density deck $deck"
 command -v klayout > /dev/null || fail "no klayout"
 mkdir -p "$out"
+# klayout reads a relative report path from the GDS's folder, so the folder is made absolute
+out=$(realpath "$out")
 rm -f "$out"/*.log "$out"/*.lyrdb "$out"/*.json
 
 # The kit's rule values, its process file over the deck's defaults, as the deck merges them
