@@ -899,37 +899,41 @@ The placement held 28,002 standard cells in 679,021 um2. Below zero were the 448
 The grade's tree is built as in section 7.1, with three aims:
 
 * the SRAM clocks lead their registers by the grade's window of section 10.2 at slow and at fast;
-* the insertion delay spreads less than Release 1.3's, because at 6.944 ns the setup side of the skew
+* the insertion delay spreads less than the 120 MHz grade's, because at 6.944 ns the setup side of the skew
   budget is bounded by the placement slacks of section 10.5 and no longer by those of section 7.2,
   while the hold side does not depend on the period;
 * the branch corrections of section 7.1 are measured on a routed build of the grade's own tree before
   the branches are balanced, since corrections do not carry over from another tree.
 
-Release 1.3's figures and the grade's (run r18, the final database's clock reports on the flow's
-extraction) are given in the next table.
+The figures of both grades' current layouts (the 120 MHz grade's of run r22 and the grade's of run
+r23, the final databases' clock reports on the flow's extraction) are given in the next table.
 
 ===============================  ===================  ==========================================
-Figure                           Release 1.3 (r18)    144 MHz grade (r18)
+Figure                           120 MHz grade (r22)  144 MHz grade (r23)
 ===============================  ===================  ==========================================
-Insertion delay at slow          2.357 to 3.359 ns    2.465 to 3.161 ns
-Insertion delay at fast          1.030 to 1.623 ns    1.071 to 1.475 ns
-Worst skew on a data path, slow  0.775 ns             0.543 ns
-Branch means apart, slow         0.047 ns             0.097 ns
-Stream port registers, slow      -0.125 to +0.204 ns  -0.072 to +0.076 ns from the mean
-SRAM clock offset, slow          0.649 to 0.740 ns    0.629 to 0.996 ns
-SRAM clock offset, fast          0.293 to 0.316 ns    0.289 to 0.425 ns
-Branch corrections               from r11's trial     a -0.058, b +0.010, upd -0.002, free
-                                                      +0.017 ns, from r16's third build
+Insertion delay at slow          2.492 to 3.248 ns    2.273 to 2.970 ns
+Insertion delay at fast          1.074 to 1.494 ns    0.992 to 1.391 ns
+Worst skew on a data path, slow  0.523 ns             0.669 ns
+Branch means apart, slow         0.118 ns             0.065 ns
+Stream port registers, slow      -0.318 to +0.287 ns  -0.242 to +0.032 ns from the mean
+SRAM clock offset, slow          0.665 to 0.769 ns    0.824 to 0.979 ns
+SRAM clock offset, fast          0.289 to 0.343 ns    0.360 to 0.421 ns
+Branch corrections               a +0.005, b -0.057,  a +0.023, b -0.048, upd +0.022, free
+                                 upd -0.005, free     +0.005 ns, from r22's build of the grade
+                                 +0.030 ns, from
+                                 r22's build
 ===============================  ===================  ==========================================
 
-All three aims are met. The insertion delay spreads over 0.696 ns at slow, against Release 1.3's
-1.002 ns. The tree itself leaves six registers on one far-load net about 0.9 ns ahead of the mean,
-because that net also feeds a clock gate whose later registers keep the subtree from being padded:
-two stream port registers (pkt_valid, pkt_abort) and four configuration registers. The ECO's sizing
-step finds the stream port registers that lead the mean by more than 0.3 ns and moves them behind a
-chain of pad buffers on their net, together with every other register on that net that leads the mean
-by as much; clock gates and buffers on the net stay. In run r17 the step moved the port registers
-only, and the four configuration registers kept the spread at 1.33 ns (1.832 to 3.161 ns).
+All three aims are met. The insertion delay spreads over 0.697 ns at slow, against the 120 MHz grade's
+0.756 ns. A tree can leave registers on one far-load net ahead of the mean, when that net also feeds
+a clock gate whose later registers keep the subtree from being padded: run r17's tree left two stream
+port registers (pkt_valid, pkt_abort) and four configuration registers about 0.9 ns ahead. The ECO's
+sizing step finds the stream port registers that lead the mean by more than 0.3 ns and moves them
+behind a chain of pad buffers on their net, together with every other register on that net that leads
+the mean by as much; clock gates and buffers on the net stay. In r23 no port register led by that
+much, and the step moved none. The ECO's repair also sizes up the driver of any clock net with a pin
+over 0.19 ns of slew at slow (section 7.1's limit of 150 ps at typical); in r23 it sized two leaf
+drivers whose nets also reach a trunk repeater about 410 um away.
 
 10.7 Latency
 ------------
