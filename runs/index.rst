@@ -15,10 +15,11 @@ left and the ECO's on the right with the new cells outlined, written by eco/eco1
 r15 give the ECO's figures; Release 1.2's are those of r13. r16 to r18 are the 144 MHz grade, timed at
 6.944 ns. r19 to r21 are its revision B; runs/signoff.csv holds its figures under
 sarmiento_dpc_144 from r20's build, against which r20's release run and r21's runs compared.
-layout_routed_144.png is the grade's routed layout of r20, whose final database r21, Release 1.5,
-rebuilt byte for byte. r22 laid out both grades from the RTL with reply turns; layout_placed.png and
+Revision B's routed layout of r20 was rebuilt byte for byte by r21, Release 1.5. r22 laid out both grades from the RTL with reply turns; layout_placed.png and
 layout_routed.png are now its 120 MHz grade, and runs/signoff.csv holds that grade's figures under
-sarmiento_dpc from r22.
+sarmiento_dpc from r22. r23 laid out the 144 MHz grade again with speed change 7; runs/signoff.csv
+holds its figures under sarmiento_dpc_144 from r23's second build, and layout_routed_144.png is that
+build's routed layout.
 
 =====  =====================  ===================  =========  ========  ==========  ========  =====  ===========================
 Run    RTL / flow commit      Stage reached        WNS (ns)   TNS (ns)  Hold (ns)   Overflow  DRC    Area (mm2, core / cells)
@@ -129,6 +130,15 @@ r22    grade/ on d693bd5 /    144 MHz grade of     -0.319     -2.493    +0.0056 
        d693bd5                the same RTL: GDS,                        (fast)
                               SIGNOFF FAIL on
                               slack and record
+r23    grade/ on 9b005a1 /    144 MHz grade with   +0.045     0         +0.048      0         0      3.210 / 0.809
+       9b005a1                speed change 7,                           (fast)
+                              first build: GDS,
+                              SIGNOFF FAIL on
+                              clocks (slew)
+r23    grade/ on 9b005a1 /    second build, ECO    +0.045     0         +0.048      0         0      3.210 / 0.809
+       b5f846e                with the clock-slew                       (fast)
+                              step: GDS, SIGNOFF
+                              PASS (--record)
 =====  =====================  ===================  =========  ========  ==========  ========  =====  ===========================
 
 The first routing attempt of r02 is described in its record: its ECO stage failed and its first sign-off
