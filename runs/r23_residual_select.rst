@@ -144,6 +144,25 @@ grade-views-trial`` passed: worst func setup through the model +0.288 ns at slow
 hold +0.528 and +0.179 ns, against the block's own +0.045 and +2.153 ns setup and +0.146 and +0.048 ns
 hold.
 
+Fill probe of the 120 MHz grade
+===============================
+
+r22's 120 MHz database had not been probed. ``make fill-probe`` timed it with its 692,738 fill shapes
+as grounded metal and failed (runs/excerpts/r23_fill_probe_120.txt)::
+
+    slow     func   setup    +0.010997   -0.260550   -0.271547        8
+    fast     func   hold     +0.001533   +0.006762   +0.005229        0
+    FAIL fill_probe: negative slack with the fill grounded, slow func setup -0.260550 ns
+
+The worst endpoint is the enable of u_gate_a from u_reset_sync.second_stage, the kind of path that
+Release 1.3's probe failed on by 0.034 ns (r21). Every other corner and mode stayed at least 0.
+``make keepout-trial`` then applied the 144 MHz grade's keep-out rule to a copy of the database: it
+removed 28,218 fill shapes along 261 nets of 184 setup endpoints under 0.35 ns, and the probe on the copy
+passed, with setup +0.048 ns at slow and hold +0.018 ns at fast with the fill grounded. The copy is no
+release. No target of the 120 MHz grade covers the fill (specification, section 11.4 sets one for the
+144 MHz grade), so the grade stays signed off and the figure is listed as a weakness (release notes,
+section 8.5).
+
 Not run
 =======
 
