@@ -140,14 +140,14 @@ line delays replies by up to one line, because a reply takes its turn at the nex
 =======
 
 Scan uses eight chains from scan_in[7:0] to scan_out[7:0], shifted at 25 MHz with test_mode and
-scan_en high. The number of flops on each chain, from the final databases of run r22, is given in the
-next table (the 144 MHz grade's database of Release 1.5 has 877 to 888).
+scan_en high. The number of flops on each chain, from Release 1.6's final databases (runs r22 and r23),
+is given in the next table (the 144 MHz grade's database of Release 1.5 has 877 to 888).
 
 =====  =======  =======  =======  =======  =======  =======  =======  =======
 Grade  chain 0  chain 1  chain 2  chain 3  chain 4  chain 5  chain 6  chain 7
 =====  =======  =======  =======  =======  =======  =======  =======  =======
 120    904      852      860      871      905      876      886      872
-144    878      856      928      890      901      888      888      889
+144    887      870      862      928      899      889      886      897
 =====  =======  =======  =======  =======  =======  =======  =======  =======
 
 test_mode passes the raw rst_n to every flop, and scan_en opens every clock gate. In functional use
@@ -480,21 +480,27 @@ revision B's views in r20: worst func setup through the model +0.410 ns at slow 
 hold +0.533 and +0.171 ns, against the block's own +0.079 and +2.183 ns setup and +0.175 and +0.043 ns
 hold. Release 1.5's build, run r21, gave the same comparison and trial figures on its views.
 
-13. The current RTL
-===================
+13. Release 1.6
+===============
 
-The committed RTL holds three functional changes after Release 1.5 (specification, section 9.1), and
-both grades were laid out again from it in run r22. They keep the outline, the pins and every
+Release 1.6 (commit bcaae24) holds the RTL with three functional changes after Release 1.5
+(specification, section 9.1): the 120 MHz grade's layout of run r22 and the 144 MHz grade's of run r23,
+both rebuilt byte for byte by the release run r24. They keep the outline, the pins and every
 constraint of sections 2 to 8, and the interface changes only where section 5 says: replies take a
 turn at line ends behind a receiver that withholds ready cycles, and a reply that goes out while line
 samples wait takes its words from the stall tolerance. For the chip's owner the state is as follows:
 
-* **120 MHz grade.** A new layout, signed off in r22 in a working build folder, not yet released.
-  ``make views`` writes all of section 1's views from it; every view differs from Release 1.3's, so
-  the chip's owner swaps all of them and reruns timing, clock tree balancing and drop analysis. Its
-  thinnest margins are setup +0.011 ns at slow and hold +0.0015 ns at fast.
-* **144 MHz grade.** A new layout that misses setup by 0.319 ns at slow (release notes, section 8), so
-  revision B of Release 1.5 stays the grade to integrate, without the three changes.
-* **Views.** ``make views`` wrote the views of both r22 databases, and the hand-off check passed 8 of
-  8 items on each. The grade's LEF boundary equals the 120 MHz grade's: outline, the 66 pins' names,
-  layers, shapes and positions, and the obstructions; the antenna figures differ on 64 of 66 pins.
+* **120 MHz grade.** A new layout. Every view of section 1 differs from Release 1.3's, so the chip's
+  owner swaps all of them and reruns timing, clock tree balancing and drop analysis. Its thinnest
+  margins are setup +0.011 ns at slow and hold +0.0015 ns at fast.
+* **144 MHz grade.** A new layout, with the seventh speed change of the specification's section 10.4.
+  Every view differs from revision B's, with the same file names, and the chip's owner swaps them as
+  above. Its thinnest margins are setup +0.045 ns at slow and hold +0.048 ns at fast. It keeps revision
+  B's spare clusters (444 cells, listed in sarmiento_dpc_spares.txt), decap cells and fill keep-outs.
+  The views' reference pin is u_config.packet_crc[6]$_DFF_PN1_/CLK, whose late arrival is 2.7229 ns at
+  slow and 1.1489 ns at fast against the registers' mean of 2.5927 and 1.0936 ns.
+* **Views.** ``make views`` writes both sets, and the hand-off check passes 8 of 8 items on each. The
+  grade's LEF boundary equals the 120 MHz grade's: outline, the 66 pins' names, layers, shapes and
+  positions, and the obstructions; the antenna figures differ on 64 of 66 pins. The integration trial
+  of section 10 passed on the grade's views in r23: worst func setup through the model +0.288 ns at
+  slow and +2.157 ns at fast, hold +0.528 and +0.179 ns.

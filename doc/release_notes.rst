@@ -14,8 +14,8 @@ outline and pins: the 120 MHz grade (8.333 ns) and the 144 MHz grade, sarmiento_
 Each release is one commit, built by one run in a fresh clone with an empty build folder: ``make
 signoff``, then ``make views``, ``make views-trial`` and a run of the sign-off command with
 ``--release`` on the release's own configuration (sarmiento_dpc up to Release 1.2, sarmiento_dpc_eco1
-in Release 1.3 and sarmiento_dpc_144 in Release 1.4). A configuration is signed off only where the
-sign-off command ends SIGNOFF PASS.
+in Release 1.3, sarmiento_dpc_144 in Release 1.4 and 1.5, and both sarmiento_dpc and sarmiento_dpc_144
+in Release 1.6). A configuration is signed off only where the sign-off command ends SIGNOFF PASS.
 
 The releases are listed in the next table.
 
@@ -31,6 +31,8 @@ Release  Commit    Run  Configurations                      Clock         Sign-o
                         sarmiento_dpc_144                   144 MHz
 1.5      d9d18a4   r21  sarmiento_dpc, sarmiento_dpc_eco1,  120 and       SIGNOFF PASS, and the grade
                         sarmiento_dpc_144 (revision B)      144 MHz       under ``--release``
+1.6      bcaae24   r24  sarmiento_dpc, sarmiento_dpc_144    120 and       SIGNOFF PASS, and both under
+                                                            144 MHz       ``--release``
 =======  ========  ===  ==================================  ============  ================================
 
 Releases 1.4 and 1.5 hold Release 1.3 as their 120 MHz grade, and Release 1.5 holds revision B of the
@@ -38,16 +40,17 @@ Releases 1.4 and 1.5 hold Release 1.3 as their 120 MHz grade, and Release 1.5 ho
 ECO's database), which r18, r20 and r21 rebuilt byte for byte, and Release 1.2's r13 figures equal
 them at the precision shown but for size.
 
-The RTL after Release 1.5 holds three functional changes, and both grades were laid out again from it
-in run r22 (section 8). No release has been cut from it: the 120 MHz grade's layout is signed off in a
-working build folder, and the 144 MHz grade's misses setup at slow. Release 1.5 is the latest release.
+Release 1.6 holds the RTL with three functional changes after Release 1.5 (section 8). Both grades
+are new layouts of it: the 120 MHz grade of run r22, and the 144 MHz grade of run r23 with a seventh
+speed change. r24 rebuilt both byte for byte from a clean clone of commit bcaae24. ECO 1's material,
+which the RTL no longer needs, stays in eco/ and runs at commit d9d18a4, Release 1.5.
 
 2. Known weaknesses
 ===================
 
 The weaknesses below were found by the runs, the checks or by reading, and are not closed. They are
-those of Release 1.5's databases, and no check of either grade was open in r21. Section 8.4 gives
-those of the layouts of run r22.
+those of Release 1.5's databases, and no check of either grade was open in r21. Section 8.5 gives
+those of Release 1.6's layouts, and which of the ones below still hold.
 
 2.1 The 144 MHz grade
 ---------------------
@@ -437,8 +440,12 @@ In r20, from commit dd2c16b, the grade's run had failed its record check alone, 
 figures then came from an earlier build (14,204 endpoints under exceptions against 14,202). Commit
 c8af4bb recorded them again from r20's databases, and r21 compared against those rows.
 
-8. After Release 1.5
-====================
+8. Release 1.6
+==============
+
+Release 1.6 is commit bcaae24, built by run r24 from a clean clone with an empty build folder. It holds
+the RTL with three functional changes after Release 1.5, the 120 MHz grade's layout of run r22 and the
+144 MHz grade's layout of run r23, which r24 rebuilt byte for byte.
 
 8.1 Functional changes
 ----------------------
@@ -461,49 +468,100 @@ the RTL before it (specification, section 9.1):
 The testbench is the locked one, unchanged. Both new parts fail on Release 1.5's RTL and pass on the
 current RTL of both grades, and the lockstep comparison of the grades passes on 39 runs.
 
-8.2 Layouts of run r22
+8.2 Layouts
+-----------
+
+Both grades were laid out again from the current RTL in a working build folder: the 120 MHz grade in
+run r22 (runs/r22_turns_and_flags.rst) and the 144 MHz grade in run r23 (runs/r23_residual_select.rst),
+after r22's layout of the grade had missed setup by 0.319 ns on the residual path. The flow changed on
+the way:
+
+- buffer chains of four or more are removed in both grades;
+- the ECO's timing repair runs without buffer removal and rebuffering (both stopped the tool), and its
+  sizing step holds for both grades and also keeps a cell that raises the total negative slack;
+- both grades' branch corrections were measured again on a build of this RTL;
+- the ECO sizes up the driver of any clock net with a pin over 0.19 ns of slew at slow, after the
+  grade's first r23 build failed sign-off's clock-pin slew limit on two pins (177 ps at typical).
+
+The 144 MHz grade's speed patch holds a seventh change (specification, section 10.4): the residual is
+formed and clamped for both values of the saturated product, and the saturation selects last. It keeps
+the function, and the lockstep comparison with the 120 MHz RTL passes 39 runs at every edge. The
+residual path went from -0.319 to +0.158 ns at slow.
+
+8.3 Build and sign-off
 ----------------------
 
-Both grades were laid out again from the current RTL in run r22 (runs/r22_turns_and_flags.rst), in a
-working build folder; no clean-checkout run was made. The flow changed on the way: buffer chains of
-four or more are removed in both grades, the ECO's timing repair runs without buffer removal and
-rebuffering (both stopped the tool), its sizing step holds for both grades and also keeps a cell that
-raises the total negative slack, and the 120 MHz grade's branch corrections were measured again. The
-results are given in the next table.
+The evidence of r24 (runs/r24_release.rst) is given in the next table.
+
+The steps ran in one clone of commit bcaae24 with an empty build folder (the clone was fast-forwarded
+to it from b5f846e while the builds ran; the commits between touch no build input, runs/r24_release.rst).
+
+========================================================  ==============================================
+Step                                                      Result
+========================================================  ==============================================
+``make signoff`` from an empty build folder               about 108 minutes, exit 0; SIGNOFF PASS on
+                                                          sarmiento_dpc (31 checks) and
+                                                          sarmiento_dpc_144 (32), record 22 of 22 on
+                                                          each; own checks 7 of 7 on each database;
+                                                          synth.v, eco.odb and final.odb of both grades
+                                                          equal to r22's and r23's, byte for byte
+``signoff run signoff/sarmiento_dpc.toml --release``      SIGNOFF PASS (31 checks, 743 s)
+``signoff run signoff/sarmiento_dpc_144.toml --release``  SIGNOFF PASS (32 checks, 1,187 s)
+``make views`` and its hand-off check                     630 s; 13 views of each database with the
+                                                          hand-off check passing 8 of 8 items on each
+                                                          (the grade's spare-cell view lists 444 cells),
+                                                          and the grade's LEF comparison with the 120 MHz
+                                                          grade's passed (antenna figures differ on 64
+                                                          of 66 pins)
+``make views-trial``                                      passed on both sets of views (151 s)
+Density and fill probes                                   not run in the clone; run by r23 on the same
+                                                          databases: the grade passed both, the 120 MHz
+                                                          grade's fill probe failed (section 8.5)
+========================================================  ==============================================
+
+8.4 Figures
+-----------
+
+The main figures of both grades are given in the next table, from r24's sign-off runs.
 
 ==============================  =====================================  =====================================
-Item                            120 MHz grade                          144 MHz grade
+Figure                          120 MHz grade                          144 MHz grade
 ==============================  =====================================  =====================================
-Sign-off                        SIGNOFF PASS (30 checks, run with      SIGNOFF OPEN with tb/pending (30
-                                ``--record``)                          passed; open: slack and record)
-Setup at slow, hold at fast     +0.011 ns, +0.0015 ns                  -0.319 ns (11 endpoints of
-                                                                       u_stats.residual), +0.0056 ns
-Own checks                      7 of 7 passed                          7 of 7 passed
-Views and hand-off check        13 views, 8 of 8 items passed          13 views, 8 of 8 items passed (444
-                                                                       spares); LEF equal to the 120 MHz
-                                                                       grade's but antenna figures
+Setup at slow, hold at fast     +0.011 ns, +0.0015 ns                  +0.045 ns, +0.048 ns
+Fill grounded (own probe)       setup -0.261 ns at slow, no target     setup +0.015 ns at slow, every slack
+                                (r23)                                  at least 0 (r23)
+Density (own probe)             not probed                             every rule but TopMetal2's (r23)
+Static IR drop                  1.23%                                  0.70%
+Clock-pin slew, port skew       68 ps, 0.331 ns                        79 ps, 0.267 ns
+Power at full load              50.92 mW                               61.86 mW
+Cells, synthesized / placed     21,561 / 33,794                        21,929 / 34,783 (444 spares)
+Scan chains                     852 to 905 flops                       862 to 928 flops
 ==============================  =====================================  =====================================
 
-8.3 Not done
-------------
+8.5 Weaknesses of Release 1.6
+-----------------------------
 
-- No release was cut. The 120 MHz grade's layout is signed off only in the working build of r22, and
-  the 144 MHz grade's layout misses setup.
-- No fill or density probe was run on the r22 layouts.
-- ``make views-trial`` passed on both sets of views, but the 144 MHz grade's views come from a database
-  that misses setup.
-
-8.4 Weaknesses of the r22 layouts
----------------------------------
-
-- The 144 MHz grade's residual path, from the corrector's product through the saturation and one
-  subtraction to u_stats.residual, misses setup by 0.319 ns: 6.0 ns of logic, and a capture clock
-  0.29 ns ahead of the launch clock. The ECO's repair without rebuffering and its sizing step
-  recovered about 0.02 ns.
-- The 120 MHz grade closes with +0.011 ns of setup at slow and +0.0015 ns of hold at fast.
+- Thin margins. The 120 MHz grade closes with +0.011 ns of setup at slow and +0.0015 ns of hold at
+  fast; the 144 MHz grade with +0.045 ns of setup at slow (+0.015 ns with its fill grounded) and
+  +0.048 ns of hold at fast.
 - The ECO's timing repair sizes, swaps pins and clones only. Rebuffering stopped with RSZ-0074 where a
   net's global route reached too few pins (net11220, _04183_), which a fresh global route did not
   mend.
-- The 120 MHz grade's branch corrections rest on one build of this RTL, as before.
+- The 144 MHz grade's tree left two leaf nets (clkbuf_4_12_0_clock_free_regs and the net of
+  clknet_4_12_0_clk_b_regs_trunk_0_0_buffer) that drive registers beside their driver and a trunk
+  repeater about 410 um away. The ECO's clock-slew step sized their drivers up after routing; the tree
+  stage itself does not bound the slew of such nets. The step's limit of 0.19 ns at slow rests on the
+  ratio of slow to typical slew on that build's three slowest pins (1.47 to 1.69).
+- The 120 MHz grade's fill has no keep-outs, and its setup at slow with every fill shape grounded is
+  -0.261 ns on 8 endpoints (the enable of u_gate_a first), against +0.011 ns bare (``make
+  fill-probe``, run r23). The 144 MHz grade's keep-out rule, tried on a copy of the database, closed it
+  (+0.048 ns). Grounded fill bounds the delay from above, since the fill is drawn floating, and no
+  target of the 120 MHz grade covers it.
+- Both grades' branch corrections rest on one build of this RTL each.
+- The 144 MHz grade's default mutant draw keeps four survivors in its first group (26 of 30, at the
+  bar): r22's three and u_correct.product_first stuck at 1, the same mutation as the 120 MHz grade's
+  survivor 10, which runs/r06_tests.rst shows cannot change an output.
+- The ECO's sizing step padded two SRAM clocks of the 144 MHz grade (u_coef_bank0 and u_coef_bank3,
+  which led by 0.984 and 0.978 ns), a clock edit after routing, as in revision B.
 - Weaknesses of section 2 that concern the RTL, the verification, power and the build still hold.
   Those that quote a database's figures (sections 2.1, 2.4 and 2.6) are Release 1.5's.

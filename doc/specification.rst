@@ -635,7 +635,8 @@ takes its turn after that beat (section 5.5)              a REG_READ reply waits
 
 The first change was made as ECO 1 on Release 1.2's database, whose patches, database edit and
 sign-off configuration are kept in eco/ and run at commit d9d18a4 (Release 1.5). After Release 1.5
-the three changes are in the committed RTL, and both grades are laid out from it (run r22).
+the three changes are in the committed RTL, and both grades are laid out from it (runs r22 and r23,
+Release 1.6).
 
 10. The 144 MHz grade
 =====================

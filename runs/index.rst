@@ -19,7 +19,8 @@ Revision B's routed layout of r20 was rebuilt byte for byte by r21, Release 1.5.
 layout_routed.png are now its 120 MHz grade, and runs/signoff.csv holds that grade's figures under
 sarmiento_dpc from r22. r23 laid out the 144 MHz grade again with speed change 7; runs/signoff.csv
 holds its figures under sarmiento_dpc_144 from r23's second build, and layout_routed_144.png is that
-build's routed layout.
+build's routed layout. r24, Release 1.6, rebuilt both grades' databases byte for byte from a clean
+checkout; its row gives the 120 MHz figure first.
 
 =====  =====================  ===================  =========  ========  ==========  ========  =====  ===========================
 Run    RTL / flow commit      Stage reached        WNS (ns)   TNS (ns)  Hold (ns)   Overflow  DRC    Area (mm2, core / cells)
@@ -139,6 +140,11 @@ r23    grade/ on 9b005a1 /    second build, ECO    +0.045     0         +0.048  
        b5f846e                with the clock-slew                       (fast)
                               step: GDS, SIGNOFF
                               PASS (--record)
+r24    bcaae24 / bcaae24      Release 1.6 from a   +0.011,    0         +0.0015,    0         0      3.210 / 0.789,
+                              clean checkout:      +0.045               +0.048                       3.210 / 0.809
+                              both grades, two
+                              sign-off runs,
+                              views, --release
 =====  =====================  ===================  =========  ========  ==========  ========  =====  ===========================
 
 The first routing attempt of r02 is described in its record: its ECO stage failed and its first sign-off

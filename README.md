@@ -11,78 +11,77 @@ one (three buffers).
 
 <img src="runs/layout_routed.png" width="360" alt="Routed layout of the 120 MHz grade, run r22">
 
-The picture is the 120 MHz grade's routed layout from run r22. The specification, the interface
+The picture is the 120 MHz grade's routed layout from run r22 (the 144 MHz grade's, from run r23, is
+runs/layout_routed_144.png). The specification, the interface
 specification (ports, registers, packets and every latency that a test needs), the design review with
 the test of each finding, the integration notes and the [release notes](doc/release_notes.rst) are in
 doc/. The release notes describe how each release was built and every open weakness in full.
 
 ## Status
 
-The block comes in two speed grades with the same function, outline and pins. The committed RTL holds
-three functional changes after Release 1.5 (specification, section 9.1): ECO 1's settling count, now
-in the RTL itself; lines that start while a released line is output are judged, with a flag fetch of
-64 entries; and a waiting reply takes its turn at every line end, so that a receiver that leaves a
-backlog cannot starve it. Both grades were laid out again from this RTL in run r22, in the working
-build folder of commits b48b5e2 to d693bd5 (RTL, cases and flow as at commit d693bd5). The state of each
-grade is given in the next table.
+The block comes in two speed grades with the same function, outline and pins. Release 1.6 (commit
+bcaae24, run r24) is the latest release: both grades are laid out from the RTL with the three
+functional changes after Release 1.5 (specification, section 9.1), and each is signed off. The changes
+are ECO 1's settling count, now in the RTL itself; lines that start while a released line is output
+are judged, with a flag fetch of 64 entries; and a waiting reply takes its turn at every line end, so
+that a receiver that leaves a backlog cannot starve it. The 144 MHz grade also holds speed change 7,
+which forms the residual for both values of the saturated product and lets the saturation select last
+(specification, section 10.4). The state of each grade is given in the next table.
 
-| Grade | Configuration | Period | Layout of the current RTL (r22) | Last release |
+| Grade | Configuration | Period | Layout | State |
 |---|---|---|---|---|
-| 120 MHz | sarmiento_dpc | 8.333 ns | **signed off**: SIGNOFF PASS (30 checks) and every own check | Release 1.3's database in Release 1.5 (d9d18a4, r21), without the three changes |
-| 144 MHz | sarmiento_dpc_144 | 6.944 ns | **not signed off**: SIGNOFF OPEN, open items slack (setup -0.319 ns at slow on the residual path) and record, listed in tb/pending | revision B in Release 1.5 (d9d18a4, r21), without the three changes |
+| 120 MHz | sarmiento_dpc | 8.333 ns | run r22, rebuilt byte for byte by r24 | **signed off**: SIGNOFF PASS in r24 (31 checks) and under `--release`, every own check |
+| 144 MHz | sarmiento_dpc_144 | 6.944 ns | run r23, rebuilt byte for byte by r24 | **signed off**: SIGNOFF PASS in r24 (32 checks) and under `--release`, every own check, fill and density probes (r23) |
 
-No release has been cut from this RTL: the r22 layouts were built and signed off in a working build
-folder, not by one run in a clean checkout, and the 144 MHz grade's layout is open. Release 1.5 stays
-the latest release (commit d9d18a4), and `git checkout d9d18a4 && make signoff` rebuilds it, ECO 1's
-material in eco/ included.
+`make signoff` in a clean checkout of bcaae24 rebuilds both databases; r24 did so and found synth.v,
+eco.odb and final.odb of both grades equal to the working builds of r22 and r23 (sha256). ECO 1's
+material in eco/ is no longer needed and runs at commit d9d18a4, Release 1.5, which `git checkout
+d9d18a4 && make signoff` rebuilds.
 
 ## Targets and results
 
-The next table gives both grades of the current RTL against their targets, from the sign-off runs and
-own checks of run r22. Where the grades' targets differ, the specification column gives both. Release
-1.5's figures are in the release notes (section 7).
+The next table gives both grades of Release 1.6 against their targets, from the sign-off runs and own
+checks of r22 (120 MHz) and r23 (144 MHz), which r24 repeated on the same databases. Where the grades'
+targets differ, the specification column gives both. Release 1.5's figures are in the release notes
+(section 7).
 
-| Target | Specification | 120 MHz grade (r22) | 144 MHz grade (r22) | Source | State |
+| Target | Specification | 120 MHz grade (r22) | 144 MHz grade (r23) | Source | State |
 |---|---|---|---|---|---|
-| Setup at slow, 5% OCV, 250 ps uncertainty | slack at least 0 at 8.333 ns and at 6.944 ns | +0.011 ns (typical +1.672, fast +2.453) | -0.319 ns on 11 endpoints (typical +1.915, fast +2.398) | sign-off | met (120 MHz), **missed** (144 MHz) |
-| Hold at slow, typical and fast | slack at least 0 | +0.230, +0.086, +0.0015 ns | +0.211, +0.079, +0.0056 ns | sign-off | met |
-| Setup and hold with the metal fill grounded (144 MHz, specification 11.4) | at least 0 at every corner | no target | not probed in r22 | own fill probe | **not run** |
-| Kit's density rules (144 MHz, specification 11.3) | every rule but TopMetal2's, which the chip owns | no target | not probed in r22 | own density probe | **not run** |
+| Setup at slow, 5% OCV, 250 ps uncertainty | slack at least 0 at 8.333 ns and at 6.944 ns | +0.011 ns (typical +1.672, fast +2.453) | +0.045 ns (typical +1.485, fast +2.153) | sign-off | met |
+| Hold at slow, typical and fast | slack at least 0 | +0.230, +0.086, +0.0015 ns | +0.146, +0.085, +0.048 ns | sign-off | met |
+| Setup and hold with the metal fill grounded (144 MHz, specification 11.4) | at least 0 at every corner | no target (probe: setup -0.261 ns at slow, r23) | setup +0.015 ns at slow, hold +0.064 ns at fast, every slack at least 0 | own fill probe | met |
+| Kit's density rules (144 MHz, specification 11.3) | every rule but TopMetal2's, which the chip owns | no target | every rule passes; Activ 35.27% (windows 33.64 to 37.07%) | own density probe | met |
 | Line period, throughput, latency beyond one line | 2,112 cycles, 100%, 48 cycles | 2,112, 100%, 45 | 2,112, 100%, 45 | bench, workload run | met |
-| Scan | 8 chains within 10% | 852 to 905 flops (5.9%) | 856 to 928 flops (7.8%), no spare in a chain | own scan shift check | met |
-| Static IR drop | at most 3% per rail | 1.23% (14.8 mV) | 0.63% (7.6 mV) | sign-off | met |
-| Idle and partial-load power | at most 15% and 65% of full load at the grade's clock | 9.5% and 62.6% | 8.2% and 61.0% | own power check | met |
+| Scan | 8 chains within 10% | 852 to 905 flops (5.9%) | 862 to 928 flops (7.1%), no spare in a chain | own scan shift check | met |
+| Static IR drop | at most 3% per rail | 1.23% (14.8 mV) | 0.70% (8.4 mV) | sign-off | met |
+| Idle and partial-load power | at most 15% and 65% of full load at the grade's clock | 9.5% and 62.6% | 8.1% and 61.6% | own power check | met |
 | Flops behind clock gates | at least 90% | 98.7% of 7,026 flops | 98.7% of 7,118 flops, 24 spare flops left out | own gating check | met |
-| SRAM clock offset | 0.6 to 0.8 ns early at slow (120 MHz); 0.6 to 1.0 ns at slow and 0.26 to 0.43 ns at fast (144 MHz) | 0.680 to 0.742 ns (fast 0.289 to 0.319) | 0.809 to 0.967 ns (fast 0.334 to 0.403) | own clock check | met |
-| Clock-pin slew and port skew | 150 ps at typical, 0.5 ns | 68 ps, 0.331 ns | 80 ps, 0.339 ns | sign-off | met |
+| SRAM clock offset | 0.6 to 0.8 ns early at slow (120 MHz); 0.6 to 1.0 ns at slow and 0.26 to 0.43 ns at fast (144 MHz) | 0.680 to 0.742 ns (fast 0.289 to 0.319) | 0.844 to 0.945 ns (fast 0.358 to 0.388) | own clock check | met |
+| Clock-pin slew and port skew | 150 ps at typical, 0.5 ns | 68 ps, 0.331 ns | 79 ps, 0.267 ns | sign-off | met |
 | Outline, pins, layers | frozen at RTL freeze; Metal1 to TopMetal1 | 2,214.24 x 1,485.54 um, nothing on TopMetal2 | equal to the 120 MHz grade's (frozen check), nothing on TopMetal2 | sign-off, own checks | met |
 | DRC, LVS, antenna | clean | clean | clean | sign-off | met |
-| Spare cells (144 MHz, specification 11.2) | every register within 720 um of a cluster | none | 12 clusters of 37 cells; farthest register 515.5 um | own layout check | met |
-| Mutants, coverage | 26 of 30 and 14 of 20; 90% of lines and branches | 27 of 30, 17 of 20; 100% and 99.8% | 27 of 30, 17 of 20; 100% and 99.7% | sign-off | met |
-| Size | 42,000 cells at most | 21,561 synthesized, 33,794 placed | 21,807 synthesized, 34,650 placed (444 of them spares) | sign-off | met |
-| Power at full load | figure only | 50.92 mW (clock 15.73 mW) | 61.26 mW (clock 18.17 mW) | sign-off | recorded |
+| Spare cells (144 MHz, specification 11.2) | every register within 720 um of a cluster | none | 12 clusters of 37 cells; farthest register 511.6 um | own layout check | met |
+| Mutants, coverage | 26 of 30 and 14 of 20; 90% of lines and branches | 27 of 30, 17 of 20; 100% and 99.8% | 26 of 30, 17 of 20; 100% and 99.7% | sign-off | met |
+| Size | 42,000 cells at most | 21,561 synthesized, 33,794 placed | 21,929 synthesized, 34,783 placed (444 of them spares) | sign-off | met |
+| Power at full load | figure only | 50.92 mW (clock 15.73 mW) | 61.86 mW (clock 18.66 mW) | sign-off | recorded |
 
 ## Closed and open
 
-Open:
+Every target above is met by both grades of Release 1.6. The weaknesses that stay open are described
+in the release notes, sections 2 and 8. The main ones are:
 
-- the 144 MHz grade's layout of the current RTL misses setup by 0.319 ns at slow on eleven bits of
-  u_stats.residual, from the corrector's product through the saturation and the residual's
-  subtraction (logic of 6.0 ns, and the capture clock 0.29 ns ahead of the launch clock). The ECO's
-  repair and sizing step recovered 0.02 ns of it. Its record check is open with it, and tb/pending
-  lists both;
-- no clean-checkout release run was made of the current RTL;
+- thin margins: the 120 MHz grade has setup +0.011 ns at slow and hold +0.0015 ns at fast, and the
+  144 MHz grade setup +0.045 ns at slow (+0.015 ns with its fill grounded) and hold +0.048 ns at fast;
 - the ECO's timing repair runs without buffer removal and without rebuffering, because both stopped
-  the tool (a segmentation fault, and RSZ-0074 on nets whose global routes reach too few pins).
-
-The 120 MHz grade's layout meets every target above that applies to it. The weaknesses that stay open are described in
-the release notes, sections 2 and 8. The main ones are:
-
-- the 120 MHz grade's thin margins in r22, setup +0.011 ns at slow and hold +0.0015 ns at fast;
-- the fill probe bounds setup but not hold, and no figure includes crosstalk from floating fill; the
-  120 MHz grade's fill has no keep-outs;
+  the tool (a segmentation fault, and RSZ-0074 on nets whose global routes reach too few pins);
+- the 144 MHz grade's clock tree left two leaf nets that also reach a trunk repeater about 410 um away,
+  over sign-off's clock-pin slew limit until the ECO sized their drivers up;
+- the 120 MHz grade's fill has no keep-outs, and with every fill shape grounded its setup at slow is
+  -0.261 ns (no target covers it; the 144 MHz grade's keep-out rule closed it on a copy, run r23);
+- the fill probe bounds setup but not hold, and no figure includes crosstalk from floating fill;
 - the flow's repair margins, branch corrections and SRAM clock aim rest on measured differences between
-  estimates and sign-off, and each new tree needs one build to measure them again (r22 needed one);
+  estimates and sign-off, and each new tree needs one build to measure them again (both grades needed
+  one in r22 and r23);
 - zero-delay power with SRAM figures that are estimates.
 
 ## Tools
@@ -103,14 +102,14 @@ It runs the model self-test and case check, `make bench`, `signoff run signoff/s
 checks and `signoff run --early` on the placed database, and the same for the 144 MHz grade (`make
 grade-ci`, with the lockstep comparison against the 120 MHz grade's RTL). Its nine parts run three at a
 time in one make (`CI_JOBS`), the two mutant runs and the grade's flow first, and a failing part fails
-it. CI passed in 7.5 minutes on a clean clone of commit bee363b with an empty HOME, at low priority beside
-the views of run r22.
+it. CI passed in 10.5 minutes on a clean clone of commit 778c45b with an empty HOME, at low priority
+beside the sign-off runs of r24.
 
 The other commands are listed in the next table.
 
 | Command | What it does |
 |---|---|
-| `make signoff` | From an empty build folder, builds the 120 MHz grade beside the 144 MHz grade (8 and 7 threads), runs the sign-off command on each as soon as its build ends, 8 cores each (scripts/signoff_all.sh), then the own checks on both databases, and fails when any fails. Each sign-off run peaked at 7.3 to 8.2 GB resident in r21 and the heaviest flow stage at 4.5 GB, so the schedule is set for 15 cores and 32 GB or more |
+| `make signoff` | From an empty build folder, builds the 120 MHz grade beside the 144 MHz grade (8 and 7 threads), runs the sign-off command on each as soon as its build ends, 8 cores each (scripts/signoff_all.sh), then the own checks on both databases, and fails when any fails. Each sign-off run peaked at 7.1 to 8.9 GB resident in r24 and the heaviest flow stage at 4.5 GB, so the schedule is set for 15 cores and 32 GB or more |
 | `make views` | After `make signoff`, writes the hand-off views of both final databases and ends each set with the hand-off check; for the grade also the spare-cell view and the comparison of its LEF with the 120 MHz grade's (integration notes, sections 1, 11 and 12) |
 | `make views-trial` | Reads each set of views into a fresh OpenROAD session with a small top netlist and times the block's ports |
 | `make grade-fill-probe`, `make grade-density-probe` | Time the grade's final database with its metal fill grounded at every corner, and run the kit's density rules on its GDS (specification, sections 11.3 and 11.4) |
