@@ -242,9 +242,14 @@ set fill_cells        {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # Activ that decap cells add in place of fill (flow/fill_cells.tcl); 0 places none
 set decap_activ_um2   0
 
-# Metal fill taken away along setup paths under fill_keepout_slack_ns at slow (flow/fill_keepout.tcl);
-# 0 keeps all of it
-set fill_keepout_slack_ns 0
+# Metal fill is kept 2 um away from the wires of every setup path under 0.35 ns at slow, on Metal2
+# to TopMetal1 and on the levels next to each wire's (flow/fill_keepout.tcl; specification, section
+# 11.4). The drawn fill floats; grounded and without keep-outs, it took up to 0.27 ns from the setup
+# paths at slow (run r23), so a path with more than 0.35 ns keeps its fill. A slack of 0 keeps all of
+# the fill.
+set fill_keepout_slack_ns 0.35
+set fill_keepout_layers   {Metal2 Metal3 Metal4 Metal5 TopMetal1}
+set fill_keepout_um       2.0
 
 # The ECO repairs a routed database that misses setup, hold, slew, capacitance, antennas or the
 # clock fanout limit, and passes one that misses nothing on unchanged. Its routing round works since

@@ -78,13 +78,6 @@ set decap_swaps {
     sg13g2_fill_8 {sg13g2_decap_8 sg13g2_fill_1} 1.459
 }
 
-# Revision B (specification, section 11.4): fill stays 2 um away from the wires of every setup path
-# under 0.35 ns at slow, on Metal2 to Metal5 and on the layers next to each wire's. With all of its
-# fill grounded, revision A (run r18) lost 0.297 ns of setup at slow, and 0.060 ns with these keep-outs.
-set fill_keepout_slack_ns 0.35
-set fill_keepout_layers   {Metal2 Metal3 Metal4 Metal5 TopMetal1}
-set fill_keepout_um       2.0
-
 # The fifth build's tree left six stream port registers 0.85 ns ahead of the mean at slow, against
 # sign-off's 0.5 ns
 set eco_port_skew_ns     0.3

@@ -1,5 +1,6 @@
 # ---------------------------------------------------------------------------
-# keepout_trial.tcl  The 144 MHz grade's fill keep-out rule on a copy of a final database
+# keepout_trial.tcl  The 144 MHz grade's fill keep-out rule on a copy of a final database (runs at
+# commit 29798f0, eco/keepout.mk)
 # ---------------------------------------------------------------------------
 #
 # Takes fill away from the thinnest setup paths of a final database by flow/fill_keepout.tcl, with the
