@@ -1200,8 +1200,8 @@ because they are kit cells connected only to VDD and VSS.
 
 The block's metal fill is drawn by OpenROAD's density_fill on Metal1 to Metal5 with the rules of
 flow/fill_rules.py: shapes 1 to 5 um wide, 0.6 um from other metal. The sign-off extraction leaves the
-floating fill out (run r13), so sign-off times the block without it. A probe bounds what the fill can
-cost in setup. In a copy of the final database every fill shape becomes a grounded shape, a wire of the
+floating fill out (run r13), so sign-off times the block without it. A probe times the block with the
+fill at its heaviest. In a copy of the final database every fill shape becomes a grounded shape, a wire of the
 VSS net, which loads a signal wire at least as much as floating fill does. The copy is extracted with
 the flow's rules, its capacitance scaled for each corner as sign-off scales it, and timed at slow,
 typical and fast in both modes, against the same copy without the fill (``make grade-fill-probe``).
@@ -1218,8 +1218,23 @@ above and below it, is removed (flow/fill_keepout.tcl). The bound of 0.35 ns is 
 with some margin, and the layers above and below count, since fill over a wire loads it as much as
 fill beside it. The probe then passed on revision B at every corner (run r19).
 
-Grounding the fill bounds setup but not hold. Fill beside a capture clock delays it, fill beside the
-data path adds delay, and grounding both lets the second offset the first. With the fill's capacitance
+The 120 MHz grade's final stage applies the same rule to its own fill (flow/sarmiento_dpc/setup.tcl),
+and ``make fill-probe`` times its final database in the same way. No target of the 120 MHz grade covers
+its fill, and the project holds the probe to every slack at least 0 there too. In run r25 the rule removed
+28,218 fill shapes along 261 nets of 184 setup endpoints, and the probe passed with setup +0.048 ns at
+slow and hold +0.018 ns at fast with the fill grounded.
+
+Grounding the fill bounds neither setup nor hold in every case. Fill beside a capture clock delays it,
+fill beside the data path adds delay, and grounding both lets the first offset the second in setup and
+the second the first in hold. On the 120 MHz grade of run r25, setup at slow rose from +0.011 ns bare
+to +0.048 ns grounded on the same residual path, whose capture clock the fill loads more than its data.
+Floating fill loads each wire less than grounded fill does, so neither figure bounds a path's setup
+with floating fill from below: the worst case would load the data as grounded fill does and the capture
+clock as no fill does, and the probe does not time that case. Timed once in run r25 as a worked case,
+with the clock nets taken from the bare extraction and every other net from the grounded one, setup at
+slow reads -0.011 ns on the 120 MHz grade (2 endpoints of the residual path) and -0.004 ns on the 144
+MHz grade (1 endpoint, u_stats.row_sum[20]). The converse for hold, clock nets grounded and every other
+net bare, reads +0.013 and +0.052 ns at fast. No kept test repeats these cases. With the fill's capacitance
 on the clock nets alone, fast hold read +0.064 ns on revision B's second build against +0.078 ns with
 all of it grounded and +0.069 ns bare (design review R36), so the hold margin of section 7.3 covers it
 there, but no kept test repeats that case. Floating fill between two signal wires also couples them,
