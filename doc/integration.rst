@@ -39,13 +39,17 @@ sees the gate behind each input pin.
 
 The final stage fills Metal1 to Metal5 with shapes 1 to 5 um wide, 0.6 um apart and 0.6 um from other
 metal, and TopMetal1 with the platform's 10 x 5 um shapes (flow/fill_rules.py writes the rules for
-OpenROAD's density_fill; the kit's filler rules allow 0.42 um). With the kit's density rules, which the
-sign-off configuration leaves out, run r13's GDS reads Metal1 45.0%, Metal2 37.5%, Metal3 39.0%, Metal4
-47.3%, Metal5 51.9% and TopMetal1 41.7% over the block, within the kit's 35 to 60% (25 to 70% on
-TopMetal1), and every 800 um window of Metal1 to Metal5 at 25% or more. Two global rules fail there and
-are the chip's: Activ at 32.9% against 35% (the rows are full of cells and fillers, and no active fill
-is drawn), and TopMetal2 at 0%, which belongs to the chip. The fill is floating, and the sign-off
-extraction leaves it out: on r10's database the denser fill changed no sign-off figure.
+OpenROAD's density_fill; the kit's filler rules allow 0.42 um). It then removes the fill on Metal2 to
+TopMetal1 within 2 um of the wires of every setup path under 0.35 ns at slow, on the wire's layer and
+the layers above and below it (specification, section 11.4). With the kit's density rules, which the
+sign-off configuration leaves out, the 120 MHz grade's GDS of run r25 reads Metal1 44.96%, Metal2
+37.13%, Metal3 38.59%, Metal4 45.27%, Metal5 50.93% and TopMetal1 40.47% over the block, within the
+kit's 35 to 60% (25 to 70% on TopMetal1), and every 800 um window of Metal1 to Metal5 at 30.12% or
+more. Two global rules fail there and are the chip's: Activ at 32.89% against 35% (the rows are full
+of cells and fillers, and no active fill is drawn), and TopMetal2 at 0%, which belongs to the chip.
+The 144 MHz grade meets the Activ rule with decap cells (section 12.3). The fill is floating, and the
+sign-off extraction leaves it out: on r10's database the denser fill changed no sign-off figure, and
+the keep-outs of r25 changed none.
 
 The timing models are written by OpenROAD's write_timing_model, one corner and mode a session, and
 their input setup and hold arcs are then written again with the constraints' derates (section 8). The
@@ -504,3 +508,23 @@ samples wait takes its words from the stall tolerance. For the chip's owner the 
   positions, and the obstructions; the antenna figures differ on 64 of 66 pins. The integration trial
   of section 10 passed on the grade's views in r23: worst func setup through the model +0.288 ns at
   slow and +2.157 ns at fast, hold +0.528 and +0.179 ns.
+
+14. Release 1.7
+===============
+
+Release 1.7 (commit a83dd6e) keeps Release 1.6's RTL, constraints, outline and pins. For the chip's
+owner the state is as follows:
+
+* **120 MHz grade.** The final stage now keeps its metal fill 2 um away from the wires of the setup
+  paths under 0.35 ns at slow (section 1; run r25). Of the views of section 1 only final.gds differs
+  from Release 1.6's; the LEF, the netlist, the Liberty views, the SDC views and the SRAM current file
+  are equal byte for byte, and the SPEF views differ in their date line alone. The chip's owner swaps
+  final.gds; timing, clock tree balancing and drop analysis of Release 1.6 stand, since sign-off leaves
+  floating fill out. The thinnest margins stay setup +0.011 ns at slow and hold +0.0015 ns at fast.
+* **144 MHz grade.** Release 1.6's layout, rebuilt byte for byte by the release run r26. Its views
+  equal Release 1.6's but for the dates in final.gds and the SPEF views, and nothing changes for the
+  chip's owner.
+* **Views.** ``make views`` writes both sets, and the hand-off check passes 8 of 8 items on each; the
+  grade's LEF boundary equals the 120 MHz grade's. The integration trial of section 10 passed on both
+  sets in r26: worst func setup through the model +0.276 ns at slow and +2.454 ns at fast on the
+  120 MHz grade, +0.288 and +2.157 ns on the 144 MHz grade.

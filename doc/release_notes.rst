@@ -15,7 +15,7 @@ Each release is one commit, built by one run in a fresh clone with an empty buil
 signoff``, then ``make views``, ``make views-trial`` and a run of the sign-off command with
 ``--release`` on the release's own configuration (sarmiento_dpc up to Release 1.2, sarmiento_dpc_eco1
 in Release 1.3, sarmiento_dpc_144 in Release 1.4 and 1.5, and both sarmiento_dpc and sarmiento_dpc_144
-in Release 1.6). A configuration is signed off only where the sign-off command ends SIGNOFF PASS.
+in Release 1.6 and 1.7). A configuration is signed off only where the sign-off command ends SIGNOFF PASS.
 
 The releases are listed in the next table.
 
@@ -33,6 +33,8 @@ Release  Commit    Run  Configurations                      Clock         Sign-o
                         sarmiento_dpc_144 (revision B)      144 MHz       under ``--release``
 1.6      bcaae24   r24  sarmiento_dpc, sarmiento_dpc_144    120 and       SIGNOFF PASS, and both under
                                                             144 MHz       ``--release``
+1.7      a83dd6e   r26  sarmiento_dpc, sarmiento_dpc_144    120 and       SIGNOFF PASS, and both under
+                                                            144 MHz       ``--release``
 =======  ========  ===  ==================================  ============  ================================
 
 Releases 1.4 and 1.5 hold Release 1.3 as their 120 MHz grade, and Release 1.5 holds revision B of the
@@ -45,12 +47,15 @@ are new layouts of it: the 120 MHz grade of run r22, and the 144 MHz grade of ru
 speed change. r24 rebuilt both byte for byte from a clean clone of commit bcaae24. ECO 1's material,
 which the RTL no longer needs, stays in eco/ and runs at commit d9d18a4, Release 1.5.
 
+Release 1.7 keeps Release 1.6's RTL and layouts up to the ECO, and the 120 MHz grade's final stage
+keeps its metal fill away from the thinnest setup paths, as the 144 MHz grade's does (section 9).
+
 2. Known weaknesses
 ===================
 
 The weaknesses below were found by the runs, the checks or by reading, and are not closed. They are
-those of Release 1.5's databases, and no check of either grade was open in r21. Section 8.5 gives
-those of Release 1.6's layouts, and which of the ones below still hold.
+those of Release 1.5's databases, and no check of either grade was open in r21. Sections 8.5 and 9.4
+give those of Release 1.6's and Release 1.7's layouts, and which of the ones below still hold.
 
 2.1 The 144 MHz grade
 ---------------------
@@ -565,3 +570,90 @@ Scan chains                     852 to 905 flops                       862 to 92
   which led by 0.984 and 0.978 ns), a clock edit after routing, as in revision B.
 - Weaknesses of section 2 that concern the RTL, the verification, power and the build still hold.
   Those that quote a database's figures (sections 2.1, 2.4 and 2.6) are Release 1.5's.
+
+9. Release 1.7
+==============
+
+Release 1.7 is commit a83dd6e, built by run r26 from a clean clone with an empty build folder. It holds
+Release 1.6's RTL and both grades' layouts up to the ECO. The 120 MHz grade's final stage now keeps
+its metal fill away from the thinnest setup paths (run r25), and the 144 MHz grade is Release 1.6's
+layout, which r26 rebuilt byte for byte.
+
+9.1 Metal fill of the 120 MHz grade
+-----------------------------------
+
+The 120 MHz grade's final stage applies the keep-out rule of the specification's section 11.4, which
+only the 144 MHz grade's held before: after the ECO it removes every fill shape on Metal2 to TopMetal1
+within 2 um of the wires of a setup path under 0.35 ns at slow, on the wire's layer and the layers
+above and below it. On the 120 MHz grade it removes 28,218 fill shapes along 261 nets of 184 setup
+endpoints (runs/r25_fill_keepout_120.rst). The rule is set once in the block's setup, which the
+144 MHz grade's setup sources with the same values as before.
+
+Sign-off leaves floating fill out of its extraction, so every sign-off figure of the 120 MHz grade
+equals Release 1.6's. With every fill shape grounded, the fill probe passes at every corner: setup
++0.048 ns at slow and hold +0.018 ns at fast, where Release 1.6's layout gave -0.261 ns of setup at
+slow and Release 1.5's -0.034 ns. The kit's density rules pass on every metal layer (Metal2 37.13%,
+every 800 um window of Metal1 to Metal5 at 30.12% or more); Activ stays at 32.89% against the global
+35%, as on every 120 MHz layout, and the chip's fill covers it. The keep-out trial of Release 1.6,
+which applied the rule to a copy, is no longer needed; it stays in eco/ and runs at commit 29798f0.
+
+9.2 Build and sign-off
+----------------------
+
+The evidence of r26 (runs/r26_release.rst) is given in the next table. The steps ran in one clone of
+commit a83dd6e with an empty build folder.
+
+========================================================  ==============================================
+Step                                                      Result
+========================================================  ==============================================
+``make signoff`` from an empty build folder               7,787 s, exit 0; SIGNOFF PASS on
+                                                          sarmiento_dpc (31 checks) and
+                                                          sarmiento_dpc_144 (32), record 22 of 22 on
+                                                          each; own checks 7 of 7 on each database;
+                                                          synth.v, eco.odb and final.odb of both grades
+                                                          equal to r25's and r23's, byte for byte
+``make fill-probe`` on the 120 MHz grade                  passed, with r25's figures
+``signoff run signoff/sarmiento_dpc.toml --release``      SIGNOFF PASS (31 checks, 975 s)
+``signoff run signoff/sarmiento_dpc_144.toml --release``  SIGNOFF PASS (32 checks, 1,129 s)
+``make views`` and its hand-off check                     520 s; 13 views of each database with the
+                                                          hand-off check passing 8 of 8 items on each,
+                                                          and the grade's LEF comparison with the 120 MHz
+                                                          grade's passed (antenna figures differ on 64
+                                                          of 66 pins)
+``make views-trial``                                      passed on both sets of views (192 s)
+Density probe                                             not run in the clone; run by r25 on the 120 MHz
+                                                          grade's GDS (equal but for dates) and by r23
+                                                          on the grade's
+========================================================  ==============================================
+
+9.3 Figures
+-----------
+
+The figures of both grades are those of section 8.4, which r26's sign-off runs repeated, but for the
+fill and density probes of the 120 MHz grade (run r25):
+
+==============================  =====================================  =====================================
+Figure                          120 MHz grade                          144 MHz grade
+==============================  =====================================  =====================================
+Fill grounded (own probe)       setup +0.048 ns at slow, hold +0.018   setup +0.015 ns at slow, every slack
+                                ns at fast, every slack at least 0     at least 0 (r23)
+                                (r25)
+Density (own probe)             every metal rule; Activ 32.89%         every rule but TopMetal2's (r23)
+                                against 35% (r25)
+==============================  =====================================  =====================================
+
+9.4 Weaknesses of Release 1.7
+-----------------------------
+
+- The weaknesses of section 8.5 still hold, but for the 120 MHz grade's fill, which section 9.1
+  closes.
+- The fill probe's figures bound no path's setup from below. With the keep-outs, the 120 MHz grade's
+  setup at slow rose from +0.011 ns bare to +0.048 ns with the fill grounded, because the grounded fill
+  delays the capture clock of the worst path more than its data. Floating fill loads each wire less
+  than grounded fill. The worst case, data loaded as by grounded fill and the capture clock as by none,
+  was timed once as a worked case in run r25 and reads -0.011 ns of setup at slow on the 120 MHz grade
+  (2 endpoints of the residual path) and -0.004 ns on the 144 MHz grade (1 endpoint), below 0 on both;
+  the converse for hold reads +0.013 and +0.052 ns at fast. The fill probe does not time these cases,
+  and no figure includes floating fill itself or its crosstalk.
+- The 120 MHz grade's Activ density is 32.89% against the kit's global 35%: it has no decap cells, and
+  the chip's fill must cover it.

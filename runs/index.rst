@@ -20,7 +20,11 @@ layout_routed.png are now its 120 MHz grade, and runs/signoff.csv holds that gra
 sarmiento_dpc from r22. r23 laid out the 144 MHz grade again with speed change 7; runs/signoff.csv
 holds its figures under sarmiento_dpc_144 from r23's second build, and layout_routed_144.png is that
 build's routed layout. r24, Release 1.6, rebuilt both grades' databases byte for byte from a clean
-checkout; its row gives the 120 MHz figure first.
+checkout; its row gives the 120 MHz figure first. r25 ran the 120 MHz grade's final stage again with
+the fill keep-outs, on r22's ECO database; runs/signoff.csv's rows under sarmiento_dpc were written
+again by its sign-off run and did not change. r26, Release 1.7, rebuilt both grades'
+databases byte for byte from a clean checkout (r25's and r23's); its row gives the 120 MHz figure
+first.
 
 =====  =====================  ===================  =========  ========  ==========  ========  =====  ===========================
 Run    RTL / flow commit      Stage reached        WNS (ns)   TNS (ns)  Hold (ns)   Overflow  DRC    Area (mm2, core / cells)
@@ -141,6 +145,17 @@ r23    grade/ on 9b005a1 /    second build, ECO    +0.045     0         +0.048  
                               step: GDS, SIGNOFF
                               PASS (--record)
 r24    bcaae24 / bcaae24      Release 1.6 from a   +0.011,    0         +0.0015,    0         0      3.210 / 0.789,
+                              clean checkout:      +0.045               +0.048                       3.210 / 0.809
+                              both grades, two
+                              sign-off runs,
+                              views, --release
+r25    bcaae24 / a83dd6e      120 MHz grade's      +0.011     0         +0.0015     0         0      3.210 / 0.789
+                              final stage with                          (fast)
+                              fill keep-outs:
+                              GDS, SIGNOFF PASS
+                              (--record), fill
+                              and density probes
+r26    bcaae24 / a83dd6e      Release 1.7 from a   +0.011,    0         +0.0015,    0         0      3.210 / 0.789,
                               clean checkout:      +0.045               +0.048                       3.210 / 0.809
                               both grades, two
                               sign-off runs,

@@ -19,38 +19,42 @@ doc/. The release notes describe how each release was built and every open weakn
 
 ## Status
 
-The block comes in two speed grades with the same function, outline and pins. Release 1.6 (commit
-bcaae24, run r24) is the latest release: both grades are laid out from the RTL with the three
+The block comes in two speed grades with the same function, outline and pins. Release 1.7 (commit
+a83dd6e, run r26) is the latest release: both grades are laid out from the RTL with the three
 functional changes after Release 1.5 (specification, section 9.1), and each is signed off. The changes
-are ECO 1's settling count, now in the RTL itself; lines that start while a released line is output
-are judged, with a flag fetch of 64 entries; and a waiting reply takes its turn at every line end, so
-that a receiver that leaves a backlog cannot starve it. The 144 MHz grade also holds speed change 7,
-which forms the residual for both values of the saturated product and lets the saturation select last
-(specification, section 10.4). The state of each grade is given in the next table.
+are ECO 1's settling count, now in the RTL itself; lines that start while a released line is output are
+judged, with a flag fetch of 64 entries; and a waiting reply takes its turn at every line end, so that
+a receiver that leaves a backlog cannot starve it. The 144 MHz grade also holds speed change 7, which
+forms the residual for both values of the saturated product and lets the saturation select last
+(specification, section 10.4). In both grades the final stage keeps the metal fill 2 um away from the
+wires of every setup path under 0.35 ns at slow (specification, section 11.4); the 120 MHz grade took
+that rule in Release 1.7 (run r25). The state of each grade is given in the next table.
 
 | Grade | Configuration | Period | Layout | State |
 |---|---|---|---|---|
-| 120 MHz | sarmiento_dpc | 8.333 ns | run r22, rebuilt byte for byte by r24 | **signed off**: SIGNOFF PASS in r24 (31 checks) and under `--release`, every own check |
-| 144 MHz | sarmiento_dpc_144 | 6.944 ns | run r23, rebuilt byte for byte by r24 | **signed off**: SIGNOFF PASS in r24 (32 checks) and under `--release`, every own check, fill and density probes (r23) |
+| 120 MHz | sarmiento_dpc | 8.333 ns | run r25 (r22's layout with the fill keep-outs), rebuilt byte for byte by r26 | **signed off**: SIGNOFF PASS in r26 (31 checks) and under `--release`, every own check, fill probe (r25 and r26) and density probe (r25) |
+| 144 MHz | sarmiento_dpc_144 | 6.944 ns | run r23, rebuilt byte for byte by r26 | **signed off**: SIGNOFF PASS in r26 (32 checks) and under `--release`, every own check, fill and density probes (r23) |
 
-`make signoff` in a clean checkout of bcaae24 rebuilds both databases; r24 did so and found synth.v,
-eco.odb and final.odb of both grades equal to the working builds of r22 and r23 (sha256). ECO 1's
+`make signoff` in a clean checkout of a83dd6e rebuilds both databases; r26 did so and found synth.v,
+eco.odb and final.odb of both grades equal to the working builds of r25 and r23 (sha256). ECO 1's
 material in eco/ is no longer needed and runs at commit d9d18a4, Release 1.5, which `git checkout
-d9d18a4 && make signoff` rebuilds.
+d9d18a4 && make signoff` rebuilds. The fill keep-out trial in eco/, which applied the rule to a copy
+of the 120 MHz grade's database, is no longer needed either and runs at commit 29798f0 (`make
+keepout-trial` there).
 
 ## Targets and results
 
-The next table gives both grades of Release 1.6 against their targets, from the sign-off runs and own
-checks of r22 (120 MHz) and r23 (144 MHz), which r24 repeated on the same databases. Where the grades'
-targets differ, the specification column gives both. Release 1.5's figures are in the release notes
-(section 7).
+The next table gives both grades of Release 1.7 against their targets, from the sign-off runs and own
+checks of r25 (120 MHz) and r23 (144 MHz), which r26 repeated on the same databases. Where the grades'
+targets differ, the specification column gives both. Earlier releases' figures are in the release
+notes.
 
-| Target | Specification | 120 MHz grade (r22) | 144 MHz grade (r23) | Source | State |
+| Target | Specification | 120 MHz grade (r25) | 144 MHz grade (r23) | Source | State |
 |---|---|---|---|---|---|
 | Setup at slow, 5% OCV, 250 ps uncertainty | slack at least 0 at 8.333 ns and at 6.944 ns | +0.011 ns (typical +1.672, fast +2.453) | +0.045 ns (typical +1.485, fast +2.153) | sign-off | met |
 | Hold at slow, typical and fast | slack at least 0 | +0.230, +0.086, +0.0015 ns | +0.146, +0.085, +0.048 ns | sign-off | met |
-| Setup and hold with the metal fill grounded (144 MHz, specification 11.4) | at least 0 at every corner | no target (probe: setup -0.261 ns at slow, r23) | setup +0.015 ns at slow, hold +0.064 ns at fast, every slack at least 0 | own fill probe | met |
-| Kit's density rules (144 MHz, specification 11.3) | every rule but TopMetal2's, which the chip owns | no target | every rule passes; Activ 35.27% (windows 33.64 to 37.07%) | own density probe | met |
+| Setup and hold with the metal fill grounded (144 MHz, specification 11.4) | at least 0 at every corner | no target; held to the same: setup +0.048 ns at slow, hold +0.018 ns at fast, every slack at least 0 | setup +0.015 ns at slow, hold +0.064 ns at fast, every slack at least 0 | own fill probe | met |
+| Kit's density rules (144 MHz, specification 11.3) | every rule but TopMetal2's, which the chip owns | no target; every metal rule passes, Activ 32.89% against 35% (no decap cells; the chip's fill covers it) | every rule passes; Activ 35.27% (windows 33.64 to 37.07%) | own density probe | met |
 | Line period, throughput, latency beyond one line | 2,112 cycles, 100%, 48 cycles | 2,112, 100%, 45 | 2,112, 100%, 45 | bench, workload run | met |
 | Scan | 8 chains within 10% | 852 to 905 flops (5.9%) | 862 to 928 flops (7.1%), no spare in a chain | own scan shift check | met |
 | Static IR drop | at most 3% per rail | 1.23% (14.8 mV) | 0.70% (8.4 mV) | sign-off | met |
@@ -67,8 +71,8 @@ targets differ, the specification column gives both. Release 1.5's figures are i
 
 ## Closed and open
 
-Every target above is met by both grades of Release 1.6. The weaknesses that stay open are described
-in the release notes, sections 2 and 8. The main ones are:
+Every target above is met by both grades of Release 1.7. The weaknesses that stay open are described
+in the release notes, sections 2, 8.5 and 9.4. The main ones are:
 
 - thin margins: the 120 MHz grade has setup +0.011 ns at slow and hold +0.0015 ns at fast, and the
   144 MHz grade setup +0.045 ns at slow (+0.015 ns with its fill grounded) and hold +0.048 ns at fast;
@@ -76,9 +80,11 @@ in the release notes, sections 2 and 8. The main ones are:
   the tool (a segmentation fault, and RSZ-0074 on nets whose global routes reach too few pins);
 - the 144 MHz grade's clock tree left two leaf nets that also reach a trunk repeater about 410 um away,
   over sign-off's clock-pin slew limit until the ECO sized their drivers up;
-- the 120 MHz grade's fill has no keep-outs, and with every fill shape grounded its setup at slow is
-  -0.261 ns (no target covers it; the 144 MHz grade's keep-out rule closed it on a copy, run r23);
-- the fill probe bounds setup but not hold, and no figure includes crosstalk from floating fill;
+- the fill probe bounds neither setup nor hold from below, since grounded fill loads capture clocks as
+  well as data: with the data loaded as by grounded fill and the clocks as by none, a worked case of
+  run r25, setup at slow reads -0.011 ns on the 120 MHz grade and -0.004 ns on the 144 MHz grade; no
+  figure includes floating fill itself or its crosstalk;
+- the 120 MHz grade's Activ density is 32.89% against the kit's 35%, which the chip's fill covers;
 - the flow's repair margins, branch corrections and SRAM clock aim rest on measured differences between
   estimates and sign-off, and each new tree needs one build to measure them again (both grades needed
   one in r22 and r23);
@@ -102,18 +108,18 @@ It runs the model self-test and case check, `make bench`, `signoff run signoff/s
 checks and `signoff run --early` on the placed database, and the same for the 144 MHz grade (`make
 grade-ci`, with the lockstep comparison against the 120 MHz grade's RTL). Its nine parts run three at a
 time in one make (`CI_JOBS`), the two mutant runs and the grade's flow first, and a failing part fails
-it. CI passed in 10.5 minutes on a clean clone of commit 778c45b with an empty HOME, at low priority
-beside the sign-off runs of r24.
+it. CI passed in 9.7 minutes on a clean clone of commit a83dd6e with an empty HOME, at low priority
+beside the builds of r26.
 
 The other commands are listed in the next table.
 
 | Command | What it does |
 |---|---|
-| `make signoff` | From an empty build folder, builds the 120 MHz grade beside the 144 MHz grade (8 and 7 threads), runs the sign-off command on each as soon as its build ends, 8 cores each (scripts/signoff_all.sh), then the own checks on both databases, and fails when any fails. Each sign-off run peaked at 7.1 to 8.9 GB resident in r24 and the heaviest flow stage at 4.5 GB, so the schedule is set for 15 cores and 32 GB or more |
+| `make signoff` | From an empty build folder, builds the 120 MHz grade beside the 144 MHz grade (8 and 7 threads), runs the sign-off command on each as soon as its build ends, 8 cores each (scripts/signoff_all.sh), then the own checks on both databases, and fails when any fails. Each sign-off run peaked at 7.0 to 8.4 GB resident (largest process 7.5 to 8.9 GB) in r26 and the heaviest flow stage at 4.5 GB, so the schedule is set for 15 cores and 32 GB or more |
 | `make views` | After `make signoff`, writes the hand-off views of both final databases and ends each set with the hand-off check; for the grade also the spare-cell view and the comparison of its LEF with the 120 MHz grade's (integration notes, sections 1, 11 and 12) |
 | `make views-trial` | Reads each set of views into a fresh OpenROAD session with a small top netlist and times the block's ports |
 | `make grade-fill-probe`, `make grade-density-probe` | Time the grade's final database with its metal fill grounded at every corner, and run the kit's density rules on its GDS (specification, sections 11.3 and 11.4) |
-| `make fill-probe`, `make keepout-trial` | The fill probe on the 120 MHz grade's final database, and the 144 MHz grade's keep-out rule tried on a copy of it (no release) |
+| `make fill-probe` | The fill probe on the 120 MHz grade's final database, after its sign-off run |
 | `make bench` | Runs the twelve testbench runs alone, with the internal checks of tb/tb_internal_checks.sv |
 | `make grade-gds`, `grade-own-checks`, `grade-views`, `grade-views-trial` | Run the grade's stages alone; `make views` and `make views-trial` include them |
 | `git checkout d9d18a4 && make signoff` | Rebuilds Release 1.5: Release 1.2's database, ECO 1 on it and revision B of the 144 MHz grade |
@@ -130,7 +136,7 @@ The other commands are listed in the next table.
 | constraints/ | SDC for the modes func and shift, at 120 MHz and for the 144 MHz grade |
 | flow/ | Tcl flow library, the block's setup, floorplan, clock and ECO files (flow/sarmiento_dpc) and the 144 MHz grade's, which source them (flow/sarmiento_dpc_144) |
 | scripts/ | Bench runner, floorplan check, hand-off check and the project's own sign-off scripts |
-| eco/ | ECO 1's patches, database edit, make rules and sign-off configuration, which the current RTL no longer needs; they run at commit d9d18a4 |
+| eco/ | ECO 1's patches, database edit, make rules and sign-off configuration, which the current RTL no longer needs, run at commit d9d18a4; the fill keep-out trial (eco/keepout.mk), which the current flow no longer needs, runs at commit 29798f0 |
 | grade/ | The 144 MHz grade's speed patch and its copy's design description |
 | tests/lockstep/ | Comparison of the grade's RTL with the 120 MHz grade's at every edge |
 | signoff/ | Sign-off configurations of both grades and the locked limits |
